@@ -1,0 +1,76 @@
+Eriskay-ESW design review
+=========================
+
+The plan of Eriskay-ESW was reviewed before design work, from the requirements and the plan alone. Concrete cases were worked through it step by step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each finding below was shown with a failing case. Every fix is part of the design as Eriskay-ESW specification and Eriskay-ESW interface describe it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A 65-byte uplink frame ends in a beat with ``tkeep`` 0x00000001 and ``tlast`` set, but the four register files hold exactly the 256 bits of ``tdata``. No uplink frame could be ended.
+     - serious
+     - A 64 x 6 flop array beside the register files holds ``tlast`` and the end-byte count. It is read behind the synchronized write pointer and listed as a qualified crossing.
+     - The ``test=uplink`` run, with uplink frames of every length modulo 32. The sign-off crossings check, with the flop array listed.
+   * - 2
+     - The kit's ``fakeram7_256x256`` model ORs each write into the old word and gives unknown read data in a cycle that follows no read, and the ``fakeregfile_64x64`` model has other ports than its LEF. The clear after reset leaves unknowns, a bucket rewrite keeps stale key bits, and a stall after a read loads unknowns into the compare stage.
+     - serious
+     - The project's own models of both macros, with plain writes and the LEF's pin names, are used in every simulation and named in the sign-off configuration. Every SRAM read is captured in the cycle after it, also during a stall.
+     - The ``test=records`` run (a bucket rewritten from valid to invalid), the ``test=recirc`` run (more than 16 KB of looped frames) and the ``test=stalls`` run (host egress stalls at every spacing, including the cycle after a lookup read).
+   * - 3
+     - Two back-to-back 64-byte frames, the first pushed. The first leaves the editor as three beats while the second frame's first beat arrives in the cycle of the third, and an ``advance`` built only from the destination skids drops one of them.
+     - serious
+     - The editor requests a one-cycle hold, known a cycle ahead from the action and the last beat's ``tkeep``, and the request joins the registered ``advance``.
+     - The ``test=vlan`` run, with back-to-back pushed frames at every length modulo 32 to each destination.
+   * - 4
+     - Without read-ahead on the MAC side, the uplink's first beat was transferred at 21.9 ns, 22 cycles.
+     - serious
+     - MAC-side read-ahead is required, the Gray write pointer is loaded on the write edge E9, and latency is counted from transfer edge to transfer edge (Eriskay-ESW specification, section Latency).
+     - The ``test=latency`` run and its figure ``latency_cycles``.
+   * - 5
+     - With M8 and M9 gone, the chip feeds the M7 straps only at the north and south edges. A grid of 0.544 um strap pairs every 10.8 um then drops 47 to 78 mV (7 to 11%), while a drop check fed along every strap reports under 1%.
+     - serious
+     - The drop check is fed at the strap ends on the north and south edges. The M7 straps are sized for a strap fed at both ends (Eriskay-ESW specification, section Power grid), and the high-power SRAMs stand at the north edge.
+     - The sign-off IR-drop check fed at the strap ends. The M7 track share report.
+   * - 6
+     - At a core width of 234 um the flow-table channel (112 to 122 um) lies wholly inside the middle M7 band and the recirculation channel partly inside the first. About 330 vertical tracks remain for some 460 nets and the hold buffers.
+     - serious
+     - Each channel between facing macro pins lies in a span free of bands. The macro bodies may lie under bands.
+     - The floorplan check in CI, which holds the channels outside the bands. The global-route congestion map on M5 to M7.
+   * - 7
+     - A core reset alone clears the Gray write pointer from 6 (0000101) to 0 while the MAC side samples it. The sample can read as 7, and stale entry 6 is sent inside a frame. Even a clean 0 reads as 125 entries.
+     - serious
+     - The Gray pointers are never cleared by one domain's reset alone. The writer halts, the reader closes any open frame with ``up_tuser`` set, takes the synchronized write pointer and acknowledges, and only then does writing resume.
+     - The ``test=core_reset`` and ``test=mac_reset`` runs, each reset alone in mid-traffic at random times against ``mac_clk``, with an access in the first cycle after the reset ends.
+   * - 8
+     - ``core_rst_n`` falls mid-frame at 3.4 ns. A synchronously reset ``in_tready`` stays high until the 4.0 ns edge, where a beat is transferred into a register in reset and lost.
+     - serious
+     - ``in_tready`` is the ready register gated by the raw ``core_rst_n``.
+     - The ``test=core_reset`` run, with the reset asserted at eight phases of the cycle while ``in_tvalid`` is high.
+   * - 9
+     - Function 3 masks out the VLAN fields and its entry pops. An untagged IPv4 frame hits it, and the pop deletes its EtherType and the start of its IP header. A rewrite overwrites an untagged EtherType, and a push onto two tags makes a third tag that no later pass can parse.
+     - serious
+     - The parser's tag count travels to the editor. Pop and rewrite leave an untagged frame unchanged, a push onto two tags goes to the exception function, and an absent tag is keyed as VLAN ID 0xFFF.
+     - The ``test=vlan`` run, with each VLAN operation on zero, one and two tags and an untagged frame against a tagged entry.
+   * - 10
+     - Frame B, bound for the exception function, is just ahead of configuration frame C, which changes the exception function. B reads the register at E9, after C's write, and follows C. A configuration frame from the old administrative function directly behind the frame that replaced it is likewise still executed.
+     - minor
+     - Records write registers no later than the first stage that reads them, E5, and every frame captures all the registers it uses at its own E5 edge.
+     - The ``test=records`` run, with each register changed directly ahead of and behind frames that use it, including a change of the administrative function.
+   * - 11
+     - A one-beat frame followed at once by another header breaks the two-cycle header spacing. The second header overwrites the first frame's field capture before its key is complete.
+     - minor
+     - Ingress holds ``in_tready`` low for one cycle after a one-beat frame, and that frame goes to the exception function.
+     - The ``test=stalls`` run, with back-to-back one-beat frames.
+   * - 12
+     - Looped three-beat frames stored from word boundaries take two read slots for three beats, and the parser idles one cycle in four while they drain.
+     - minor
+     - The two recirculation macros have their own addresses and hold alternate beats, and a frame may start in either.
+     - The ``test=recirc`` run, which measures parser beats per 1,000 cycles under looped three-beat frames.
+
+These were also worked through and found sound: the parser's L4 offsets (the port never straddles a beat and lies in beat 1 or 2), one flow-table read at most every other cycle, configuration writes never meeting a lookup, the 128-bit entry, nine cycles of pipeline to host egress, the uplink's drain rate against a quarter of the beats, the recirculation reservation and its freedom from deadlock, room for a 9,600-byte frame, ``SUBTABLES`` at 1 and 3 on the north edge, the area and the 1.4:1 outline, the pin count of each edge, stage timing at the slow corner with the SRAM's 0.218 ns clock-to-output (an estimate from its abstract model) and a 10% derate, the port budgets, the drop under a band through M6, the scan chain length at 100 MHz, and the SLVT share.

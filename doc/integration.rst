@@ -1,0 +1,77 @@
+Eriskay-ESW integration notes
+=============================
+
+Eriskay-ESW is delivered as one hardened block, ``esw``, on the ASAP7 stack cut to M1 to M7. Its ports and behaviour are specified in Eriskay-ESW interface, and its budgets, floorplan and grid in Eriskay-ESW specification. These notes give what the chip top must supply and keep to. The block is not signed off yet, and the views below are pending.
+
+Views
+-----
+
+Every view is to be built by ``make views`` from the routed database into the build folder. The target is not yet in the Makefile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - view
+     - content
+     - status
+   * - GDS
+     - layout on M1 to M7, with no shape on M8, M9, V7 or V8
+     - pending
+   * - LEF
+     - abstract with pins, M7 straps and obstructions
+     - pending
+   * - Liberty
+     - timing model for each corner (SS, TT, FF), written one corner at a time
+     - pending
+   * - netlist
+     - routed Verilog netlist with the scan chains stitched
+     - pending
+   * - SPEF
+     - extracted parasitics of the routed block
+     - pending
+   * - SDC
+     - the block's constraints for ``func`` and ``shift`` (``constraints/``)
+     - written, not yet met by a routed block
+
+The Liberty views are written from constraints without a driving cell, so their arcs hold no delay of an assumed driver.
+
+Clocks and resets
+-----------------
+
+The top supplies ``core_clk`` at the west edge and ``mac_clk`` at the south edge. The two clocks are asynchronous to each other, and the block carries its own crossings between them. The periods are those of Eriskay-ESW specification, section Modes and constraints.
+
+``core_rst_n`` and ``mac_rst_n`` are active low and may be asserted at any time, together or alone. The block synchronizes their release itself, and the top needs no reset synchronizer for them. What a reset of one domain alone does is given in Eriskay-ESW interface, section Resets. After a core reset ``in_tready`` stays low until the flow table has been cleared. ``scan_en`` must be held at 0 in operation.
+
+Ports
+-----
+
+Every port is registered inside the block, and each ready signal passes a skid stage. Each output is a register output, except that ``in_tready`` and ``host_tvalid`` pass one gate with the raw ``core_rst_n`` and ``up_tvalid`` one gate with the MAC reset synchronizer's output. They fall as the reset is asserted.
+
+The port budgets (Eriskay-ESW specification, section Modes and constraints) are the delays that the top may spend outside the block, counted from the mean clock arrival at the block's port registers. The top must balance its clock to that arrival, which the Liberty view gives. The budgets assume the ingress scheduler adjacent to the block, the DMA across the die and the MAC beside the block. Pin edges and layers are listed in Eriskay-ESW specification, section Floorplan.
+
+M7 and the reserved bands
+-------------------------
+
+The block has no layer above M7, and it uses M1 to M7 everywhere except in the three reserved M7 bands given in Eriskay-ESW specification, section Floorplan. M7 routing blockages cover the bands, and the block has no shape, strap or pin in them. The top may route its own vertical M7 wires through the bands across the block. It must route nothing over the block outside the bands, and nothing on M1 to M6 over the block.
+
+Power
+-----
+
+The block's supply reaches it only over its M7 straps, which have supply pins at both ends on the north and south edges. The top must continue each strap with its own M7 at the north and south edges of the block and feed it there, at both ends. The block's IR-drop limit of 3% per rail is measured from those strap ends. The top's own drop up to the strap ends adds to it and must come out of the top's share of the chip's budget.
+
+Scan
+----
+
+The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, all on the north edge with ``scan_en``. Each chain holds flops of one clock domain only. The chains shift with ``scan_en`` at 1 and both clocks at the shift period of Eriskay-ESW specification, section Modes and constraints. Each scan flop inverts, so a chain with an odd number of flops returns the complement of what was shifted in. The length, clock and polarity of each chain are reported by the stitching step and are pending.
+
+Not yet delivered
+-----------------
+
+The following are pending:
+
+- the routed block and every view above except the SDC,
+- a passing sign-off run,
+- the measured cell area, which replaces the estimate that sizes the outline,
+- measured power and IR drop, which replace the current estimate behind the M7 strap widths,
+- the length and polarity of each scan chain,

@@ -1,0 +1,415 @@
+Eriskay-ESW interface
+=====================
+
+Eriskay-ESW takes Ethernet frames on one 256-bit AXI4-Stream, looks each frame up in a hashed flow table and sends it to the uplink, to a function on the host side, or back through the block for another pass. This document gives what is seen at the ports and in the registers, exactly enough to verify the block from it. Sizes and pipeline are in the Eriskay-ESW specification.
+
+Ports
+-----
+
+All three streams follow AXI4-Stream. Byte ``n`` of a beat is ``tdata[8n+7:8n]``, and the first byte of a frame is byte 0 of its first beat. Every beat but the last has ``tkeep`` all ones, and the last has ``tkeep`` equal to ``2**k - 1`` for the ``k`` bytes it holds (1 to 32). Multi-byte fields of a frame are in network order, first byte most significant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``mac_clk``
+     - in
+     - 1
+     -
+     - MAC clock, 390.625 MHz, asynchronous to ``core_clk``
+   * - ``mac_rst_n``
+     - in
+     - 1
+     - async
+     - MAC reset, active low
+   * - ``in_tvalid``
+     - in
+     - 1
+     - core
+     - ingress beat valid
+   * - ``in_tready``
+     - out
+     - 1
+     - core
+     - ingress ready
+   * - ``in_tdata``
+     - in
+     - 256
+     - core
+     - ingress data
+   * - ``in_tkeep``
+     - in
+     - 32
+     - core
+     - ingress byte enables
+   * - ``in_tlast``
+     - in
+     - 1
+     - core
+     - last beat of a frame
+   * - ``in_tuser``
+     - in
+     - 21
+     - core
+     - frame attributes, read on the first beat only (below)
+   * - ``host_tvalid``
+     - out
+     - 1
+     - core
+     - host egress beat valid
+   * - ``host_tready``
+     - in
+     - 1
+     - core
+     - host egress ready
+   * - ``host_tdata``, ``host_tkeep``, ``host_tlast``
+     - out
+     - 256, 32, 1
+     - core
+     - host egress beat
+   * - ``host_tuser``
+     - out
+     - 8
+     - core
+     - destination and flags, constant over a frame (below)
+   * - ``up_tvalid``
+     - out
+     - 1
+     - mac
+     - uplink egress beat valid
+   * - ``up_tready``
+     - in
+     - 1
+     - mac
+     - uplink egress ready
+   * - ``up_tdata``, ``up_tkeep``, ``up_tlast``
+     - out
+     - 256, 32, 1
+     - mac
+     - uplink egress beat
+   * - ``up_tuser``
+     - out
+     - 1
+     - mac
+     - frame cut short by a reset; the MAC discards it
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - both
+     - scan chain ends; ``scan_out`` is 0 until the chains are stitched
+
+``in_tuser`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 5:0
+     - source function
+   * - 6
+     - origin: 1 for wire receive, 0 for host transmit
+   * - 20:7
+     - frame length in bytes
+
+``host_tuser`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 5:0
+     - destination function
+   * - 6
+     - completion of a configuration frame
+   * - 7
+     - exception: the frame went to the exception function
+
+Frames are 64 to 9,600 bytes. A frame of one beat (32 bytes or less) is accepted and sent to the exception function. The length in ``in_tuser`` is used only to reserve recirculation space. A frame whose beats hold a different length is otherwise forwarded as received.
+
+Every port is registered inside the block. ``in_tready`` and ``host_tvalid`` are register outputs gated by ``core_rst_n``, and ``up_tvalid`` is a register output gated by the MAC side's reset. ``host_tready`` and ``up_tready`` reach the pipeline only through registered enables, and a skid stage on each ready path absorbs the beat that is already on its way.
+
+Frame processing
+----------------
+
+Parsing
+~~~~~~~
+
+The parser reads the first three beats of a frame.
+
+- Destination MAC address: bytes 0 to 5.
+- Tags: a TPID of 0x8100 or 0x88A8 at byte 12 starts an outer tag, whose VLAN ID is the low 12 bits of bytes 14 and 15. A second such TPID at byte 16 starts an inner tag (bytes 18 and 19). Further tags are not parsed. The tag count is 0, 1 or 2, and the EtherType follows the last tag at byte 12, 16 or 20.
+- An absent tag is keyed as VLAN ID 0xFFF, which 802.1Q reserves, so an untagged frame never matches an entry for a tagged one.
+- IPv4 (EtherType 0x0800): the IP header starts after the EtherType. The protocol is its byte 9. The header length is ``IHL`` times 4 bytes, from the low nibble of its byte 0.
+- IPv6 (EtherType 0x86DD): the next header is its byte 6, and the header is 40 bytes. Extension headers are not parsed.
+- L4 destination port: bytes 2 and 3 after the IP header, taken only when the protocol is 6 (TCP) or 17 (UDP), for IPv4 also only when ``IHL`` is 5 or more and the fragment offset (low 13 bits of bytes 6 and 7) is zero, and only when both bytes lie within the frame. Otherwise the port is keyed as 0.
+- Non-IP frames have IP version code 0 and protocol 0. The port lies at byte 36 to 85, in beat 1 or 2, and never straddles two beats.
+
+Key
+~~~
+
+The key is 105 bits. Each function has a key mask of eight bits, one for each field. A field whose mask bit is 0 is zero in the key.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key bits
+     - field
+     - mask bit
+   * - 5:0
+     - source function
+     - 0
+   * - 6
+     - origin
+     - 1
+   * - 54:7
+     - destination MAC address (byte 0 in bits 54:47)
+     - 2
+   * - 66:55
+     - outer VLAN ID (0xFFF when absent)
+     - 3
+   * - 78:67
+     - inner VLAN ID (0xFFF when absent)
+     - 4
+   * - 80:79
+     - IP version code: 0 none, 1 IPv4, 2 IPv6
+     - 5
+   * - 88:81
+     - IP protocol or IPv6 next header
+     - 6
+   * - 104:89
+     - L4 destination port
+     - 7
+
+Flow table
+~~~~~~~~~~
+
+The table has ``SUBTABLES`` subtables (a parameter of ``esw``, 1 to 3, default 2), each of 256 buckets of two 128-bit entries, so 512 entries a subtable. Subtable ``s`` is indexed by the hash ``h_s`` of the masked key ``K``. The key is cut into fourteen bytes, ``c_i = K[8i+7:8i]`` for ``i`` 0 to 12 and ``c_13 = {7'b0, K[104]}``, and
+
+``h_s = c_0 ^ rotl8(c_1, s) ^ rotl8(c_2, 2s mod 8) ^ ... ^ rotl8(c_13, 13s mod 8)``
+
+where ``rotl8(c, r)`` rotates the byte ``c`` left by ``r`` bits. So ``h_0`` is the plain XOR of the fourteen bytes.
+
+An entry is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry bits
+     - field
+   * - 104:0
+     - key, with the masked fields zero
+   * - 105
+     - valid
+   * - 127:106
+     - action (below)
+
+A bucket is 256 bits, way 0 in bits 127:0 and way 1 in bits 255:128. An entry matches when it is valid and its key equals the masked key in all 105 bits. Of the matching entries, subtable 0 way 0 wins, then subtable 0 way 1, then subtable 1 way 0, and so on. With no match, the source function's default action applies.
+
+Action
+~~~~~~
+
+An action is 22 bits, in an entry and in a default-action register alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - destination kind: 0 uplink, 1 peer function, 2 loopback, 3 exception
+   * - 7:2
+     - peer function
+   * - 9:8
+     - VLAN operation: 0 none, 1 push, 2 pop, 3 rewrite
+   * - 21:10
+     - VLAN ID
+
+Destination
+~~~~~~~~~~~
+
+The first rule that applies sends the frame:
+
+#. A configuration frame that is executed (below) goes to host egress, to its source function, with the completion flag, unchanged.
+#. A frame of one beat, a frame read back from recirculation with its overrun flag, an action of kind 3, a push onto a frame with two tags, and a loopback that can't be admitted, go to host egress, to the exception function, with the exception flag, unchanged.
+#. Kind 0 goes to the uplink, kind 1 to host egress with the peer function as destination, kind 2 into recirculation. The VLAN operation is applied on the way.
+
+A loopback is admitted when the frame has made fewer than two extra passes, a descriptor of 32 is free, and the recirculation buffer (512 beats of 32 bytes) has room for ``ceil(L / 32)`` beats, where ``L`` is the ``in_tuser`` length, plus 4 for a push or minus 4 for a pop of a tagged frame. That space is reserved as the frame is admitted and freed when it has been read out. A frame that runs past its reservation has the excess dropped, and comes back with an overrun flag that sends it to the exception function. A frame read back from recirculation keeps its source function and origin, and counts one more pass. The arbiter takes a stored frame only once its last beat is stored, and then before the next ingress frame.
+
+While the MAC side's reset handshake runs (below), frames for the uplink are discarded whole and counted.
+
+VLAN operations
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - 0 tags
+     - 1 tag
+     - 2 tags
+   * - push
+     - inserts 0x8100 and a TCI of the VLAN ID (PCP and DEI 0) at byte 12
+     - the same, in front of the tag
+     - exception function, unchanged
+   * - pop
+     - unchanged
+     - removes bytes 12 to 15
+     - removes bytes 12 to 15
+   * - rewrite
+     - unchanged
+     - replaces the low 12 bits of bytes 14 and 15
+     - replaces the low 12 bits of bytes 14 and 15
+
+A push makes the frame 4 bytes longer, and one beat longer when its last beat held more than 28 bytes. A pop makes it 4 bytes shorter, and one beat shorter when its last beat held 4 bytes or fewer.
+
+Ordering
+~~~~~~~~
+
+Frames leave each egress in the order in which their first beats passed the arbiter. Frames on different egresses are not ordered with each other. Ingress and recirculation frames meet only at the arbiter, which switches at frame boundaries and prefers a complete stored frame.
+
+Latency
+~~~~~~~
+
+With the block idle and both egresses ready, the first beat of a frame leaves host egress 10 core cycles after it was transferred on ingress, and leaves the uplink at most 20 core cycles after, counted from transfer edge to transfer edge. The first beat of a popped frame needs the first four bytes of its second beat, so a gap on ingress between those two beats delays it. A frame never waits for its own last beat, except in recirculation.
+
+Throughput
+~~~~~~~~~~
+
+The pipeline takes one beat per cycle with a new frame at most every two cycles. It stalls as a whole when host egress is not ready, when the uplink FIFO (64 beats) is full, and for one cycle for each push whose last beat held more than 28 bytes, which makes the frame one beat longer. A pop that meets an ingress gap inside its frame runs one beat behind for the rest of that frame, and can then need one such cycle too. Ingress also waits for one cycle after a frame of one beat, and while a stored frame is taken.
+
+Configuration
+-------------
+
+A configuration frame is untagged and has EtherType 0x88B5 at byte 12. It is executed only when its origin is host transmit and its source function equals the administrative function. Any other frame with this EtherType is ordinary traffic.
+
+Beat 0 is the header, whose bytes 14 to 31 are reserved. Each following beat is a record when its ``tkeep`` is all ones. A last beat with fewer bytes is not executed. Records are executed in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode (bits 7:0)
+     - record
+     - fields
+   * - 0x00
+     - no operation
+     -
+   * - 0x01
+     - bucket write
+     - subtable in bits 15:8, bucket index in bits 23:16; the next beat is the whole bucket, written as it stands. A subtable of ``SUBTABLES`` or more writes nothing, and its data beat is still taken.
+   * - 0x02
+     - key mask
+     - function in bits 13:8, mask in bits 23:16
+   * - 0x03
+     - default action
+     - function in bits 13:8, action in bits 53:32
+   * - 0x04
+     - exception function
+     - function in bits 13:8
+   * - 0x05
+     - administrative function
+     - function in bits 13:8
+
+Other opcodes write nothing. A bucket write whose data beat is not a full beat writes nothing.
+
+The completion is the configuration frame itself, sent on host egress to its source function with the completion flag. Bytes 14 and 15 of its first beat are replaced by the count of uplink frames discarded since the last core reset, which saturates at 65,535.
+
+A record applies to every frame whose first beat passes the arbiter after the configuration frame, including a later configuration frame, and to none before it. So a change of the administrative function decides whether the next configuration frame runs, and a change of the exception function applies to the frame directly behind.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - count
+     - width
+     - reset value
+   * - key mask
+     - one for each of 64 functions
+     - 8
+     - 0xFF (every field keyed)
+   * - default action
+     - one for each of 64 functions
+     - 22
+     - 0 (uplink, no VLAN operation)
+   * - exception function
+     - 1
+     - 6
+     - 0
+   * - administrative function
+     - 1
+     - 6
+     - 0
+   * - uplink discard count
+     - 1
+     - 16
+     - 0
+   * - flow table buckets
+     - ``256 * SUBTABLES``
+     - 256
+     - 0 (cleared after each core reset)
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two records in one frame, or in successive frames, write one register or bucket
+     - the later record's value stays
+   * - a bucket write and a lookup of that bucket
+     - the lookup sees the write if its frame is behind the configuration frame, else the old bucket; they never use the SRAM in one cycle
+   * - an ingress frame and a complete stored frame at a frame boundary
+     - the stored frame goes first
+   * - frames for host egress from different sources (peer, exception, completion)
+     - pipeline order
+   * - recirculation write and read
+     - alternate cycles, two beats at a time, with no effect on order
+   * - uplink frames while the uplink FIFO is full
+     - the pipeline stalls; nothing is dropped
+   * - a key that matches in several ways
+     - the fixed priority above
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released through a synchronizer in that domain. No port takes a transfer while the logic behind it is in reset. At power-on both resets must be asserted together for at least 16 cycles of ``mac_clk``, which clears the uplink FIFO's pointers. Later, each reset must last at least 4 cycles of its own clock.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``in_tready`` falls as the reset is asserted, so no beat is taken on the first edge of the reset. Frames in the pipeline and in recirculation are lost, ``host_tvalid`` falls (a frame in progress on host egress ends without ``tlast``), and every register returns to its reset value. After release the block clears all buckets, which takes 256 core cycles, and then raises ``in_tready``.
+
+On the uplink, the MAC side ends a frame it is sending with one more beat that has ``up_tlast`` and ``up_tuser[0]`` set (its ``up_tdata`` and ``up_tkeep`` are not specified), discards entries that it has not sent, and then acknowledges. Uplink writes resume with the next frame after the acknowledgement. Frames that were complete in the uplink FIFO may be lost.
+
+MAC reset alone
+~~~~~~~~~~~~~~~
+
+``up_tvalid`` falls as the reset is asserted. The uplink FIFO is emptied. The core side stops writing, and discards and counts frames for the uplink, the one in progress included, until the MAC side has left reset and acknowledged. Writing resumes with the next frame after that. Host egress and recirculation go on.
+
+Every delivered uplink frame with ``up_tuser[0]`` clear is whole and correct. Around a reset, frames for the uplink may be missing, and one may arrive cut short with ``up_tuser[0]`` set.

@@ -1,0 +1,469 @@
+Eriskay-ESW specification
+=========================
+
+Eriskay-ESW is the embedded function switch of a four-host 100 GbE SmartNIC. It takes wire receive and host transmit traffic on one 256-bit AXI4-Stream, looks each frame up in a hashed flow table, applies a VLAN push, pop or rewrite, and sends the frame to the uplink, to a function on the host side, or back through a recirculation buffer for another pass (hairpin loopback). It is one flat hardened block, top module ``esw``, on ASAP7 with the metal stack cut to M1 to M7. The pipeline runs on a 1.0 GHz core clock, and uplink traffic leaves on a 390.625 MHz MAC clock.
+
+Ports, frame formats, registers, reset behaviour and the outcome of requests that meet are specified in Eriskay-ESW interface and are not repeated here.
+
+Design
+------
+
+The block is laid out flat. At about 52,000 cells and eight macros a flat run places and routes quickly, and every timing path and the whole IR-drop budget stay at one level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - instance
+     - module
+     - function
+   * - ``u_core_reset``, ``u_mac_reset``
+     - ``esw_reset_sync``
+     - asynchronous assertion and two-stage synchronous release of ``core_rst_n`` and ``mac_rst_n``
+   * - ``u_ingress``
+     - ``esw_ingress``
+     - port register and skid, holds ``in_tready`` low during a core reset, while the flow table is cleared, and for one cycle after a one-beat frame
+   * - ``u_arbiter``
+     - ``esw_arbiter``
+     - chooses ingress or recirculation at frame boundaries, a complete stored frame first
+   * - ``u_parser``
+     - ``esw_parser``
+     - extracts destination MAC, up to two VLAN tags, EtherType, IP protocol and L4 destination port
+   * - ``u_lookup``
+     - ``esw_lookup``
+     - masks and hashes the key, reads one bucket in every subtable, compares the ways, selects by priority and applies the default action on a miss
+   * - ``u_config``
+     - ``esw_config``
+     - executes configuration frames and holds the per-function and global registers
+   * - ``u_delay_line``
+     - ``esw_delay_line``
+     - flop stages that carry beats from stage 1 to stage 7 while the lookup runs
+   * - ``u_editor``
+     - ``esw_editor``
+     - applies the VLAN operation according to the parsed tag count
+   * - ``u_dispatch``
+     - ``esw_dispatch``
+     - chooses the destination, reserves recirculation space and counts passes
+   * - ``u_recirc``
+     - ``esw_recirc``
+     - 16 KB recirculation buffer in two 256x256 SRAMs with 32 frame descriptors
+   * - ``u_host_egress``
+     - ``esw_host_egress``
+     - output register and skid of host egress
+   * - ``u_uplink_fifo``
+     - ``esw_uplink_fifo``
+     - 64-entry asynchronous FIFO to ``mac_clk`` with the reset handshake and MAC-side read-ahead
+
+Kit cells and macros are instantiated only in five wrappers: ``esw_sram_256x256`` (``fakeram7_256x256``), ``esw_regfile_64x64`` (``fakeregfile_64x64``), ``esw_clock_gate`` (``ICGx1_ASAP7_75t_L``), ``esw_sync`` (two-stage synchronizer) and ``esw_reset_sync``.
+
+The pipeline advances on one registered enable, ``advance``, which is computed a cycle ahead from the host egress skid, the uplink FIFO's almost-full flag and the editor's hold request. While it is low, every stage from the ingress output through the editor holds. Every frame therefore sees the same latency from its first beat to its action. Stage registers are clocked through clock gates enabled by ``advance``. SRAM read data are valid only in the cycle after the read. Every read is captured in that cycle even during a stall, and the stalled stage then takes the captured copy. Bubbles travel through the pipeline as invalid slots, and the pipeline never waits for ingress.
+
+Pipeline
+--------
+
+Edges are counted from E0, the edge at which the first ingress beat is transferred.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - edge
+     - register written
+     - unit
+   * - E0
+     - ingress port register
+     - ingress
+   * - E1
+     - arbiter output, which is parser stage 1 (beat 0)
+     - arbiter
+   * - E2
+     - header class, tag count, EtherType, IP version and protocol, and L4 offset, decoded from beat 0
+     - parser
+   * - E3
+     - L4 port when it lies in beat 1
+     - parser
+   * - E4
+     - L4 port when it lies in beat 2, key complete for every frame
+     - parser
+   * - E5
+     - masked key hashed, SRAM address sampled by every subtable, the frame's registers captured, configuration writes applied
+     - lookup, configuration
+   * - E6
+     - way compares and their actions
+     - lookup
+   * - E7
+     - priority select and miss default, action register, recirculation fit bits
+     - lookup
+   * - E8
+     - editor output, beat 0
+     - editor
+   * - E9
+     - host egress register, uplink FIFO entry and Gray write pointer, or recirculation write stage
+     - dispatch, host egress, uplink FIFO, recirculation
+   * - E10
+     - first host egress transfer
+     -
+
+A configuration record writes its register at the E5 edge of its own beat, and every frame captures all the registers it uses (key mask, default action, exception function, administrative function) at its own E5 edge. This gives the order stated in Eriskay-ESW interface, section Configuration.
+
+Latency
+~~~~~~~
+
+Latency runs from the transfer of the first ingress beat to the transfer of the first egress beat, for a frame that enters an idle block with every egress ready. The specification's bound is 20 core cycles.
+
+On host egress the first beat is transferred at E10, after 10 cycles.
+
+On the uplink the FIFO entry and the Gray write pointer are written at E9 (9.0 ns). The pointer is stable about 0.1 ns later, and at the worst phase of ``mac_clk`` it just misses a MAC edge. Four MAC edges follow (two synchronizer stages, the output register and the transfer), and the first beat is transferred at 9.0 + 0.1 + 4 x 2.56 = 19.3 ns, within 20 cycles with 0.7 ns to spare. This holds only with read-ahead. The MAC side reads the register files at the read pointer in every cycle, and the data are already read when the synchronized pointer shows a new entry. A read started after that would add a MAC cycle and give 22 cycles. A stage added before E9 must therefore be taken out elsewhere.
+
+A popped frame keeps this latency. Its first output beat needs the first four bytes of its second input beat, which the editor takes from stage 6 in the same cycle. Only a gap on ingress between the two beats delays it.
+
+Throughput
+~~~~~~~~~~
+
+The block carries 200 Gb/s of receive plus transmit traffic and a quarter more for hairpin passes, 250 Gb/s in all. On 256-bit beats that needs at least 0.98 GHz. The core clock of 1.0 GHz carries 256 Gb/s at one beat per cycle.
+
+The shortest frame (64 bytes) is two beats, and a new header arrives at most once every two cycles. The worst header (two VLAN tags and a 60-byte IPv4 header) puts the L4 port in beat 2. The key of a two-beat frame is then completed while the next frame's first beat is decoded. Fields are captured per frame, not per beat position. Because a one-beat frame would break the two-cycle spacing, ingress holds ``in_tready`` low for one cycle after it, and the frame goes to the exception function.
+
+Each flow-table SRAM is single ported, and a lookup reads it at most every other cycle. A bucket write uses the SRAM in the slot of its own data beat at E5. That slot never carries a first beat, so a write never meets a lookup read. The recirculation buffer is written and read on alternate cycles, two beats (512 bits) at a time, which gives one beat per cycle in each direction. The uplink drains one beat per MAC cycle, 0.39 beats per core cycle, which is more than the workload run's share of uplink beats. The causes of a stall are listed in Eriskay-ESW interface, section Throughput.
+
+Flow table
+----------
+
+Each subtable is one ``fakeram7_256x256`` of 256 buckets, and a bucket holds two 128-bit entries (105-bit key, valid bit and 22-bit action). The key, hash, entry format and priority are given in Eriskay-ESW interface, section Flow table. A lookup reads one bucket in every subtable at E5, compares every way at E6 and selects at E7. The macros have no bit mask, so a configuration write replaces a whole bucket. After each core reset every bucket is cleared, all subtables in parallel, in 256 cycles before ``in_tready`` rises.
+
+The parameter ``SUBTABLES`` sets the number of subtables. It changes the entry count, the macro count, the width of the priority select and, through the outline rule, the die size. Throughput and latency stay the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SUBTABLES``
+     - entries
+     - flow-table macros
+     - ways compared
+     - macros in the block
+   * - 1
+     - 512
+     - 1
+     - 2
+     - 7
+   * - 2 (default)
+     - 1,024
+     - 2
+     - 4
+     - 8
+   * - 3
+     - 1,536
+     - 3
+     - 6
+     - 9
+
+The kit's behavioural model of ``fakeram7_256x256`` ORs each write into the old word, and that of ``fakeregfile_64x64`` has other ports than its LEF. Every simulation therefore uses the project's own models in ``tb/macros``, which write plainly, carry the LEF's pin names and give unknown read data in a cycle that follows no read.
+
+Recirculation
+-------------
+
+The recirculation buffer holds 512 beats of 32 bytes (16 KB) in two ``fakeram7_256x256``, each with its own address. Beats alternate between the two macros in stream order, so a frame may start in either and a frame with an odd number of beats wastes no read slot. The buffer is written and read on alternate cycles, two beats at a time, and a stored frame can be read while others are written.
+
+Admission follows the rule in Eriskay-ESW interface, section Destination. The lookup samples the free space and descriptor count in the cycle ending at the frame's E7 edge, and dispatch reserves the frame's beats in the cycle ending at its E8 edge. Frames are at least two cycles apart, and the next frame's sample sees the reservation. The largest frame with a push (9,604 bytes) needs 301 beats and always fits an empty buffer. Reserved space is freed as the frame is read out. Beats past a frame's reservation are dropped, and the frame is flagged as overrun.
+
+The buffer cannot deadlock the pipeline. A frame is admitted only with its whole length reserved. Its writes are never refused, and dispatch never waits for the buffer. The arbiter takes a stored frame only once all of it is stored, and then reads one beat per cycle whenever the pipeline advances. The pipeline itself waits only for host egress, the uplink FIFO and the editor's one-cycle holds, none of which depends on the buffer. Because a frame makes at most two extra passes, the arbiter's preference for stored frames holds off ingress only until the stored frames have drained.
+
+Clocks, resets and crossings
+----------------------------
+
+All logic runs on ``core_clk`` except the uplink FIFO's read side and the ``up_*`` port, which run on ``mac_clk``. The two clocks are asynchronous.
+
+Each reset is asserted asynchronously and released through ``esw_reset_sync`` in its own domain. Control registers take a synchronous reset from the synchronized reset, because ASAP7's scan flops have no asynchronous reset. Only the two reset synchronizers use asynchronous flops, and they stay out of the scan chains. Datapath registers have no reset. ``in_tready`` and ``host_tvalid`` are their registers gated by the raw ``core_rst_n``, and ``up_tvalid`` is its register gated by the MAC reset synchronizer's output. No transfer is therefore offered or taken on the first edge of a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - crossing
+     - from
+     - to
+     - scheme
+   * - Gray write pointer, 7 bits
+     - ``core_clk``
+     - ``mac_clk``
+     - two-stage synchronizer (``esw_sync``)
+   * - Gray read pointer, 7 bits
+     - ``mac_clk``
+     - ``core_clk``
+     - two-stage synchronizer
+   * - ``tdata`` in the four register files
+     - ``core_clk``
+     - ``mac_clk``
+     - written and read on separate clocks inside the macros, read only behind the synchronized write pointer
+   * - ``tlast`` and end-byte count, 64 x 6 flop array
+     - ``core_clk``
+     - ``mac_clk``
+     - qualified crossing, read only behind the synchronized write pointer
+   * - reset handshake (each side's reset state, acknowledge)
+     - both
+     - both
+     - two-stage synchronizers
+   * - ``core_rst_n``, ``mac_rst_n``
+     - outside
+     - own domain
+     - reset synchronizer
+
+In ``func`` every path between the two clocks is bounded by a maximum delay of one ``core_clk`` period (1.0 ns), the shorter period, and is never cut by a full false path or clock group. The bound keeps the bits of a Gray pointer within one write cycle of each other, and lets a flop-array entry settle long before the synchronized pointer that qualifies it can be seen. Each reset input is bounded by one period of its own clock, so every flop of its synchronizer sees an assertion in the same cycle. ``core_rst_n`` also reaches ``in_tready`` and ``host_tvalid`` through one gate each, which the same bound covers. In ``shift`` each of these bounds is one shift period.
+
+The Gray pointers are never cleared by one domain's reset alone, because a pointer that jumps while the other side samples it can be read as any value. The handshake runs as follows:
+
+#. The writer halts on its own reset or on seeing the MAC side in reset. While halted it discards uplink frames whole, the one in progress included, and counts them.
+#. The reader, once out of reset, closes a frame it has started with one more beat that has ``up_tlast`` and ``up_tuser`` set.
+#. The reader sets its read pointer to the synchronized write pointer and acknowledges.
+#. Writing resumes with the next frame after the acknowledgement has been seen and the read pointer has settled.
+
+Modes and constraints
+---------------------
+
+The block has two modes. In ``func`` the block operates with ``scan_en`` held at 0. In ``shift`` the scan chains shift with ``scan_en`` held at 1 and both clocks at the shift period below. Constraints are written by mode in ``constraints/func.sdc`` and ``constraints/shift.sdc``, in ps and fF, and arranged by clock and interface. Setup is checked at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast corners, with 5% on-chip variation derates, early and late, on cells and nets. The SRAM macros have a typical timing view only and take 10% instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - ``func``
+     - 1.000 ns
+     - 30 ps
+     - 10 ps
+   * - ``mac_clk``
+     - ``func``
+     - 2.560 ns
+     - 75 ps
+     - 10 ps
+   * - both
+     - ``shift``
+     - 10 ns
+     - 30 ps
+     - 10 ps
+
+The budgets below are the delays outside the block, both directions, counted from the mean clock arrival at the port registers. Minimum delays are 0. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - mode
+     - budget
+   * - ingress
+     - ``in_*``
+     - ``core_clk``
+     - ``func``
+     - 400 ps
+   * - host egress
+     - ``host_*``
+     - ``core_clk``
+     - ``func``
+     - 500 ps
+   * - uplink egress
+     - ``up_*``
+     - ``mac_clk``
+     - ``func``
+     - 900 ps
+   * - every port
+     - ``*``
+     - both
+     - ``shift``
+     - 2.0 ns
+
+``scan_en`` is set by case analysis in each mode. In ``func``, ``scan_in`` and ``scan_out`` carry no function and are timed against both clocks with the ingress budget.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 1.4:1 rectangle, wider than tall, around a core margin of four rows (1.08 um). The core is sized so that standard cells after scan replacement and the macros fill 50% of it::
+
+   A_core = (A_cells + A_macros) / 0.5
+   (1.4 x H - 2 x m) x (H - 2 x m) = A_core,  W = 1.4 x H
+
+``H`` and ``W`` are the die height and width and ``m`` is the margin. The figures come from the first synthesis, with scan flops in place of plain flops. Until then ``A_cells`` is an estimate of 7,400 um2. The macros take 12,110 um2 (four ``fakeram7_256x256`` of 33.25 x 84 um and four ``fakeregfile_64x64`` of 8.36 x 28 um). With these figures ``A_core`` is about 39,000 um2, the core about 234 x 167 um and the die about 236 x 169 um. These sizes are estimates to be replaced by the synthesized area, and every position below is given for them.
+
+Reserved M7 bands
+~~~~~~~~~~~~~~~~~
+
+M7 runs vertically. The chip top reserves a third of the block's M7 tracks in three bands, each one ninth of the die width. The bands are evenly spaced, and the four free spans are each one sixth of the width. M7 routing blockages cover the bands over the full die height, and no block shape, strap or pin lies in them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - share of the die width
+     - x at a 236 um die (um)
+   * - 1
+     - 1/6 to 5/18
+     - 39.4 to 65.6
+   * - 2
+     - 4/9 to 5/9
+     - 105.0 to 131.3
+   * - 3
+     - 13/18 to 5/6
+     - 170.7 to 196.9
+
+Macros
+~~~~~~
+
+Macros sit flush with the core edge, and every macro stands in a facing pair whose pin edges meet across a channel. Both macro types have their pins on one long edge on M4. The west macro of a pair is mirrored about the y axis and the east one is unrotated. Neither is rotated, because M4 must keep its direction. Soft placement blockages 10 um deep keep the channel mouths free.
+
+The four ``fakeram7_256x256`` stand along the north edge. The recirculation pair stands to the west, above the arbiter, with its controller in its channel. The flow-table pair stands east of it, above the parser, with hash, compare and select in its channel. Each channel is 12 um wide and must lie in a free span, because its signals leave vertically on M3, M5 and M7. The macro bodies use no metal above M4 and may lie under a band. The two channels stand symmetrically about the middle of the die, 88.5 um apart (two macro widths, one channel and a 10 um gap between the pairs). Both then lie in their free spans when the die is at least 226 um wide. The four ``fakeregfile_64x64`` form two pairs on the south edge, with a 10 um channel centred in each of the two eastern free spans, beside the ``up_*`` pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - macros
+     - master
+     - x at a 236 um die (um)
+     - channel (um)
+   * - ``u_recirc``, west pair
+     - ``fakeram7_256x256``
+     - 34.7 to 67.9 and 79.9 to 113.2
+     - 67.9 to 79.9
+   * - ``u_lookup``, middle pair
+     - ``fakeram7_256x256``
+     - 123.2 to 156.4 and 168.4 to 201.7
+     - 156.4 to 168.4
+   * - ``u_uplink_fifo``, two south pairs
+     - ``fakeregfile_64x64``
+     - 137.6 to 146.0 and 156.0 to 164.3, 203.2 to 211.6 and 221.6 to 230.0
+     - 146.0 to 156.0, 211.6 to 221.6
+
+The SRAMs need 50 ps of hold at every corner (an estimate from the abstract timing models), and each channel must also hold about five hold buffers for each SRAM input. The ingress register and arbiter sit at the west edge, the delay line runs west to east in the southern half beside the parser and lookup, and the editor, dispatch and host egress take the east. The floorplan is scripted for the default of two subtables.
+
+Pins
+~~~~
+
+Pins are spread evenly along their edge and kept 4 um from the corners. On the west and east edges they alternate between M4 and M6, and ``core_clk`` and ``core_rst_n`` stand in the middle of the west edge. On the south edge the uplink pins lie in the two eastern free spans, each half of the word beside its register files, with ``mac_clk`` and ``mac_rst_n`` in the western of the two. On the north edge ``scan_en`` and ``scan_in`` lie in the westmost free span and ``scan_out`` in the eastmost, clear of the SRAMs and the bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - west
+     - ``in_*``, ``core_clk``, ``core_rst_n``
+     - 314
+     - M4, M6
+   * - east
+     - ``host_*``
+     - 299
+     - M4, M6
+   * - south
+     - ``up_*``, ``mac_clk``, ``mac_rst_n``
+     - 294
+     - M5
+   * - north
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - M5
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, and M7 straps in the free spans. Macro grids strap the SRAMs' M4 supply pins from M5. The connections between M6 and M7 use a via cut pitch that meets the V6 spacing rule. Under each band, where there is no M7 strap, current reaches the rails through M6 from both sides.
+
+With nothing above M7, the chip reaches the block's M7 straps only where its own M7 continues them, at the north and south edges. Each strap therefore runs the full die height and is fed at both ends, and the drop along it is the largest term. For a rail that draws a current ``I`` evenly from straps of total width ``W`` and length ``L``, fed at both ends, the largest drop is::
+
+   V = I x R_s x L / (8 x W)
+
+``R_s`` is 0.401 ohm/sq for M7 (12.53 ohm/um at its 0.032 um minimum width in the kit's RC settings). The drop check runs at the typical corner (0.70 V), so the 3% limit per rail is 21 mV. The current is estimated at about 100 mA per rail, with 6 mW for each 256x256 macro and 1.5 mW for each 1R1W macro (estimates), and is replaced by the workload's power once that is measured. With ``L`` the die height of about 169 um::
+
+   W = 0.100 A x 0.401 ohm/sq x 169 um / (8 x 0.021 V) = 40.3 um
+
+of M7 for each rail. At the widest M7 width of 0.544 um that is 75 straps a rail, placed as 19 pairs of VDD and VSS straps in each free span, which gives 41.3 um a rail. The free spans hold about 155 um of M7 inside the core, and the two rails take 53% of it. Signals have the rest. The high-power SRAMs stand at the north edge, close to the feed points.
+
+Each M7 strap has a supply pin at each end, on the north and south die edges. The drop check is fed at these pins and never along the whole strap, because a grid fed along every strap shows a far smaller drop than the chip gives.
+
+Scan and clock gating
+---------------------
+
+Flops are replaced by scan flops after the floorplan and stitched by location after global placement into sixteen chains, from ``scan_in[i]`` to ``scan_out[i]``. No chain mixes clock domains. Each domain gets at least one chain and otherwise a share in proportion to its flops. A domain's flops are cut into upright stripes of equal count, one for each chain, and each chain runs south and back north, so both its ends lie near the scan pins. No chain ends on the first stage of a synchronizer, because that output would reach ``scan_out`` unsynchronized. ``SDFHx1`` has only an inverted output, and the chains invert.
+
+Every register bank with an enable is clocked through ``esw_clock_gate``, one gate for a bank of up to a few hundred flops, and ``scan_en`` drives the gate's test enable. A register loaded in every cycle has no gate.
+
+Threshold voltages
+------------------
+
+LVT is the main threshold voltage, and flops, clock gates and clock buffers use it. SLVT is used only on failing paths and stays at or below 25% of cells.
+
+Technology
+----------
+
+The seven-layer technology is derived by ``flow/technology.tcl`` from the installed ASAP7 platform into the build folder (``make platform``). It removes M8, M9, V7 and V8 and nothing else: their layers and vias in the technology LEF, their RC settings and tracks, and their entries in the layout viewer's layer maps. Every other file is used unchanged, and the kit's DRC and LVS decks apply as they stand. Signals route on M2 to M7, and M7 is also the top supply layer.
+
+Verification
+------------
+
+A reference model (``model/esw_model.sv``) predicts every egress frame from the ingress frames and the configuration. The self-checking top-level testbench (``tb/esw_tb.sv``) is written from Eriskay-ESW interface, checks both egresses against the model, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. A run is chosen by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - ``workload``
+     - sustained two-beat frames to host, uplink and recirculation, measuring parser throughput
+   * - ``latency``
+     - idle-block latency of frames without a VLAN operation, with the L4 port in beat 1 and in beat 2
+   * - ``uplink``
+     - uplink frames of every length modulo 32, random and held ``up_tready``, a full FIFO, frames up to 9,600 bytes
+   * - ``vlan``
+     - each VLAN operation on zero, one and two tags to each destination, back-to-back pushed and popped frames at every length modulo 32, an untagged frame against a tagged entry, the latency of a popped frame on host egress
+   * - ``records``
+     - each configuration record ahead of and behind the frames that use it, administrative function changes, bucket rewrites to invalid, priority across subtables and ways, malformed records
+   * - ``recirc``
+     - the pass limit, a reservation that cannot fit, overrun frames, more than 16 KB of looped frames, throughput of looped three-beat frames
+   * - ``core_reset``
+     - core reset alone in mid-traffic, asserted at eight phases of the cycle with a beat offered, a frame offered in the first cycle after release
+   * - ``mac_reset``
+     - MAC reset alone in mid-traffic, short and long, with ``up_tready`` high from the first cycle after release, and the discard count
+   * - ``stalls``
+     - host egress stalls of one to four cycles at every spacing, back-to-back one-beat frames, a full uplink FIFO with host traffic behind
+   * - ``random``
+     - random tables, frames, stalls and configuration changes
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 46 12
+
+   * - figure
+     - run
+     - definition
+     - target
+   * - ``parser_beats_per_kcycle``
+     - ``workload``
+     - beats taken by the parser per 1,000 core cycles over a steady window of at least 10,000 cycles, with two-beat frames always offered, every egress ready, no VLAN push, at most a quarter of beats to the uplink and a quarter of frames looped once
+     - 1000
+   * - ``latency_cycles``
+     - ``latency``
+     - worst first-beat latency over both egresses, from transfer edge to transfer edge in core cycles rounded up, over frames with the L4 port in beat 1 and in beat 2 and over many phases of ``mac_clk``
+     - 20 at most
+
+The workload run does not print ``latency_cycles``, and it gives the activity for the power and drop checks.
+
+The sign-off command, configured in ``signoff/esw.toml``, checks the testbench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow and fast corners with extracted parasitics, port budgets and skew, slew, capacitance and fanout, placement, routing, the power grid and static IR drop, and DRC and LVS. The project's own scripts cover the rest:
+
+- a scan shift simulation through every chain,
+- a four-state simulation in which no control output is unknown after reset,
+- a check that the GDS has no shape on M8, M9, V7 or V8 (GDS layers 80, 90, 75 and 85),
+- a report of the M7 track share taken by the grid, by signals and by the bands, showing no block shape inside a band,
+- the SLVT share,
+- a check, run in CI on the placed design, of utilization, keep-outs, channels outside the bands, pin edges, macro orientation, scan chains and routing layers.
+
+CI runs the lock, design and testbench checks with mutants and later coverage, the flow through global placement, equivalence of that flow's last netlist with the RTL, and the early sign-off check on the placed design. ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the sign-off command and the scripts above, outside CI. The Makefile so far reaches placement, and this target is not yet in place. The block is signed off when one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss is listed with its figure in ``signoff/pending``. Results of the runs are kept in ``runs/``. Figures that rest on the abstract SRAM models are estimates.

@@ -35,10 +35,12 @@ module esw_ingress (
   wire         port_clock;
   wire         skid_clock;
 
-  // the raw reset drops ready at once, so no beat is taken on the first edge of a reset
+  // The raw reset drops ready at the port at once, so no beat is taken on the first edge of a
+  // reset. Inside, the ready register stands for it: the synchronized reset clears every control
+  // register on that edge, and the raw reset then reaches no register.
   assign in_tready = ready & core_rst_n;
 
-  assign transfer = in_tvalid & in_tready;
+  assign transfer = in_tvalid & ready;
   assign single_beat = transfer & ~in_frame & in_tlast;
   assign input_beat = {in_tuser, in_tlast, in_tkeep, in_tdata};
 

@@ -1,0 +1,177 @@
+include tools/tools.mk
+
+DESIGN_NAME := esw
+NUM_CORES ?= 4
+FLOW_VARIANT ?= base
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+PLATFORM_DIR := $(CURDIR)/build/platform/asap7_m7
+PLATFORM_STAMP := $(PLATFORM_DIR)/platform.sha256
+WORK := $(CURDIR)/build/flow
+RESULTS := $(WORK)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+REPORTS := $(WORK)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+LOGS := $(WORK)/logs/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC ?= constraints/func.sdc
+
+# libraries: slow corner and low threshold voltage for synthesis
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LIB_FILES = \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+MACRO_LIB_FILES = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_64x64.lib
+SYNTH_LEF_FILES = \
+	$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# flops without a scan twin, falling-edge flops, latches, and clock gates other than the placed ones
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* ICG*
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(OPENROAD_EXE) \
+	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	RTL_FILES='$(addprefix $(CURDIR)/,$(RTL_FILES))' \
+	FUNC_SDC=$(abspath $(FUNC_SDC))
+
+.PHONY: all platform synth floorplan place cts grt route gds views ci-flow picture congestion clean-flow
+
+all: place
+
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+
+platform:
+	tclsh flow/technology.tcl $(KIT_DIR) $(PLATFORM_DIR)
+
+$(PLATFORM_STAMP): flow/technology.tcl $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/setRC.tcl \
+		$(KIT_DIR)/openRoad/make_tracks.tcl $(KIT_DIR)/KLayout/asap7.lyt $(KIT_DIR)/KLayout/asap7.lyp
+	tclsh flow/technology.tcl $(KIT_DIR) $(PLATFORM_DIR)
+
+# synthesis
+synth: $(RESULTS)/1_2_yosys.v
+
+$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc &: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(RESULTS)/synth_inputs.txt | $(PLATFORM_STAMP)
+	$(run_synthesis)
+
+# the file list and constraints named, so that naming others redoes synthesis
+$(RESULTS)/synth_inputs.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(RTL_FILES) $(FUNC_SDC)" | cmp -s - $@ || echo "$(RTL_FILES) $(FUNC_SDC)" > $@
+
+FORCE:
+
+# layout stages, each restarted only when its inputs change
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc flow/config.mk $(PLATFORM_STAMP)
+	$(FLOW) do-1_synth
+
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/bands.tcl flow/pins.tcl $(wildcard flow/scan_replace.tcl)
+	$(FLOW) do-2_1_floorplan do-2_floorplan.sdc
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl
+	$(FLOW) do-2_2_floorplan_macro
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
+	$(FLOW) do-2_3_floorplan_tapcell
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/supply_pins.tcl
+	$(FLOW) do-2_4_floorplan_pdn do-2_floorplan
+
+$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/2_floorplan.odb
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(wildcard flow/scan_stitch.tcl)
+	$(FLOW) do-3_3_place_gp
+
+$(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
+	$(FLOW) do-3_4_place_resized
+
+$(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_4_place_resized.odb
+	$(FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_5_place_dp.odb
+	$(FLOW) do-3_6_place_repair_timing
+
+# clock trees, then repair against the port budgets of the built trees
+$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc &: $(RESULTS)/3_6_place_repair_timing.odb flow/cts.tcl $(FUNC_SDC)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(FLOW) do-4_cts
+
+# global route with repair, judged before detailed routing starts
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
+	$(FLOW) do-5_1_grt
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and SPEF, then the GDS on the seven-layer technology
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_route.odb
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW) do-gds
+
+# block views for the chip top: Liberty of each corner in a session of its own, LEF, SDC and SPEF
+VIEWS := $(RESULTS)/views
+VIEW_FILES := $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib $(VIEWS)/$(DESIGN_NAME).lef \
+	$(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME).spef
+
+$(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME).lef &: $(RESULTS)/6_final.def flow/views.tcl
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW_CORNER=slow VIEW_LEF=1
+
+$(VIEWS)/$(DESIGN_NAME)_fast.lib: $(RESULTS)/6_final.def flow/views.tcl
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW_CORNER=fast
+
+$(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME).spef &: $(RESULTS)/6_final.def
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN_NAME).sdc
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_NAME).spef
+
+views: $(VIEW_FILES)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+place: $(RESULTS)/3_6_place_repair_timing.odb
+
+cts: $(RESULTS)/4_cts.odb
+
+grt: $(RESULTS)/5_1_grt.odb
+
+route: $(RESULTS)/5_route.odb
+
+gds: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+
+# what CI runs: synthesis to legal global placement, its checks, and the files for the early sign-off and equivalence
+ci-flow: $(RESULTS)/3_5_place_dp.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+
+# picture of a stage, as STAGE=3_5_place_dp
+STAGE ?= 3_5_place_dp
+# the final DEF is the flow's own, without routing blockages, and is not written again
+picture: $(RESULTS)/$(STAGE).odb
+	$(if $(filter 6_final,$(STAGE)),,$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/write_stage_def.tcl RUN_LOG_NAME_STEM=def_$(STAGE) STAGE=$(STAGE))
+	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$(PICTURE_EXE) RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$(STAGE) STAGE=$(STAGE)
+
+# trial global route of a placed stage, for its congestion
+congestion: $(RESULTS)/$(STAGE).odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(STAGE) STAGE=$(STAGE)
+
+clean-flow:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
+
+include tools/scan_shift.mk tools/eqcheck.mk
+include ci.mk

@@ -1,0 +1,33 @@
+# continuous integration: function, flow to placement, equivalence, early
+# sign-off, floorplan and scan targets, and the own checks on bad inputs
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+CI_STEPS = ci-function ci-flow equivalence ci-early ci-floorplan scan-shift scan-shift-bad ci-selftest
+
+.PHONY: ci $(filter ci-%,$(CI_STEPS))
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step NUM_CORES=8; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); echo "== $$step failed"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	$(SIGNOFF) run signoff/esw.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/esw.toml --early $(RESULTS)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+
+ci-floorplan: ci-flow
+	CHECK_DEF=$(RESULTS)/placed.def CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+ci-selftest:
+	bash scripts/selftest.sh

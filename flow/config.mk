@@ -1,0 +1,50 @@
+FLOW_SCRIPTS := $(dir $(DESIGN_CONFIG))
+
+export DESIGN_NAME = esw
+export DESIGN_NICKNAME = esw
+export PLATFORM = asap7
+
+# netlist and constraints come from the synthesis step of the project's Makefile
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(FUNC_SDC)
+
+# libraries: low threshold voltage first, super-low for repair only
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)pins.tcl
+export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_SCRIPTS)scan_replace.tcl)
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid
+export PDN_TCL = $(FLOW_SCRIPTS)pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)supply_pins.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_SCRIPTS)scan_stitch.tcl)
+
+# repair
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+# In ps, the libraries' unit. Hold after extraction came out about 4 ps worse at the
+# fast corner than the repair saw on global routes, and sign-off extracts afresh.
+export HOLD_SLACK_MARGIN = 10

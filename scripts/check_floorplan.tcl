@@ -1,0 +1,425 @@
+source [file join [file dirname [info script]] layout_common.tcl]
+
+proc pin_side {master} {
+  set total 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set total [expr { $total + ([$box xMin] + [$box xMax]) / 2.0 }]
+        incr count
+      }
+    }
+  }
+  if { $count == 0 } {
+    return ""
+  }
+  expr { $total / $count < [$master getWidth] / 2.0 ? "west" : "east" }
+}
+
+proc placed_pin_side {inst} {
+  set side [pin_side [$inst getMaster]]
+  if { [$inst getOrient] eq "MY" } {
+    set side [expr { $side eq "west" ? "east" : "west" }]
+  }
+  return $side
+}
+
+proc clock_port {block iterm} {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    if { $net eq "NULL" } {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set inputs {}
+    set clocks {}
+    foreach candidate [[$driver getInst] getITerms] {
+      if { ![$candidate isInputSignal] } {
+        continue
+      }
+      lappend inputs $candidate
+      if { [[$candidate getMTerm] getSigType] eq "CLOCK" || [[$candidate getMTerm] getName] eq "CLK" } {
+        lappend clocks $candidate
+      }
+    }
+    if { [llength $clocks] == 1 } {
+      set net [[lindex $clocks 0] getNet]
+    } elseif { [llength $inputs] == 1 } {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc flow_setting {config name} {
+  set value ""
+  set handle [open $config]
+  foreach line [split [read $handle] "\n"] {
+    if { [regexp "^\\s*(?:export\\s+)?$name\\s*\[:?\]?=\\s*(\\S*)\\s*$" $line -> found] } {
+      set value $found
+    }
+  }
+  close $handle
+  return $value
+}
+
+if { [catch {
+  set stage [setting CHECK_STAGE placed]
+  if { $stage ni {floorplan placed} } {
+    error "CHECK_STAGE is $stage, not floorplan or placed"
+  }
+  set block [load_layout [setting CHECK_DEF]]
+  set tech [[ord::get_db] getTech]
+  set units [$block getDefUnits]
+  set tolerance [expr { 0.01 * $units }]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  if { [$core dx] == 0 || [$core dy] == 0 } {
+    error "the DEF has no rows, so no core area"
+  }
+  set windows [band_windows $block]
+
+  puts "outline"
+  set ratio [expr { double([$die dx]) / [$die dy] }]
+  check [expr { abs($ratio / 1.4 - 1.0) <= 0.01 }] \
+    [format "die %.3f x %.3f um, width to height %.4f (1.4 within 1%%)" [microns $block [$die dx]] [microns $block [$die dy]] $ratio]
+
+  puts "utilization"
+  # Taps, fill and decap are left out. At the placed stage, repair and clock gates
+  # may add up to ten points above the 50% of the floorplan.
+  set cell_area 0.0
+  set macro_area 0.0
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isFiller] || [$master isEndCap] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} } {
+      continue
+    }
+    set area [expr { double([$master getWidth]) * [$master getHeight] / $units / $units }]
+    if { [$master isBlock] } {
+      set macro_area [expr { $macro_area + $area }]
+      lappend macros $inst
+    } else {
+      set cell_area [expr { $cell_area + $area }]
+    }
+  }
+  set core_area [expr { double([$core dx]) * [$core dy] / $units / $units }]
+  set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
+  set limits [expr { $stage eq "floorplan" ? {47.0 53.0} : {47.0 60.0} }]
+  check [expr { $utilization >= [lindex $limits 0] && $utilization <= [lindex $limits 1] }] \
+    [format "%s utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; window %s%%)" \
+       $stage $utilization $cell_area $macro_area $core_area [join $limits " to "]]
+
+  puts "macros"
+  set rams {}
+  set regfiles {}
+  foreach inst $macros {
+    switch -- [[$inst getMaster] getName] {
+      fakeram7_256x256 { lappend rams $inst }
+      fakeregfile_64x64 { lappend regfiles $inst }
+      default { check 0 "[$inst getName] is an unexpected macro [[$inst getMaster] getName]" }
+    }
+  }
+  set subtables [setting CHECK_SUBTABLES 2]
+  check [expr { [llength $rams] == 2 + $subtables }] "[llength $rams] fakeram7_256x256 (2 recirculation, $subtables flow table)"
+  check [expr { [llength $regfiles] == 4 }] "[llength $regfiles] fakeregfile_64x64"
+  foreach inst [concat $rams $regfiles] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    check [expr { [$inst getOrient] in {R0 MY} }] "$name orientation [$inst getOrient] (R0 or MY)"
+    if { [[$inst getMaster] getName] eq "fakeram7_256x256" } {
+      check [expr { abs([$box yMax] - [$core yMax]) <= $tolerance }] "$name flush with the north core edge"
+    } else {
+      check [expr { abs([$box yMin] - [$core yMin]) <= $tolerance }] "$name flush with the south core edge"
+      check [expr { [$box xMin] >= ([$die xMin] + [$die xMax]) / 2 }] "$name east of the middle"
+    }
+  }
+
+  # facing pairs
+  set recirculation {}
+  set lookup {}
+  foreach inst $rams {
+    if { [string match *recirc* [$inst getName]] } {
+      lappend recirculation $inst
+    } elseif { [string match *lookup* [$inst getName]] } {
+      lappend lookup $inst
+    }
+  }
+  check [expr { [llength $recirculation] == 2 && [llength $lookup] == $subtables }] \
+    "[llength $recirculation] recirculation and [llength $lookup] flow-table SRAMs found by name"
+  foreach {label pair} [list recirculation $recirculation "flow table" $lookup] {
+    if { [llength $pair] != 2 } {
+      continue
+    }
+    lassign [lsort -command {apply {{a b} {expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }}}} $pair] west east
+    set low [[$west getBBox] xMax]
+    set high [[$east getBBox] xMin]
+    check [expr { [placed_pin_side $west] eq "east" && [placed_pin_side $east] eq "west" }] "$label pair faces its channel"
+    check [expr { $high - $low >= 10.0 * $units }] [format "%s channel %.2f um wide" $label [microns $block [expr { $high - $low }]]]
+    check [expr { ![in_band $windows $low $high] }] [format "%s channel %.2f to %.2f um clear of the M7 bands" $label [microns $block $low] [microns $block $high]]
+  }
+  if { [llength $recirculation] == 2 && [llength $lookup] > 0 } {
+    set recirculation_east [tcl::mathfunc::max {*}[lmap inst $recirculation { [$inst getBBox] xMax }]]
+    set lookup_west [tcl::mathfunc::min {*}[lmap inst $lookup { [$inst getBBox] xMin }]]
+    check [expr { $recirculation_east < $lookup_west }] "recirculation pair west of the flow-table pair"
+  }
+
+  # channels and their mouths
+  set soft {}
+  foreach blockage [$block getBlockages] {
+    if { [$blockage isSoft] } {
+      lappend soft [$blockage getBBox]
+    }
+  }
+  foreach {edge group} [list north $rams south $regfiles] {
+    set sorted [lsort -command {apply {{a b} {expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }}}} $group]
+    if { [llength $sorted] > 0 } {
+      set gap [expr { [[[lindex $sorted 0] getBBox] xMin] - [$core xMin] }]
+      check [expr { $gap <= $tolerance || $gap >= 10.0 * $units }] [format "%s macros %.2f um from the west core edge (flush or 10 um)" $edge [microns $block $gap]]
+      set gap [expr { [$core xMax] - [[[lindex $sorted end] getBBox] xMax] }]
+      check [expr { $gap <= $tolerance || $gap >= 10.0 * $units }] [format "%s macros %.2f um from the east core edge (flush or 10 um)" $edge [microns $block $gap]]
+    }
+    foreach left [lrange $sorted 0 end-1] right [lrange $sorted 1 end] {
+      set low [[$left getBBox] xMax]
+      set high [[$right getBBox] xMin]
+      set label "channel [$left getName] to [$right getName]"
+      check [expr { $high - $low >= 10.0 * $units }] [format "%s %.2f um wide" $label [microns $block [expr { $high - $low }]]]
+      if { $edge eq "north" } {
+        set inner [expr { min([[$left getBBox] yMin], [[$right getBBox] yMin]) }]
+        set mouth [list $low [expr { $inner - 10 * $units }] $high $inner]
+      } else {
+        set inner [expr { max([[$left getBBox] yMax], [[$right getBBox] yMax]) }]
+        set mouth [list $low $inner $high [expr { $inner + 10 * $units }]]
+      }
+      set covered 0
+      foreach box $soft {
+        lassign $mouth x_min y_min x_max y_max
+        set overlap_x [expr { min($x_max, [$box xMax]) - max($x_min, [$box xMin]) }]
+        set overlap_y [expr { min($y_max, [$box yMax]) - max($y_min, [$box yMin]) }]
+        if { $overlap_y > 0 && 2 * $overlap_x >= $x_max - $x_min } {
+          set covered 1
+        }
+      }
+      check $covered "$label has a soft blockage at its mouth"
+    }
+  }
+
+  puts "M7 bands"
+  set blocked {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M7" } {
+      continue
+    }
+    set full [expr { [$box yMin] <= [$die yMin] + $tolerance && [$box yMax] >= [$die yMax] - $tolerance }]
+    check $full [format "M7 blockage at x %.3f to %.3f um spans the die height" [microns $block [$box xMin]] [microns $block [$box xMax]]]
+    lappend blocked [list [$box xMin] [$box xMax]]
+  }
+  set merged {}
+  foreach span [lsort -real -index 0 $blocked] {
+    lassign $span low high
+    if { [llength $merged] > 0 && $low <= [lindex $merged end 1] } {
+      lset merged end 1 [expr { max([lindex $merged end 1], $high) }]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  check [expr { [llength $merged] == 3 }] "[llength $merged] M7 blocked bands (3)"
+  foreach window $windows span $merged {
+    lassign $window low high
+    if { $span eq "" } {
+      check 0 [format "no M7 blockage for the band at %.3f to %.3f um" [microns $block $low] [microns $block $high]]
+      continue
+    }
+    if { $window eq "" } {
+      continue
+    }
+    lassign $span found_low found_high
+    check [expr { abs($found_low - $low) <= $tolerance && abs($found_high - $high) <= $tolerance }] \
+      [format "band at %.3f to %.3f um, a ninth of the die width at %.3f to %.3f um" \
+         [microns $block $found_low] [microns $block $found_high] [microns $block $low] [microns $block $high]]
+  }
+  set intruders {}
+  foreach shape [layer_shapes $block M7] {
+    lassign $shape kind owner x_min y_min x_max y_max
+    if { [in_band $windows $x_min $x_max] } {
+      lappend intruders "$kind $owner at x [format %.3f [microns $block $x_min]]"
+    }
+  }
+  check [expr { [llength $intruders] == 0 }] "no M7 shape inside a band ([llength $intruders] found[expr { [llength $intruders] ? ": [join [lrange $intruders 0 4] {, }]" : "" }])"
+
+  puts "pins"
+  set counts [dict create west 0 east 0 south 0 north 0]
+  set misplaced {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set name [$bterm getName]
+    if { [regexp {^(in_|core_clk$|core_rst_n$)} $name] } {
+      set edge west
+      set layers {M4 M6}
+    } elseif { [regexp {^host_} $name] } {
+      set edge east
+      set layers {M4 M6}
+    } elseif { [regexp {^(up_|mac_clk$|mac_rst_n$)} $name] } {
+      set edge south
+      set layers {M5}
+    } elseif { [regexp {^scan_} $name] } {
+      set edge north
+      set layers {M5}
+    } else {
+      lappend misplaced "$name has no edge"
+      continue
+    }
+    dict incr counts $edge
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+    if { [llength $boxes] == 0 } {
+      lappend misplaced "$name is not placed"
+    }
+    foreach box $boxes {
+      set layer [expr { [$box getTechLayer] eq "NULL" ? "none" : [[$box getTechLayer] getName] }]
+      switch $edge {
+        west { set touches [expr { abs([$box xMin] - [$die xMin]) <= $tolerance }] }
+        east { set touches [expr { abs([$box xMax] - [$die xMax]) <= $tolerance }] }
+        south { set touches [expr { abs([$box yMin] - [$die yMin]) <= $tolerance }] }
+        north { set touches [expr { abs([$box yMax] - [$die yMax]) <= $tolerance }] }
+      }
+      if { !$touches || $layer ni $layers } {
+        lappend misplaced "$name on $layer off the $edge edge or layers $layers"
+      }
+    }
+  }
+  dict for {edge count} $counts {
+    check [expr { $count > 0 }] "$count pins on the $edge edge"
+  }
+  foreach name [list core_clk core_rst_n mac_clk mac_rst_n scan_en in_tvalid in_tready host_tvalid host_tready up_tvalid up_tready] {
+    check [expr { [$block findBTerm $name] ne "NULL" }] "port $name present"
+  }
+  check [expr { [llength $misplaced] == 0 }] "every pin on its edge and layer ([llength $misplaced] misplaced[expr { [llength $misplaced] ? ": [join [lrange $misplaced 0 4] {, }]" : "" }])"
+
+  puts "scan chains"
+  if { $stage eq "floorplan" } {
+    note "chains are stitched after global placement, so none are read at the floorplan"
+  } else {
+    set chain_file [setting CHECK_CHAINS]
+    if { ![file readable $chain_file] } {
+      error "cannot read $chain_file"
+    }
+    set handle [open $chain_file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set chains [dict create]
+    set current ""
+    set number 0
+    foreach line $lines {
+      incr number
+      if { [regexp {^\s*(#.*)?$} $line] } {
+        continue
+      }
+      if { [regexp {^chain\s+(\d+)\s+(\S+)\s+(\d+)\s+([01])\s*$} $line -> index clock length inversion] } {
+        if { [dict exists $chains $index] } {
+          error "$chain_file line $number: chain $index appears twice"
+        }
+        set current $index
+        dict set chains $index [dict create clock $clock length $length members {}]
+      } elseif { $current ne "" && [regexp {^(\S+)\s+([01])\s*$} $line -> instance inversion] } {
+        dict with chains $current { lappend members $instance }
+      } else {
+        error "$chain_file line $number is not understood: $line"
+      }
+    }
+    check [expr { [dict size $chains] == 16 }] "[dict size $chains] chains (16)"
+    set expected {}
+    for { set index 0 } { $index < [dict size $chains] } { incr index } {
+      lappend expected $index
+    }
+    check [expr { [lsort -integer [dict keys $chains]] eq $expected }] "chains numbered from 0 without gaps"
+    set seen [dict create]
+    set listed 0
+    dict for {index chain} $chains {
+      set clock [dict get $chain clock]
+      set members [dict get $chain members]
+      set domains {}
+      set missing 0
+      foreach instance $members {
+        dict incr seen $instance
+        set inst [$block findInst $instance]
+        if { $inst eq "NULL" } {
+          incr missing
+          continue
+        }
+        set pin [$inst findITerm CLK]
+        lappend domains [expr { $pin eq "NULL" ? "none" : [clock_port $block $pin] }]
+      }
+      incr listed [llength $members]
+      set domains [lsort -unique $domains]
+      set ok [expr { [llength $members] == [dict get $chain length] && [llength $members] > 0 && $missing == 0 }]
+      set ok [expr { $ok && $domains eq [list $clock] && $clock in {core_clk mac_clk} }]
+      check $ok "chain $index on $clock: [llength $members] of [dict get $chain length] flops listed, $missing not in the layout, clocked by [join $domains { and }]"
+    }
+    set repeated [llength [lmap {instance count} $seen { if { $count > 1 } { set instance } else { continue } }]]
+    check [expr { $repeated == 0 }] "$repeated flops in more than one chain"
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+      if { [$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL" } {
+        incr scan_flops
+      }
+    }
+    check [expr { $listed == $scan_flops }] "$listed chained flops, $scan_flops scan flops in the layout"
+  }
+
+  puts "routing layers"
+  set config [setting CHECK_CONFIG $::repository/flow/config.mk]
+  if { ![file readable $config] } {
+    error "cannot read $config"
+  }
+  set bottom [flow_setting $config MIN_ROUTING_LAYER]
+  set top [flow_setting $config MAX_ROUTING_LAYER]
+  check [expr { $bottom eq "M2" }] "MIN_ROUTING_LAYER is [expr { $bottom eq "" ? "not set" : $bottom }] (M2)"
+  check [expr { $top eq "M7" }] "MAX_ROUTING_LAYER is [expr { $top eq "" ? "not set" : $top }] (M7)"
+  set removed [lmap name {M8 M9 V7 V8} { expr { [$tech findLayer $name] ne "NULL" ? $name : [continue] } }]
+  check [expr { [llength $removed] == 0 }] "technology without M8, M9, V7 and V8[expr { [llength $removed] ? " (has $removed)" : "" }]"
+  set wrong [dict create]
+  set segments 0
+  foreach {kind layer box net} [signal_shapes $block] {
+    incr segments
+    if { $kind eq "segment" && $layer ni {M2 M3 M4 M5 M6 M7} } {
+      dict incr wrong $layer
+    }
+    if { $kind eq "via" && $layer ni {M1 M2 M3 M4 M5 M6 M7} } {
+      dict incr wrong $layer
+    }
+  }
+  if { $segments == 0 } {
+    note "no signal routing in the DEF, so only the settings and technology are checked"
+  }
+  check [expr { [dict size $wrong] == 0 }] "signal routing on M2 to M7 only ([expr { [dict size $wrong] ? $wrong : "none elsewhere" }])"
+} message] } {
+  puts "check_floorplan: FAIL ($message)"
+  exit 1
+}
+
+verdict check_floorplan

@@ -1,0 +1,80 @@
+#!/bin/sh
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases
+logs=$root/build/checks/selftest
+python=${PYTHON_EXE:-python3}
+mkdir -p "$logs"
+misses=0
+count=0
+
+# a bad case must fail on the rule that it breaks
+# expect NAME pass|fail PATTERN COMMAND...
+expect() {
+  name=$1
+  outcome=$2
+  pattern=$3
+  shift 3
+  count=$((count + 1))
+  "$@" > "$logs/$name.log" 2>&1
+  status=$?
+  verdict=$(grep -E '^[a-z0-9_]+: (PASS|FAIL)' "$logs/$name.log" | tail -n 1)
+  if [ "$outcome" = pass ]; then
+    if [ $status -eq 0 ] && echo "$verdict" | grep -q ': PASS'; then
+      echo "  ok    $name passes"
+      return
+    fi
+  elif [ $status -ne 0 ] && echo "$verdict" | grep -q ': FAIL' && grep -q -- "$pattern" "$logs/$name.log"; then
+    echo "  ok    $name fails on: $pattern"
+    return
+  fi
+  echo "  MISS  $name (exit $status, expected $outcome): $verdict"
+  misses=$((misses + 1))
+}
+
+floorplan() {
+  CHECK_DEF=$cases/$1.def.gz CHECK_CHAINS=$cases/$2.txt CHECK_CONFIG=$cases/$3.mk CHECK_STAGE=placed \
+    openroad -no_init -exit "$root/scripts/check_floorplan.tcl"
+}
+
+share() {
+  CHECK_DEF=$cases/$1.def.gz openroad -no_init -exit "$root/scripts/m7_share.tcl"
+}
+
+echo "floorplan and scan"
+expect floorplan_good pass "" floorplan floorplan_good chains_good config_good
+expect floorplan_routed pass "" floorplan floorplan_routed chains_good config_good
+expect floorplan_pin_edge fail "host_tvalid on M6 off the east edge" floorplan floorplan_pin_edge chains_good config_good
+expect floorplan_band_shifted fail "FAIL  band at 113.000" floorplan floorplan_band_shifted chains_good config_good
+expect floorplan_strap_in_band fail "grid VDD at x 124.000" floorplan floorplan_strap_in_band chains_good config_good
+expect floorplan_signal_in_band fail "signal in_tvalid at x 125.984" floorplan floorplan_signal_in_band chains_good config_good
+expect floorplan_macro_rotated fail "orientation R180" floorplan floorplan_macro_rotated chains_good config_good
+expect floorplan_chains_mixed fail "clocked by core_clk and mac_clk" floorplan floorplan_good chains_mixed config_good
+expect floorplan_chains_fifteen fail "15 chains (16)" floorplan floorplan_good chains_fifteen config_good
+expect floorplan_config_m8 fail "MAX_ROUTING_LAYER is M8" floorplan floorplan_good chains_good config_m8
+expect floorplan_no_chains fail "cannot read" floorplan floorplan_good chains_absent config_good
+
+echo "M7 track share"
+expect share_good pass "" share floorplan_good
+expect share_routed pass "" share floorplan_routed
+expect share_signal_in_band fail "signal in_tvalid at x 125.984" share floorplan_signal_in_band
+expect share_strap_in_band fail "grid VDD at x 124.000" share floorplan_strap_in_band
+expect share_no_file fail "cannot read" share floorplan_absent
+
+echo "GDS layers"
+expect layers_good pass "" "$python" "$root/scripts/check_gds_layers.py" "$cases/layers_good.gds"
+expect layers_m8 fail "M8: 1 on 80/0" "$python" "$root/scripts/check_gds_layers.py" "$cases/layers_m8.gds"
+expect layers_v7_pin fail "V7: 1 on 75/16" "$python" "$root/scripts/check_gds_layers.py" "$cases/layers_v7_pin.gds"
+expect layers_not_gds fail "cannot read" "$python" "$root/scripts/check_gds_layers.py" "$cases/chains_good.txt"
+
+echo "SLVT share"
+expect slvt_good pass "" tclsh "$root/scripts/slvt_share.tcl" "$cases/slvt_good.v"
+expect slvt_def pass "" tclsh "$root/scripts/slvt_share.tcl" "$cases/floorplan_good.def.gz"
+expect slvt_over fail "SLVT 40.0%" tclsh "$root/scripts/slvt_share.tcl" "$cases/slvt_over.v"
+expect slvt_unparsed fail "not understood" tclsh "$root/scripts/slvt_share.tcl" "$cases/slvt_unparsed.v"
+
+if [ $misses -ne 0 ]; then
+  echo "selftest: FAIL ($misses of $count cases missed, logs in $logs)"
+  exit 1
+fi
+echo "selftest: PASS ($count cases)"

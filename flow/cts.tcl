@@ -36,9 +36,12 @@ foreach inst [$block getInsts] {
 puts "memory clock pins held off the tree: [llength $macro_clock_pins]"
 
 # register trees
+# No non-default rule on the clock nets: a rule written for the seven-layer stack
+# names no M8 or M9, and the kit's technology LEF, which reads the layout at
+# sign-off, then refuses the DEF.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 log_cmd clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 

@@ -17,6 +17,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x256 */fa
 
 # mode
 # Shift mode holds scan_en high, so every scan flop takes SI and every clock gate is open.
+# OpenSTA passes no clock edge through a gate whose SE is held at 1, so openroad reports the
+# registers behind clock gates as unconstrained in this mode. Sign-off times them.
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

@@ -1,10 +1,13 @@
 include = "signoff/esw.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7_m7/esw/base/1_synth.v"
-def = "build/flow/results/asap7_m7/esw/base/6_final.def"
-gds = "build/flow/results/asap7_m7/esw/base/6_final.gds"
+synth = "build/flow/results/asap7/esw/$variant/1_2_yosys.v"
+def = "build/flow/results/asap7/esw/$variant/6_final.def"
+gds = "build/flow/results/asap7/esw/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,6 +16,14 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The scan ports carry no function in func mode, but every port needs a delay there. They
+# take the ingress budget, against whichever clock the chain behind them runs on.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 
 [[macro]]
 name = "fakeram7_256x256"

@@ -45,7 +45,8 @@
       "+test=mac_reset",
       "+test=stalls",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

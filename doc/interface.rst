@@ -146,7 +146,7 @@ All three streams follow AXI4-Stream. Byte ``n`` of a beat is ``tdata[8n+7:8n]``
    * - 7
      - exception: the frame went to the exception function
 
-Frames are 64 to 9,600 bytes. A frame of one beat (32 bytes or less) is accepted and sent to the exception function. The length in ``in_tuser`` is used only to reserve recirculation space. A frame whose beats hold a different length is otherwise forwarded as received.
+Ethernet frames are 64 to 9,600 bytes. A shorter frame of two beats (33 to 63 bytes) is handled like any other, and a frame of one beat (32 bytes or less) is accepted and sent to the exception function. The length in ``in_tuser`` is used only to reserve recirculation space. A frame whose beats hold a different length is otherwise forwarded as received.
 
 Every port is registered inside the block. ``in_tready`` and ``host_tvalid`` are register outputs gated by ``core_rst_n``, and ``up_tvalid`` is a register output gated by the MAC side's reset. ``host_tready`` and ``up_tready`` reach the pipeline only through registered enables, and a skid stage on each ready path absorbs the beat that is already on its way.
 

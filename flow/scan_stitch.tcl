@@ -360,10 +360,19 @@ foreach pin $pin_order entry $chain_order {
     error "scan stitch: scan_out\[$index\] is driven by [[$driver getInst] getName], not by a tie"
   }
   if { $tail == "NULL" } {
+    # no buffer stood behind the tie, so the chain end gets one of its own at the pin
     if { $port_net != "NULL" } {
       $scan_out disconnect
     }
-    $scan_out connect $net
+    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    set pin_box [$scan_out getBBox]
+    $port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [$buffer_master getHeight]}]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $net
+    set out_net [odb::dbNet_create $block "scan_out_buffered_$index"]
+    [$port_buffer findITerm Y] connect $out_net
+    $scan_out connect $out_net
     set old_net $port_net
   } else {
     set old_net [$tail getNet]
@@ -390,6 +399,9 @@ foreach pin $pin_order entry $chain_order {
   set parity [expr { ([llength $order] + $inversions) % 2 }]
   lappend records [list $index $domain $order $parity]
 }
+
+# supplies of the pin buffers
+global_connect
 
 # chain file for the shift simulation
 if { [info exists ::env(SCAN_CHAIN_FILE)] } {

@@ -59,39 +59,51 @@ $(PLATFORM_STAMP): flow/technology.tcl $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $
 		$(KIT_DIR)/openRoad/make_tracks.tcl $(KIT_DIR)/KLayout/asap7.lyt $(KIT_DIR)/KLayout/asap7.lyp
 	tclsh flow/technology.tcl $(KIT_DIR) $(PLATFORM_DIR)
 
+# A stage is redone when the content of its sources changes, not their dates: each
+# stamp holds the hashes of its files and is rewritten only when they differ.
+STAMPS = $(RESULTS)/stamps
+define content_stamp
+$(STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
+endef
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk))
+$(eval $(call content_stamp,config,flow/config.mk))
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/bands.tcl flow/pins.tcl flow/scan_replace.tcl))
+$(eval $(call content_stamp,macros,flow/macros.tcl flow/bands.tcl))
+$(eval $(call content_stamp,pdn,flow/pdn.tcl flow/supply_pins.tcl flow/bands.tcl))
+$(eval $(call content_stamp,stitch,flow/scan_stitch.tcl))
+$(eval $(call content_stamp,cts,flow/cts.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,views,flow/views.tcl))
+
 # synthesis
 synth: $(RESULTS)/1_2_yosys.v
 
-$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc &: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(RESULTS)/synth_inputs.txt | $(PLATFORM_STAMP)
+$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc &: $(STAMPS)/synth.sha256 | $(PLATFORM_STAMP)
 	$(run_synthesis)
-
-# the file list and constraints named, so that naming others redoes synthesis
-$(RESULTS)/synth_inputs.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "$(RTL_FILES) $(FUNC_SDC)" | cmp -s - $@ || echo "$(RTL_FILES) $(FUNC_SDC)" > $@
 
 FORCE:
 
 # layout stages, each restarted only when its inputs change
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc flow/config.mk $(PLATFORM_STAMP)
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)/config.sha256 $(PLATFORM_STAMP)
 	$(FLOW) do-1_synth
 
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/bands.tcl flow/pins.tcl $(wildcard flow/scan_replace.tcl)
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha256
 	$(FLOW) do-2_1_floorplan do-2_floorplan.sdc
 
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/macros.sha256
 	$(FLOW) do-2_2_floorplan_macro
 
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
 	$(FLOW) do-2_3_floorplan_tapcell
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/supply_pins.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/pdn.sha256
 	$(FLOW) do-2_4_floorplan_pdn do-2_floorplan
 
 $(RESULTS)/3_2_place_iop.odb: $(RESULTS)/2_floorplan.odb
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(wildcard flow/scan_stitch.tcl)
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(STAMPS)/stitch.sha256
 	$(FLOW) do-3_3_place_gp
 
 $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
@@ -104,7 +116,7 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_5_place_dp.odb
 	$(FLOW) do-3_6_place_repair_timing
 
 # clock trees, then repair against the port budgets of the built trees
-$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc &: $(RESULTS)/3_6_place_repair_timing.odb flow/cts.tcl $(FUNC_SDC)
+$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc &: $(RESULTS)/3_6_place_repair_timing.odb $(STAMPS)/cts.sha256
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
 	$(FLOW) do-4_cts
 
@@ -130,10 +142,10 @@ VIEWS := $(RESULTS)/views
 VIEW_FILES := $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib $(VIEWS)/$(DESIGN_NAME).lef \
 	$(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME).spef
 
-$(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME).lef &: $(RESULTS)/6_final.def flow/views.tcl
+$(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME).lef &: $(RESULTS)/6_final.def $(STAMPS)/views.sha256
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW_CORNER=slow VIEW_LEF=1
 
-$(VIEWS)/$(DESIGN_NAME)_fast.lib: $(RESULTS)/6_final.def flow/views.tcl
+$(VIEWS)/$(DESIGN_NAME)_fast.lib: $(RESULTS)/6_final.def $(STAMPS)/views.sha256
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW_CORNER=fast
 
 $(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME).spef &: $(RESULTS)/6_final.def
@@ -175,3 +187,4 @@ clean-flow:
 
 include tools/scan_shift.mk tools/eqcheck.mk
 include ci.mk
+include signoff.mk

@@ -116,7 +116,7 @@ All three streams follow AXI4-Stream. Byte ``n`` of a beat is ``tdata[8n+7:8n]``
      - in, out
      - 16, 16
      - both
-     - scan chain ends; ``scan_out`` is 0 until the chains are stitched
+     - scan chain ends; in functional mode ``scan_out`` shows the last flop of each chain and its value is not specified
 
 ``in_tuser`` fields:
 

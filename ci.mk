@@ -20,7 +20,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	$(SIGNOFF) run signoff/esw.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/esw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/esw.toml --early $(RESULTS)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early

@@ -1,6 +1,7 @@
 # whole sign-off from a clean checkout: layout to GDS and views, the sign-off
 # command on every check, then the project's own scripts
 SIGNOFF_OUT ?= build/signoff/esw
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = own-floorplan own-m7-share own-slvt own-gds-layers scan-shift reset-x
 
 .PHONY: signoff signoff-run own-checks $(filter own-%,$(OWN_CHECKS))
@@ -11,7 +12,7 @@ signoff: gds views
 	exit $$status
 
 signoff-run:
-	$(SIGNOFF) run signoff/esw.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/esw.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 own-checks:
 	@passed=0; failed=0; \

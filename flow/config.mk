@@ -37,7 +37,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.60
+# Cells fill about 30% of the area that the memories leave, so a target near that
+# spreads them over the core. At 0.60 they crowded the middle, under the middle band,
+# where the static drop peaked.
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_SCRIPTS)scan_stitch.tcl)

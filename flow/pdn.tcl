@@ -10,12 +10,15 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 carries the current sideways under the reserved bands, where no M7 strap stands,
+# so its straps are twice the width of M5's pitch share.
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 per rail from the drop along a strap fed at both ends: I * rho * L / (8 * W)
 set core [$block getCoreArea]
 set strap_length [expr {double([$die dy]) / $dbu}]
-set rail_current 0.100
+# 78.3 mW in the workload at the typical corner (sign-off run of the first routed layout)
+set rail_current 0.112
 set sheet_resistance 0.401
 set allowed_drop 0.021
 set strap_width 0.544

@@ -21,7 +21,7 @@ The plan of Eriskay-ESW was reviewed before design work, from the requirements a
      - The kit's ``fakeram7_256x256`` model ORs each write into the old word and gives unknown read data in a cycle that follows no read, and the ``fakeregfile_64x64`` model has other ports than its LEF. The clear after reset leaves unknowns, a bucket rewrite keeps stale key bits, and a stall after a read loads unknowns into the compare stage.
      - serious
      - The project's own models of both macros, with plain writes and the LEF's pin names, are used in every simulation and named in the sign-off configuration. Every SRAM read is captured in the cycle after it, also during a stall.
-     - The ``test=records`` run (a bucket rewritten from valid to invalid), the ``test=recirc`` run (more than 16 KB of looped frames) and the ``test=stalls`` run (host egress stalls at every spacing, including the cycle after a lookup read).
+     - The ``test=config`` run (a bucket rewritten from valid to invalid), the ``test=recirc`` run (more than 16 KB of looped frames) and the ``test=stalls`` run (host egress stalls at every spacing, including the cycle after a lookup read).
    * - 3
      - Two back-to-back 64-byte frames, the first pushed. The first leaves the editor as three beats while the second frame's first beat arrives in the cycle of the third, and an ``advance`` built only from the destination skids drops one of them.
      - serious
@@ -61,7 +61,7 @@ The plan of Eriskay-ESW was reviewed before design work, from the requirements a
      - Frame B, bound for the exception function, is just ahead of configuration frame C, which changes the exception function. B reads the register at E9, after C's write, and follows C. A configuration frame from the old administrative function directly behind the frame that replaced it is likewise still executed.
      - minor
      - Records write registers no later than the first stage that reads them, E5, and every frame captures all the registers it uses at its own E5 edge.
-     - The ``test=records`` run, with each register changed directly ahead of and behind frames that use it, including a change of the administrative function.
+     - The ``test=config`` run, with each register changed directly ahead of and behind frames that use it, including a change of the administrative function.
    * - 11
      - A one-beat frame followed at once by another header breaks the two-cycle header spacing. The second header overwrites the first frame's field capture before its key is complete.
      - minor

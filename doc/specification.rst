@@ -290,7 +290,7 @@ The die is a 1.4:1 rectangle, wider than tall, around a core margin of four rows
    A_core = (A_cells + A_macros) / 0.5
    (1.4 x H - 2 x m) x (H - 2 x m) = A_core,  W = 1.4 x H
 
-``H`` and ``W`` are the die height and width and ``m`` is the margin. The figures come from the first synthesis, with scan flops in place of plain flops. Until then ``A_cells`` is an estimate of 7,400 um2. The macros take 12,110 um2 (four ``fakeram7_256x256`` of 33.25 x 84 um and four ``fakeregfile_64x64`` of 8.36 x 28 um). With these figures ``A_core`` is about 39,000 um2, the core about 234 x 167 um and the die about 236 x 169 um. These sizes are estimates to be replaced by the synthesized area, and every position below is given for them.
+``H`` and ``W`` are the die height and width and ``m`` is the margin. The plan's estimate of 7,400 um2 of cells gave a core of about 234 x 167 um. The floorplan script takes ``A_cells`` from the synthesized netlist instead, 4,280 um2 of cells and 772 um2 that scan replacement adds, with 12,108 um2 of macros (four ``fakeram7_256x256`` of 33.25 x 84 um and four ``fakeregfile_64x64`` of 8.36 x 28 um). ``A_core`` is then 34,321 um2. The core height is rounded to eight rows, which puts the core edges on the M4 pin track grid, so the frozen floorplan has a core of 219.456 x 155.520 um (50.3%) and a die of 223.776 x 159.840 um, with a margin of 2.16 um. The positions below are given for the plan's estimate of 236 um of die width, and the flow derives them afresh from the die.
 
 Reserved M7 bands
 ~~~~~~~~~~~~~~~~~
@@ -381,11 +381,13 @@ With nothing above M7, the chip reaches the block's M7 straps only where its own
 
    V = I x R_s x L / (8 x W)
 
-``R_s`` is 0.401 ohm/sq for M7 (12.53 ohm/um at its 0.032 um minimum width in the kit's RC settings). The drop check runs at the typical corner (0.70 V), so the 3% limit per rail is 21 mV. The current is estimated at about 100 mA per rail, with 6 mW for each 256x256 macro and 1.5 mW for each 1R1W macro (estimates), and is replaced by the workload's power once that is measured. With ``L`` the die height of about 169 um::
+``R_s`` is 0.401 ohm/sq for M7 (12.53 ohm/um at its 0.032 um minimum width in the kit's RC settings). The drop check runs at the typical corner (0.70 V), so the 3% limit per rail is 21 mV. The plan estimated about 100 mA per rail. The workload drew 78.3 mW at the typical corner on the first routed layout, with 6 mW for each 256x256 macro and 1.5 mW for each 1R1W macro added as the specification states (estimates), which is 112 mA per rail. With ``L`` the die height of 159.8 um::
 
-   W = 0.100 A x 0.401 ohm/sq x 169 um / (8 x 0.021 V) = 40.3 um
+   W = 0.112 A x 0.401 ohm/sq x 159.8 um / (8 x 0.021 V) = 42.7 um
 
-of M7 for each rail. At the widest M7 width of 0.544 um that is 75 straps a rail, placed as 19 pairs of VDD and VSS straps in each free span, which gives 41.3 um a rail. The free spans hold about 155 um of M7 inside the core, and the two rails take 53% of it. Signals have the rest. The high-power SRAMs stand at the north edge, close to the feed points.
+of M7 for each rail. At the widest M7 width of 0.544 um that is 79 straps a rail, placed as 20 pairs of VDD and VSS straps in each free span, which gives 43.5 um a rail. The free spans hold about 145 um of M7 inside the core, and the two rails take 60% of it. Signals have the rest. The high-power SRAMs stand at the north edge, close to the feed points.
+
+The formula holds only the drop along M7 and takes the current as even. Under the middle band the cells draw more than the average, and their current reaches the M7 straps through M6 alone, so the M6 straps are 0.576 um wide on a 5.4 um pitch, twice the M5 share, and placement spreads the cells over the core.
 
 Each M7 strap has a supply pin at each end, on the north and south die edges. The drop check is fed at these pins and never along the whole strap, because a grid fed along every strap shows a far smaller drop than the chip gives.
 
@@ -425,7 +427,7 @@ A reference model (``model/esw_model.sv``) predicts every egress frame from the 
      - uplink frames of every length modulo 32, random and held ``up_tready``, a full FIFO, frames up to 9,600 bytes
    * - ``vlan``
      - each VLAN operation on zero, one and two tags to each destination, back-to-back pushed and popped frames at every length modulo 32, an untagged frame against a tagged entry, the latency of a popped frame on host egress
-   * - ``records``
+   * - ``config``
      - each configuration record ahead of and behind the frames that use it, administrative function changes, bucket rewrites to invalid, priority across subtables and ways, malformed records
    * - ``recirc``
      - the pass limit, a reservation that cannot fit, overrun frames, more than 16 KB of looped frames, throughput of looped three-beat frames
@@ -437,6 +439,8 @@ A reference model (``model/esw_model.sv``) predicts every egress frame from the 
      - host egress stalls of one to four cycles at every spacing, back-to-back one-beat frames, a full uplink FIFO with host traffic behind
    * - ``random``
      - random tables, frames, stalls and configuration changes
+   * - ``registers``
+     - reset values of every function's key mask and default action, and two rounds of writes to each, checked by hits and misses
 
 .. list-table::
    :header-rows: 1
@@ -466,4 +470,9 @@ The sign-off command, configured in ``signoff/esw.toml``, checks the testbench o
 - the SLVT share,
 - a check, run in CI on the placed design, of utilization, keep-outs, channels outside the bands, pin edges, macro orientation, scan chains and routing layers.
 
-CI runs the lock, design and testbench checks with mutants and later coverage, the flow through global placement, equivalence of that flow's last netlist with the RTL, and the early sign-off check on the placed design. ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the sign-off command and the scripts above, outside CI. The Makefile so far reaches placement, and this target is not yet in place. The block is signed off when one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss is listed with its figure in ``signoff/pending``. Results of the runs are kept in ``runs/``. Figures that rest on the abstract SRAM models are estimates.
+CI runs the lock, design, testbench, coverage and mutants checks, the flow through global placement, equivalence of that flow's last netlist with the RTL (and its failure on a netlist with one gate changed), the early sign-off check on the placed design, the floorplan and scan check, the scan shift and four-state reset simulations, and the project's checks on their bad inputs. ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the sign-off command and the scripts above, outside CI. The block is signed off when one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss is listed with its figure in ``signoff/pending``. Results of the runs are kept in ``runs/``. Figures that rest on the abstract SRAM models are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cd8d4ec. An RTL change from there on needs a reason from a report, a review or a failing test.

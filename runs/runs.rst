@@ -56,5 +56,55 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 26,480
      - :doc:`placement-first`
+   * - pd
+     - GDS, earlier RTL, hold margin 5 ps
+     - +153.9
+     - 0
+     - +1.55
+     - 1
+     - 0 (router)
+     - 223.8 x 159.8
+     - 36,244
+     - :doc:`route-first`
+   * - pd2
+     - GDS, earlier RTL, hold margin 10 ps
+     - +107.1
+     - 0
+     - +5.9
+     - 3
+     - 0 (router)
+     - 223.8 x 159.8
+     - 38,932
+     - :doc:`route-first`
+   * - route-1
+     - whole sign-off, FAIL (crossings, electrical, ir, record)
+     - +150.6
+     - 0
+     - +3.3
+     - 13
+     - 0
+     - 223.8 x 159.8
+     - 39,892
+     - :doc:`route-first`
+   * - route-2
+     - sign-off of crossings and electrical, PASS
+     -
+     -
+     -
+     -
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`route-first`
+   * - route-3
+     - whole sign-off, FAIL (record only)
+     - +110.0
+     - 0
+     - +3.6
+     - 1
+     - 0
+     - 223.8 x 159.8
+     - 39,701
+     - :doc:`route-first`
 
-DRC is counted only on routed layouts, and no run has been routed yet.
+Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd and pd2, whose figures are the flow's final report. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

@@ -2,29 +2,37 @@
 
 Eriskay-ESW is the embedded function switch of a four-host 100 GbE SmartNIC. It takes wire receive and host transmit traffic on one 256-bit AXI4-Stream, looks each frame up in a hashed flow table of 1,024 entries, applies a VLAN push, pop or rewrite, and sends the frame to the uplink, to one of 64 host functions, or back through a 16 KB recirculation buffer (hairpin loopback). Configuration arrives in-band. The block is one flat hardened level, top module `esw`, on ASAP7 with M8 and M9 removed, at 1.0 GHz core clock and 390.625 MHz MAC clock, with eight SRAM macros.
 
-![placed esw](runs/place-base.png)
+![routed esw](runs/route-3.png)
 
-The picture is the placed design of run place-5: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and the three reserved M7 bands shaded.
-
-The block is not signed off. It is placed, not yet routed.
+The picture is the routed design of run route-3: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands.
 
 ## Targets
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, 30 ps uncertainty | +195 ps at placement, ideal clocks | place-5, 9758449 |
-| MAC clock, setup at SS | 390.625 MHz, 75 ps uncertainty | +1,317 ps at placement, ideal clocks | place-5, 9758449 |
-| hold at FF | 10 ps uncertainty | +10.4 ps at placement, ideal clocks | place-5, 9758449 |
-| parser throughput | 1000 beats per 1000 cycles | 1000 | bench `test=workload`, 766689b |
-| latency, first ingress beat to first egress beat | at most 20 core cycles | 19 (host egress 10) | bench `test=latency`, 766689b |
-| placed cells | about 52,000 | 26,480 | place-5, 9758449 |
-| SLVT share | at most 25% | 0.4% | place-5, 9758449 |
-| outline | 1.4:1 at 50% starting utilization | 223.8 x 159.8 um die, 1.400:1, 50.3% | place-5, 9758449 |
-| static IR drop | 3% per rail | not run | |
-| layers | M1 to M7, reserved M7 bands empty | M7 blockages over the bands, no M7 shape in a band at placement | place-5, 9758449 |
-| sign-off | SIGNOFF PASS | not run on a routed layout | |
+Figures are sign-off's, from the whole run route-3 (commit c20d043) unless the row says otherwise.
 
-Figures from placement use ideal clocks and estimated wires. The memories' timing rests on the kit's abstract fakeram views, so those figures are estimates.
+| target | specification | measured |
+|---|---|---|
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +110 ps at SS, +270 ps at FF |
+| MAC clock, setup | 390.625 MHz, 75 ps uncertainty | met (setup slack above is the worst over both clocks) |
+| hold | 10 ps uncertainty, SS and FF | +3.6 ps at FF, +15.1 ps at SS |
+| scan shift mode | 100 MHz | setup +7.56 ns at SS, hold +3.6 ps at FF |
+| port budgets | ingress 0.4 ns, host egress 0.5 ns, uplink 0.9 ns | met; port registers within 16 ps of the mean clock arrival |
+| parser throughput | 1000 beats per 1000 cycles | 1000 (bench `test=workload`) |
+| latency, first ingress beat to first egress beat | at most 20 core cycles | 19 (bench `test=latency`; host egress 10) |
+| placed cells | about 52,000 | 39,701 (see runs/placement-first.rst) |
+| SLVT share | at most 25% | 0.4% at placement (place-5) |
+| outline | 1.4:1 at 50% starting utilization | die 223.776 x 159.840 um, 1.400:1; 50.3% at the floorplan, 55.1% routed |
+| static IR drop | 3% per rail, memories at 6 and 1.5 mW | 2.54% (17.8 mV) on VDD, at 77.9 mW |
+| layers | M1 to M7, reserved M7 bands empty | no M7 shape in a band; grid 50.3%, signals 2.8% of M7 track length |
+| DRC, LVS, routing | no marker beyond a stock block's | 0, LVS pass, 0 router violations |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30 and 20 of 20 |
+| sign-off | SIGNOFF PASS | FAIL on record only: no recorded run yet |
+
+The memories' timing and power rest on the kit's abstract fakeram views, so the slack into and out of them, the power and the drop are estimates.
+
+## Status
+
+The RTL is frozen at commit cd8d4ec (runs/rtl-freeze.rst gives the frozen floorplan). The block is not signed off: the whole sign-off of route-3 passes every check but record, which needs a recorded run. signoff/pending lists what is open.
 
 ## Test
 

@@ -34,6 +34,15 @@ The memories' timing and power rest on the kit's abstract fakeram views, so the 
 
 The RTL is frozen at commit cd8d4ec (runs/rtl-freeze.rst gives the frozen floorplan). The block is not signed off: the whole sign-off of route-3 passes every check but record, which needs a recorded run. signoff/pending lists what is open.
 
+## Known weaknesses
+
+- One mutant survives: the uplink FIFO's register-file write enable stuck at 1. The stray writes go to the entry at the write pointer, which is never a live entry, because writing stops at 60 of 64 entries. This rests on reading the RTL, not on a proof.
+- The bench holds configuration frames back while looped frames are in flight, so the order of a configuration frame against a recirculated frame is not tested. The 32-descriptor limit of recirculation is not reached. Around a reset the extra uplink beat with `up_tuser[0]` is tolerated rather than required.
+- On the netlist the four-state reset run leaves `scan_out` unchecked, since the chains end in data flops without a reset.
+- The scan chains run about 1.6 um a flop, against 0.62 um between nearest neighbours, and about 4,600 of some 13,000 hold buffers sit on scan links between flops on different gated branches of the clock tree.
+- The memory placement script handles `SUBTABLES` = 2 only, and stops on another value.
+- The block's timing views are written without a driving cell on the ports, and read hold down to -6.3 ps at FF on the `in_*` and `scan_in` registers. The chip top's drivers must make that up.
+
 ## Test
 
 ```

@@ -27,7 +27,7 @@ own-checks:
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-own-floorplan:
+own-floorplan: ci-flow
 	CHECK_DEF=$(RESULTS)/placed.def CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 

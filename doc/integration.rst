@@ -1,12 +1,12 @@
 Eriskay-ESW integration notes
 =============================
 
-Eriskay-ESW is delivered as one hardened block, ``esw``, on the ASAP7 stack cut to M1 to M7. Its ports and behaviour are specified in Eriskay-ESW interface, and its budgets, floorplan and grid in Eriskay-ESW specification. These notes give what the chip top must supply and keep to. The block is not signed off yet, and the views below are pending.
+Eriskay-ESW is delivered as one hardened block, ``esw``, on the ASAP7 stack cut to M1 to M7. Its ports and behaviour are specified in Eriskay-ESW interface, and its budgets, floorplan and grid in Eriskay-ESW specification. These notes give what the chip top must supply and keep to.
 
 Views
 -----
 
-Every view is to be built by ``make views`` from the routed database into the build folder. The target is not yet in the Makefile.
+``make gds views`` builds every view from the routed database into ``build/flow/results/asap7/esw/base/``, and ``views/`` below it holds those written for the top.
 
 .. list-table::
    :header-rows: 1
@@ -14,25 +14,25 @@ Every view is to be built by ``make views`` from the routed database into the bu
 
    * - view
      - content
-     - status
+     - file
    * - GDS
      - layout on M1 to M7, with no shape on M8, M9, V7 or V8
-     - pending
+     - ``6_final.gds``
    * - LEF
      - abstract with pins, M7 straps and obstructions
-     - pending
+     - ``views/esw.lef``
    * - Liberty
-     - timing model for each corner (SS, TT, FF), written one corner at a time
-     - pending
+     - timing model at SS and at FF, each written in a session of its own
+     - ``views/esw_slow.lib``, ``views/esw_fast.lib``
    * - netlist
      - routed Verilog netlist with the scan chains stitched
-     - pending
+     - ``6_final.v``
    * - SPEF
      - extracted parasitics of the routed block
-     - pending
+     - ``views/esw.spef``
    * - SDC
-     - the block's constraints for ``func`` and ``shift`` (``constraints/``)
-     - written, not yet met by a routed block
+     - the block's constraints for ``func`` and ``shift``, and the routed block's own
+     - ``constraints/``, ``views/esw.sdc``
 
 The Liberty views are written from constraints without a driving cell, so their arcs hold no delay of an assumed driver.
 
@@ -63,15 +63,31 @@ The block's supply reaches it only over its M7 straps, which have supply pins at
 Scan
 ----
 
-The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, all on the north edge with ``scan_en``. Each chain holds flops of one clock domain only. The chains shift with ``scan_en`` at 1 and both clocks at the shift period of Eriskay-ESW specification, section Modes and constraints. Each scan flop inverts, so a chain with an odd number of flops returns the complement of what was shifted in. The length, clock and polarity of each chain are reported by the stitching step and are pending.
+The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, all on the north edge with ``scan_en``. Each chain holds flops of one clock domain only. The chains shift with ``scan_en`` at 1 and both clocks at the shift period of Eriskay-ESW specification, section Modes and constraints. Each scan flop inverts, so a chain with an odd number of flops returns the complement of what was shifted in. The stitching step writes each chain's clock, length and order to ``scan_chains.txt`` beside the database. In the signed-off layout (run route-5) they are:
 
-Not yet delivered
------------------
+.. list-table::
+   :header-rows: 1
 
-The following are pending:
+   * - chains
+     - clock
+     - flops
+     - ``scan_out`` returns
+   * - 0, 2, 4, 6, 8, 11, 13
+     - ``core_clk``
+     - 664
+     - what was shifted in
+   * - 1, 3, 5, 7, 9, 12, 14, 15
+     - ``core_clk``
+     - 665
+     - its complement
+   * - 10
+     - ``mac_clk``
+     - 619
+     - its complement
 
-- the routed block and every view above except the SDC,
-- a passing sign-off run,
-- the measured cell area, which replaces the estimate that sizes the outline,
-- measured power and IR drop, which replace the current estimate behind the M7 strap widths,
-- the length and polarity of each scan chain,
+The longest chain shifts through in 665 cycles, 6.65 us at the 100 MHz shift clock.
+
+Estimates
+---------
+
+The memories' timing and power rest on the kit's abstract fakeram views, so the block's slack into and out of them, its power and its IR drop are estimates until real memory views replace them.

@@ -106,5 +106,25 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 39,701
      - :doc:`route-first`
+   * - route-4
+     - make signoff from a clean checkout, recorded; SIGNOFF PASS, own floorplan check missed its DEF
+     - +110.0
+     - 0
+     - +3.6
+     - 1
+     - 0
+     - 223.8 x 159.8
+     - 39,701
+     - :doc:`signoff-first`
+   * - route-5
+     - make signoff from a clean checkout; SIGNOFF PASS (29 checks), own checks 6 of 6
+     - +110.0
+     - 0
+     - +3.6
+     - 1
+     - 0
+     - 223.8 x 159.8
+     - 39,701
+     - :doc:`signoff-first`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd and pd2, whose figures are the flow's final report. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

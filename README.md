@@ -4,11 +4,11 @@ Eriskay-ESW is the embedded function switch of a four-host 100 GbE SmartNIC. It 
 
 ![routed esw](runs/route-3.png)
 
-The picture is the routed design of run route-3: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands.
+The picture is the routed design of run route-3, which route-5 rebuilt identically from a clean checkout: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands.
 
 ## Targets
 
-Figures are sign-off's, from the whole run route-3 (commit c20d043) unless the row says otherwise.
+Figures are sign-off's, from the whole run route-5 (`make signoff` on a clean checkout of commit 8f03ef7) unless the row says otherwise. runs/signoff.csv holds them.
 
 | target | specification | measured |
 |---|---|---|
@@ -20,19 +20,19 @@ Figures are sign-off's, from the whole run route-3 (commit c20d043) unless the r
 | parser throughput | 1000 beats per 1000 cycles | 1000 (bench `test=workload`) |
 | latency, first ingress beat to first egress beat | at most 20 core cycles | 19 (bench `test=latency`; host egress 10) |
 | placed cells | about 52,000 | 39,701 (see runs/placement-first.rst) |
-| SLVT share | at most 25% | 0.4% at placement (place-5) |
+| SLVT share | at most 25% | 0.4% (173 of 39,701 cells) |
 | outline | 1.4:1 at 50% starting utilization | die 223.776 x 159.840 um, 1.400:1; 50.3% at the floorplan, 55.1% routed |
 | static IR drop | 3% per rail, memories at 6 and 1.5 mW | 2.54% (17.8 mV) on VDD, at 77.9 mW |
 | layers | M1 to M7, reserved M7 bands empty | no M7 shape in a band; grid 50.3%, signals 2.8% of M7 track length |
 | DRC, LVS, routing | no marker beyond a stock block's | 0, LVS pass, 0 router violations |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30 and 20 of 20 |
-| sign-off | SIGNOFF PASS | FAIL on record only: no recorded run yet |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; the project's six own checks pass |
 
 The memories' timing and power rest on the kit's abstract fakeram views, so the slack into and out of them, the power and the drop are estimates.
 
 ## Status
 
-The RTL is frozen at commit cd8d4ec (runs/rtl-freeze.rst gives the frozen floorplan). The block is not signed off: the whole sign-off of route-3 passes every check but record, which needs a recorded run. signoff/pending lists what is open.
+The block is signed off at one level: `make signoff` on a clean checkout gave SIGNOFF PASS and the project's own checks passed (runs/signoff-first.rst). The RTL is frozen at commit cd8d4ec, and runs/rtl-freeze.rst gives the frozen floorplan. Nothing stands in signoff/pending.
 
 ## Known weaknesses
 

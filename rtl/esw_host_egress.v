@@ -14,20 +14,23 @@ module esw_host_egress (
   output [255:0] host_tdata,
   output [31:0]  host_tkeep,
   output         host_tlast,
-  output [7:0]   host_tuser
+  output [8:0]   host_tuser
 );
+
+  reg          open_frame;
+  wire [8:0]   in_beat_user;
 
   reg          output_valid;
   reg  [255:0] output_data;
   reg  [31:0]  output_keep;
   reg          output_last;
-  reg  [7:0]   output_user;
+  reg  [8:0]   output_user;
 
   reg          skid_valid;
   reg  [255:0] skid_data;
   reg  [31:0]  skid_keep;
   reg          skid_last;
-  reg  [7:0]   skid_user;
+  reg  [8:0]   skid_user;
 
   wire output_free;
   wire output_load;
@@ -35,6 +38,16 @@ module esw_host_egress (
   wire skid_valid_next;
   wire output_clk;
   wire skid_clk;
+
+  // first-beat flag, so that a receiver can drop a frame that a core reset cut short
+  assign in_beat_user = {~open_frame, in_user};
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      open_frame <= 1'b0;
+    else if (in_valid)
+      open_frame <= ~in_last;
+  end
 
   // register state
   assign output_free = !output_valid || host_tready;
@@ -75,7 +88,7 @@ module esw_host_egress (
       output_data <= in_data;
       output_keep <= in_keep;
       output_last <= in_last;
-      output_user <= in_user;
+      output_user <= in_beat_user;
     end
   end
 
@@ -91,7 +104,7 @@ module esw_host_egress (
     skid_data <= in_data;
     skid_keep <= in_keep;
     skid_last <= in_last;
-    skid_user <= in_user;
+    skid_user <= in_beat_user;
   end
 
   // no transfer is offered while the core reset is asserted

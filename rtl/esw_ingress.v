@@ -9,7 +9,7 @@ module esw_ingress (
   input  [255:0] in_tdata,
   input  [31:0]  in_tkeep,
   input          in_tlast,
-  input  [20:0]  in_tuser,
+  input  [21:0]  in_tuser,
   output         ingress_valid,
   output [255:0] ingress_data,
   output [31:0]  ingress_keep,
@@ -20,12 +20,15 @@ module esw_ingress (
 
   reg          ready;
   reg          in_frame;
+  reg          discarding;
   reg          port_valid;
   reg          skid_valid;
   reg  [309:0] port_beat;
   reg  [309:0] skid_beat;
 
   wire         transfer;
+  wire         discard;
+  wire         accept;
   wire         single_beat;
   wire         port_free;
   wire         skid_free;
@@ -41,27 +44,35 @@ module esw_ingress (
   assign in_tready = ready & core_rst_n;
 
   assign transfer = in_tvalid & ready;
-  assign single_beat = transfer & ~in_frame & in_tlast;
-  assign input_beat = {in_tuser, in_tlast, in_tkeep, in_tdata};
+
+  // A core reset can cut a frame at the port, and the source then sends its other beats. A beat
+  // that should open a frame but lacks the first-beat flag is dropped with the rest of its frame.
+  assign discard = discarding | (~in_frame & ~in_tuser[21]);
+  assign accept = transfer & ~discard;
+  assign single_beat = accept & ~in_frame & in_tlast;
+  assign input_beat = {in_tuser[20:0], in_tlast, in_tkeep, in_tdata};
 
   // port register and skid occupancy
   assign port_free = ~port_valid | ingress_take;
   assign skid_free = ~skid_valid | ingress_take;
-  assign port_valid_next = port_free ? (skid_valid | transfer) : 1'b1;
-  assign skid_valid_next = port_free ? (skid_valid & transfer) : (skid_valid | transfer);
+  assign port_valid_next = port_free ? (skid_valid | accept) : 1'b1;
+  assign skid_valid_next = port_free ? (skid_valid & accept) : (skid_valid | accept);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
       in_frame <= 1'b0;
+      discarding <= 1'b0;
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       ready <= ~skid_valid_next & ~clearing & ~single_beat;
       port_valid <= port_valid_next;
       skid_valid <= skid_valid_next;
-      if (transfer)
+      if (accept)
         in_frame <= ~in_tlast;
+      if (transfer & discard)
+        discarding <= ~in_tlast;
     end
   end
 

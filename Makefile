@@ -185,6 +185,6 @@ congestion: $(RESULTS)/$(STAGE).odb
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
 
-include tools/scan_shift.mk tools/eqcheck.mk tools/reset_x.mk
+include tools/scan_shift.mk tools/eqcheck.mk tools/reset_x.mk tools/bench_bad.mk
 include ci.mk
 include signoff.mk

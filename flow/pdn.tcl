@@ -14,28 +14,28 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # so its straps are twice the width of M5's pitch share.
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 per rail from the drop along a strap fed at both ends: I * rho * L / (8 * W)
+# M7: pairs of VDD and VSS straps at the widest width, as close as the signals allow. Each
+# gap keeps one M7 track wherever the track grid falls: the wide-metal spacing on both
+# sides, the track, and a track pitch of play. The drop that this gives at SS is derived
+# in the specification and judged by sign-off.
 set core [$block getCoreArea]
-set strap_length [expr {double([$die dy]) / $dbu}]
-# 78.3 mW in the workload at the typical corner (sign-off run of the first routed layout)
-set rail_current 0.112
-set sheet_resistance 0.401
-set allowed_drop 0.021
 set strap_width 0.544
-set rail_width [expr {$rail_current * $sheet_resistance * $strap_length / (8 * $allowed_drop)}]
-set straps_per_rail [expr {int(ceil($rail_width / $strap_width))}]
+set wide_spacing 0.072
+set track_width 0.032
+set track_pitch 0.064
+set gap [expr {2 * $wide_spacing + $track_width + $track_pitch}]
+set pitch [expr {ceil(2 * ($strap_width + $gap) / $track_pitch - 1e-6) * $track_pitch}]
+set spacing [expr {$pitch / 2 - $strap_width}]
 
-# the same number of strap pairs in each free span, on a pitch of whole M7 tracks, a micron clear of the bands
+# the same number of pairs in each free span, a micron clear of the bands
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
-set pairs_per_span [expr {int(ceil($straps_per_rail / double([llength $::free_spans])))}]
 set narrowest 1e9
 foreach span $::free_spans {
   lassign $span span_left span_right
   set narrowest [expr {min($narrowest, min($span_right, $core_right) - max($span_left, $core_left))}]
 }
-set pitch [expr {floor(($narrowest - 2.0) / $pairs_per_span / 0.064) * 0.064}]
-set spacing [expr {$pitch / 2 - $strap_width}]
+set pairs_per_span [expr {int(floor(($narrowest - 2.0) / $pitch))}]
 set free_width 0.0
 set placed_straps 0
 foreach span $::free_spans {
@@ -48,8 +48,8 @@ foreach span $::free_spans {
     -offset $offset -number_of_straps $pairs_per_span -extend_to_boundary
   incr placed_straps $pairs_per_span
 }
-puts [format "M7 grid: %.3f A per rail over %.1f um at %.3f V drop needs %.1f um, %d straps of %.3f um; %d strap pairs at %.3f um pitch over %.1f um of free M7, %.1f um per rail" \
-  $rail_current $strap_length $allowed_drop $rail_width $straps_per_rail $strap_width $placed_straps $pitch $free_width [expr {$placed_straps * $strap_width}]]
+puts [format "M7 grid: %d strap pairs of %.3f um at %.3f um pitch (gaps of %.3f um) over %.1f um of free M7, %.1f um per rail" \
+  $placed_straps $strap_width $pitch $spacing $free_width [expr {$placed_straps * $strap_width}]]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -25,6 +25,11 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# The targets hold at SS (0.63 V, 100 C), so power and the drop are taken there. The 3%
+# limit is then 18.9 mV a rail.
+[power]
+corner = "SS"
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/macros/fakeram7_256x256.v"]

@@ -74,3 +74,43 @@ The plan of Eriskay-ESW was reviewed before design work, from the requirements a
      - The ``test=recirc`` run, which measures parser beats per 1,000 cycles under looped three-beat frames.
 
 These were also worked through and found sound: the parser's L4 offsets (the port never straddles a beat and lies in beat 1 or 2), one flow-table read at most every other cycle, configuration writes never meeting a lookup, the 128-bit entry, nine cycles of pipeline to host egress, the uplink's drain rate against a quarter of the beats, the recirculation reservation and its freedom from deadlock, room for a 9,600-byte frame, ``SUBTABLES`` at 1 and 3 on the north edge, the area and the 1.4:1 outline, the pin count of each edge, stage timing at the slow corner with the SRAM's 0.218 ns clock-to-output (an estimate from its abstract model) and a 10% derate, the port budgets, the drop under a band through M6, the scan chain length at 100 MHz, and the SLVT share.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, with no runs, gave five more cases. Each held for the plan. Each now has a directed test, and the testbench run that shows it fails on a copy of the RTL with the protection taken out (``make bench-bad``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - An untagged IPv4/UDP frame has its port in beat 1. Beat 0 is transferred at E0 and beat 1 only at E4, after a gap on ingress. The plan advances the pipeline without regard to ingress, so the key is hashed at E5 before the port can be captured, and the frame takes the action of a missing or stale port.
+     - serious
+     - While the parser waits for a frame's port beat, a bubble behind the header is dropped and the stages from the parser to the delay line hold. The design had this before the review, and the specification now states it.
+     - The ``test=latency`` run, with gaps of 1 to 4 cycles after beat 0, 1 or 2 of frames keyed on their port, back to back, with and without a pop.
+   * - 14
+     - ``core_rst_n`` alone is asserted after 10 beats of a 47-beat frame. The source holds beat 10 and sends the rest after the reset, and the block takes beat 10 as a first beat. Payload is forwarded as a frame, and from the administrative function with 0x88B5 at the EtherType position it is executed as configuration. A host egress frame cut by the same reset has no ``tlast``, so the receiver joins the next frame to it.
+     - serious
+     - A first-beat flag on ``in_tuser[21]`` and ``host_tuser[8]``. Ingress drops a beat that should start a frame but has the flag clear, with the rest of its frame, and a receiver drops an open host frame when a flagged beat arrives.
+     - The ``test=core_reset`` run, in which the source sends the rest of every cut frame after the reset, with directed rounds whose later beats each look like a configuration frame. Before the fix this run failed.
+   * - 15
+     - The targets hold at SS, 0.63 V, where 3% is 18.9 mV a rail. The plan sizes the M7 straps for 21 mV of drop along M7 alone, more than the whole limit before M6, M5, the rails and the vias take their share, and it gives signals the rest of the free M7 on that basis.
+     - serious
+     - The drop is judged at the slow corner, and the M7 straps are sized from M7's share of 18.9 mV (Eriskay-ESW specification, section Power grid).
+     - The sign-off IR-drop check at the slow corner, fed at the strap ends. The M7 track share report.
+   * - 16
+     - The parser takes the port at an offset set by the IP header length alone. A later IPv4 fragment has payload at that offset, and 0x0050 there matches the entry for port 80. A 64-byte frame with two tags and IPv6 has its port offset at bytes 64 and 65, past its end, so the capture for beat 2 sees the next frame's first beat. The plan gives no value for an absent port.
+     - serious
+     - The port is keyed as 0 unless the protocol is TCP or UDP, the packet is not a later fragment, the IPv4 header length is at least 5 and both bytes lie within the frame. It is taken only from the frame's own beat. The design had this before the review.
+     - The ``test=latency`` run, with each kind of absent port at frame lengths around the port offset, each frame followed at once by another.
+   * - 17
+     - A one-beat ingress frame enters the parser while a complete looped frame waits. Ingress holds ``in_tready`` low for one cycle, but the arbiter prefers the stored frame and sends its header in the next cycle. After a stall the ingress skid can also hold a one-beat frame and the next header back to back. Headers then come in consecutive cycles, and a stall just after the second frame's table read makes it take a wrong action.
+     - minor
+     - The arbiter starts no frame, from either source, in the pipeline cycle after a one-beat frame. The design had this before the review.
+     - The ``test=stalls`` run, with one-beat frames from ingress and from recirculation while looped frames wait, under host stalls.

@@ -48,6 +48,8 @@ Ports
 
 Every port is registered inside the block, and each ready signal passes a skid stage. Each output is a register output, except that ``in_tready`` and ``host_tvalid`` pass one gate with the raw ``core_rst_n`` and ``up_tvalid`` one gate with the MAC reset synchronizer's output. They fall as the reset is asserted.
 
+The ingress source sets ``in_tuser[21]`` on the first beat of every frame and clears it on every other beat. When a core reset of the block cuts a frame short, the source keeps its beat on offer and may send the rest of the frame after the reset, as AXI4-Stream lets it. The block drops those beats. The host DMA must drop a frame that is still open when a beat with ``host_tuser[8]`` set arrives, because a core reset cut that frame short and no ``host_tlast`` will come for it.
+
 The port budgets (Eriskay-ESW specification, section Modes and constraints) are the delays that the top may spend outside the block, counted from the mean clock arrival at the block's port registers. The top must balance its clock to that arrival, which the Liberty view gives. The budgets assume the ingress scheduler adjacent to the block, the DMA across the die and the MAC beside the block. Pin edges and layers are listed in Eriskay-ESW specification, section Floorplan.
 
 M7 and the reserved bands

@@ -64,9 +64,9 @@ All three streams follow AXI4-Stream. Byte ``n`` of a beat is ``tdata[8n+7:8n]``
      - last beat of a frame
    * - ``in_tuser``
      - in
-     - 21
+     - 22
      - core
-     - frame attributes, read on the first beat only (below)
+     - first-beat flag and frame attributes (below)
    * - ``host_tvalid``
      - out
      - 1
@@ -84,9 +84,9 @@ All three streams follow AXI4-Stream. Byte ``n`` of a beat is ``tdata[8n+7:8n]``
      - host egress beat
    * - ``host_tuser``
      - out
-     - 8
+     - 9
      - core
-     - destination and flags, constant over a frame (below)
+     - destination and flags (below)
    * - ``up_tvalid``
      - out
      - 1
@@ -131,6 +131,10 @@ All three streams follow AXI4-Stream. Byte ``n`` of a beat is ``tdata[8n+7:8n]``
      - origin: 1 for wire receive, 0 for host transmit
    * - 20:7
      - frame length in bytes
+   * - 21
+     - first beat: 1 on the first beat of a frame, 0 on every other beat
+
+Bits 20:0 are read on the first beat only.
 
 ``host_tuser`` fields:
 
@@ -145,6 +149,12 @@ All three streams follow AXI4-Stream. Byte ``n`` of a beat is ``tdata[8n+7:8n]``
      - completion of a configuration frame
    * - 7
      - exception: the frame went to the exception function
+   * - 8
+     - first beat: 1 on the first beat of a frame, 0 on every other beat
+
+Bits 7:0 are constant over a frame.
+
+A frame starts with a beat that has ``in_tuser[21]`` set and ends with the beat that has ``in_tlast`` set. A beat that arrives where a frame should start, but has ``in_tuser[21]`` clear, is accepted and dropped, and so is every beat after it up to and including the next one with ``in_tlast``. Such beats are the rest of a frame that a core reset cut short (section Resets). Inside a frame ``in_tuser[21]`` is not read.
 
 Ethernet frames are 64 to 9,600 bytes. A shorter frame of two beats (33 to 63 bytes) is handled like any other, and a frame of one beat (32 bytes or less) is accepted and sent to the exception function. The length in ``in_tuser`` is used only to reserve recirculation space. A frame whose beats hold a different length is otherwise forwarded as received.
 
@@ -292,12 +302,12 @@ Frames leave each egress in the order in which their first beats passed the arbi
 Latency
 ~~~~~~~
 
-With the block idle and both egresses ready, the first beat of a frame leaves host egress 10 core cycles after it was transferred on ingress, and leaves the uplink at most 20 core cycles after, counted from transfer edge to transfer edge. The first beat of a popped frame needs the first four bytes of its second beat, so a gap on ingress between those two beats delays it. A frame never waits for its own last beat, except in recirculation.
+With the block idle and both egresses ready, the first beat of a frame leaves host egress 10 core cycles after it was transferred on ingress, and leaves the uplink at most 20 core cycles after, counted from transfer edge to transfer edge. The first beat of a popped frame needs the first four bytes of its second beat, so a gap on ingress between those two beats delays it. The key of a frame waits for the beat that holds its L4 port, so a gap on ingress before that beat delays the frame, and the frames just ahead of it in the pipeline, by up to the length of the gap. A frame never waits for its own last beat, except in recirculation.
 
 Throughput
 ~~~~~~~~~~
 
-The pipeline takes one beat per cycle with a new frame at most every two cycles. It stalls as a whole when host egress is not ready, when the uplink FIFO (64 beats) is full, and for one cycle for each push whose last beat held more than 28 bytes, which makes the frame one beat longer. A pop that meets an ingress gap inside its frame runs one beat behind for the rest of that frame, and can then need one such cycle too. Ingress also waits for one cycle after a frame of one beat, and while a stored frame is taken.
+The pipeline takes one beat per cycle with a new frame at most every two cycles. It stalls as a whole when host egress is not ready, when the uplink FIFO (64 beats) is full, and for one cycle for each push whose last beat held more than 28 bytes, which makes the frame one beat longer. A pop that meets an ingress gap inside its frame runs one beat behind for the rest of that frame, and can then need one such cycle too. Ingress also waits for one cycle after a frame of one beat, and while a stored frame is taken. No frame, from ingress or from recirculation, starts in the pipeline cycle that follows a frame of one beat.
 
 Configuration
 -------------
@@ -404,6 +414,8 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 ``in_tready`` falls as the reset is asserted, so no beat is taken on the first edge of the reset. Frames in the pipeline and in recirculation are lost, ``host_tvalid`` falls (a frame in progress on host egress ends without ``tlast``), and every register returns to its reset value. After release the block clears all buckets, which takes 256 core cycles, and then raises ``in_tready``.
+
+The source keeps the beat that it was offering and, after the reset, sends the rest of the frame. Those beats are dropped, because the first of them has ``in_tuser[21]`` clear, and the next frame is taken whole. The first host egress beat after the reset has ``host_tuser[8]`` set. A receiver that sees ``host_tuser[8]`` while a frame is open drops the open frame.
 
 On the uplink, the MAC side ends a frame it is sending with one more beat that has ``up_tlast`` and ``up_tuser[0]`` set (its ``up_tdata`` and ``up_tkeep`` are not specified), discards entries that it has not sent, and then acknowledges. Uplink writes resume with the next frame after the acknowledgement. Frames that were complete in the uplink FIFO may be lost.
 

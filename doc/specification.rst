@@ -22,10 +22,10 @@ The block is laid out flat. At about 52,000 cells and eight macros a flat run pl
      - asynchronous assertion and two-stage synchronous release of ``core_rst_n`` and ``mac_rst_n``
    * - ``u_ingress``
      - ``esw_ingress``
-     - port register and skid, holds ``in_tready`` low during a core reset, while the flow table is cleared, and for one cycle after a one-beat frame
+     - port register and skid, holds ``in_tready`` low during a core reset, while the flow table is cleared, and for one cycle after a one-beat frame, and drops the rest of a frame that a core reset cut short
    * - ``u_arbiter``
      - ``esw_arbiter``
-     - chooses ingress or recirculation at frame boundaries, a complete stored frame first
+     - chooses ingress or recirculation at frame boundaries, a complete stored frame first, and starts no frame in the cycle after a one-beat frame
    * - ``u_parser``
      - ``esw_parser``
      - extracts destination MAC, up to two VLAN tags, EtherType, IP protocol and L4 destination port
@@ -49,14 +49,14 @@ The block is laid out flat. At about 52,000 cells and eight macros a flat run pl
      - 16 KB recirculation buffer in two 256x256 SRAMs with 32 frame descriptors
    * - ``u_host_egress``
      - ``esw_host_egress``
-     - output register and skid of host egress
+     - output register and skid of host egress, and the first-beat flag
    * - ``u_uplink_fifo``
      - ``esw_uplink_fifo``
      - 64-entry asynchronous FIFO to ``mac_clk`` with the reset handshake and MAC-side read-ahead
 
 Kit cells and macros are instantiated only in five wrappers: ``esw_sram_256x256`` (``fakeram7_256x256``), ``esw_regfile_64x64`` (``fakeregfile_64x64``), ``esw_clock_gate`` (``ICGx1_ASAP7_75t_L``), ``esw_sync`` (two-stage synchronizer) and ``esw_reset_sync``.
 
-The pipeline advances on one registered enable, ``advance``, which is computed a cycle ahead from the host egress skid, the uplink FIFO's almost-full flag and the editor's hold request. While it is low, every stage from the ingress output through the editor holds. Every frame therefore sees the same latency from its first beat to its action. Stage registers are clocked through clock gates enabled by ``advance``. SRAM read data are valid only in the cycle after the read. Every read is captured in that cycle even during a stall, and the stalled stage then takes the captured copy. Bubbles travel through the pipeline as invalid slots, and the pipeline never waits for ingress.
+The pipeline advances on one registered enable, ``advance``, which is computed a cycle ahead from the host egress skid, the uplink FIFO's almost-full flag and the editor's hold request. While it is low, every stage from the ingress output through the editor holds. Every frame therefore sees the same latency from its first beat to its action. Stage registers are clocked through clock gates enabled by ``advance``. SRAM read data are valid only in the cycle after the read. Every read is captured in that cycle even during a stall, and the stalled stage then takes the captured copy. Bubbles travel through the pipeline as invalid slots. The one exception is a header whose L4 port lies in a beat still to come. While the parser waits for that beat, a bubble behind the header is dropped (``squash``): the parser, lookup, configuration and delay-line stages hold, and the editor gets an empty slot. The key is therefore complete at E4 of the frame's own timing whatever gaps ingress leaves, and only its latency grows.
 
 Pipeline
 --------
@@ -122,7 +122,7 @@ Throughput
 
 The block carries 200 Gb/s of receive plus transmit traffic and a quarter more for hairpin passes, 250 Gb/s in all. On 256-bit beats that needs at least 0.98 GHz. The core clock of 1.0 GHz carries 256 Gb/s at one beat per cycle.
 
-The shortest frame (64 bytes) is two beats, and a new header arrives at most once every two cycles. The worst header (two VLAN tags and a 60-byte IPv4 header) puts the L4 port in beat 2. The key of a two-beat frame is then completed while the next frame's first beat is decoded. Fields are captured per frame, not per beat position. Because a one-beat frame would break the two-cycle spacing, ingress holds ``in_tready`` low for one cycle after it, and the frame goes to the exception function.
+The shortest frame (64 bytes) is two beats, and a new header arrives at most once every two cycles. The worst header (two VLAN tags and a 60-byte IPv4 header) puts the L4 port in beat 2. The key of a two-beat frame is then completed while the next frame's first beat is decoded. Fields are captured per frame, not per beat position. The port is taken only from the frame's own beat that holds it, counted from its first beat. A frame that ends before that beat keys its port as 0, so a following frame's beat never supplies it. Because a one-beat frame would break the two-cycle spacing, ingress holds ``in_tready`` low for one cycle after it, and the frame goes to the exception function. That gap alone can be lost: the arbiter may take a stored frame in the next cycle, and after a stall the ingress skid can hold the next header right behind the one-beat frame. The arbiter therefore starts no frame, from either source, in the pipeline cycle after a one-beat frame.
 
 Each flow-table SRAM is single ported, and a lookup reads it at most every other cycle. A bucket write uses the SRAM in the slot of its own data beat at E5. That slot never carries a first beat, so a write never meets a lookup read. The recirculation buffer is written and read on alternate cycles, two beats (512 bits) at a time, which gives one beat per cycle in each direction. The uplink drains one beat per MAC cycle, 0.39 beats per core cycle, which is more than the workload run's share of uplink beats. The causes of a stall are listed in Eriskay-ESW interface, section Throughput.
 
@@ -166,7 +166,7 @@ The recirculation buffer holds 512 beats of 32 bytes (16 KB) in two ``fakeram7_2
 
 Admission follows the rule in Eriskay-ESW interface, section Destination. The lookup samples the free space and descriptor count in the cycle ending at the frame's E7 edge, and dispatch reserves the frame's beats in the cycle ending at its E8 edge. Frames are at least two cycles apart, and the next frame's sample sees the reservation. The largest frame with a push (9,604 bytes) needs 301 beats and always fits an empty buffer. Reserved space is freed as the frame is read out. Beats past a frame's reservation are dropped, and the frame is flagged as overrun.
 
-The buffer cannot deadlock the pipeline. A frame is admitted only with its whole length reserved. Its writes are never refused, and dispatch never waits for the buffer. The arbiter takes a stored frame only once all of it is stored, and then reads one beat per cycle whenever the pipeline advances. The pipeline itself waits only for host egress, the uplink FIFO and the editor's one-cycle holds, none of which depends on the buffer. Because a frame makes at most two extra passes, the arbiter's preference for stored frames holds off ingress only until the stored frames have drained.
+The buffer cannot deadlock the pipeline. A frame is admitted only with its whole length reserved. Its writes are never refused, and dispatch never waits for the buffer. The arbiter takes a stored frame only once all of it is stored, and then reads one beat per cycle whenever the pipeline advances. The pipeline itself waits only for host egress, the uplink FIFO, the editor's one-cycle holds and the port beat of an ingress frame, none of which depends on the buffer. Because a frame makes at most two extra passes, the arbiter's preference for stored frames holds off ingress only until the stored frames have drained.
 
 Clocks, resets and crossings
 ----------------------------
@@ -377,17 +377,19 @@ Power grid
 
 The grid has M1 and M2 rails along the rows, M5 and M6 straps, and M7 straps in the free spans. Macro grids strap the SRAMs' M4 supply pins from M5. The connections between M6 and M7 use a via cut pitch that meets the V6 spacing rule. Under each band, where there is no M7 strap, current reaches the rails through M6 from both sides.
 
-With nothing above M7, the chip reaches the block's M7 straps only where its own M7 continues them, at the north and south edges. Each strap therefore runs the full die height and is fed at both ends, and the drop along it is the largest term. For a rail that draws a current ``I`` evenly from straps of total width ``W`` and length ``L``, fed at both ends, the largest drop is::
+The targets hold at the slow corner (SS, 0.63 V, 100 C), so the limit of 3% is 18.9 mV a rail, and the drop check runs at that corner. The limit covers the whole path from the chip's feed to the cells: M7, the V6 cuts, M6, M5, the via stacks and the rails.
+
+With nothing above M7, the chip reaches the block's M7 straps only where its own M7 continues them, at the north and south edges. Each strap therefore runs the full die height and is fed at both ends. For a rail that draws a current ``I`` evenly from straps of total width ``W`` and length ``L``, fed at both ends, the largest drop along M7 is::
 
    V = I x R_s x L / (8 x W)
 
-``R_s`` is 0.401 ohm/sq for M7 (12.53 ohm/um at its 0.032 um minimum width in the kit's RC settings). The drop check runs at the typical corner (0.70 V), so the 3% limit per rail is 21 mV. The plan estimated about 100 mA per rail. The workload drew 78.3 mW at the typical corner on the first routed layout, with 6 mW for each 256x256 macro and 1.5 mW for each 1R1W macro added as the specification states (estimates), which is 112 mA per rail. With ``L`` the die height of 159.8 um::
+``R_s`` is 0.401 ohm/sq for M7 (12.53 ohm/um at its 0.032 um minimum width in the kit's RC settings). The workload draws 74.7 mW at SS (run route-5, with 6 mW for each 256x256 macro and 1.5 mW for each 1R1W macro as the specification states, both estimates), which is 119 mA a rail.
 
-   W = 0.112 A x 0.401 ohm/sq x 159.8 um / (8 x 0.021 V) = 42.7 um
+The M7 straps are pairs of VDD and VSS straps at the widest M7 width, 0.544 um, as close as the signals allow. Each gap between straps keeps one M7 track wherever the track grid falls, so it holds the wide-metal spacing of 0.072 um on both sides, the 0.032 um track and one 0.064 um track pitch of play, 0.24 um in all. That sets the pitch of a pair to 1.6 um, and the narrowest free span holds 20 pairs. With 20 pairs in each of the four spans the straps give 43.5 um a rail and take 60% of the free M7. A pitch of 1.28 um would add a quarter to the straps and leave no M7 track in the free spans, where the memory channels need them. Taken at face value, the formula gives 21.9 mV for 43.5 um a rail, more than the whole limit, and would need 69 um a rail to leave 5 mV for the other layers.
 
-of M7 for each rail. At the widest M7 width of 0.544 um that is 79 straps a rail, placed as 20 pairs of VDD and VSS straps in each free span, which gives 43.5 um a rail. The free spans hold about 145 um of M7 inside the core, and the two rails take 60% of it. Signals have the rest. The high-power SRAMs stand at the north edge, close to the feed points.
+The drop was taken from sign-off's drop map rather than from the formula, which takes the current as even. The 256x256 macros draw about a third of the current next to the north edge, and the M5 straps carry part of the current along the die height beside M7. In the map of run route-5 at the typical corner, cells next to the north and south edges dropped 5 to 7 mV, which is the share of M6, M5, the cuts and the rails, and the drop grew along the straps to 17.8 mV at mid-height, east of the middle. The spread along the straps is therefore about 12 mV, where the formula gives 20.6 mV. At SS the same layout dropped 17.9 mV (2.84%) on VDD and 17.6 mV on VSS, within the 18.9 mV limit (run ir-ss, sign-off's power and drop checks at SS on the layout of route-5).
 
-The formula holds only the drop along M7 and takes the current as even. Under the middle band the cells draw more than the average, and their current reaches the M7 straps through M6 alone, so the M6 straps are 0.576 um wide on a 5.4 um pitch, twice the M5 share, and placement spreads the cells over the core.
+Under each band, where there is no M7 strap, cells draw their current through M6 from both sides. The M6 straps are 0.576 um wide on a 5.4 um pitch, twice the M5 share, and placement spreads the cells over the core.
 
 Each M7 strap has a supply pin at each end, on the north and south die edges. The drop check is fed at these pins and never along the whole strap, because a grid fed along every strap shows a far smaller drop than the chip gives.
 
@@ -422,7 +424,7 @@ A reference model (``model/esw_model.sv``) predicts every egress frame from the 
    * - ``workload``
      - sustained two-beat frames to host, uplink and recirculation, measuring parser throughput
    * - ``latency``
-     - idle-block latency of frames without a VLAN operation, with the L4 port in beat 1 and in beat 2
+     - idle-block latency of frames without a VLAN operation, with the L4 port in beat 1 and in beat 2; gaps of 1 to 4 cycles after beat 0, 1 or 2 of frames keyed on their port, with and without a pop; frames without a port (a later IPv4 fragment, another protocol, a header length under 5, a port past the frame's end), each followed at once by another frame
    * - ``uplink``
      - uplink frames of every length modulo 32, random and held ``up_tready``, a full FIFO, frames up to 9,600 bytes
    * - ``vlan``
@@ -432,11 +434,11 @@ A reference model (``model/esw_model.sv``) predicts every egress frame from the 
    * - ``recirc``
      - the pass limit, a reservation that cannot fit, overrun frames, more than 16 KB of looped frames, throughput of looped three-beat frames
    * - ``core_reset``
-     - core reset alone in mid-traffic, asserted at eight phases of the cycle with a beat offered, a frame offered in the first cycle after release
+     - core reset alone in mid-traffic, asserted at eight phases of the cycle with a beat offered, a frame offered in the first cycle after release; the source sends the rest of a cut frame after the reset, including a 1,500-byte frame of the administrative function whose later beats each look like a configuration frame; host frames cut by the reset are dropped on the next first-beat flag
    * - ``mac_reset``
      - MAC reset alone in mid-traffic, short and long, with ``up_tready`` high from the first cycle after release, and the discard count
    * - ``stalls``
-     - host egress stalls of one to four cycles at every spacing, back-to-back one-beat frames, a full uplink FIFO with host traffic behind
+     - host egress stalls of one to four cycles at every spacing, back-to-back one-beat frames, one-beat frames from ingress and from recirculation while looped frames wait, a full uplink FIFO with host traffic behind
    * - ``random``
      - random tables, frames, stalls and configuration changes
    * - ``registers``
@@ -465,6 +467,7 @@ The sign-off command, configured in ``signoff/esw.toml``, checks the testbench o
 
 - a scan shift simulation through every chain,
 - a four-state simulation in which no control output is unknown after reset,
+- the testbench on six copies of the RTL, each with one protection of the design removed, where a named run must fail (``make bench-bad``),
 - a check that the GDS has no shape on M8, M9, V7 or V8 (GDS layers 80, 90, 75 and 85),
 - a report of the M7 track share taken by the grid, by signals and by the bands, showing no block shape inside a band,
 - the SLVT share,
@@ -477,4 +480,4 @@ CI runs the lock, design, testbench, coverage and mutants checks, the flow throu
 RTL freeze
 ----------
 
-The RTL is frozen at commit cd8d4ec. An RTL change from there on needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit cd8d4ec. An RTL change from there on needs a reason from a report, a review or a failing test. The second review of the plan gave one: the first-beat flags on ``in_tuser[21]`` and ``host_tuser[8]``, which drop the rest of a frame that a core reset cut short (Eriskay-ESW design review). The outline stayed as frozen.

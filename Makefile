@@ -72,7 +72,7 @@ $(eval $(call content_stamp,config,flow/config.mk))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/bands.tcl flow/pins.tcl flow/scan_replace.tcl))
 $(eval $(call content_stamp,macros,flow/macros.tcl flow/bands.tcl))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl flow/supply_pins.tcl flow/bands.tcl))
-$(eval $(call content_stamp,stitch,flow/scan_stitch.tcl))
+$(eval $(call content_stamp,stitch,flow/scan_stitch.tcl flow/port_nets.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(FUNC_SDC)))
 $(eval $(call content_stamp,views,flow/views.tcl))
 

@@ -426,3 +426,6 @@ foreach record [lsort -integer -index 0 $records] {
 close $out
 write_verilog [file join [file dirname $chain_file] scan_stitched.v]
 puts "scan stitch: [llength $scan_flops] flops in $chain_count chains, [dict size $receivers] crossing receivers kept off chain ends, chains in $chain_file"
+
+# port nets, now that scan_out has its buffers
+source [file join [file dirname [info script]] port_nets.tcl]

@@ -74,6 +74,7 @@ $(eval $(call content_stamp,macros,flow/macros.tcl flow/bands.tcl))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl flow/supply_pins.tcl flow/bands.tcl))
 $(eval $(call content_stamp,stitch,flow/scan_stitch.tcl flow/port_nets.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,eco,flow/eco.tcl))
 $(eval $(call content_stamp,views,flow/views.tcl))
 
 # synthesis
@@ -130,8 +131,8 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# final database, DEF, netlist and SPEF, then the GDS on the seven-layer technology
-$(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_route.odb
+# final database after the ECO, DEF, netlist and SPEF, then the GDS on the seven-layer technology
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha256
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def

@@ -46,11 +46,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_SCRIPTS)scan_stitch.tcl)
 
 # repair
-# Repair sees global-route parasitics, and sign-off extracts afresh: in route-9 two
-# scan_en pins came out 0.2 ps over the 320 ps slew limit at SS.
-export SLEW_MARGIN = 10
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 # In ps, the libraries' unit. Hold after extraction came out about 4 ps worse at the
 # fast corner than the repair saw on global routes, and sign-off extracts afresh.
 export HOLD_SLACK_MARGIN = 10
+
+# ECO on the routed database, before the final reports
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)eco.tcl

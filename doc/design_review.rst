@@ -102,8 +102,8 @@ A second reading of the plan against the requirements, with no runs, gave five m
    * - 15
      - The targets hold at SS, 0.63 V, where 3% is 18.9 mV a rail. The plan sizes the M7 straps for 21 mV of drop along M7 alone, more than the whole limit before M6, M5, the rails and the vias take their share, and it gives signals the rest of the free M7 on that basis.
      - serious
-     - The drop is judged at the slow corner, and the M7 straps are sized from M7's share of 18.9 mV (Eriskay-ESW specification, section Power grid).
-     - The sign-off IR-drop check at the slow corner, fed at the strap ends. The M7 track share report.
+     - Sign-off takes power and the drop at SS. The M7 straps take as much of the free M7 as leaves one signal track in each gap, and the drop map shows about 12 mV of spread along them and 5 to 7 mV for the lower layers. A spike on the thin rails under a cluster of clock buffers led to M5 straps every 2.7 um (Eriskay-ESW specification, section Power grid).
+     - The sign-off IR-drop check at SS, fed at the strap ends (route-11). The M7 track share report.
    * - 16
      - The parser takes the port at an offset set by the IP header length alone. A later IPv4 fragment has payload at that offset, and 0x0050 there matches the entry for port 80. A 64-byte frame with two tags and IPv6 has its port offset at bytes 64 and 65, past its end, so the capture for beat 2 sees the next frame's first beat. The plan gives no value for an absent port.
      - serious

@@ -389,7 +389,9 @@ The M7 straps are pairs of VDD and VSS straps at the widest M7 width, 0.544 um, 
 
 The drop was taken from sign-off's drop map rather than from the formula, which takes the current as even. The 256x256 macros draw about a third of the current next to the north edge, and the M5 straps carry part of the current along the die height beside M7. In the map of run route-5 at the typical corner, cells next to the north and south edges dropped 5 to 7 mV, which is the share of M6, M5, the cuts and the rails, and the drop grew along the straps to 17.8 mV at mid-height, east of the middle. The spread along the straps is therefore about 12 mV, where the formula gives 20.6 mV. At SS the same layout dropped 17.9 mV (2.84%) on VDD and 17.6 mV on VSS, within the 18.9 mV limit (run ir-ss, sign-off's power and drop checks at SS on the layout of route-5).
 
-Under each band, where there is no M7 strap, cells draw their current through M6 from both sides. The M6 straps are 0.576 um wide on a 5.4 um pitch, twice the M5 share, and placement spreads the cells over the core.
+The M1 and M2 rails are only 18 nm wide, so the local drop of the rails matters where strong cells stand together. In route-8, with M5 straps on a 5.4 um pitch, four BUFx16f clock buffers side by side at the foot of the flow-table channel dropped 19.2 mV (3.05%) at SS, about 5 mV above the rows next to them, because their current ran up to 2.7 um along the rails to the nearest via stack. The M5 straps are therefore on a 2.7 um pitch (0.12 um wide), which halves that run. The straps then cover 9% of M5. In route-9 the drop at SS was then 2.59% (16.3 mV) on VDD and 2.61% (16.5 mV) on VSS, with no such spike.
+
+Under each band, where there is no M7 strap, cells draw their current through M6 from both sides. The M6 straps are 0.576 um wide on a 5.4 um pitch, and placement spreads the cells over the core.
 
 Each M7 strap has a supply pin at each end, on the north and south die edges. The drop check is fed at these pins and never along the whole strap, because a grid fed along every strap shows a far smaller drop than the chip gives.
 
@@ -400,10 +402,14 @@ Flops are replaced by scan flops after the floorplan and stitched by location af
 
 Every register bank with an enable is clocked through ``esw_clock_gate``, one gate for a bank of up to a few hundred flops, and ``scan_en`` drives the gate's test enable. A register loaded in every cycle has no gate.
 
+``scan_en`` reaches about 10,600 pins over the whole die through a buffer tree that timing repair builds. After extraction its far pins came out at the slew limit of 320 ps at SS. The flow therefore ends with an ECO on the routed database (``flow/eco.tcl``): the buffers of that tree take the SLVT flavour of the same footprint, so no wire moves, and the worst pin is then 281 ps (route-11).
+
+Every port whose net carries only buffers keeps that net as built after port buffering and scan stitching, so timing repair never leaves logic on a port (``flow/port_nets.tcl``).
+
 Threshold voltages
 ------------------
 
-LVT is the main threshold voltage, and flops, clock gates and clock buffers use it. SLVT is used only on failing paths and stays at or below 25% of cells.
+LVT is the main threshold voltage, and flops, clock gates and clock buffers use it. SLVT is used only on failing paths and in the ``scan_en`` tree, and stays at or below 25% of cells.
 
 Technology
 ----------
@@ -475,7 +481,7 @@ The sign-off command, configured in ``signoff/esw.toml``, checks the testbench o
 
 Flat timing across a hierarchy does not apply, because ``esw`` is one level, and no script stands for it.
 
-CI runs the lock, design, testbench, coverage and mutants checks, the flow through global placement, equivalence of that flow's last netlist with the RTL (and its failure on a netlist with one gate changed), the early sign-off check on the placed design, the floorplan and scan check, the scan shift and four-state reset simulations, and the project's checks on their bad inputs. ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the sign-off command and the scripts above, outside CI. The block is signed off when one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss is listed with its figure in ``signoff/pending``. Results of the runs are kept in ``runs/``. Figures that rest on the abstract SRAM models are estimates.
+CI runs the lock, design, testbench, coverage and mutants checks, the testbench on the six patched RTL copies, the flow through global placement, equivalence of that flow's last netlist with the RTL (and its failure on a netlist with one gate changed), the early sign-off check on the placed design, the floorplan and scan check, the scan shift and four-state reset simulations, and the project's checks on their bad inputs. ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the sign-off command and the scripts above, outside CI. The block is signed off when one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss is listed with its figure in ``signoff/pending``. Results of the runs are kept in ``runs/``. Figures that rest on the abstract SRAM models are estimates.
 
 RTL freeze
 ----------

@@ -126,5 +126,65 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 39,701
      - :doc:`signoff-first`
+   * - route-6
+     - GDS, first-beat flags, hold margin 20 ps; hold buffers at repair's limit
+     - +131.2
+     - 0
+     - -1.85
+     - 2
+     - not run
+     - 223.8 x 159.8
+     -
+     - :doc:`review-second`
+   * - route-7
+     - whole sign-off with ``--record``, FAIL (electrical: ``core_rst_n`` without a port buffer); drop at SS
+     - +137.5
+     - 0
+     - +6.0
+     - 3
+     - 0
+     - 223.8 x 159.8
+     - 40,530
+     - :doc:`review-second`
+   * - route-8
+     - whole sign-off with ``--record``, FAIL (ir: 3.05% on VDD at SS); port nets kept
+     - +124.3
+     - 0
+     - +2.3
+     - 4
+     - 0
+     - 223.8 x 159.8
+     - 39,606
+     - :doc:`review-second`
+   * - route-9
+     - whole sign-off with ``--record``, FAIL (electrical: two ``scan_en`` pins 0.2 ps over the slew limit); M5 straps every 2.7 um
+     - +148.2
+     - 0
+     - +2.9
+     - 4
+     - 0
+     - 223.8 x 159.8
+     - 39,916
+     - :doc:`review-second`
+   * - route-10
+     - slack and electrical only, FAIL (21 slew pins, hold -0.014 ps at TT); slew margin 10%
+     - +120.2
+     - 0
+     - +0.7
+     - 4
+     - not run
+     - 223.8 x 159.8
+     -
+     - :doc:`review-second`
+   * - route-11
+     - make signoff with ``--record`` from a clean checkout; SIGNOFF PASS (28 checks), own checks 6 of 6; ECO on the ``scan_en`` tree
+     - +148.2
+     - 0
+     - +2.9
+     - 4
+     - 0
+     - 223.8 x 159.8
+     - 39,916
+     - :doc:`review-second`
 
-Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd and pd2, whose figures are the flow's final report. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.
+Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2 and route-6, whose figures are the flow's final report, and route-10, which ran sign-off's slack and electrical checks alone. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

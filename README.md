@@ -52,7 +52,7 @@ The block is signed off at one level: `make signoff` on a clean checkout gave SI
 make ci
 ```
 
-This runs the bench, coverage and mutants under the sign-off command, the bench on six RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the scan shift simulation on the stitched netlist and on a bad chain file, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`, and took 837 s on a clean clone of commit 9b9aa8e with an empty HOME. `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off and the project's own checks on the routed layout; it took 37 minutes at 8 threads.
+This runs the bench, coverage and mutants under the sign-off command, the bench on six RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the scan shift simulation on the stitched netlist and on a bad chain file, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit 58b6398 with an empty HOME it gave 12 passed, 0 failed, in about 600 s. `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off and the project's own checks on the routed layout; it took 37 minutes at 8 threads.
 
 ## Tools
 

@@ -144,7 +144,18 @@ The margin went back to none, and a scripted ECO stage (``flow/eco.tcl``) now ru
    SCAN SHIFT PASS: 16 chains, 10591 flops, 1346 cycles
    own checks: 6 passed, 0 failed
 
-The worst slew at SS is 281.3 ps (``u_host_egress.output_data[91]/SE``), and the drop at SS is 2.60% (16.4 mV) on VDD and 2.62% (16.5 mV) on VSS at ``clkbuf_leaf_6__12063_``. ``runs/signoff.csv`` holds the figures of this run. No run has yet compared a later build against them.
+The worst slew at SS is 281.3 ps (``u_host_egress.output_data[91]/SE``), and the drop at SS is 2.60% (16.4 mV) on VDD and 2.62% (16.5 mV) on VSS at ``clkbuf_leaf_6__12063_``. ``runs/signoff.csv`` holds the figures of this run.
+
+route-12
+--------
+
+``make signoff NUM_CORES=8`` ran on a clean clone of commit d9be012, with an empty HOME and the recorded figures committed, in 36 minutes. It rebuilt the same layout, and every figure lay within its record:
+
+::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS esw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   own checks: 6 passed, 0 failed
 
 Not checked here: the block's timing views of route-11 were written but not read for hold at the ports, and the split of the drop between layers was read from the voltage map, not computed.
 

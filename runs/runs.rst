@@ -186,5 +186,15 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 39,916
      - :doc:`review-second`
+   * - route-12
+     - make signoff from a clean checkout, record compared; SIGNOFF PASS (29 checks), own checks 6 of 6
+     - +148.2
+     - 0
+     - +2.9
+     - 4
+     - 0
+     - 223.8 x 159.8
+     - 39,916
+     - :doc:`review-second`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2 and route-6, whose figures are the flow's final report, and route-10, which ran sign-off's slack and electrical checks alone. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

@@ -26,7 +26,7 @@ Figures are sign-off's, from the whole run route-11 (`make signoff` with `--reco
 | layers | M1 to M7, reserved M7 bands empty | no M7 shape in a band; grid 50.3%, signals 3.3% of M7 track length |
 | DRC, LVS, routing | no marker beyond a stock block's | 0, LVS pass, 0 router violations |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30 and 20 of 20 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (figures recorded); the project's six own checks pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (figures recorded); the project's six own checks pass. route-12, on a clean checkout of d9be012, gave SIGNOFF PASS with 29 checks, the record among them |
 
 The memories' timing and power rest on the kit's abstract fakeram views, so the slack into and out of them, the power and the drop are estimates.
 

@@ -27,3 +27,6 @@ define run_synthesis
 	env $(SYNTH_ENV) $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(LOGS)/1_2_yosys.log 2>&1 || (tail -30 $(LOGS)/1_2_yosys.log; exit 1)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(LOGS)/1_2_yosys.log || true
 endef
+
+# steps run by these tools
+include tools/scan_shift.mk tools/equivalence.mk tools/four_state_reset.mk tools/bench_bad.mk

@@ -17,10 +17,10 @@ define reset_x_run
 	$(SIM_EXE) sim -f $(1)/files.f --top reset_x_tb --timescale 1ns/1ps $(2) > $(1)/sim.log 2>&1
 endef
 
-.PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-bad
-reset-x: reset-x-rtl reset-x-netlist
+.PHONY: four-state-reset four-state-reset-rtl four-state-reset-netlist four-state-reset-bad
+four-state-reset: four-state-reset-rtl four-state-reset-netlist
 
-reset-x-rtl:
+four-state-reset-rtl:
 	rm -rf $(RESET_X_DIR)/rtl
 	mkdir -p $(RESET_X_DIR)/rtl
 	printf '%s\n' $(abspath $(RTL_FILES) $(RESET_X_RTL_MODELS) $(RESET_X_BENCH)) > $(RESET_X_DIR)/rtl/files.f
@@ -29,7 +29,7 @@ reset-x-rtl:
 
 # The stitched chains end in flops without a reset, so scan_out is left
 # unchecked in the netlist, and its unknown samples are counted in the log.
-reset-x-netlist:
+four-state-reset-netlist:
 	@test -f $(RESET_X_NETLIST) || (echo "reset x: no netlist at $(RESET_X_NETLIST)"; exit 1)
 	rm -rf $(RESET_X_DIR)/netlist
 	mkdir -p $(RESET_X_DIR)/netlist
@@ -44,7 +44,7 @@ reset-x-netlist:
 	grep "RESET X PASS" $(RESET_X_DIR)/netlist/sim.log
 
 # the check must fail on each patched copy of the RTL
-reset-x-bad:
+four-state-reset-bad:
 	rm -rf $(RESET_X_DIR)/bad
 	for case in $(RESET_X_BAD_CASES); do \
 		name=$$(basename $$case .patch); \

@@ -1,5 +1,3 @@
-include tools/tools.mk
-
 DESIGN_NAME := esw
 NUM_CORES ?= 4
 FLOW_VARIANT ?= base
@@ -31,6 +29,8 @@ SYNTH_LEF_FILES = \
 	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
+include tools/tools.mk
+
 # flops without a scan twin, falling-edge flops, latches, and clock gates other than the placed ones
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* ICG*
@@ -48,6 +48,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all platform synth floorplan place cts grt route gds views ci-flow picture congestion clean-flow
 
+.DEFAULT_GOAL := all
 all: place
 
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
@@ -186,6 +187,5 @@ congestion: $(RESULTS)/$(STAGE).odb
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
 
-include tools/scan_shift.mk tools/eqcheck.mk tools/reset_x.mk tools/bench_bad.mk
 include ci.mk
 include signoff.mk

@@ -2,7 +2,7 @@
 # sign-off, floorplan and scan targets, and the own checks on bad inputs
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-CI_STEPS = ci-function bench-bad ci-flow equivalence equivalence-bad ci-early ci-floorplan scan-shift scan-shift-bad reset-x reset-x-bad ci-selftest
+CI_STEPS = ci-function bench-bad ci-flow equivalence equivalence-bad ci-early ci-floorplan scan-shift scan-shift-bad four-state-reset four-state-reset-bad ci-selftest
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 

@@ -2,7 +2,7 @@
 # command on every check, then the project's own scripts
 SIGNOFF_OUT ?= build/signoff/esw
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = own-floorplan own-m7-share own-slvt own-gds-layers scan-shift reset-x
+OWN_CHECKS = own-floorplan own-m7-share own-slvt own-gds-layers scan-shift four-state-reset
 
 .PHONY: signoff signoff-run own-checks $(filter own-%,$(OWN_CHECKS))
 

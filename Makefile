@@ -29,11 +29,8 @@ SYNTH_LEF_FILES = \
 	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
+include flow/dont_use.mk
 include tools/tools.mk
-
-# flops without a scan twin, falling-edge flops, latches, and clock gates other than the placed ones
-SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*
-LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* ICG*
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -46,7 +43,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RTL_FILES='$(addprefix $(CURDIR)/,$(RTL_FILES))' \
 	FUNC_SDC=$(abspath $(FUNC_SDC))
 
-.PHONY: all platform synth floorplan place cts grt route gds views ci-flow picture congestion clean-flow
+.PHONY: all platform synth floorplan place cts grt route gds views ci-flow picture congestion hold-classes clean-flow
 
 .DEFAULT_GOAL := all
 all: place
@@ -68,13 +65,14 @@ $(STAMPS)/$(1).sha256: FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
 endef
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk))
-$(eval $(call content_stamp,config,flow/config.mk))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/dont_use.mk))
+$(eval $(call content_stamp,config,flow/config.mk flow/dont_use.mk))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/bands.tcl flow/pins.tcl flow/scan_replace.tcl))
 $(eval $(call content_stamp,macros,flow/macros.tcl flow/bands.tcl))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl flow/supply_pins.tcl flow/bands.tcl))
 $(eval $(call content_stamp,stitch,flow/scan_stitch.tcl flow/port_nets.tcl))
-$(eval $(call content_stamp,cts,flow/cts.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,place_repair,flow/place_repair.tcl))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/scan_order.tcl $(FUNC_SDC)))
 $(eval $(call content_stamp,eco,flow/eco.tcl))
 $(eval $(call content_stamp,views,flow/views.tcl))
 
@@ -114,7 +112,7 @@ $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_4_place_resized.odb
 	$(FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_5_place_dp.odb
+$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_5_place_dp.odb $(STAMPS)/place_repair.sha256
 	$(FLOW) do-3_6_place_repair_timing
 
 # clock trees, then repair against the port budgets of the built trees
@@ -183,6 +181,11 @@ picture: $(RESULTS)/$(STAGE).odb
 # trial global route of a placed stage, for its congestion
 congestion: $(RESULTS)/$(STAGE).odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(STAGE) STAGE=$(STAGE)
+
+# hold-fix cells of the routed block by class of path, with the terms of their checks
+hold-classes: $(RESULTS)/6_final.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes HOLD_CLASS_REPORT=$(REPORTS)/hold_classes.txt
+	cat $(REPORTS)/hold_classes.txt | head -12
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects

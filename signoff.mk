@@ -18,7 +18,7 @@ own-checks:
 	@passed=0; failed=0; \
 	for step in $(OWN_CHECKS); do \
 		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(RESULTS)/6_final.v; then \
+		if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(RESULTS)/6_final.v SCAN_CHAINS=$(RESULTS)/scan_chains_cts.txt; then \
 			passed=$$((passed + 1)); \
 		else \
 			failed=$$((failed + 1)); echo "== $$step failed"; \

@@ -8,8 +8,9 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(FUNC_SDC)
 
-# libraries: low threshold voltage first, super-low for repair only
-export ASAP7_USE_VT = LVT SLVT
+# libraries: low threshold voltage first, regular for the scan flops, super-low for
+# repair only
+export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -44,13 +45,15 @@ export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_SCRIPTS)scan_stitch.tcl)
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)place_repair.tcl
 
 # repair
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 # In ps, the libraries' unit. Hold after extraction came out about 4 ps worse at the
-# fast corner than the repair saw on global routes, and sign-off extracts afresh.
-export HOLD_SLACK_MARGIN = 10
+# fast corner than the repair saw on global routes, and the chip's flat timing can
+# take another 5 ps inside a block.
+export HOLD_SLACK_MARGIN = 20
 
 # ECO on the routed database, before the final reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)eco.tcl

@@ -80,9 +80,11 @@ proc clock_arrival {pin {corner slow}} {
 
 # Each memory clock pin gets a buffer of its own, halfway between the pin and a
 # net of the ungated tree of its clock, on the nearby net where it arrives
-# closest to 20 ps ahead of the mean register (slow corner). Early memory
-# clocks save hold buffers on their inputs and speed up their reads.
-set memory_lead 20.0
+# closest to 80 ps ahead of the mean register (slow corner). The memories ask
+# 50 ps of hold on every input at every corner, and their inputs had 190 ps of
+# setup slack or more at the slow corner, so an early clock saves the hold
+# buffers there and speeds up the reads.
+set memory_lead 80.0
 set reach [expr {60 * $dbu}]
 set index 0
 foreach entry $macro_clock_pins {
@@ -142,6 +144,35 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# scan chains by leaf
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# Hold buffers from the repair after placement were sized against ideal clocks,
+# without the early memory clocks, so they come out and hold is repaired on the
+# built tree.
+# Those next to a port stay, since a port keeps its buffer.
+set early_hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set at_port 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ([llength [$net getBTerms]] > 0 || [$net isDoNotTouch])} {
+      set at_port 1
+    }
+  }
+  if {!$at_port} {
+    lappend early_hold_buffers [$inst getName]
+  }
+}
+if {[llength $early_hold_buffers] > 0} {
+  remove_buffers {*}$early_hold_buffers
+}
+puts "hold buffers from before the tree removed: [llength $early_hold_buffers]"
+
 estimate_parasitics -placement
 report_clock_skew
 
@@ -153,7 +184,14 @@ source $::env(FUNC_SDC)
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair alone may use the kit's hold cells, where one cell does the work
+# of a chain of small buffers. Elsewhere they would serve as weak buffers.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

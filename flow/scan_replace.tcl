@@ -13,14 +13,17 @@ if { $scan_enable_net == "NULL" } {
 }
 
 # scan twin of each flop master
-# Chains hold rising-edge flops only. A falling-edge flop or one with a true
+# The twin is the regular-threshold flavour. Its clock to output is 7 ps slower
+# at the fast corner, which every scan link and most register-to-register paths
+# without logic need for hold, and about 20 ps slower at the slow corner, where
+# setup has room. Chains hold rising-edge flops only. A falling-edge flop or one with a true
 # output has no twin here and stops the script, as synthesis must not use them.
 set scan_master_of [dict create]
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
     set name [$master getName]
-    if { [regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_\w+)$} $name -> drive suffix] } {
-      dict set scan_master_of $name [$db findMaster SDFHx${drive}_${suffix}]
+    if { [regexp {^DFFHQNx([0-9]+)_ASAP7_75t_\w+$} $name -> drive] } {
+      dict set scan_master_of $name [$db findMaster SDFHx${drive}_ASAP7_75t_R]
     } elseif { [regexp {^DFF[HL]QN?x[0-9]+_} $name] } {
       dict set scan_master_of $name NULL
     }

@@ -425,6 +425,13 @@ foreach record [lsort -integer -index 0 $records] {
 }
 close $out
 write_verilog [file join [file dirname $chain_file] scan_stitched.v]
+
+# crossing receivers, which a later ordering of the chains must also keep off the ends
+set out [open [file join [file dirname $chain_file] scan_receivers.txt] w]
+foreach inst [lsort [lmap inst [dict keys $receivers] {$inst getName}]] {
+  puts $out $inst
+}
+close $out
 puts "scan stitch: [llength $scan_flops] flops in $chain_count chains, [dict size $receivers] crossing receivers kept off chain ends, chains in $chain_file"
 
 # port nets, now that scan_out has its buffers

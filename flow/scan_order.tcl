@@ -1,0 +1,293 @@
+# Scan chains are stitched by position after global placement, when the clock
+# tree does not exist. Once it is built, neighbouring links of a chain often sit
+# on different leaves, or behind different clock gates, and each such link pays
+# the skew and the derate of the branches that it crosses in hold buffers. The
+# chains are therefore ordered again here: by leaf net (which lies inside one
+# clock-gating group), and by position within a leaf. Every chain keeps its
+# ports, its clock domain and its scan-out buffers.
+
+set block [ord::get_db_block]
+
+proc order_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc order_single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}
+}
+
+proc order_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# chains as stitched
+set chain_file $::env(RESULTS_DIR)/scan_chains.txt
+set handle [open $chain_file]
+set chains [dict create]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^#} $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^chain\s+(\d+)\s+(\S+)\s+(\d+)\s+[01]$} $line -> index clock length]} {
+    set current $index
+    dict set chains $index [dict create clock $clock length $length members {}]
+  } elseif {[regexp {^(\S+)\s+[01]$} $line -> name]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 920 "scan order: $name of chain $current is not in the design"
+    }
+    dict with chains $current {
+      lappend members $inst
+    }
+  } else {
+    utl::error FLW 921 "scan order: $chain_file is not understood at: $line"
+  }
+}
+close $handle
+
+# ends of each chain
+# The head's scan input net comes from scan_in. The sink is the pin where the
+# way to scan_out leaves a net that also carries other loads (the tail's own
+# output net, or a buffer that repair put in front of the tail's loads), so
+# that only the scan_out branch moves to the new tail.
+proc order_input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set inversions_of [dict create]
+dict for {index chain} $chains {
+  set members [dict get $chain members]
+  dict set chains $index scan_in_net [[[lindex $members 0] findITerm SI] getNet]
+
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set tail_net [[[lindex $members end] findITerm QN] getNet]
+  set inversions 0
+  set sink NULL
+  while {$sink eq "NULL" || ($net ne $tail_net && [order_input_loads $net] == 1)} {
+    set driver [order_driver $net]
+    if {$driver eq "NULL"} {
+      utl::error FLW 922 "scan order: scan_out\[$index\] does not lead back to its chain"
+    }
+    set sink [order_single_input [$driver getInst]]
+    if {$sink eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 923 "scan order: [[$driver getInst] getName] stands between chain $index and scan_out"
+    }
+    if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    set net [$sink getNet]
+  }
+  dict set chains $index sink $sink
+  dict set inversions_of $index $inversions
+}
+
+# leaves
+set leaf_of [dict create]
+set domain_chains [dict create]
+dict for {index chain} $chains {
+  dict lappend domain_chains [dict get $chain clock] $index
+  foreach inst [dict get $chain members] {
+    dict set leaf_of $inst [[[$inst findITerm CLK] getNet] getName]
+  }
+}
+
+# crossing receivers stay off chain ends, as in the stitch
+set receivers [dict create]
+set handle [open $::env(RESULTS_DIR)/scan_receivers.txt]
+foreach name [split [read $handle] "\n"] {
+  if {$name ne ""} {
+    dict set receivers $name 1
+  }
+}
+close $handle
+
+set new_order [dict create]
+dict for {domain indices} $domain_chains {
+  set flops {}
+  foreach index $indices {
+    lappend flops {*}[dict get $chains $index members]
+  }
+
+  # clusters of one leaf net, with their centres
+  set clusters [dict create]
+  foreach inst $flops {
+    dict lappend clusters [dict get $leaf_of $inst] $inst
+  }
+  set cluster_list {}
+  dict for {leaf members} $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [order_center $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend cluster_list [list $leaf [expr {double($sum_x) / $count}] [expr {double($sum_y) / $count}] $count]
+  }
+
+  # upright stripes of whole clusters, one a chain, cut near equal flop counts
+  set cluster_list [lsort -real -index 1 $cluster_list]
+  set total [llength $flops]
+  set stripe_count [llength $indices]
+  set stripes {}
+  set stripe {}
+  set placed 0
+  set k 1
+  foreach cluster $cluster_list {
+    set size [lindex $cluster 3]
+    set goal [expr {double($k) * $total / $stripe_count}]
+    if {$k < $stripe_count && [llength $stripe] > 0 && abs($placed + $size - $goal) > abs($placed - $goal)} {
+      lappend stripes $stripe
+      set stripe {}
+      incr k
+    }
+    lappend stripe $cluster
+    incr placed $size
+  }
+  lappend stripes $stripe
+  if {[llength $stripes] != $stripe_count} {
+    utl::error FLW 925 "scan order: $domain has [llength $stripes] stripes for $stripe_count chains"
+  }
+
+  # each chain runs south through the west half of its stripe and back north
+  # through the east half, so both ends stay near the scan pins on the north edge
+  set orders {}
+  foreach stripe $stripes {
+    set half [expr {[llength $stripe] / 2}]
+    set west [lsort -real -decreasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+    set east [lsort -real -increasing -index 2 [lrange $stripe $half end]]
+    set order {}
+    foreach cluster $west {
+      set keyed [lmap inst [dict get $clusters [lindex $cluster 0]] {list $inst {*}[order_center $inst]}]
+      foreach entry [lsort -real -decreasing -index 2 $keyed] {
+        lappend order [lindex $entry 0]
+      }
+    }
+    foreach cluster $east {
+      set keyed [lmap inst [dict get $clusters [lindex $cluster 0]] {list $inst {*}[order_center $inst]}]
+      foreach entry [lsort -real -increasing -index 2 $keyed] {
+        lappend order [lindex $entry 0]
+      }
+    }
+    if {[dict exists $receivers [[lindex $order end] getName]]} {
+      for {set j [expr {[llength $order] - 2}]} {$j >= 0} {incr j -1} {
+        if {![dict exists $receivers [[lindex $order $j] getName]]} {
+          break
+        }
+      }
+      set order [concat [lreplace $order $j $j] [list [lindex $order $j]]]
+    }
+    lappend orders $order
+  }
+
+  # chains to stripes, west to east in the order of their scan pins
+  set by_pin {}
+  foreach index $indices {
+    lappend by_pin [list $index [[[$block findBTerm "scan_in\[$index\]"] getBBox] xMin]]
+  }
+  foreach entry [lsort -integer -index 1 $by_pin] order $orders {
+    dict set new_order [lindex $entry 0] $order
+  }
+}
+
+# restitch
+# Buffers that served only the old links are removed once nothing reads them.
+set old_links {}
+dict for {index chain} $chains {
+  foreach inst [dict get $chain members] {
+    set pin [$inst findITerm SI]
+    lappend old_links [$pin getNet]
+    $pin disconnect
+  }
+}
+dict for {index order} $new_order {
+  set net [dict get $chains $index scan_in_net]
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  set sink [dict get $chains $index sink]
+  $sink disconnect
+  $sink connect $net
+}
+set removed 0
+set removed_nets [dict create]
+set nets [lsort -unique $old_links]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {[dict exists $removed_nets $net]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [order_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [order_single_input $inst]
+  set input_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  dict set removed_nets $net 1
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input_net ne "NULL"} {
+    lappend nets $input_net
+  }
+}
+
+# chain file of the ordered chains, for the shift simulation of the final netlist
+set out [open $::env(RESULTS_DIR)/scan_chains_cts.txt w]
+puts $out "# chain INDEX CLOCK LENGTH INVERSION, then per flop: INSTANCE INVERSION_AT_QN"
+set links 0
+set leaf_changes 0
+foreach index [lsort -integer [dict keys $new_order]] {
+  set order [dict get $new_order $index]
+  set parity [expr {([llength $order] + [dict get $inversions_of $index]) % 2}]
+  puts $out "chain $index [dict get $chains $index clock] [llength $order] $parity"
+  set inversion 0
+  set previous ""
+  foreach inst $order {
+    set inversion [expr {1 - $inversion}]
+    puts $out "[$inst getName] $inversion"
+    if {$previous ne ""} {
+      incr links
+      if {[dict get $leaf_of $previous] ne [dict get $leaf_of $inst]} {
+        incr leaf_changes
+      }
+    }
+    set previous $inst
+  }
+}
+close $out
+puts "scan order: [dict size $new_order] chains ordered by leaf, $leaf_changes of $links links change leaf, $removed buffers of old links removed"

@@ -106,7 +106,7 @@ All three streams follow AXI4-Stream. Byte ``n`` of a beat is ``tdata[8n+7:8n]``
      - out
      - 1
      - mac
-     - frame cut short by a reset; the MAC discards it
+     - frame cut short by a core reset; the MAC discards it
    * - ``scan_en``
      - in
      - 1
@@ -265,7 +265,9 @@ The first rule that applies sends the frame:
 #. A frame of one beat, a frame read back from recirculation with its overrun flag, an action of kind 3, a push onto a frame with two tags, and a loopback that can't be admitted, go to host egress, to the exception function, with the exception flag, unchanged.
 #. Kind 0 goes to the uplink, kind 1 to host egress with the peer function as destination, kind 2 into recirculation. The VLAN operation is applied on the way.
 
-A loopback is admitted when the frame has made fewer than two extra passes, a descriptor of 32 is free, and the recirculation buffer (512 beats of 32 bytes) has room for ``ceil(L / 32)`` beats, where ``L`` is the ``in_tuser`` length, plus 4 for a push or minus 4 for a pop of a tagged frame. That space is reserved as the frame is admitted and freed when it has been read out. A frame that runs past its reservation has the excess dropped, and comes back with an overrun flag that sends it to the exception function. A frame read back from recirculation keeps its source function and origin, and counts one more pass. The arbiter takes a stored frame only once its last beat is stored, and then before the next ingress frame.
+A loopback is admitted when the frame has made fewer than two extra passes, a descriptor of 32 is free, and the recirculation buffer (512 beats of 32 bytes) has room for ``ceil(L / 32)`` beats, where ``L`` is the ``in_tuser`` length, plus 4 for a push or minus 4 for a pop of a tagged frame. That space is reserved as the frame is admitted and freed when it has been read out. The whole reservation is held until then, also when the frame holds fewer beats than its ``in_tuser`` length asks for. A refused loopback keeps the edits of its earlier passes, and the VLAN operation of the refused pass is not applied. A frame that runs past its reservation has the excess dropped, and comes back with an overrun flag that sends it to the exception function. A frame read back from recirculation keeps its source function and origin, and counts one more pass. The arbiter takes a stored frame only once its last beat is stored, and then before the next ingress frame.
+
+The descriptor limit is never reached. Because complete stored frames go ahead of ingress, the frames that wait in the buffer at any time are only those that were on their way from the arbiter to the buffer when the arbiter last took an ingress frame. With frames at least two cycles apart there are only a few of them, far fewer than 32.
 
 While the MAC side's reset handshake runs (below), frames for the uplink are discarded whole and counted.
 
@@ -345,7 +347,7 @@ Other opcodes write nothing. A bucket write whose data beat is not a full beat w
 
 The completion is the configuration frame itself, sent on host egress to its source function with the completion flag. Bytes 14 and 15 of its first beat are replaced by the count of uplink frames discarded since the last core reset, which saturates at 65,535.
 
-A record applies to every frame whose first beat passes the arbiter after the configuration frame, including a later configuration frame, and to none before it. So a change of the administrative function decides whether the next configuration frame runs, and a change of the exception function applies to the frame directly behind.
+A record applies to every frame whose first beat passes the arbiter after the configuration frame, including a later configuration frame, and to none before it. Each pass of a looped frame counts as a frame here, so a record can apply to the later passes of a frame and not to its earlier ones. So a change of the administrative function decides whether the next configuration frame runs, and a change of the exception function applies to the frame directly behind.
 
 Registers
 ---------
@@ -404,6 +406,8 @@ Where requests meet
      - the pipeline stalls; nothing is dropped
    * - a key that matches in several ways
      - the fixed priority above
+   * - a configuration frame that writes the bucket, key mask, default action or exception function that the next pass of a looped frame uses
+     - the pass uses the new value if it passes the arbiter after the configuration frame, and the old one if before, in the arbiter order given under Destination
 
 Resets
 ------
@@ -417,11 +421,13 @@ Core reset alone
 
 The source keeps the beat that it was offering and, after the reset, sends the rest of the frame. Those beats are dropped, because the first of them has ``in_tuser[21]`` clear, and the next frame is taken whole. The first host egress beat after the reset has ``host_tuser[8]`` set. A receiver that sees ``host_tuser[8]`` while a frame is open drops the open frame.
 
-On the uplink, the MAC side ends a frame it is sending with one more beat that has ``up_tlast`` and ``up_tuser[0]`` set (its ``up_tdata`` and ``up_tkeep`` are not specified), discards entries that it has not sent, and then acknowledges. Uplink writes resume with the next frame after the acknowledgement. Frames that were complete in the uplink FIFO may be lost.
+On the uplink, the MAC side goes on sending what the uplink FIFO holds until the writer's request reaches it, no later than 4 core cycles and 4 MAC cycles after the reset has ended. It then sends the beats that it has already read, discards the entries that it has not, and acknowledges. If an uplink frame is open on ``up_*`` at that point (its first beat transferred and its beat with ``up_tlast`` not), the MAC side ends it with one more beat that has ``up_tlast`` and ``up_tuser[0]`` set. The ``up_tdata`` and ``up_tkeep`` of this close beat are not specified. Uplink writes resume with the next frame after the acknowledgement.
+
+The close beat is the only beat with ``up_tuser[0]`` set. It follows the leading beats of the frame as they were sent, comes after the reset has ended, and is sent at most once for each core reset and never while no uplink frame is open. A beat reaches the uplink FIFO no sooner than 9 core cycles after its transfer on ingress. A frame whose last ingress beat was transferred fewer than 9 core cycles before the reset was asserted, or not at all, can therefore never be completed, and once its first beat has been sent it always ends with the close beat. A frame that was whole in the uplink FIFO may be sent whole, ended early by the close beat, or lost.
 
 MAC reset alone
 ~~~~~~~~~~~~~~~
 
-``up_tvalid`` falls as the reset is asserted. The uplink FIFO is emptied. The core side stops writing, and discards and counts frames for the uplink, the one in progress included, until the MAC side has left reset and acknowledged. Writing resumes with the next frame after that. Host egress and recirculation go on.
+``up_tvalid`` falls as the reset is asserted. A frame that was open on ``up_*`` is left unfinished, and the MAC, which is in reset as well, drops it. No beat with ``up_tuser[0]`` is sent for a MAC reset, and the first uplink beat after it starts a frame. The uplink FIFO is emptied. The core side stops writing, and discards and counts frames for the uplink, the one in progress included, until the MAC side has left reset and acknowledged. Writing resumes with the next frame after that. Host egress and recirculation go on.
 
-Every delivered uplink frame with ``up_tuser[0]`` clear is whole and correct. Around a reset, frames for the uplink may be missing, and one may arrive cut short with ``up_tuser[0]`` set.
+Every uplink frame that ends with ``up_tuser[0]`` clear is whole and correct. Around a reset, frames for the uplink may be missing, a core reset can end one early with the close beat, and a MAC reset can leave one unfinished.

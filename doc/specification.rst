@@ -168,6 +168,15 @@ Admission follows the rule in Eriskay-ESW interface, section Destination. The lo
 
 The buffer cannot deadlock the pipeline. A frame is admitted only with its whole length reserved. Its writes are never refused, and dispatch never waits for the buffer. The arbiter takes a stored frame only once all of it is stored, and then reads one beat per cycle whenever the pipeline advances. The pipeline itself waits only for host egress, the uplink FIFO, the editor's one-cycle holds and the port beat of an ingress frame, none of which depends on the buffer. Because a frame makes at most two extra passes, the arbiter's preference for stored frames holds off ingress only until the stored frames have drained.
 
+Uplink FIFO
+-----------
+
+The uplink FIFO holds 64 beats: ``tdata`` in four ``fakeregfile_64x64`` of 64 bits each, and ``tlast`` with the end-byte count in a 64 x 6 flop array. The core side writes an entry at E9 and counts the entries in use against the synchronized read pointer. That pointer lags the MAC side's reads, so the count is never below the true one. The almost-full flag rises once 60 entries are in use, and it reaches ``advance`` through a register, so the pipeline writes at most one more beat. No more than 61 entries are therefore ever in use.
+
+The entry at the write pointer therefore never holds a beat that the MAC side has still to read. A register-file write to that entry which the FIFO does not count, such as one from a write enable held at 1, changes nothing at the ports.
+
+The MAC side reads ahead and holds up to two beats in its output register and skid. The pipeline holds up to eleven beats from the ingress register to the editor: the ingress register and its skid, stages 1 to 8, and the beat that a pop running one beat behind keeps. Seen from the ports, no more than 74 uplink beats that were transferred on ingress have yet to leave on ``up_*``. The testbench checks this bound in every core cycle of every run, over frames of one pass that no reset has touched, and counts each frame's beats only up to its length on the uplink.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -436,13 +445,13 @@ A reference model (``model/esw_model.sv``) predicts every egress frame from the 
    * - ``vlan``
      - each VLAN operation on zero, one and two tags to each destination, back-to-back pushed and popped frames at every length modulo 32, an untagged frame against a tagged entry, the latency of a popped frame on host egress
    * - ``config``
-     - each configuration record ahead of and behind the frames that use it, administrative function changes, bucket rewrites to invalid, priority across subtables and ways, malformed records
+     - each configuration record ahead of and behind the frames that use it, administrative function changes, bucket rewrites to invalid, priority across subtables and ways, malformed records; a bucket, key mask, default action or exception function rewritten between two passes of a looped frame, with the configuration frame passing the arbiter before the next pass, between two passes, and after all of them
    * - ``recirc``
-     - the pass limit, a reservation that cannot fit, overrun frames, more than 16 KB of looped frames, throughput of looped three-beat frames
+     - the pass limit, with a refused third pass that would push or pop; a reservation that cannot fit, and one that fits exactly at the 512-beat limit, plain, pushed and popped; a reservation held until its frame is read out, when the frame is shorter than its ``in_tuser`` length; looped frames piled up behind paused ingress, none refused for want of a descriptor; overrun frames, more than 16 KB of looped frames, throughput of looped three-beat frames
    * - ``core_reset``
-     - core reset alone in mid-traffic, asserted at eight phases of the cycle with a beat offered, a frame offered in the first cycle after release; the source sends the rest of a cut frame after the reset, including a 1,500-byte frame of the administrative function whose later beats each look like a configuration frame; host frames cut by the reset are dropped on the next first-beat flag
+     - core reset alone in mid-traffic, asserted at eight phases of the cycle with a beat offered, a frame offered in the first cycle after release; the source sends the rest of a cut frame after the reset, including a 1,500-byte frame of the administrative function whose later beats each look like a configuration frame; host frames cut by the reset are dropped on the next first-beat flag; four 1,500-byte uplink frames cut by core resets, each of which must end with exactly one beat with ``up_tuser[0]``, and resets with the uplink idle, after which none may come
    * - ``mac_reset``
-     - MAC reset alone in mid-traffic, short and long, with ``up_tready`` high from the first cycle after release, and the discard count
+     - MAC reset alone in mid-traffic, short and long, with ``up_tready`` high from the first cycle after release, and the discard count; no beat with ``up_tuser[0]`` may come
    * - ``stalls``
      - host egress stalls of one to four cycles at every spacing, back-to-back one-beat frames, one-beat frames from ingress and from recirculation while looped frames wait, a full uplink FIFO with host traffic behind
    * - ``random``
@@ -471,17 +480,19 @@ The workload run does not print ``latency_cycles``, and it gives the activity fo
 
 The sign-off command, configured in ``signoff/esw.toml``, checks the testbench on RTL and netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow and fast corners with extracted parasitics, port budgets and skew, slew, capacitance and fanout, placement, routing, the power grid and static IR drop, and DRC and LVS. The project's own scripts cover the rest:
 
-- a scan shift simulation through every chain,
+- a scan shift simulation through every chain of the final netlist, in the order that the chains take after the clock tree is built,
 - a four-state simulation in which no control output is unknown after reset,
-- the testbench on six copies of the RTL, each with one protection of the design removed, where a named run must fail (``make bench-bad``),
+- the testbench on fifteen copies of the RTL, each with one protection of the design removed, where a named run must fail (``make bench-bad``),
 - a check that the GDS has no shape on M8, M9, V7 or V8 (GDS layers 80, 90, 75 and 85),
 - a report of the M7 track share taken by the grid, by signals and by the bands, showing no block shape inside a band,
 - the SLVT share,
+- a check that the delivered LEF leaves the three M7 bands without obstruction, pin or shape, and closes M1 to M6 over the block except at the pins,
+- a reading of each hand-off SDC alone on the delivered netlist at both corners, which must refuse an SDC that sources a file or names a pin or port the netlist lacks,
 - a check, run in CI on the placed design, of utilization, keep-outs, channels outside the bands, pin edges, macro orientation, scan chains and routing layers.
 
 Flat timing across a hierarchy does not apply, because ``esw`` is one level, and no script stands for it.
 
-CI runs the lock, design, testbench, coverage and mutants checks, the testbench on the six patched RTL copies, the flow through global placement, equivalence of that flow's last netlist with the RTL (and its failure on a netlist with one gate changed), the early sign-off check on the placed design, the floorplan and scan check, the scan shift and four-state reset simulations, and the project's checks on their bad inputs. ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the sign-off command and the scripts above, outside CI. The block is signed off when one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss is listed with its figure in ``signoff/pending``. Results of the runs are kept in ``runs/``. Figures that rest on the abstract SRAM models are estimates.
+CI runs the lock, design, testbench, coverage and mutants checks, the testbench on the fifteen patched RTL copies, the flow through global placement, equivalence of that flow's last netlist with the RTL (and its failure on a netlist with one gate changed), the early sign-off check on the placed design, the floorplan and scan check, the scan shift and four-state reset simulations, and the project's checks on their bad inputs. ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the sign-off command and the scripts above, outside CI. The block is signed off when one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss is listed with its figure in ``signoff/pending``. Results of the runs are kept in ``runs/``. Figures that rest on the abstract SRAM models are estimates.
 
 RTL freeze
 ----------

@@ -28,7 +28,7 @@ module esw_recirc (
   output         rd_overrun
 );
 
-  localparam DESCRIPTOR_WIDTH = 39;
+  localparam DESCRIPTOR_WIDTH = 49;
 
   function [4:0] last_byte;
     input [31:0] keep;
@@ -264,7 +264,7 @@ module esw_recirc (
   wire [DESCRIPTOR_WIDTH*32-1:0] descriptor_data;
   wire [DESCRIPTOR_WIDTH-1:0]    descriptor_new;
 
-  assign descriptor_new = {frame_function, frame_origin, frame_passes, frame_length, end_beats, end_index, end_overrun};
+  assign descriptor_new = {end_slack, frame_function, frame_origin, frame_passes, frame_length, end_beats, end_index, end_overrun};
 
   genvar word;
   generate
@@ -338,6 +338,7 @@ module esw_recirc (
   reg [13:0] head_length;
   reg [31:0] head_keep;
   reg        head_overrun;
+  reg  [9:0] head_slack;
 
   esw_clock_gate u_head_gate (
     .clk         (clk),
@@ -353,6 +354,7 @@ module esw_recirc (
     head_length <= descriptor_head[29:16];
     head_keep <= {32{1'b1}} >> (5'd31 - descriptor_head[5:1]);
     head_overrun <= descriptor_head[0];
+    head_slack <= descriptor_head[48:39];
   end
 
   // a frame may start once its second beat is buffered or arrives at the next edge
@@ -374,7 +376,10 @@ module esw_recirc (
   reg  [5:0] descriptor_count;
   reg        descriptor_free;
 
-  wire [9:0] free_next = free_count - (reserve_valid ? reserve_beats : 10'd0) + {9'd0, consumed} + (end_valid ? end_slack : 10'd0);
+  // The part of a reservation that the frame left unused is freed with its last beat read,
+  // or at once for a frame that stored nothing.
+  wire [9:0] slack_freed = (end_empty ? end_slack : 10'd0) + (last_taken ? head_slack : 10'd0);
+  wire [9:0] free_next = free_count - (reserve_valid ? reserve_beats : 10'd0) + {9'd0, consumed} + slack_freed;
   wire [5:0] descriptor_next = descriptor_count + {5'd0, reserve_valid} - {5'd0, last_taken} - {5'd0, end_empty};
 
   always @(posedge clk) begin

@@ -75,6 +75,8 @@ $(eval $(call content_stamp,place_repair,flow/place_repair.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/scan_order.tcl $(FUNC_SDC)))
 $(eval $(call content_stamp,eco,flow/eco.tcl))
 $(eval $(call content_stamp,views,flow/views.tcl))
+$(eval $(call content_stamp,abstract,flow/abstract.tcl flow/bands.tcl))
+$(eval $(call content_stamp,handoff_sdc,flow/handoff_sdc.tcl flow/read_handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc))
 
 # synthesis
 synth: $(RESULTS)/1_2_yosys.v
@@ -137,23 +139,61 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_route.odb $(STAMPS)/
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(FLOW) do-gds
 
-# block views for the chip top: Liberty of each corner in a session of its own, LEF, SDC and SPEF
+# hand-off views for the chip top, all in one folder: GDS, LEF, Liberty of each corner in a
+# session of its own, the netlist with its scan chains, SPEF, and the SDC of each mode
 VIEWS := $(RESULTS)/views
-VIEW_FILES := $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib $(VIEWS)/$(DESIGN_NAME).lef \
-	$(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME).spef
+VIEW_FILES := $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef \
+	$(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib \
+	$(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME)_scan_chains.txt $(VIEWS)/$(DESIGN_NAME).spef \
+	$(VIEWS)/$(DESIGN_NAME)_func.sdc $(VIEWS)/$(DESIGN_NAME)_shift.sdc
 
-$(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME).lef &: $(RESULTS)/6_final.def $(STAMPS)/views.sha256
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW_CORNER=slow VIEW_LEF=1
-
-$(VIEWS)/$(DESIGN_NAME)_fast.lib: $(RESULTS)/6_final.def $(STAMPS)/views.sha256
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW_CORNER=fast
-
-$(VIEWS)/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME).spef &: $(RESULTS)/6_final.def
+$(VIEWS)/$(DESIGN_NAME).gds: $(RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN_NAME).sdc
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_NAME).v: $(RESULTS)/6_final.v
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_NAME)_scan_chains.txt $(VIEWS)/$(DESIGN_NAME).spef &: $(RESULTS)/6_final.def
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/scan_chains_cts.txt $(VIEWS)/$(DESIGN_NAME)_scan_chains.txt
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN_NAME).spef
 
+$(VIEWS)/$(DESIGN_NAME).lef: $(RESULTS)/6_final.def $(STAMPS)/abstract.sha256
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_lef
+
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(RESULTS)/6_final.def $(STAMPS)/views.sha256
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$* VIEW_CORNER=$*
+
+# each mode's constraints resolved on the routed block, then read back alone on the netlist at
+# each corner by OpenROAD, which did not write them. A file that fails the reading is removed.
+READ_HANDOFF = $(FLOW) run OPENROAD_EXE=openroad RUN_SCRIPT=$(CURDIR)/flow/read_handoff_sdc.tcl \
+	HANDOFF_NETLIST=$(VIEWS)/$(DESIGN_NAME).v
+
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(RESULTS)/6_final.def $(VIEWS)/$(DESIGN_NAME).v $(STAMPS)/handoff_sdc.sha256
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$* \
+		VIEW_MODE=$* MODE_SDC=$(CURDIR)/constraints/$*.sdc HANDOFF_SDC=$@
+	for corner in slow fast; do \
+		$(READ_HANDOFF) RUN_LOG_NAME_STEM=read_handoff_$*_$$corner CORNERS=$$corner HANDOFF_SDC=$@ \
+			|| { rm -f $@; exit 1; }; \
+	done
+
 views: $(VIEW_FILES)
+
+# the reading must refuse an SDC that sources a file, and one that names a pin or port the netlist lacks
+HANDOFF_BAD = handoff_sourced:refers handoff_lost_pin:not.found handoff_lost_port:lost
+
+.PHONY: handoff-sdc-bad
+handoff-sdc-bad: $(VIEWS)/$(DESIGN_NAME).v
+	@for case in $(HANDOFF_BAD); do \
+		name=$${case%%:*}; log=$(LOGS)/read_$$name.log; \
+		if $(READ_HANDOFF) RUN_LOG_NAME_STEM=read_$$name CORNERS=fast HANDOFF_SDC=$(CURDIR)/tests/cases/$$name.sdc > /dev/null 2>&1; then \
+			echo "$$name.sdc was read as standing alone"; exit 1; \
+		fi; \
+		grep -q "$${case#*:}" $$log || { echo "$$name.sdc failed for another reason, see $$log"; exit 1; }; \
+		echo "$$name.sdc refused: $$(grep -m 1 '^Error' $$log)"; \
+	done
 
 floorplan: $(RESULTS)/2_floorplan.odb
 

@@ -2,7 +2,7 @@
 # command on every check, then the project's own scripts
 SIGNOFF_OUT ?= build/signoff/esw
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = own-floorplan own-m7-share own-slvt own-gds-layers scan-shift four-state-reset
+OWN_CHECKS = own-floorplan own-m7-share own-slvt own-gds-layers own-lef handoff-sdc-bad scan-shift four-state-reset
 
 .PHONY: signoff signoff-run own-checks $(filter own-%,$(OWN_CHECKS))
 
@@ -39,3 +39,6 @@ own-slvt:
 
 own-gds-layers:
 	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(RESULTS)/6_final.gds
+
+own-lef:
+	$${PYTHON_EXE:-python3} scripts/check_lef.py $(VIEWS)/$(DESIGN_NAME).lef

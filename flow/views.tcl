@@ -8,7 +8,7 @@ file mkdir $views
 # The model would count the driving cell of the clock port into every arc,
 # which hides hold at the chip top, so the views are timed without drivers.
 set sdc_in [open $::env(RESULTS_DIR)/6_final.sdc r]
-set sdc_out [open $views/$::env(DESIGN_NAME)_views.sdc w]
+set sdc_out [open $::env(RESULTS_DIR)/views_$corner.sdc w]
 while {[gets $sdc_in line] >= 0} {
   if {![string match set_driving_cell* $line]} {
     puts $sdc_out $line
@@ -16,7 +16,7 @@ while {[gets $sdc_in line] >= 0} {
 }
 close $sdc_in
 close $sdc_out
-read_sdc $views/$::env(DESIGN_NAME)_views.sdc
+read_sdc $::env(RESULTS_DIR)/views_$corner.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # extracted parasitics of the routed block
@@ -26,7 +26,4 @@ set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -corner $corner $views/$::env(DESIGN_NAME)_$corner.lib
-if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
-}
+write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib

@@ -67,6 +67,14 @@ expect layers_m8 fail "M8: 1 on 80/0" "$python" "$root/scripts/check_gds_layers.
 expect layers_v7_pin fail "V7: 1 on 75/16" "$python" "$root/scripts/check_gds_layers.py" "$cases/layers_v7_pin.gds"
 expect layers_not_gds fail "cannot read" "$python" "$root/scripts/check_gds_layers.py" "$cases/chains_good.txt"
 
+echo "LEF bands"
+expect lef_good pass "" "$python" "$root/scripts/check_lef.py" "$cases/lef_good.lef"
+expect lef_obs_in_band fail "M7 OBS 17 0 17.5 20 in band 2" "$python" "$root/scripts/check_lef.py" "$cases/lef_obs_in_band.lef"
+expect lef_m3_hole fail "M3 open away from the pins at 18 8 18.5 8.5" "$python" "$root/scripts/check_lef.py" "$cases/lef_m3_hole.lef"
+expect lef_strap_in_band fail "M7 pin VSS 28 1 28.544 19 in band 3" "$python" "$root/scripts/check_lef.py" "$cases/lef_strap_in_band.lef"
+expect lef_not_lef fail "not understood" "$python" "$root/scripts/check_lef.py" "$cases/chains_good.txt"
+expect lef_no_file fail "cannot read" "$python" "$root/scripts/check_lef.py" "$cases/lef_absent.lef"
+
 echo "SLVT share"
 expect slvt_good pass "" tclsh "$root/scripts/slvt_share.tcl" "$cases/slvt_good.v"
 expect slvt_def pass "" tclsh "$root/scripts/slvt_share.tcl" "$cases/floorplan_good.def.gz"

@@ -195,6 +195,22 @@ handoff-sdc-bad: $(VIEWS)/$(DESIGN_NAME).v
 		echo "$$name.sdc refused: $$(grep -m 1 '^Error' $$log)"; \
 	done
 
+# block against its Liberty models: each corner and mode of the block in a session of its own, then the model
+COMPARE = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/model_compare.tcl
+
+.PHONY: model-compare
+model-compare: $(RESULTS)/6_final.def $(VIEWS)/$(DESIGN_NAME)_slow.lib $(VIEWS)/$(DESIGN_NAME)_fast.lib
+	rm -rf $(RESULTS)/model_compare $(REPORTS)/model_compare*.rpt
+	for corner in slow fast; do \
+		for mode in func shift; do \
+			$(COMPARE) RUN_LOG_NAME_STEM=model_compare_$${mode}_$$corner CORNERS=$$corner COMPARE_CORNER=$$corner \
+				COMPARE_VIEW=block COMPARE_MODE=$$mode COMPARE_SDC=$(CURDIR)/constraints/$$mode.sdc || exit 1; \
+		done; \
+		$(COMPARE) RUN_LOG_NAME_STEM=model_compare_model_$$corner CORNERS=$$corner COMPARE_CORNER=$$corner \
+			COMPARE_VIEW=model || exit 1; \
+	done
+	cat $(REPORTS)/model_compare_slow.rpt $(REPORTS)/model_compare_fast.rpt > $(REPORTS)/model_compare.rpt
+
 floorplan: $(RESULTS)/2_floorplan.odb
 
 place: $(RESULTS)/3_6_place_repair_timing.odb

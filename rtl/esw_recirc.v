@@ -28,7 +28,7 @@ module esw_recirc (
   output         rd_overrun
 );
 
-  localparam DESCRIPTOR_WIDTH = 49;
+  localparam DESCRIPTOR_WIDTH = 39;
 
   function [4:0] last_byte;
     input [31:0] keep;
@@ -264,7 +264,7 @@ module esw_recirc (
   wire [DESCRIPTOR_WIDTH*32-1:0] descriptor_data;
   wire [DESCRIPTOR_WIDTH-1:0]    descriptor_new;
 
-  assign descriptor_new = {end_slack, frame_function, frame_origin, frame_passes, frame_length, end_beats, end_index, end_overrun};
+  assign descriptor_new = {frame_function, frame_origin, frame_passes, frame_length, end_beats, end_index, end_overrun};
 
   genvar word;
   generate
@@ -340,6 +340,10 @@ module esw_recirc (
   reg        head_overrun;
   reg  [9:0] head_slack;
 
+  // The reservation is the frame's stored length in whole beats, so the part that the
+  // frame left unused follows from its descriptor.
+  wire [9:0] head_reserved = {1'b0, descriptor_head[29:21]} + {9'd0, descriptor_head[20:16] != 5'd0};
+
   esw_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (head_load),
@@ -354,7 +358,7 @@ module esw_recirc (
     head_length <= descriptor_head[29:16];
     head_keep <= {32{1'b1}} >> (5'd31 - descriptor_head[5:1]);
     head_overrun <= descriptor_head[0];
-    head_slack <= descriptor_head[48:39];
+    head_slack <= head_reserved - descriptor_head[15:6];
   end
 
   // a frame may start once its second beat is buffered or arrives at the next edge

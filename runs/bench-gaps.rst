@@ -20,7 +20,7 @@ The new check that a reservation is held until its frame is read out failed on t
    9724500 ns BENCH ERROR unexpected host frame serial 295, 128 bytes, tuser 0x19
        expected for serial 295: 128 bytes, tuser 0xbf, no recirculation space, passes 0
 
-The RTL was changed to the document's rule. Each descriptor now carries the unused part of its reservation (10 bits), which is freed with the frame's last beat read, or at once for a frame that stored nothing (``rtl/esw_recirc.v``). The run then passed, and ``tests/cases/bench_slack_freed_early.patch`` restores the early freeing and fails it.
+The RTL was changed to the document's rule. A first change carried the unused part of each reservation in its descriptor (10 bits in each of 32 descriptors). It passed the run, but it added about 120 um2 of cells after synthesis, and the floorplan, which is sized from the netlist at 50% utilization, then grew to a die of 226.8 x 162.0 um, over the frozen outline. The reservation of a frame is its stored length in whole beats, which the descriptor already holds, so the final change computes the unused part when the frame reaches the read port, from the descriptor's length and beat count, and frees it with the frame's last beat read, or at once for a frame that stored nothing (``rtl/esw_recirc.v``). The run passed, the die stayed at 223.776 x 159.840 um, and ``tests/cases/bench_slack_freed_early.patch`` restores the early freeing and fails the run.
 
 The close beat
 --------------

@@ -30,4 +30,4 @@ ci-floorplan: ci-flow
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 ci-selftest:
-	bash scripts/selftest.sh
+	FLOW_HOME=$(FLOW_HOME) bash scripts/selftest.sh

@@ -38,7 +38,7 @@ own-slvt:
 	tclsh scripts/slvt_share.tcl $(RESULTS)/6_final.v
 
 own-gds-layers:
-	$${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(RESULTS)/6_final.gds
+	FLOW_HOME=$(FLOW_HOME) $${PYTHON_EXE:-python3} scripts/check_gds_layers.py $(RESULTS)/6_final.gds
 
 own-lef:
 	$${PYTHON_EXE:-python3} scripts/check_lef.py $(VIEWS)/$(DESIGN_NAME).lef

@@ -381,33 +381,124 @@ Pins are spread evenly along their edge and kept 4 um from the corners. On the w
      - 33
      - M5
 
+Clock trees and hold
+--------------------
+
+Each clock gets a tree of ``BUFx4`` to ``BUFx16f`` buffers after placement, with the clock wires estimated on M5, on which the tree is routed. The memories' clock pins are held off the tree while it is built, because the tree builder would otherwise give them a tree of their own that clocks them long before the registers. Each then gets a buffer of its own on the nearby ungated net where it arrives closest to 80 ps ahead of the registers' mean arrival at SS. The memories need 50 ps of hold on every input at every corner, and their inputs had 190 ps of setup slack or more at SS before the lead, so the early clock covers most of that hold and speeds up the reads.
+
+Hold is repaired against the built tree, at the fast corner, with a margin of 20 ps. Hold at FF came out about 4 ps worse after extraction than the repair saw, and a chip's flat timing can take another 4 to 6 ps inside a block, so the margin leaves at least 10 ps at sign-off. Repair before the tree sees ideal clocks and neither the memories' lead nor the tree's skew, so the hold buffers that it inserts are removed once the tree is built, except those next to a port. The repair after the tree may use the kit's hold cells (``HB1xp67`` to ``HB4xp67``), where one cell does the work of a chain of small buffers. The platform's list of cells not to use keeps them out everywhere else, because the repair after placement used them as weak buffers in the ``scan_en`` tree.
+
+The terms of a hold check at FF, measured on the route-12 layout (``make hold-classes``, which counts the hold cells of the routed block by the class of path they sit on and samples 40 paths of each class), were these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - class of path
+     - capture minus launch clock (ps)
+     - reconvergence credit (ps)
+     - clock to output (ps)
+     - hold time (ps)
+   * - scan link within one clock-gating group
+     - 23.9
+     - 17.9
+     - 29.2
+     - 6.2
+   * - scan link across clock-gating groups
+     - 27.7
+     - 7.5
+     - 39.1
+     - 6.2
+   * - register to register without logic
+     - 27.9
+     - 7.8
+     - 31.1
+     - 6.0
+   * - memory inputs
+     - -11.1 (memory clocked 20 ps early at SS)
+     - 7.1
+     - 32.3
+     - 50.0
+
+The registers' clock arrivals at FF spread over 25 ps with a standard deviation of 4 ps, and the gated and ungated registers arrive within 1 ps of each other on average, so skew itself is small. The capture-minus-launch term is mostly the 5% derate, late on the capture clock and early on the launch clock, over the part of the tree that the two do not share. Reconvergence pessimism removal gives back only the shared part, about 8 ps where the two registers meet high in the tree. With 10 ps of uncertainty, a 6 ps hold time and 20 ps of margin, a scan link therefore needs 42 ps from the clock to the next register within one group and 56 ps across groups, where an LVT flop gives 29 to 39 ps. The fixes follow from these terms: leaves shared along the chains, a slower flop, and the early memory clock. Input ports have no such remedy inside the block. Their minimum delay outside is 0 from the mean clock arrival, so each input path pays the uncertainty, the hold time, the capture register's derate and the margin in hold cells, about two cells a port bit (634 in route-12). Run record Hold closure by class gives the counts before and after.
+
 Power grid
 ----------
 
-The grid has M1 and M2 rails along the rows, M5 and M6 straps, and M7 straps in the free spans. Macro grids strap the SRAMs' M4 supply pins from M5. The connections between M6 and M7 use a via cut pitch that meets the V6 spacing rule. Under each band, where there is no M7 strap, current reaches the rails through M6 from both sides.
+The grid has M1 and M2 rails along the rows, M5 and M6 straps over the whole core, and M7 straps in the four free spans. Macro grids strap the memories' M4 supply pins from M5 (0.12 um every 2.16 um). With nothing above M7, the chip reaches the block only where its own M7 continues the block's straps at the north and south edges. Each M7 strap therefore runs the full die height of 159.84 um and has a supply pin at each end. The drop check is fed at these pins and never along the whole strap, because a grid fed along every strap shows a far smaller drop than the chip gives.
 
-The targets hold at the slow corner (SS, 0.63 V, 100 C), so the limit of 3% is 18.9 mV a rail, and the drop check runs at that corner. The limit covers the whole path from the chip's feed to the cells: M7, the V6 cuts, M6, M5, the via stacks and the rails.
+The targets hold at the slow corner (SS, 0.63 V, 100 C), so the limit of 3% is 18.9 mV a rail, and the drop check runs at that corner. The limit covers the whole path from the chip's feed to a cell: the M7 straps, the V6 cuts, M6, the V5 cuts, M5, the via stacks from M2 to M5 and the rails.
 
-With nothing above M7, the chip reaches the block's M7 straps only where its own M7 continues them, at the north and south edges. Each strap therefore runs the full die height and is fed at both ends. For a rail that draws a current ``I`` evenly from straps of total width ``W`` and length ``L``, fed at both ends, the largest drop along M7 is::
+Straps and rails
+~~~~~~~~~~~~~~~~
+
+The M7 straps are pairs of VDD and VSS straps at the widest M7 width, 0.544 um, as close as the signals allow. Each gap between straps keeps one M7 track wherever the track grid falls, so it holds the wide-metal spacing of 0.072 um on both sides, the 0.032 um track and one 0.064 um track pitch of play, 0.24 um in all. That sets the pitch of a pair to 1.6 um, and the narrowest free span holds 20 pairs. With 20 pairs in each of the four spans the straps give 43.5 um a rail and take 60% of the free M7. A pitch of 1.28 um would add a quarter to the straps and leave no M7 track in the free spans, where the memory channels need them.
+
+The M6 straps are 0.576 um wide on a 5.4 um pitch. Under each band, where no M7 strap stands, cells draw their current through M6 from the straps on both sides, over 31.8 um between the nearest straps of one rail under the middle band. The straps were widened from 0.288 um after route-1, in which cells crowded under the middle band dropped 23.8 mV at the typical corner. The connections between M6 and M7 use a cut pitch of 0.08 um, which meets the V6 spacing rule and gives 49 cuts at each crossing.
+
+The M1 and M2 rails are only 18 nm wide, so the local drop of the rails matters where strong cells stand together. In route-8, with M5 straps on a 5.4 um pitch, four BUFx16f clock buffers side by side at the foot of the flow-table channel (0.05 mW in all) dropped 19.2 mV (3.05%) at SS, about 5 mV above the rows next to them, because their current ran up to 2.7 um along the rails to the nearest via stack. The M5 straps are therefore on a 2.7 um pitch (0.12 um wide), which halves that run, and they cover 9% of M5. In route-9 the drop at SS was then 2.59% (16.3 mV) on VDD and 2.61% (16.5 mV) on VSS, with no such spike.
+
+Split of the limit
+~~~~~~~~~~~~~~~~~~
+
+The split is computed by ``python3 scripts/grid_drop.py --power-mw 73.53``. The script reads the widths and pitches from ``flow/pdn.tcl``, the bands from ``flow/bands.tcl``, and the resistances from the RC settings of the derived ASAP7 platform, which the drop check also uses (0.401 ohm/sq for M7, 0.38 ohm/sq for M6, 0.46 ohm/sq for M5, and 8.2 ohm for each V6 cut). The power is that of route-14 at SS, 73.53 mW, which is 116.7 mA a rail. Cells draw their current evenly over the core outside the memories. Each 256x256 memory draws 6 mW and each 1R1W memory 1.5 mW over its own footprint, both estimates. Each part is taken at its own worst place and the parts are added, so the sum is an upper bound. The last row is the route-8 cluster of clock buffers, halfway between two M5 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18
+
+   * - part
+     - drop (mV)
+     - share of 18.9 mV
+   * - M7 straps, mid-height in the third free span
+     - 24.8
+     - 131%
+   * - V6 cuts beside a band
+     - 0.05
+     - 0.3%
+   * - M6 under the middle band
+     - 1.5
+     - 7.8%
+   * - V5 cuts
+     - 0.03
+     - 0.2%
+   * - M5 between two M6 straps
+     - 0.12
+     - 0.6%
+   * - via stacks from M2 to M5
+     - 0.09
+     - 0.5%
+   * - M1 and M2 rails between two M5 straps
+     - 0.04
+     - 0.2%
+   * - cluster of 0.05 mW on one rail
+     - 2.3
+     - 12.2%
+   * - sum
+     - 28.9
+     - 153%
+
+The layers below M7 take 1.8 mV, or 4.1 mV where a cluster of strong cells stands, so almost all of the limit falls to M7. For the M7 straps the even-current formula gives::
 
    V = I x R_s x L / (8 x W)
 
-``R_s`` is 0.401 ohm/sq for M7 (12.53 ohm/um at its 0.032 um minimum width in the kit's RC settings). The workload draws 74.7 mW at SS (run route-5, with 6 mW for each 256x256 macro and 1.5 mW for each 1R1W macro as the specification states, both estimates), which is 119 mA a rail.
+which is 21.5 mV for ``I`` = 116.7 mA, ``R_s`` = 0.401 ohm/sq, ``L`` = 159.84 um and ``W`` = 43.5 um. The straps of the two inner spans drop more, 24.8 mV, because they also feed half of each band beside them, 62.2 um of core width for 20 pairs against 54.9 um on average. The M5 straps run beside M7 along the die height and add about a fifth to its conductance where no memory stands, which the calculation leaves out. The cluster figure is 3.8 mV with M5 straps on a 5.4 um pitch, against the 5 mV seen in route-8.
 
-The M7 straps are pairs of VDD and VSS straps at the widest M7 width, 0.544 um, as close as the signals allow. Each gap between straps keeps one M7 track wherever the track grid falls, so it holds the wide-metal spacing of 0.072 um on both sides, the 0.032 um track and one 0.064 um track pitch of play, 0.24 um in all. That sets the pitch of a pair to 1.6 um, and the narrowest free span holds 20 pairs. With 20 pairs in each of the four spans the straps give 43.5 um a rail and take 60% of the free M7. A pitch of 1.28 um would add a quarter to the straps and leave no M7 track in the free spans, where the memory channels need them. Taken at face value, the formula gives 21.9 mV for 43.5 um a rail, more than the whole limit, and would need 69 um a rail to leave 5 mV for the other layers.
+Comparison with sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The drop was taken from sign-off's drop map rather than from the formula, which takes the current as even. The 256x256 macros draw about a third of the current next to the north edge, and the M5 straps carry part of the current along the die height beside M7. In the map of run route-5 at the typical corner, cells next to the north and south edges dropped 5 to 7 mV, which is the share of M6, M5, the cuts and the rails, and the drop grew along the straps to 17.8 mV at mid-height, east of the middle. The spread along the straps is therefore about 12 mV, where the formula gives 20.6 mV. At SS the same layout dropped 17.9 mV (2.84%) on VDD and 17.6 mV on VSS, within the 18.9 mV limit (run ir-ss, sign-off's power and drop checks at SS on the layout of route-5).
+Sign-off gives a far smaller drop than the calculation. In route-14 the drop at SS was 15.9 mV on VDD and 16.1 mV on VSS, at ``clkbuf_leaf_23_core_clk`` (175.4, 68.6 um), under the east band just south of a flow-table memory. In the voltage map of route-5 at the typical corner, cells next to the north and south edges dropped 5 to 7 mV, and the drop grew along the straps to 17.8 mV at mid-height, east of the middle.
 
-The M1 and M2 rails are only 18 nm wide, so the local drop of the rails matters where strong cells stand together. In route-8, with M5 straps on a 5.4 um pitch, four BUFx16f clock buffers side by side at the foot of the flow-table channel dropped 19.2 mV (3.05%) at SS, about 5 mV above the rows next to them, because their current ran up to 2.7 um along the rails to the nearest via stack. The M5 straps are therefore on a 2.7 um pitch (0.12 um wide), which halves that run. The straps then cover 9% of M5. In route-9 the drop at SS was then 2.59% (16.3 mV) on VDD and 2.61% (16.5 mV) on VSS, with no such spike.
+The difference lies in the memories. The drop analysis that sign-off runs in OpenROAD joins all pin shapes of an instance's supply terminal at one node. Each 256x256 memory has 109 M4 supply strips over its 84 um height, so it acts as a conductor without resistance from y = 73.7 um to the north core edge, and each register file does the same over the south 28 um. The M7 straps then carry the current of the south half over about 74 um instead of 160 um. With the memories taken that way (option ``--ideal-memories``) the M7 part falls to 5.9 mV and the sum to 10.0 mV. The 12 mV that the map spreads along the straps lies between the 24.8 mV and the 5.9 mV, most likely because the current reaches the memories only through the macro grids and the last 5 um of M7 at the north edge, so the memories themselves sit a few millivolts below the feed. That potential, and uneven cell density (clock buffers, dense flop rows), which the calculation does not model, are the likely causes of the gap between the 10.0 mV of the calculation with ideal memories and the 16.1 mV of sign-off. The 5 to 7 mV next to the edges is not the share of the lower layers alone, which is 1.8 to 4.1 mV. The outermost M6 straps lie 2.7 to 6.0 um from the die edges, and over that run an inner M7 strap carries half of its current and drops about 0.6 mV a micrometre, so cells in the outermost rows already see 2 to 4 mV of M7.
 
-Under each band, where there is no M7 strap, cells draw their current through M6 from both sides. The M6 straps are 0.576 um wide on a 5.4 um pitch, and placement spreads the cells over the core.
-
-Each M7 strap has a supply pin at each end, on the north and south die edges. The drop check is fed at these pins and never along the whole strap, because a grid fed along every strap shows a far smaller drop than the chip gives.
+Sign-off adds the 6 mW and 1.5 mW to each memory's Liberty power, and in route-14 the memories drew 57.1 mW of 73.5 mW at SS. With that share of the current in the memories (``--sram-mw 11.4 --regfile-mw 2.85``, both estimates scaled by 57.1/30), the M7 part is 28.3 mV, or 3.2 mV with the memories as conductors. The grid therefore meets the limit only while the memories' supply pins carry current along the north half of the die. The memories' views are the platform's abstract fakeram views, so the drop at sign-off is an estimate that rests on them. Without that path, the M7 straps alone exceed the limit, and even a 1.28 um pitch would still give about 20 mV.
 
 Scan and clock gating
 ---------------------
 
 Flops are replaced by scan flops after the floorplan and stitched by location after global placement into sixteen chains, from ``scan_in[i]`` to ``scan_out[i]``. No chain mixes clock domains. Each domain gets at least one chain and otherwise a share in proportion to its flops. A domain's flops are cut into upright stripes of equal count, one for each chain, and each chain runs south and back north, so both its ends lie near the scan pins. No chain ends on the first stage of a synchronizer, because that output would reach ``scan_out`` unsynchronized. ``SDFHx1`` has only an inverted output, and the chains invert.
+
+Once the clock tree is built, the chains are ordered again (``flow/scan_order.tcl``). The flops of each domain are grouped by the leaf net that clocks them, which lies inside one clock-gating group. The groups are cut into upright stripes of whole leaves with equal flop counts, one for each chain, and each chain runs south through the west half of its stripe and back north through the east half, in position order inside each leaf. A link between two flops of one leaf shares the clock path down to the leaf buffer, so reconvergence pessimism removal takes back all of the derate but that of the leaf wire, and the link needs no more skew than the leaf's own spread of about 1 ps. About 6% of the links change leaf. Every chain keeps its ports, its domain and its scan-out buffers, and the order is written to ``scan_chains_cts.txt``, which the shift simulation of the final netlist reads.
 
 Every register bank with an enable is clocked through ``esw_clock_gate``, one gate for a bank of up to a few hundred flops, and ``scan_en`` drives the gate's test enable. A register loaded in every cycle has no gate.
 
@@ -418,7 +509,7 @@ Every port whose net carries only buffers keeps that net as built after port buf
 Threshold voltages
 ------------------
 
-LVT is the main threshold voltage, and flops, clock gates and clock buffers use it. SLVT is used only on failing paths and in the ``scan_en`` tree, and stays at or below 25% of cells.
+LVT is the main threshold voltage, and logic, clock gates and clock buffers use it. The scan flops are placed in the RVT flavour (``SDFHx1_ASAP7_75t_R``), whose clock to output is about 7 ps slower at FF and 20 ps slower at SS. That delay is what a scan link or a register-to-register path without logic needs for hold at FF, and the setup slack at SS has room for it. Repair may resize a flop into the LVT flavour where setup needs it, and keeps every other cell out of RVT, because its weak RVT buffers broke the slew limit at SS after extraction. SLVT is used only on failing paths and in the ``scan_en`` tree, and stays at or below 25% of cells.
 
 Technology
 ----------

@@ -196,5 +196,65 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 39,916
      - :doc:`review-second`
+   * - hold-1
+     - GDS; RVT scan flops, memory clocks 80 ps early, hold cells free, hold margin 20 ps; repair reached its buffer limit at the tree
+     - +87 (flow)
+     - 0
+     -
+     -
+     - not run
+     - 223.8 x 159.8
+     - 9,847 hold cells
+     - :doc:`hold-closure`
+   * - hold-2
+     - GDS and sign-off without the function checks, FAIL (equiv, rtl, slew, power); chains ordered by leaf after the tree
+     - +103 (flow)
+     - 0
+     -
+     - 4
+     - not run
+     - 223.8 x 159.8
+     - 3,226 hold cells
+     - :doc:`hold-closure`
+   * - hold-3
+     - GDS and sign-off without the function checks, FAIL (slew 460 ps on the ``scan_en`` tree, port buffer on ``mac_rst_n``)
+     - +68 (flow)
+     - 0
+     -
+     - 6
+     - not run
+     - 223.8 x 159.8
+     - 3,509 hold cells
+     - :doc:`hold-closure`
+   * - hold-4
+     - GDS and sign-off without the function and project checks, all 21 run checks PASS; don't-use list at the repair after placement
+     - +101.3
+     - 0
+     - +13.6
+     - 4
+     - 0
+     - 223.8 x 159.8
+     - 31,685 (3,901 hold cells)
+     - :doc:`hold-closure`
+   * - route-13
+     - make signoff with ``--record`` from a clean checkout of b467e85, FAIL (port buffer on ``core_rst_n``; own GDS layer check without the flow's home)
+     - +83.3
+     - 0
+     - +16.4
+     - 3
+     - 0
+     - 223.8 x 159.8
+     - 31,557
+     - :doc:`hold-closure`
+   * - route-14
+     - make signoff with ``--record`` from a clean checkout of ce6af4b; SIGNOFF PASS (28 checks), own checks 8 of 8
+     - +97.7
+     - 0
+     - +16.5
+     - 2
+     - 0
+     - 223.8 x 159.8
+     - 32,416 (4,574 hold cells)
+     - :doc:`hold-closure`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2 and route-6, whose figures are the flow's final report, and route-10, which ran sign-off's slack and electrical checks alone. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

@@ -1,95 +1,515 @@
 Eriskay-ESW integration notes
 =============================
 
-Eriskay-ESW is delivered as one hardened block, ``esw``, on the ASAP7 stack cut to M1 to M7. Its ports and behaviour are specified in Eriskay-ESW interface, and its budgets, floorplan and grid in Eriskay-ESW specification. These notes give what the chip top must supply and keep to.
+Eriskay-ESW goes to the chip as one hardened macro, ``esw``, of 223.776 x 159.840 um on ASAP7 with the metal stack cut to M1 to M7. M7 is its top layer and carries both its supply straps and its own signals. Its ports and behaviour are specified in Eriskay-ESW interface, and its budgets, floorplan and power grid in Eriskay-ESW specification. Each figure here names the run that made it: route-14, the signed-off layout, built by ``make signoff`` from a clean checkout of commit ce6af4b, or models-2, which compared that layout with its timing views (run record Timing models against the routed block).
 
-Views
------
+Pins
+----
 
-``make gds views`` builds every view from the routed database into ``build/flow/results/asap7/esw/base/``, and ``views/`` below it holds those written for the top.
+Every signal pin lies on the die edge. Positions are pin centres in um from the lower left corner of the die, read from the route-14 layout, and the LEF holds the exact shapes. On the west and east edges the bits of a bus run from south to north, even bits on M4 and odd bits on M6, at a pitch of about 0.48 um on the west edge and 0.51 um on the east edge. On the south and north edges every pin is on M5, and bits run from west to east.
+
+West edge, ingress and core clock:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 52 24
 
-   * - view
-     - content
-     - file
-   * - GDS
-     - layout on M1 to M7, with no shape on M8, M9, V7 or V8
-     - ``6_final.gds``
-   * - LEF
-     - abstract with pins, M7 straps and obstructions
-     - ``views/esw.lef``
-   * - Liberty
-     - timing model at SS and at FF, each written in a session of its own
-     - ``views/esw_slow.lib``, ``views/esw_fast.lib``
-   * - netlist
-     - routed Verilog netlist with the scan chains stitched
-     - ``6_final.v``
-   * - SPEF
-     - extracted parasitics of the routed block
-     - ``views/esw.spef``
-   * - SDC
-     - the block's constraints for ``func`` and ``shift``, and the routed block's own
-     - ``constraints/``, ``views/esw.sdc``
+   * - ports
+     - direction
+     - pins
+     - y (um)
+     - layer
+   * - ``in_tdata[0:155]``
+     - in
+     - 156
+     - 4.236 to 78.928
+     - M4, M6
+   * - ``core_clk``
+     - in
+     - 1
+     - 79.452
+     - M4
+   * - ``core_rst_n``
+     - in
+     - 1
+     - 79.952
+     - M6
+   * - ``in_tdata[156:255]``
+     - in
+     - 100
+     - 80.412 to 128.144
+     - M4, M6
+   * - ``in_tkeep[0:31]``
+     - in
+     - 32
+     - 128.604 to 143.568
+     - M4, M6
+   * - ``in_tuser[0:21]``
+     - in
+     - 22
+     - 144.012 to 154.128
+     - M4, M6
+   * - ``in_tlast``
+     - in
+     - 1
+     - 154.620
+     - M4
+   * - ``in_tvalid``
+     - in
+     - 1
+     - 155.088
+     - M6
+   * - ``in_tready``
+     - out
+     - 1
+     - 155.580
+     - M4
 
-The Liberty views are written from constraints without a driving cell, so their arcs hold no delay of an assumed driver.
+East edge, host egress:
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-The top supplies ``core_clk`` at the west edge and ``mac_clk`` at the south edge. The two clocks are asynchronous to each other, and the block carries its own crossings between them. The periods are those of Eriskay-ESW specification, section Modes and constraints.
+   * - ports
+     - direction
+     - pins
+     - y (um)
+     - layer
+   * - ``host_tdata[0:255]``
+     - out
+     - 256
+     - 4.236 to 133.328
+     - M4, M6
+   * - ``host_tkeep[0:31]``
+     - out
+     - 32
+     - 133.836 to 149.520
+     - M4, M6
+   * - ``host_tuser[0:8]``
+     - out
+     - 9
+     - 150.012 to 154.092
+     - M4, M6
+   * - ``host_tlast``
+     - out
+     - 1
+     - 154.576
+     - M6
+   * - ``host_tvalid``
+     - out
+     - 1
+     - 155.100
+     - M4
+   * - ``host_tready``
+     - in
+     - 1
+     - 155.600
+     - M6
 
-``core_rst_n`` and ``mac_rst_n`` are active low and may be asserted at any time, together or alone. The block synchronizes their release itself, and the top needs no reset synchronizer for them. What a reset of one domain alone does is given in Eriskay-ESW interface, section Resets. After a core reset ``in_tready`` stays low until the flow table has been cleared. ``scan_en`` must be held at 0 in operation.
+South edge, uplink egress and MAC clock, in the two eastern free spans with the third reserved band between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - pins
+     - x (um)
+     - layer
+   * - ``up_tdata[0:127]``
+     - out
+     - 128
+     - 124.428 to 156.444
+     - M5
+   * - ``up_tkeep[0:15]``
+     - out
+     - 16
+     - 156.684 to 160.476
+     - M5
+   * - ``mac_clk``
+     - in
+     - 1
+     - 160.716
+     - M5
+   * - ``mac_rst_n``
+     - in
+     - 1
+     - 161.004
+     - M5
+   * - ``up_tvalid``
+     - out
+     - 1
+     - 161.244
+     - M5
+   * - ``up_tready``
+     - in
+     - 1
+     - 161.484
+     - M5
+   * - ``up_tdata[128:255]``
+     - out
+     - 128
+     - 186.588 to 215.580
+     - M5
+   * - ``up_tkeep[16:31]``
+     - out
+     - 16
+     - 215.772 to 219.228
+     - M5
+   * - ``up_tlast``
+     - out
+     - 1
+     - 219.420
+     - M5
+   * - ``up_tuser[0]``
+     - out
+     - 1
+     - 219.660
+     - M5
+
+North edge, scan, in the westmost and eastmost free spans:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - pins
+     - x (um)
+     - layer
+   * - ``scan_en``
+     - in
+     - 1
+     - 4.956
+     - M5
+   * - ``scan_in[0:15]``
+     - in
+     - 16
+     - 6.924 to 36.300
+     - M5
+   * - ``scan_out[0:15]``
+     - out
+     - 16
+     - 187.500 to 218.748
+     - M5
+
+Clocks and port timing
+----------------------
+
+The top supplies ``core_clk`` at 1.0 GHz and ``mac_clk`` at 390.625 MHz. The two clocks are asynchronous, and every crossing between them lies inside the block. In shift mode both run at 10 ns. The budgets are the specification's (Eriskay-ESW specification, section Modes and constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - mode
+     - budget
+   * - ingress
+     - ``in_*``
+     - ``core_clk``
+     - ``func``
+     - 400 ps
+   * - host egress
+     - ``host_*``
+     - ``core_clk``
+     - ``func``
+     - 500 ps
+   * - uplink egress
+     - ``up_*``
+     - ``mac_clk``
+     - ``func``
+     - 900 ps
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - both
+     - ``func``
+     - 400 ps
+   * - every port
+     - ``*``
+     - both
+     - ``shift``
+     - 2.0 ns
+
+A budget is the delay that the top may spend outside the block, counted from the mean clock arrival at the block's port registers, and its minimum is 0. The top must therefore clock its own registers on each port path at that mean arrival and balance its trees to it. The block's port registers lie within sign-off's skew limit of the mean (route-14). Times below are from the clock edge at the block's pin, without the driving cell of the constraints (models-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - block mean
+     - view earliest
+     - view latest
+   * - ``core_clk``
+     - SS
+     - 281.4 ps
+     - 150.8 ps
+     - 291.6 ps
+   * - ``core_clk``
+     - FF
+     - 170.1 ps
+     - 107.2 ps
+     - 181.5 ps
+   * - ``mac_clk``
+     - SS
+     - 139.4 ps
+     - 66.3 ps
+     - 140.0 ps
+   * - ``mac_clk``
+     - FF
+     - 81.3 ps
+     - 41.8 ps
+     - 86.5 ps
+
+The Liberty views give only the earliest and latest arrival at the block's clock pins, as their clock tree paths. The earliest is that of a memory, because the memories are clocked ahead of the registers (Eriskay-ESW specification, section Clock trees and hold). Balance the top to the mean in the table, because the middle of the views' range lies 17 to 60 ps earlier.
+
+The views are written from the routed block with its extracted parasitics, one corner in a session of its own, from the ``func`` constraints without a driving cell, so their arcs hold no delay of an assumed driver. In models-2 they matched the block within 0.5 ps on the ``in_*`` inputs, ``host_tready`` and ``up_tready`` and within 2.5 ps on ``scan_in``, and read every output 4.1 to 18.9 ps worse than the block. The block's timer takes back the derate on the clock buffers that a port register shares with the register that the budgets count from, and a view can't. The views hold no arc for ``scan_en``, and their scan port arcs serve in shift mode too, where models-2 found the same differences as in ``func``.
+
+Hold at the inputs
+~~~~~~~~~~~~~~~~~~
+
+At FF, with nothing driving them, the views ask that the data at the inputs stay stable until the time below after the clock edge at the block's pin, with the 10 ps hold uncertainty (models-2). The slack is that of a minimum outside delay of 0 counted as sign-off counts it, from the early arrival of the register that the budgets count from, 157.2 ps after the ``core_clk`` edge at the pin and 74.5 ps after the ``mac_clk`` edge. A negative slack would be the delay that the top's driver and wire must add at least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - worst pin
+     - stable until
+     - slack at 0 ps
+   * - ``in_tdata``
+     - ``core_clk``
+     - ``in_tdata[14]``
+     - 138.7 ps
+     - +18.6 ps
+   * - ``in_tkeep``
+     - ``core_clk``
+     - ``in_tkeep[7]``
+     - 135.7 ps
+     - +21.6 ps
+   * - ``in_tuser``
+     - ``core_clk``
+     - ``in_tuser[19]``
+     - 139.6 ps
+     - +17.6 ps
+   * - ``in_tlast``
+     - ``core_clk``
+     - ``in_tlast``
+     - 131.2 ps
+     - +26.0 ps
+   * - ``in_tvalid``
+     - ``core_clk``
+     - ``in_tvalid``
+     - 133.4 ps
+     - +23.9 ps
+   * - ``host_tready``
+     - ``core_clk``
+     - ``host_tready``
+     - 115.9 ps
+     - +41.3 ps
+   * - ``up_tready``
+     - ``mac_clk``
+     - ``up_tready``
+     - 54.3 ps
+     - +20.2 ps
+   * - ``scan_in``, chains on ``core_clk``
+     - ``core_clk``
+     - ``scan_in[6]``
+     - 148.4 ps
+     - +8.8 ps
+   * - ``scan_in[11]``
+     - ``mac_clk``
+     - ``scan_in[11]``
+     - 57.8 ps
+     - +16.7 ps
+
+Every input meets hold without a driver, by at least 8.8 ps at FF (``scan_in[6]``) and 16.3 ps at SS (``scan_in[10]``), so the top needs to add no delay on them. On ``scan_in`` the views read hold up to 2.5 ps better than the block at FF, which still leaves the block about 6 ps there. With the specification's ``BUFx4_ASAP7_75t_L`` on every port the block meets hold at both corners (route-14).
+
+Resets
+------
+
+``core_rst_n`` and ``mac_rst_n`` are active low and may be asserted at any time, together or alone. Each is released inside the block through a two-stage synchronizer in its own domain, and the top needs no reset synchronizer for them. At power-on both must be asserted together for at least 16 cycles of ``mac_clk``, which clears the uplink FIFO's pointers. Later, each reset must last at least 4 cycles of its own clock. What a reset of one domain alone does is given in Eriskay-ESW interface, section Resets.
+
+The block bounds the path from each reset pin to one period of its own clock (one shift period in shift mode) and has no hold or removal check on it. ``core_rst_n`` also gates ``in_tready`` and ``host_tvalid`` through one gate each, so both fall as the reset is asserted, and the views hold these as combinational arcs. ``up_tvalid`` falls with the MAC reset synchronizer's output. After a core reset is released, ``in_tready`` stays low for the 256 core cycles in which the flow table is cleared. ``scan_en`` must be held at 0 in operation.
 
 Ports
 -----
 
-Every port is registered inside the block, and each ready signal passes a skid stage. Each output is a register output, except that ``in_tready`` and ``host_tvalid`` pass one gate with the raw ``core_rst_n`` and ``up_tvalid`` one gate with the MAC reset synchronizer's output. They fall as the reset is asserted.
+Every port is registered inside the block, and each ready signal passes a skid stage. Each output is a register output, except that ``in_tready`` and ``host_tvalid`` pass one gate with the raw ``core_rst_n`` and ``up_tvalid`` one gate with the MAC reset synchronizer's output.
 
 The ingress source sets ``in_tuser[21]`` on the first beat of every frame and clears it on every other beat. When a core reset of the block cuts a frame short, the source keeps its beat on offer and may send the rest of the frame after the reset, as AXI4-Stream lets it. The block drops those beats. The host DMA must drop a frame that is still open when a beat with ``host_tuser[8]`` set arrives, because a core reset cut that frame short and no ``host_tlast`` will come for it.
-
-The port budgets (Eriskay-ESW specification, section Modes and constraints) are the delays that the top may spend outside the block, counted from the mean clock arrival at the block's port registers. The top must balance its clock to that arrival, which the Liberty view gives. The budgets assume the ingress scheduler adjacent to the block, the DMA across the die and the MAC beside the block. Pin edges and layers are listed in Eriskay-ESW specification, section Floorplan.
-
-M7 and the reserved bands
--------------------------
-
-The block has no layer above M7, and it uses M1 to M7 everywhere except in the three reserved M7 bands given in Eriskay-ESW specification, section Floorplan. M7 routing blockages cover the bands, and the block has no shape, strap or pin in them. The top may route its own vertical M7 wires through the bands across the block. It must route nothing over the block outside the bands, and nothing on M1 to M6 over the block.
-
-Power
------
-
-The block's supply reaches it only over its M7 straps, which have supply pins at both ends on the north and south edges. The top must continue each strap with its own M7 at the north and south edges of the block and feed it there, at both ends. The block's IR-drop limit of 3% per rail is measured from those strap ends. The top's own drop up to the strap ends adds to it and must come out of the top's share of the chip's budget.
 
 Scan
 ----
 
-The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, all on the north edge with ``scan_en``. Each chain holds flops of one clock domain only. The chains shift with ``scan_en`` at 1 and both clocks at the shift period of Eriskay-ESW specification, section Modes and constraints. Each scan flop inverts, so a chain with an odd number of flops returns the complement of what was shifted in. The stitching step writes each chain's clock, length and order to ``scan_chains.txt`` beside the database. In the signed-off layout (run route-5) they are:
+The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds flops of one clock domain only. To shift, the tester holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz), with the 2.0 ns budget on every port. No path from ``scan_en`` is timed in either mode, so it must change only while the clocks are stopped. The chains are ordered again after the clock tree, and the delivered ``esw_scan_chains.txt`` gives each chain's clock, length, inversion and order. Each scan flop inverts, and chain 1 also passes an inverter on its way to ``scan_out[1]``, so the table gives what each chain returns. In the route-14 layout the chains are:
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
+   * - chain
      - clock
      - flops
      - ``scan_out`` returns
-   * - 0, 2, 4, 6, 8, 11, 13
+   * - 0
+     - ``core_clk``
+     - 669
+     - its complement
+   * - 1
+     - ``core_clk``
+     - 663
+     - what was shifted in
+   * - 2
+     - ``core_clk``
+     - 667
+     - its complement
+   * - 3
+     - ``core_clk``
+     - 650
+     - what was shifted in
+   * - 4
+     - ``core_clk``
+     - 684
+     - what was shifted in
+   * - 5
+     - ``core_clk``
+     - 658
+     - what was shifted in
+   * - 6
+     - ``core_clk``
+     - 668
+     - what was shifted in
+   * - 7
+     - ``core_clk``
+     - 657
+     - its complement
+   * - 8
+     - ``core_clk``
+     - 677
+     - its complement
+   * - 9
      - ``core_clk``
      - 664
      - what was shifted in
-   * - 1, 3, 5, 7, 9, 12, 14, 15
-     - ``core_clk``
-     - 665
-     - its complement
    * - 10
+     - ``core_clk``
+     - 655
+     - its complement
+   * - 11
      - ``mac_clk``
      - 619
      - its complement
+   * - 12
+     - ``core_clk``
+     - 682
+     - what was shifted in
+   * - 13
+     - ``core_clk``
+     - 653
+     - its complement
+   * - 14
+     - ``core_clk``
+     - 671
+     - its complement
+   * - 15
+     - ``core_clk``
+     - 664
+     - what was shifted in
 
-The longest chain shifts through in 665 cycles, 6.65 us at the 100 MHz shift clock.
+The longest chain shifts through in 684 cycles, 6.84 us at 100 MHz.
+
+Power
+-----
+
+The block's supply reaches it only over its M7 straps. There are 80 VDD and 80 VSS straps, 0.544 um wide and the full die height, in pairs at a pitch of 1.6 um with VSS to the west of VDD. Twenty pairs stand in each free span (route-14 layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - free span
+     - span x (um)
+     - straps x (um)
+   * - 1
+     - 0 to 37.296
+     - 3.856 to 35.600
+   * - 2
+     - 62.160 to 99.456
+     - 64.936 to 96.680
+   * - 3
+     - 124.320 to 161.616
+     - 127.096 to 158.840
+   * - 4
+     - 186.480 to 223.776
+     - 188.176 to 219.920
+
+Each strap has an M7 supply pin at each end, on the north and south edges. The top must continue every strap with its own M7 at both ends and feed it there. The block's drop check is fed at these pins and nowhere else.
+
+The workload draws 73.5 mW at SS (route-14, as sign-off recorded it), which is 116.7 mA a rail at 0.63 V and 0.73 mA for each of a rail's 160 strap ends on average. Of this, the four 256x256 macros along the north edge draw 35.6 mW, their Liberty power plus the specification's 6 mW each, so the north ends carry more than the south ends. From the strap ends the block dropped 15.9 mV (2.52%) on VDD and 16.1 mV (2.56%) on VSS at SS, both under the east band (route-14). The specification's limit of 3% a rail, 18.9 mV at SS, covers the chip's network and the block together, because their drops add. The chip's network up to the strap ends may therefore drop at most 3.0 mV (0.48%) on VDD and 2.8 mV (0.44%) on VSS at this current.
+
+The specification's calculation of the grid (Eriskay-ESW specification, section Split of the limit) gives more drop on the M7 straps alone than sign-off measures over the whole path. Sign-off's figure rests on the memories' abstract supply pins, which it joins at one node in each memory, so that they carry current along the north half of the die. The drop and the chip's share are therefore estimates, and the chip team should confirm them with the real memories' views.
+
+Routing over the block
+----------------------
+
+M7 runs vertically. The chip top reserves three bands of M7 over the block, each one ninth of the die width and the full die height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - x (um)
+   * - 1
+     - 37.296 to 62.160
+   * - 2
+     - 99.456 to 124.320
+   * - 3
+     - 161.616 to 186.480
+
+The block has M7 routing blockages over the bands and no shape, strap or pin in them (route-14). The top may route its own vertical M7 wires through the bands across the block. Outside the bands M7 holds the block's straps and signals, so the top must route nothing there over the block, and nothing on M1 to M6 anywhere over the block.
 
 Estimates
 ---------
 
-The memories' timing and power rest on the kit's abstract fakeram views, so the block's slack into and out of them, its power and its IR drop are estimates until real memory views replace them.
+The memories' timing and power come from the kit's abstract fakeram views, which have one typical corner only, and sign-off adds the specification's estimate of 6 mW for each 256x256 macro and 1.5 mW for each 1R1W macro to their Liberty power. The power, the current a rail, the drop and the share of the limit left to the chip are therefore estimates, and so is the block's own slack into and out of the memories. The port timing, the mean arrival and the hold figures above do not rest on them, because every port path starts or ends at a flop and the mean arrival leaves the memories out. The views' earliest arrival is that of a memory's clock pin, so it rests on them too.
+
+Delivered views
+---------------
+
+``make views`` builds every view from the routed database into ``build/flow/results/asap7/esw/base/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - corner or mode
+   * - ``esw.gds``
+     - layout on M1 to M7, merged with the kit's cells, with no shape on M8, M9, V7 or V8
+     - none
+   * - ``esw.lef``
+     - abstract: signal pins, the M7 straps as supply pins, obstructions
+     - none
+   * - ``esw_slow.lib``
+     - timing model, library ``esw_slow``, written without a driving cell
+     - SS, 0.63 V, 100 C
+   * - ``esw_fast.lib``
+     - timing model, library ``esw_fast``, written without a driving cell
+     - FF, 0.77 V, 0 C
+   * - ``esw.v``
+     - routed netlist with the sixteen scan chains stitched
+     - none
+   * - ``esw_scan_chains.txt``
+     - each chain's clock, length, order and inversion, as ordered after the clock tree
+     - none
+   * - ``esw.spef``
+     - extracted parasitics, one extraction for both corners
+     - none
+   * - ``esw_func.sdc``, ``esw_shift.sdc``
+     - each mode's constraints with every figure resolved, standing alone
+     - ``func``, ``shift``, both corners
+
+The LEF closes M1 to M6 over the whole block except two track pitches round each signal pin, closes M7 only between and beside the straps in the four free spans, and leaves the three bands without obstruction, pin or shape. LEF has no statement that marks a port as a feed point, so each M7 strap is written as three ports of its supply pin: a 1 um port at the south end (y 0 to 1 um), the strap, and a 1 um port at the north end (y 158.84 to 159.84 um). The two end ports touch the die edge and are where the chip feeds the strap with its own M7. The block's drop is measured from them.
+
+The hand-off SDC files keep the mode's drivers (``BUFx4_ASAP7_75t_L``, without a library name) and loads. Their port budgets count from a register of the block (``-reference_pin``), which stands for the mean clock arrival. Each file was read alone on ``esw.v`` at both corners by OpenROAD, and every constraint was read back. The reasons for the timing exceptions are written in the constraints of this repository.

@@ -256,5 +256,15 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 32,416 (4,574 hold cells)
      - :doc:`hold-closure`
+   * - route-15
+     - release 1.0: make signoff with ``--release`` from a clean checkout of f2a21d5; SIGNOFF PASS (29 checks, record 17 of 17), own checks 8 of 8; layout byte for byte route-14's
+     - +97.7
+     - 0
+     - +16.5
+     - 2
+     - 0
+     - 223.8 x 159.8
+     - 32,416
+     - :doc:`release-1.0`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2 and route-6, whose figures are the flow's final report, and route-10, which ran sign-off's slack and electrical checks alone. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

@@ -4,11 +4,15 @@ Eriskay-ESW is the embedded function switch of a four-host 100 GbE SmartNIC. It 
 
 ![routed esw](runs/route-14.png)
 
-The picture is the routed block of run route-14: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands.
+The picture is the routed block of run route-14, which the release run route-15 rebuilt byte for byte: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands.
+
+## Release 1.0
+
+Release 1.0 is commit f2a21d5 (tag `v1.0`). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean checkout of it, with no build folder and an empty HOME, gave SIGNOFF PASS with 29 checks, the record and the release bars among them, and the project's eight own checks passed, in 37 minutes (run route-15, runs/release-1.0.rst). `make views` builds the hand-off views into `build/flow/results/asap7/esw/base/views/`, and doc/integration.rst lists them.
 
 ## Targets
 
-Figures are sign-off's, from run route-14 on commit ce6af4b, unless the row says otherwise. runs/signoff.csv holds the recorded ones.
+Figures are sign-off's, from the release run route-15 on commit f2a21d5, unless the row says otherwise; route-14 on ce6af4b recorded the same figures in runs/signoff.csv.
 
 | target | specification | measured |
 |---|---|---|
@@ -26,13 +30,13 @@ Figures are sign-off's, from run route-14 on commit ce6af4b, unless the row says
 | layers | M1 to M7, reserved M7 bands empty | no M7 shape in a band; grid 50.3%, signals 2.6% of M7 track length; the LEF leaves the bands open |
 | DRC, LVS, routing | no marker beyond a stock block's | 0, LVS pass, 0 router violations |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30 and 20 of 20 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (figures recorded, route-14); the project's eight own checks pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record and the release bars (route-15); the project's eight own checks pass |
 
 The memories' timing and power rest on the kit's abstract fakeram views, so the slack into and out of them, the power and the drop are estimates.
 
 ## Status
 
-The block is signed off at one level. Route-14, `make signoff` with `--record` on a clean checkout of ce6af4b with an empty HOME, gave SIGNOFF PASS with 28 checks in 44 minutes, and the project's eight own checks passed. Nothing stands in signoff/pending, and no row has a `tool:` reason.
+The block is signed off at one level and released as 1.0 (above). Route-14, `make signoff` with `--record` on a clean checkout of ce6af4b, wrote the figures, and route-15 compared them on the release commit. Nothing stands in signoff/pending, and no row has a `tool:` reason.
 
 Closed since route-12:
 
@@ -63,7 +67,7 @@ Open: nothing that sign-off or the own checks fail. The known weaknesses below s
 make ci
 ```
 
-This runs the bench, coverage and mutants under the sign-off command, the bench on fifteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off, the views and the project's own checks on the routed layout; route-14 took 44 minutes at 8 threads.
+This runs the bench, coverage and mutants under the sign-off command, the bench on fifteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit f2a21d5 with an empty HOME it gave 12 passed, 0 failed, in about 15 minutes. `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off, the views and the project's own checks on the routed layout; route-15 took 37 minutes at 8 threads.
 
 ## Tools
 

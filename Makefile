@@ -238,6 +238,24 @@ picture: $(RESULTS)/$(STAGE).odb
 congestion: $(RESULTS)/$(STAGE).odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(STAGE) STAGE=$(STAGE)
 
+# resistive solve of the routed grid with the memories' supply strips joined (compared with
+# sign-off's drop map over the whole block) and apart, from sign-off's per-instance power at SS.
+# A design calculation, not part of sign-off's verdict.
+GRID_SIGNOFF ?= $(SIGNOFF_OUT)
+GRID_SOLVE = $(PYTHON) scripts/grid_solve.py --def $(RESULTS)/6_final.def --platform $(PLATFORM_DIR) \
+	--power $(GRID_SIGNOFF)/power/instances.tsv --goal-mv 15.75 --jobs 6
+
+.PHONY: grid-solve grid-solve-bad
+grid-solve: $(RESULTS)/6_final.def
+	$(GRID_SOLVE) --reference $(GRID_SIGNOFF)/ir --out $(RESULTS)/grid_solve
+
+# the whole-map comparison must fail when the case with the strips apart stands in for the joined one
+grid-solve-bad: $(RESULTS)/6_final.def
+	rm -rf $(RESULTS)/grid_solve_bad
+	if $(GRID_SOLVE) --cases even --reference $(GRID_SIGNOFF)/ir --compare-case even \
+		--out $(RESULTS)/grid_solve_bad; then echo "the comparison passed a map that is not sign-off's"; exit 1; fi
+	grep FAIL $(RESULTS)/grid_solve_bad/summary.txt
+
 # hold-fix cells of the routed block by class of path, with the terms of their checks
 hold-classes: $(RESULTS)/6_final.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes HOLD_CLASS_REPORT=$(REPORTS)/hold_classes.txt

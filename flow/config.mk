@@ -35,7 +35,8 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)supply_pins.tcl
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
-export MAX_ROUTING_LAYER = M7
+# M7 outside the bands is all power grid
+export MAX_ROUTING_LAYER = M6
 
 # placement
 # Cells fill about 30% of the area that the memories leave, so a target near that

@@ -399,24 +399,24 @@ if { [catch {
   set bottom [flow_setting $config MIN_ROUTING_LAYER]
   set top [flow_setting $config MAX_ROUTING_LAYER]
   check [expr { $bottom eq "M2" }] "MIN_ROUTING_LAYER is [expr { $bottom eq "" ? "not set" : $bottom }] (M2)"
-  check [expr { $top eq "M7" }] "MAX_ROUTING_LAYER is [expr { $top eq "" ? "not set" : $top }] (M7)"
+  check [expr { $top eq "M6" }] "MAX_ROUTING_LAYER is [expr { $top eq "" ? "not set" : $top }] (M6, M7 being the grid's)"
   set removed [lmap name {M8 M9 V7 V8} { expr { [$tech findLayer $name] ne "NULL" ? $name : [continue] } }]
   check [expr { [llength $removed] == 0 }] "technology without M8, M9, V7 and V8[expr { [llength $removed] ? " (has $removed)" : "" }]"
   set wrong [dict create]
   set segments 0
   foreach {kind layer box net} [signal_shapes $block] {
     incr segments
-    if { $kind eq "segment" && $layer ni {M2 M3 M4 M5 M6 M7} } {
+    if { $kind eq "segment" && $layer ni {M2 M3 M4 M5 M6} } {
       dict incr wrong $layer
     }
-    if { $kind eq "via" && $layer ni {M1 M2 M3 M4 M5 M6 M7} } {
+    if { $kind eq "via" && $layer ni {M1 M2 M3 M4 M5 M6} } {
       dict incr wrong $layer
     }
   }
   if { $segments == 0 } {
     note "no signal routing in the DEF, so only the settings and technology are checked"
   }
-  check [expr { [dict size $wrong] == 0 }] "signal routing on M2 to M7 only ([expr { [dict size $wrong] ? $wrong : "none elsewhere" }])"
+  check [expr { [dict size $wrong] == 0 }] "signal routing on M2 to M6 only ([expr { [dict size $wrong] ? $wrong : "none elsewhere" }])"
 } message] } {
   puts "check_floorplan: FAIL ($message)"
   exit 1

@@ -95,8 +95,8 @@ if { [catch {
     puts [format "  signals         %6.1f%%  %.0f um of wire in %d shapes" [expr { 100 * $signal_length / $total }] [microns $block $signal_length] [llength $signals]]
     puts [format "  free            %6.1f%%" [expr { 100 * ($total - $band_length - $grid_length - $signal_length) / $total }]]
   } else {
-    note "no M7 signal wiring, so the signal share is not reported (a placed design)"
-    puts [format "  free            %6.1f%%  before routing" [expr { 100 * ($total - $band_length - $grid_length) / $total }]]
+    puts "  signals            0.0%  no M7 signal wire"
+    puts [format "  free            %6.1f%%" [expr { 100 * ($total - $band_length - $grid_length) / $total }]]
   }
 
   puts "bands"

@@ -52,6 +52,8 @@ expect floorplan_macro_rotated fail "orientation R180" floorplan floorplan_macro
 expect floorplan_chains_mixed fail "clocked by core_clk and mac_clk" floorplan floorplan_good chains_mixed config_good
 expect floorplan_chains_fifteen fail "15 chains (16)" floorplan floorplan_good chains_fifteen config_good
 expect floorplan_config_m8 fail "MAX_ROUTING_LAYER is M8" floorplan floorplan_good chains_good config_m8
+expect floorplan_config_m7 fail "MAX_ROUTING_LAYER is M7" floorplan floorplan_good chains_good config_m7
+expect floorplan_signal_on_m7 fail "signal routing on M2 to M6 only (M7" floorplan floorplan_signal_on_m7 chains_good config_good
 expect floorplan_no_chains fail "cannot read" floorplan floorplan_good chains_absent config_good
 
 echo "M7 track share"

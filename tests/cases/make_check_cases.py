@@ -131,7 +131,7 @@ def load_cells():
     return cells
 
 
-def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=False, signal_in_band=False, routed=False):
+def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=False, signal_in_band=False, routed=False, signal_layer="M5"):
     lines = [f"# {NOTE}", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN esw ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {dbu(DIE_WIDTH)} {dbu(DIE_HEIGHT)} ) ;"]
     for row in range(ROWS):
@@ -196,7 +196,7 @@ def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=
         nets.append(f"- scan_out[{chain}] ( PIN scan_out[{chain}] ) ( u_chain_{chain}_1 QN ) ;")
     if routed:
         x = 126.0 if signal_in_band else 90.0
-        nets.append(f"- in_tvalid ( PIN in_tvalid ) ( u_chain_0_0 D )\n  + ROUTED M7 ( {dbu(x)} {dbu(20.0)} ) ( * {dbu(120.0)} ) ;")
+        nets.append(f"- in_tvalid ( PIN in_tvalid ) ( u_chain_0_0 D )\n  + ROUTED {signal_layer} ( {dbu(x)} {dbu(20.0)} ) ( * {dbu(120.0)} ) ;")
     lines.append(f"NETS {len(nets)} ;")
     lines.extend(nets)
     lines.append("END NETS")
@@ -217,7 +217,7 @@ def chains_text(mixed=False, count=16):
     return "\n".join(lines) + "\n"
 
 
-def config_text(top="M7"):
+def config_text(top="M6"):
     return "\n".join([f"# {NOTE}", "export MIN_ROUTING_LAYER = M2", f"export MAX_ROUTING_LAYER = {top}", ""])
 
 
@@ -267,12 +267,14 @@ def main():
     write("floorplan_band_shifted.def.gz", def_text(band_shift=1.0))
     write("floorplan_strap_in_band.def.gz", def_text(strap_in_band=True))
     write("floorplan_macro_rotated.def.gz", def_text(rotated=True))
-    write("floorplan_signal_in_band.def.gz", def_text(routed=True, signal_in_band=True))
+    write("floorplan_signal_in_band.def.gz", def_text(routed=True, signal_in_band=True, signal_layer="M7"))
+    write("floorplan_signal_on_m7.def.gz", def_text(routed=True, signal_layer="M7"))
     write("chains_good.txt", chains_text())
     write("chains_mixed.txt", chains_text(mixed=True))
     write("chains_fifteen.txt", chains_text(count=15))
     write("config_good.mk", config_text())
     write("config_m8.mk", config_text("M8"))
+    write("config_m7.mk", config_text("M7"))
     write("slvt_good.v", netlist_text(2, 10))
     write("slvt_over.v", netlist_text(4, 10))
     write("slvt_unparsed.v", netlist_text(2, 10, garbage=True))

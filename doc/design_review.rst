@@ -114,3 +114,43 @@ A second reading of the plan against the requirements, with no runs, gave five m
      - minor
      - The arbiter starts no frame, from either source, in the pipeline cycle after a one-beat frame. The design had this before the review.
      - The ``test=stalls`` run, with one-beat frames from ingress and from recirculation while looped frames wait, under host stalls.
+
+Review of the power grid plan of release 1.1
+--------------------------------------------
+
+The plan to meet the drop without current through the memories was reviewed before the first grid was tried. Five cases were worked through it. Each now has the run or the step that covers it (Eriskay-ESW specification, section Power grid).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - The integration notes of release 1.0 give the chip what the block leaves of the 3%. A block at 18.8 mV leaves the chip 0.1 mV, though the chip also has only M7 to bring 116.7 mA a rail to the strap ends.
+     - serious
+     - The specification sets the block's share at 2.5% (15.75 mV) and the chip's at 0.5% (3.15 mV), from the drop of the chip's M7 between its feed and the strap ends, before the first grid.
+     - The specification's section Share of the limit, and the goal of 15.75 mV in ``make grid-solve``.
+   * - 19
+     - Each candidate taken alone falls short: the 1.28 um M7 pitch gives 59.8 um a rail and M5 at a quarter of its area about 22 um of M7 equivalent, against about 81 um needed.
+     - serious
+     - The first grid was sized from the line formula with all candidates together: the M7 pitch, the M7 signals moved to M5 and M6, and wide M5 straps.
+     - Grid g1 and the grids after it, each solved and globally routed (runs/grid-release-1.1.rst).
+   * - 20
+     - With each memory strip a node of its own, the drop at a memory's far strips depends on how its current spreads over them, which the abstract views do not give.
+     - serious
+     - The share is judged with an even spread, and a worst case with half of each memory's current on its quarter of strips nearest the die's middle is reported beside it.
+     - The even and worst cases of ``make grid-solve`` on every grid and on the signed-off layout.
+   * - 21
+     - A drop check of the project's own in the sign-off verdict would duplicate sign-off's drop check.
+     - minor
+     - The solve is a design calculation behind its own make target, quoted with its run, and no part of ``make signoff``.
+     - ``make grid-solve``, outside ``make signoff``.
+   * - 22
+     - A solve calibrated on one worst figure can agree with sign-off there and still differ along the path over the memories, which is what it must get right.
+     - serious
+     - The joined case is compared with sign-off's map over every cell pin, every memory node and every strap end, against limits set beforehand, on the release 1.0 layout and again on the final one.
+     - The comparison in ``make grid-solve`` on route-15 and route-16, and its failure in ``make grid-solve-bad``.

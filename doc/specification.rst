@@ -327,7 +327,7 @@ Macros
 
 Macros sit flush with the core edge, and every macro stands in a facing pair whose pin edges meet across a channel. Both macro types have their pins on one long edge on M4. The west macro of a pair is mirrored about the y axis and the east one is unrotated. Neither is rotated, because M4 must keep its direction. Soft placement blockages 10 um deep keep the channel mouths free.
 
-The four ``fakeram7_256x256`` stand along the north edge. The recirculation pair stands to the west, above the arbiter, with its controller in its channel. The flow-table pair stands east of it, above the parser, with hash, compare and select in its channel. Each channel is 12 um wide and must lie in a free span, because its signals leave vertically on M3, M5 and M7. The macro bodies use no metal above M4 and may lie under a band. The two channels stand symmetrically about the middle of the die, 88.5 um apart (two macro widths, one channel and a 10 um gap between the pairs). Both then lie in their free spans when the die is at least 226 um wide. The four ``fakeregfile_64x64`` form two pairs on the south edge, with a 10 um channel centred in each of the two eastern free spans, beside the ``up_*`` pins.
+The four ``fakeram7_256x256`` stand along the north edge. The recirculation pair stands to the west, above the arbiter, with its controller in its channel. The flow-table pair stands east of it, above the parser, with hash, compare and select in its channel. Each channel is 12 um wide and must lie in a free span, because its signals leave vertically on M3 and M5 and the bands must stay clear. The macro bodies use no metal above M4 and may lie under a band. The two channels stand symmetrically about the middle of the die, 88.5 um apart (two macro widths, one channel and a 10 um gap between the pairs). Both then lie in their free spans when the die is at least 226 um wide. The four ``fakeregfile_64x64`` form two pairs on the south edge, with a 10 um channel centred in each of the two eastern free spans, beside the ``up_*`` pins.
 
 .. list-table::
    :header-rows: 1
@@ -425,73 +425,175 @@ The registers' clock arrivals at FF spread over 25 ps with a standard deviation 
 Power grid
 ----------
 
-The grid has M1 and M2 rails along the rows, M5 and M6 straps over the whole core, and M7 straps in the four free spans. Macro grids strap the memories' M4 supply pins from M5 (0.12 um every 2.16 um). With nothing above M7, the chip reaches the block only where its own M7 continues the block's straps at the north and south edges. Each M7 strap therefore runs the full die height of 159.84 um and has a supply pin at each end. The drop check is fed at these pins and never along the whole strap, because a grid fed along every strap shows a far smaller drop than the chip gives.
+The grid has M1 and M2 rails along the rows, M5 and M6 straps over the whole core, and M7 straps in the four free spans. Macro grids strap the memories' M4 supply pins from M5. With nothing above M7, the chip reaches the block only where its own M7 continues the block's straps at the north and south edges. Each M7 strap therefore runs the full die height of 159.84 um and has a supply pin at each end. The drop check is fed at these pins and never along the whole strap, because a grid fed along every strap shows a far smaller drop than the chip gives.
 
-The targets hold at the slow corner (SS, 0.63 V, 100 C), so the limit of 3% is 18.9 mV a rail, and the drop check runs at that corner. The limit covers the whole path from the chip's feed to a cell: the M7 straps, the V6 cuts, M6, the V5 cuts, M5, the via stacks from M2 to M5 and the rails.
+The targets hold at the slow corner (SS, 0.63 V, 100 C), so the limit of 3% is 18.9 mV a rail, and the drop check runs at that corner. The limit covers the whole path from the chip's feed to a cell: the chip's M7 up to the strap ends, then the block's M7 straps, the V6 cuts, M6, the V5 cuts, M5, the via stacks from M2 to M5 and the rails.
+
+Share of the limit
+~~~~~~~~~~~~~~~~~~
+
+The chip's network and the block's grid share the 3%, because their drops add. The block takes 2.5% (15.75 mV at SS) and leaves 0.5% (3.15 mV) to the chip.
+
+The chip has the same seven layers, so it reaches the strap ends on M7 alone, at 0.401 ohm/sq. Each rail carries 116.7 mA (route-15), about half through each edge. If the chip continues the straps at their own width of 59.8 um a rail, 58.4 mA drops 0.39 mV for each micrometre of M7 between the chip's feed and the strap ends. The chip's 3.15 mV therefore allows about 8 um of such a run at each edge, or a proportionally longer one on wider M7. A smaller block share costs the block far more than it gives the chip. A block share of 2% (12.6 mV) would need about 106 um of upright M7 a rail, more than the free spans and M5 can give while M5 still carries the signals. A block that used 18.8 mV of the limit would leave the chip 0.1 mV, or 0.3 um of run, which no chip top can build.
 
 Straps and rails
 ~~~~~~~~~~~~~~~~
 
-The M7 straps are pairs of VDD and VSS straps at the widest M7 width, 0.544 um, as close as the signals allow. Each gap between straps keeps one M7 track wherever the track grid falls, so it holds the wide-metal spacing of 0.072 um on both sides, the 0.032 um track and one 0.064 um track pitch of play, 0.24 um in all. That sets the pitch of a pair to 1.6 um, and the narrowest free span holds 20 pairs. With 20 pairs in each of the four spans the straps give 43.5 um a rail and take 60% of the free M7. A pitch of 1.28 um would add a quarter to the straps and leave no M7 track in the free spans, where the memory channels need them.
+The M7 straps are pairs of VDD and VSS straps at the widest M7 width, 0.544 um, at a pair pitch of 1.28 um, the smallest whole number of track pairs that keeps the wide-metal spacing of 0.072 um between straps. Each free span holds as many pairs as fit with 0.5 um of clearance from a band, 28 in the two inner spans and 27 in the outer ones, where the core edge limits the span. The 110 pairs give 59.8 um a rail and cover 84% of the free M7, so no M7 track is left for signals, and signals are routed on M2 to M6.
 
-The M6 straps are 0.576 um wide on a 5.4 um pitch. Under each band, where no M7 strap stands, cells draw their current through M6 from the straps on both sides, over 31.8 um between the nearest straps of one rail under the middle band. The straps were widened from 0.288 um after route-1, in which cells crowded under the middle band dropped 23.8 mV at the typical corner. The connections between M6 and M7 use a cut pitch of 0.08 um, which meets the V6 spacing rule and gives 49 cuts at each crossing.
+The M5 straps run upright beside M7 and carry part of the current from the edges towards the middle of the die. Over the logic they are 0.312 um wide, in pairs every 2.7 um, and cover 23% of M5. Over the memories, where no signal needs M5, they are 0.6 um wide on the same pitch and cover 44%. A memory's current enters only through these straps and its M4 supply strips. The memories' grid ends 0.5 um outside each memory, so the core grid continues in the channels. The via stacks from the M2 rails to M5 have at most two cut columns, so that the M3 and M4 pads under a wide M5 strap leave the M3 tracks beside them free.
 
-The M1 and M2 rails are only 18 nm wide, so the local drop of the rails matters where strong cells stand together. In route-8, with M5 straps on a 5.4 um pitch, four BUFx16f clock buffers side by side at the foot of the flow-table channel (0.05 mW in all) dropped 19.2 mV (3.05%) at SS, about 5 mV above the rows next to them, because their current ran up to 2.7 um along the rails to the nearest via stack. The M5 straps are therefore on a 2.7 um pitch (0.12 um wide), which halves that run, and they cover 9% of M5. In route-9 the drop at SS was then 2.59% (16.3 mV) on VDD and 2.61% (16.5 mV) on VSS, with no such spike.
+The M6 straps are 0.576 um wide on a 5.4 um pitch. Under each band, where no M7 strap stands, cells and memories draw their current sideways through M6 from the straps on both sides. The connections between M6 and M7 use a cut pitch of 0.08 um, which meets the V6 spacing rule.
 
-Split of the limit
-~~~~~~~~~~~~~~~~~~
+The M1 and M2 rails are only 18 nm wide, so the local drop of the rails matters where strong cells stand together. In route-8, with M5 straps on a 5.4 um pitch, four BUFx16f clock buffers side by side (0.05 mW in all) dropped about 5 mV more than the rows next to them, because their current ran up to 2.7 um along the rails to the nearest via stack. The M5 pairs therefore stand every 2.7 um.
 
-The split is computed by ``python3 scripts/grid_drop.py --power-mw 73.53``. The script reads the widths and pitches from ``flow/pdn.tcl``, the bands from ``flow/bands.tcl``, and the resistances from the RC settings of the derived ASAP7 platform, which the drop check also uses (0.401 ohm/sq for M7, 0.38 ohm/sq for M6, 0.46 ohm/sq for M5, and 8.2 ohm for each V6 cut). The power is that of route-14 at SS, 73.53 mW, which is 116.7 mA a rail. Cells draw their current evenly over the core outside the memories. Each 256x256 memory draws 6 mW and each 1R1W memory 1.5 mW over its own footprint, both estimates. Each part is taken at its own worst place and the parts are added, so the sum is an upper bound. The last row is the route-8 cluster of clock buffers, halfway between two M5 straps.
+Sizing from the line formula
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 44 18 18
-
-   * - part
-     - drop (mV)
-     - share of 18.9 mV
-   * - M7 straps, mid-height in the third free span
-     - 24.8
-     - 131%
-   * - V6 cuts beside a band
-     - 0.05
-     - 0.3%
-   * - M6 under the middle band
-     - 1.5
-     - 7.8%
-   * - V5 cuts
-     - 0.03
-     - 0.2%
-   * - M5 between two M6 straps
-     - 0.12
-     - 0.6%
-   * - via stacks from M2 to M5
-     - 0.09
-     - 0.5%
-   * - M1 and M2 rails between two M5 straps
-     - 0.04
-     - 0.2%
-   * - cluster of 0.05 mW on one rail
-     - 2.3
-     - 12.2%
-   * - sum
-     - 28.9
-     - 153%
-
-The layers below M7 take 1.8 mV, or 4.1 mV where a cluster of strong cells stands, so almost all of the limit falls to M7. For the M7 straps the even-current formula gives::
+With feeds only at both ends, a strap of length ``L`` and width ``W`` that carries an even current ``I`` drops, at its middle::
 
    V = I x R_s x L / (8 x W)
 
-which is 21.5 mV for ``I`` = 116.7 mA, ``R_s`` = 0.401 ohm/sq, ``L`` = 159.84 um and ``W`` = 43.5 um. The straps of the two inner spans drop more, 24.8 mV, because they also feed half of each band beside them, 62.2 um of core width for 20 pairs against 54.9 um on average. The M5 straps run beside M7 along the die height and add about a fifth to its conductance where no memory stands, which the calculation leaves out. The cluster figure is 3.8 mV with M5 straps on a 5.4 um pitch, against the 5 mV seen in route-8.
+For ``I`` = 116.7 mA, ``R_s`` = 0.401 ohm/sq and ``L`` = 159.84 um, this is 935 mV um divided by ``W``. The straps of the inner spans also feed half of each band beside them, which adds 15%, and the layers below M7 need about 2.4 mV, between the 1.8 and 4.1 mV that the release 1.0 calculation gave them without and with a cluster of strong cells. The block's share of 15.75 mV therefore needs about 81 um of upright M7 a rail, counting M5 at 0.401/0.463 of its width. Release 1.0 had 43.5 um of M7 and 8.5 um of M7-equivalent M5. No candidate reaches 81 um alone: the M7 pitch gives 59.8 um and leaves no M7 track, and M5 at a quarter of its area gives about 22 um. The first grid combined both (81.7 um) and moved the M7 signals to M5 and M6. The later grids added M5 over the memories, where the drop then peaked.
 
-Comparison with sign-off
-~~~~~~~~~~~~~~~~~~~~~~~~
+Global routing of each grid had to end with no gcell edge short of tracks on any layer before detailed routing started. The router also reports edges above its derated capacity that still have free tracks. These are given in the table, and detailed routing then had to end without violations.
 
-Sign-off gives a far smaller drop than the calculation. In route-14 the drop at SS was 15.9 mV on VDD and 16.1 mV on VSS, at ``clkbuf_leaf_23_core_clk`` (175.4, 68.6 um), under the east band just south of a flow-table memory. In the voltage map of route-5 at the typical corner, cells next to the north and south edges dropped 5 to 7 mV, and the drop grew along the straps to 17.8 mV at mid-height, east of the middle.
+Drop solve
+~~~~~~~~~~
 
-The difference lies in the memories. The drop analysis that sign-off runs in OpenROAD joins all pin shapes of an instance's supply terminal at one node. Each 256x256 memory has 109 M4 supply strips over its 84 um height, so it acts as a conductor without resistance from y = 73.7 um to the north core edge, and each register file does the same over the south 28 um. The M7 straps then carry the current of the south half over about 74 um instead of 160 um. With the memories taken that way (option ``--ideal-memories``) the M7 part falls to 5.9 mV and the sum to 10.0 mV. The 12 mV that the map spreads along the straps lies between the 24.8 mV and the 5.9 mV, most likely because the current reaches the memories only through the macro grids and the last 5 um of M7 at the north edge, so the memories themselves sit a few millivolts below the feed. That potential, and uneven cell density (clock buffers, dense flop rows), which the calculation does not model, are the likely causes of the gap between the 10.0 mV of the calculation with ideal memories and the 16.1 mV of sign-off. The 5 to 7 mV next to the edges is not the share of the lower layers alone, which is 1.8 to 4.1 mV. The outermost M6 straps lie 2.7 to 6.0 um from the die edges, and over that run an inner M7 strap carries half of its current and drops about 0.6 mV a micrometre, so cells in the outermost rows already see 2 to 4 mV of M7.
+Sign-off's drop analysis joins all pin shapes of an instance's supply terminal at one node. Each 256x256 memory has 109 VDD and 110 VSS supply strips on M4 over its 84 um height, so the memories act as conductors without resistance along the north half of the die, and each register file does the same over the south 28 um. A memory's supply pins feed the memory. No memory is built to carry the block's current, so the grid must meet the block's share without that path.
 
-Sign-off adds the 6 mW and 1.5 mW to each memory's Liberty power, and in route-14 the memories drew 57.1 mW of 73.5 mW at SS. With that share of the current in the memories (``--sram-mw 11.4 --regfile-mw 2.85``, both estimates scaled by 57.1/30), the M7 part is 28.3 mV, or 3.2 mV with the memories as conductors. The grid therefore meets the limit only while the memories' supply pins carry current along the north half of the die. The memories' views are the platform's abstract fakeram views, so the drop at sign-off is an estimate that rests on them. Without that path, the M7 straps alone exceed the limit, and even a 1.28 um pitch would still give about 20 mV.
+``make grid-solve`` (``scripts/grid_solve.py``) runs OpenROAD's static drop analysis on a copy of the routed block, with its wires and cuts, the kit's layer and cut resistances from the platform's RC settings, the feeds only at the strap-end pins, and sign-off's per-instance power at SS with 6 mW added to each 256x256 memory and 1.5 mW to each 1R1W memory. The copy differs only in the memories' LEF views, which are generated in the build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - case
+     - memory supply pins
+   * - joined
+     - the delivered views, all strips of a rail one pin, as sign-off reads them
+   * - even
+     - each strip a pin of its own, so each strip is a node and takes an equal share of the memory's current
+   * - worst
+     - each strip of the quarter nearest the die's middle row a pin of its own, the other strips in pins of up to three neighbours, so half of the memory's current enters that quarter
+
+How a memory's current spreads over its strips is an estimate. The block's share is judged on the even case, at the worst node of either rail, memory strips included. The worst case is reported beside it. The memories' signal pins lie along their whole west edge, so no quarter of the strips is nearer the pins than another, and the quarter nearest the die's middle is the one with the longest path from the feeds.
+
+Before any grid was judged by the solve, the joined case had to reproduce sign-off's drop map of the same layout over the whole block, against these limits:
+
+- 99% of cell supply pins within 0.5 mV,
+- every memory supply node within 0.5 mV,
+- the current into every strap-end pin within 5%.
+
+The solve exits non-zero when an analysis fails, when the current drawn from the strap ends differs from the cells' current by more than 0.5%, or when the comparison misses a limit. ``make grid-solve-bad`` compares the even case with sign-off's map, which must fail. The solve is a design calculation and no part of sign-off's verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - joined case against sign-off
+     - route-15
+     - route-16
+     - limit
+   * - cell pins within 0.5 mV
+     - 100% (largest 0.002 mV)
+     - 100% (largest 0.002 mV)
+     - 99%
+   * - memory nodes, largest difference
+     - 0.002 mV
+     - 0.002 mV
+     - 0.5 mV
+   * - strap-end current, largest difference
+     - 0.1%
+     - 0.1%
+     - 5%
+
+The first column calibrates the solve on the release 1.0 layout, rebuilt (run ir-15), and the second repeats the comparison on the signed-off layout. The map file gives voltages to 1 uV, so 0.002 mV is its resolution.
+
+Drop of each grid
+~~~~~~~~~~~~~~~~~
+
+The trial grids were routed in the flow and solved with route-15's per-instance power, where an instance of the new layout that route-15 lacked got the mean power of its cell (0.5 to 1.0 mW of the 73.2 to 73.7 mW). Drop is the worst node of the two rails. Setup and hold are the flow's final report at SS and FF, not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 9 9 9 14 13
+
+   * - grid
+     - straps
+     - joined (mV)
+     - even (mV)
+     - worst (mV)
+     - edges over derated capacity
+     - setup, hold (ps)
+   * - route-15
+     - M7 1.6 um pitch, M5 0.12 um, memory M5 0.12 um on 2.16 um, M7 signals
+     - 16.13
+     - 23.71
+     - 30.55
+     - 1
+     - +99.0, +17.3
+   * - g1
+     - M7 1.28 um, M5 0.312 um, memory M5 0.312 um
+     -
+     - 16.73
+     - 21.71
+     - 25
+     - +59.7, +11.2
+   * - g4
+     - g1 with via stacks of two columns
+     -
+     - 16.61
+     -
+     - 4
+     - +82.7, +17.4
+   * - g2
+     - g4 with memory M5 0.504 um
+     -
+     - 15.73
+     -
+     - 17
+     - +80.4, +18.7
+   * - g3
+     - g2 with M5 0.408 um
+     -
+     - 15.31
+     -
+     - 27
+     - +71.6, +6.7
+   * - g7
+     - g3 with the memory grid 0.5 um outside the memories
+     -
+     - 15.25
+     - 19.55
+     - 15
+     - +86.2, +18.1
+   * - g6
+     - g4 with memory M5 0.6 um, the memory grid 0.5 um outside the memories
+     -
+     - 15.04
+     - 19.11
+     - 41
+     - +105.4, +14.3
+   * - route-16
+     - g6, signed off (sign-off's power)
+     - 11.11
+     - 15.18
+     - 19.25
+     - 41
+     - +108.0, +15.3 (sign-off)
+
+Route-16 is g6 built again by ``make signoff`` from a clean checkout, with sign-off's own power of 73.33 mW, and its routed DEF is byte for byte g6's. Its drop with each memory strip a node of its own is 14.2 mV on VDD and 15.2 mV on VSS, within the block's share of 15.75 mV by 0.57 mV. With half of each memory's current on its quarter of strips nearest the die's middle it is 19.3 mV, over the whole limit, so the real memories' current maps decide whether the grid holds. Sign-off's own drop, with the strips joined, fell from 16.1 to 11.1 mV.
+
+The worst node of every grid lies on the south strips of the eastern flow-table memory, which stands mostly under the east band, where no M7 strap stands. The lower M5 and M6 layers feed it sideways from the straps of the spans on both sides. The memory M5 was the largest single step (0.9 mV from g4 to g2). The grid g1, sized from the line formula, missed the share by 1.0 mV, and g6 meets it with 0.7 mV to spare. All grids routed without violations. The edges over the derated capacity cluster at the south end of the recirculation channel, on M3 and M5, and have free tracks.
+
+Run g5 routed the release 1.0 grid with signals stopped at M6 and lost 22 ps of setup in the flow's report against the release 1.0 layout (+76.8 against +99.0 ps). The flow-table address paths, which climbed to M7 in route-15, became the worst paths in every grid without M7 signals. Across the trial grids the flow's final setup slack spread from +59.7 to +105.4 ps with no trend in the grid, so about 20 ps of it is run-to-run variation of placement and repair.
+
+Release 1.0 calculation (superseded)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 split the limit between the layers with a line calculation of each part at its own worst place (``scripts/grid_drop.py`` at commit f2a21d5, now removed). On route-14's power it gave 24.8 mV on the M7 straps alone, 1.5 mV on M6 under the middle band, about 0.3 mV on M5, the vias and the rails together, and 2.3 mV for a cluster of strong cells. Sign-off gave 16.1 mV, and the difference was traced to the memories' joined supply pins, with which the calculation gave 5.9 mV on M7. The drop solve above replaces the calculation. It reproduces sign-off's map with the pins joined, and it gives 23.7 mV for that grid with them apart, in line with the calculation's M7 part.
 
 Scan and clock gating
 ---------------------
@@ -514,7 +616,7 @@ LVT is the main threshold voltage, and logic, clock gates and clock buffers use 
 Technology
 ----------
 
-The seven-layer technology is derived by ``flow/technology.tcl`` from the installed ASAP7 platform into the build folder (``make platform``). It removes M8, M9, V7 and V8 and nothing else: their layers and vias in the technology LEF, their RC settings and tracks, and their entries in the layout viewer's layer maps. Every other file is used unchanged, and the kit's DRC and LVS decks apply as they stand. Signals route on M2 to M7, and M7 is also the top supply layer.
+The seven-layer technology is derived by ``flow/technology.tcl`` from the installed ASAP7 platform into the build folder (``make platform``). It removes M8, M9, V7 and V8 and nothing else: their layers and vias in the technology LEF, their RC settings and tracks, and their entries in the layout viewer's layer maps. Every other file is used unchanged, and the kit's DRC and LVS decks apply as they stand. Signals route on M2 to M6, and M7 holds only the supply straps.
 
 Verification
 ------------
@@ -579,7 +681,7 @@ The sign-off command, configured in ``signoff/esw.toml``, checks the testbench o
 - the SLVT share,
 - a check that the delivered LEF leaves the three M7 bands without obstruction, pin or shape, and closes M1 to M6 over the block except at the pins,
 - a reading of each hand-off SDC alone on the delivered netlist at both corners, which must refuse an SDC that sources a file or names a pin or port the netlist lacks,
-- a check, run in CI on the placed design, of utilization, keep-outs, channels outside the bands, pin edges, macro orientation, scan chains and routing layers.
+- a check, run in CI on the placed design, of utilization, keep-outs, channels outside the bands, pin edges, macro orientation, scan chains and routing layers (M2 to M6 for signals).
 
 Flat timing across a hierarchy does not apply, because ``esw`` is one level, and no script stands for it.
 

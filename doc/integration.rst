@@ -1,12 +1,12 @@
 Eriskay-ESW integration notes
 =============================
 
-Eriskay-ESW goes to the chip as one hardened macro, ``esw``, of 223.776 x 159.840 um on ASAP7 with the metal stack cut to M1 to M7. M7 is its top layer and carries both its supply straps and its own signals. Its ports and behaviour are specified in Eriskay-ESW interface, and its budgets, floorplan and power grid in Eriskay-ESW specification. Each figure here names the run that made it: route-14, the signed-off layout, built by ``make signoff`` from a clean checkout of commit ce6af4b, or models-2, which compared that layout with its timing views (run record Timing models against the routed block).
+Eriskay-ESW goes to the chip as one hardened macro, ``esw``, of 223.776 x 159.840 um on ASAP7 with the metal stack cut to M1 to M7. M7 is its top layer and carries only its supply straps, and its signals end on M6. Its ports and behaviour are specified in Eriskay-ESW interface, and its budgets, floorplan and power grid in Eriskay-ESW specification. Each figure here names the run that made it: route-16, the signed-off layout, built by ``make signoff`` from a clean checkout of commit df520b9, or models-3, which compared that layout with its timing views (run record Timing models against the routed block).
 
 Pins
 ----
 
-Every signal pin lies on the die edge. Positions are pin centres in um from the lower left corner of the die, read from the route-14 layout, and the LEF holds the exact shapes. On the west and east edges the bits of a bus run from south to north, even bits on M4 and odd bits on M6, at a pitch of about 0.48 um on the west edge and 0.51 um on the east edge. On the south and north edges every pin is on M5, and bits run from west to east.
+Every signal pin lies on the die edge. Positions are pin centres in um from the lower left corner of the die, read from the route-14 layout, whose signal pins route-16 has unchanged, and the LEF holds the exact shapes. On the west and east edges the bits of a bus run from south to north, even bits on M4 and odd bits on M6, at a pitch of about 0.48 um on the west edge and 0.51 um on the east edge. On the south and north edges every pin is on M5, and bits run from west to east.
 
 West edge, ingress and core clock:
 
@@ -231,7 +231,7 @@ The top supplies ``core_clk`` at 1.0 GHz and ``mac_clk`` at 390.625 MHz. The two
      - ``shift``
      - 2.0 ns
 
-A budget is the delay that the top may spend outside the block, counted from the mean clock arrival at the block's port registers, and its minimum is 0. The top must therefore clock its own registers on each port path at that mean arrival and balance its trees to it. The block's port registers lie within sign-off's skew limit of the mean (route-14). Times below are from the clock edge at the block's pin, without the driving cell of the constraints (models-2):
+A budget is the delay that the top may spend outside the block, counted from the mean clock arrival at the block's port registers, and its minimum is 0. The top must therefore clock its own registers on each port path at that mean arrival and balance its trees to it. The block's port registers lie within sign-off's skew limit of the mean (route-16). Times below are from the clock edge at the block's pin, without the driving cell of the constraints (models-3):
 
 .. list-table::
    :header-rows: 1
@@ -243,33 +243,33 @@ A budget is the delay that the top may spend outside the block, counted from the
      - view latest
    * - ``core_clk``
      - SS
-     - 281.4 ps
-     - 150.8 ps
-     - 291.6 ps
+     - 268.5 ps
+     - 156.3 ps
+     - 280.5 ps
    * - ``core_clk``
      - FF
-     - 170.1 ps
-     - 107.2 ps
-     - 181.5 ps
+     - 163.5 ps
+     - 109.8 ps
+     - 176.6 ps
    * - ``mac_clk``
      - SS
-     - 139.4 ps
-     - 66.3 ps
-     - 140.0 ps
+     - 145.6 ps
+     - 66.6 ps
+     - 145.3 ps
    * - ``mac_clk``
      - FF
-     - 81.3 ps
-     - 41.8 ps
-     - 86.5 ps
+     - 83.6 ps
+     - 42.2 ps
+     - 88.5 ps
 
-The Liberty views give only the earliest and latest arrival at the block's clock pins, as their clock tree paths. The earliest is that of a memory, because the memories are clocked ahead of the registers (Eriskay-ESW specification, section Clock trees and hold). Balance the top to the mean in the table, because the middle of the views' range lies 17 to 60 ps earlier.
+The Liberty views give only the earliest and latest arrival at the block's clock pins, as their clock tree paths. The earliest is that of a memory, because the memories are clocked ahead of the registers (Eriskay-ESW specification, section Clock trees and hold). Balance the top to the mean in the table, because the middle of the views' range lies 18 to 50 ps earlier.
 
-The views are written from the routed block with its extracted parasitics, one corner in a session of its own, from the ``func`` constraints without a driving cell, so their arcs hold no delay of an assumed driver. In models-2 they matched the block within 0.5 ps on the ``in_*`` inputs, ``host_tready`` and ``up_tready`` and within 2.5 ps on ``scan_in``, and read every output 4.1 to 18.9 ps worse than the block. The block's timer takes back the derate on the clock buffers that a port register shares with the register that the budgets count from, and a view can't. The views hold no arc for ``scan_en``, and their scan port arcs serve in shift mode too, where models-2 found the same differences as in ``func``.
+The views are written from the routed block with its extracted parasitics, one corner in a session of its own, from the ``func`` constraints without a driving cell, so their arcs hold no delay of an assumed driver. In models-3 they matched the block within 0.5 ps on the ``in_*`` inputs and ``up_tready``, within 1.8 ps on ``host_tready`` and within 2.6 ps on ``scan_in``, and read every output 4.0 to 14.6 ps worse than the block. The block's timer takes back the derate on the clock buffers that a port register shares with the register that the budgets count from, and a view can't. The views hold no arc for ``scan_en``, and their scan port arcs serve in shift mode too, where models-3 found the same differences as in ``func``.
 
 Hold at the inputs
 ~~~~~~~~~~~~~~~~~~
 
-At FF, with nothing driving them, the views ask that the data at the inputs stay stable until the time below after the clock edge at the block's pin, with the 10 ps hold uncertainty (models-2). The slack is that of a minimum outside delay of 0 counted as sign-off counts it, from the early arrival of the register that the budgets count from, 157.2 ps after the ``core_clk`` edge at the pin and 74.5 ps after the ``mac_clk`` edge. A negative slack would be the delay that the top's driver and wire must add at least.
+At FF, with nothing driving them, the views ask that the data at the inputs stay stable until the time below after the clock edge at the block's pin, with the 10 ps hold uncertainty (models-3). The slack is that of a minimum outside delay of 0 counted as sign-off counts it, from the early arrival of the register that the budgets count from, 150.3 ps after the ``core_clk`` edge at the pin and 76.6 ps after the ``mac_clk`` edge. A negative slack would be the delay that the top's driver and wire must add at least.
 
 .. list-table::
    :header-rows: 1
@@ -281,51 +281,51 @@ At FF, with nothing driving them, the views ask that the data at the inputs stay
      - slack at 0 ps
    * - ``in_tdata``
      - ``core_clk``
-     - ``in_tdata[14]``
-     - 138.7 ps
-     - +18.6 ps
+     - ``in_tdata[249]``
+     - 138.1 ps
+     - +12.2 ps
    * - ``in_tkeep``
      - ``core_clk``
-     - ``in_tkeep[7]``
-     - 135.7 ps
-     - +21.6 ps
+     - ``in_tkeep[2]``
+     - 139.3 ps
+     - +11.1 ps
    * - ``in_tuser``
      - ``core_clk``
      - ``in_tuser[19]``
-     - 139.6 ps
-     - +17.6 ps
+     - 143.4 ps
+     - +7.0 ps
    * - ``in_tlast``
      - ``core_clk``
      - ``in_tlast``
-     - 131.2 ps
-     - +26.0 ps
+     - 128.7 ps
+     - +21.6 ps
    * - ``in_tvalid``
      - ``core_clk``
      - ``in_tvalid``
-     - 133.4 ps
-     - +23.9 ps
+     - 120.5 ps
+     - +29.8 ps
    * - ``host_tready``
      - ``core_clk``
      - ``host_tready``
-     - 115.9 ps
-     - +41.3 ps
+     - 142.9 ps
+     - +7.4 ps
    * - ``up_tready``
      - ``mac_clk``
      - ``up_tready``
-     - 54.3 ps
-     - +20.2 ps
+     - 51.6 ps
+     - +25.1 ps
    * - ``scan_in``, chains on ``core_clk``
      - ``core_clk``
-     - ``scan_in[6]``
-     - 148.4 ps
-     - +8.8 ps
+     - ``scan_in[14]``
+     - 150.2 ps
+     - +0.2 ps
    * - ``scan_in[11]``
      - ``mac_clk``
      - ``scan_in[11]``
-     - 57.8 ps
-     - +16.7 ps
+     - 44.4 ps
+     - +32.2 ps
 
-Every input meets hold without a driver, by at least 8.8 ps at FF (``scan_in[6]``) and 16.3 ps at SS (``scan_in[10]``), so the top needs to add no delay on them. On ``scan_in`` the views read hold up to 2.5 ps better than the block at FF, which still leaves the block about 6 ps there. With the specification's ``BUFx4_ASAP7_75t_L`` on every port the block meets hold at both corners (route-14).
+Every input meets hold without a driver, by at least 0.2 ps at FF (``scan_in[14]``) and 2.0 ps at SS (``scan_in[14]``), so the top needs to add no delay on them. The views read hold on ``scan_in`` up to 2.4 ps better than the block, so a top that reads them must keep at least that much delay ahead of ``scan_in``, which any driver and wire give. With the specification's ``BUFx4_ASAP7_75t_L`` on every port the block meets hold at both corners, by +15.3 ps at FF on ``scan_in[1]`` (route-16).
 
 Resets
 ------
@@ -344,7 +344,7 @@ The ingress source sets ``in_tuser[21]`` on the first beat of every frame and cl
 Scan
 ----
 
-The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds flops of one clock domain only. To shift, the tester holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz), with the 2.0 ns budget on every port. No path from ``scan_en`` is timed in either mode, so it must change only while the clocks are stopped. The chains are ordered again after the clock tree, and the delivered ``esw_scan_chains.txt`` gives each chain's clock, length, inversion and order. Each scan flop inverts, and chain 1 also passes an inverter on its way to ``scan_out[1]``, so the table gives what each chain returns. In the route-14 layout the chains are:
+The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds flops of one clock domain only. To shift, the tester holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz), with the 2.0 ns budget on every port. No path from ``scan_en`` is timed in either mode, so it must change only while the clocks are stopped. The chains are ordered again after the clock tree, and the delivered ``esw_scan_chains.txt`` gives each chain's clock, length, inversion and order. Each scan flop inverts, so a chain of an odd number of flops returns the complement of what was shifted in. In the route-16 layout the chains are:
 
 .. list-table::
    :header-rows: 1
@@ -355,47 +355,47 @@ The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and
      - ``scan_out`` returns
    * - 0
      - ``core_clk``
-     - 669
+     - 663
      - its complement
    * - 1
      - ``core_clk``
-     - 663
-     - what was shifted in
+     - 669
+     - its complement
    * - 2
      - ``core_clk``
-     - 667
-     - its complement
+     - 672
+     - what was shifted in
    * - 3
      - ``core_clk``
-     - 650
+     - 670
      - what was shifted in
    * - 4
      - ``core_clk``
-     - 684
+     - 650
      - what was shifted in
    * - 5
      - ``core_clk``
-     - 658
+     - 678
      - what was shifted in
    * - 6
      - ``core_clk``
-     - 668
+     - 654
      - what was shifted in
    * - 7
      - ``core_clk``
-     - 657
-     - its complement
+     - 672
+     - what was shifted in
    * - 8
      - ``core_clk``
-     - 677
+     - 663
      - its complement
    * - 9
      - ``core_clk``
-     - 664
+     - 658
      - what was shifted in
    * - 10
      - ``core_clk``
-     - 655
+     - 673
      - its complement
    * - 11
      - ``mac_clk``
@@ -403,52 +403,59 @@ The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and
      - its complement
    * - 12
      - ``core_clk``
-     - 682
-     - what was shifted in
+     - 661
+     - its complement
    * - 13
      - ``core_clk``
-     - 653
+     - 667
      - its complement
    * - 14
      - ``core_clk``
-     - 671
+     - 661
      - its complement
    * - 15
      - ``core_clk``
-     - 664
-     - what was shifted in
+     - 671
+     - its complement
 
-The longest chain shifts through in 684 cycles, 6.84 us at 100 MHz.
+The longest chain shifts through in 678 cycles, 6.78 us at 100 MHz.
 
 Power
 -----
 
-The block's supply reaches it only over its M7 straps. There are 80 VDD and 80 VSS straps, 0.544 um wide and the full die height, in pairs at a pitch of 1.6 um with VSS to the west of VDD. Twenty pairs stand in each free span (route-14 layout):
+The block's supply reaches it only over its M7 straps. There are 110 VDD and 110 VSS straps, 0.544 um wide and the full die height, in pairs at a pitch of 1.28 um with VSS to the west of VDD (route-16 layout):
 
 .. list-table::
    :header-rows: 1
 
    * - free span
      - span x (um)
+     - pairs
      - straps x (um)
    * - 1
      - 0 to 37.296
-     - 3.856 to 35.600
+     - 27
+     - 2.246 to 36.710
    * - 2
      - 62.160 to 99.456
-     - 64.936 to 96.680
+     - 28
+     - 62.936 to 98.680
    * - 3
      - 124.320 to 161.616
-     - 127.096 to 158.840
+     - 28
+     - 125.096 to 160.840
    * - 4
      - 186.480 to 223.776
-     - 188.176 to 219.920
+     - 27
+     - 187.066 to 221.530
 
-Each strap has an M7 supply pin at each end, on the north and south edges. The top must continue every strap with its own M7 at both ends and feed it there. The block's drop check is fed at these pins and nowhere else.
+Each strap has an M7 supply pin at each end, on the north and south edges. The top must continue every strap with its own M7 at both ends and feed it there. The block's drop is measured from these pins and nowhere else. The LEF gives each strap as three ports of its supply pin: a 1 um port at the south end (y 0 to 1 um), the strap, and a 1 um port at the north end (y 158.84 to 159.84 um).
 
-The workload draws 73.5 mW at SS (route-14, as sign-off recorded it), which is 116.7 mA a rail at 0.63 V and 0.73 mA for each of a rail's 160 strap ends on average. Of this, the four 256x256 macros along the north edge draw 35.6 mW, their Liberty power plus the specification's 6 mW each, so the north ends carry more than the south ends. From the strap ends the block dropped 15.9 mV (2.52%) on VDD and 16.1 mV (2.56%) on VSS at SS, both under the east band (route-14). The specification's limit of 3% a rail, 18.9 mV at SS, covers the chip's network and the block together, because their drops add. The chip's network up to the strap ends may therefore drop at most 3.0 mV (0.48%) on VDD and 2.8 mV (0.44%) on VSS at this current.
+The workload draws 73.33 mW at SS (route-16, as sign-off recorded it), which is 116.4 mA a rail at 0.63 V, or 0.53 mA for each of a rail's 220 strap ends on average. The four 256x256 memories along the north edge draw 35.6 mW of it, their Liberty power plus the specification's 6 mW each, so the north ends carry more than the south ends. In route-16 a strap end carried at most 1.52 mA in sign-off's analysis and 1.22 mA with each memory strip a node of its own.
 
-The specification's calculation of the grid (Eriskay-ESW specification, section Split of the limit) gives more drop on the M7 straps alone than sign-off measures over the whole path. Sign-off's figure rests on the memories' abstract supply pins, which it joins at one node in each memory, so that they carry current along the north half of the die. The drop and the chip's share are therefore estimates, and the chip team should confirm them with the real memories' views.
+The specification's limit of 3% a rail, 18.9 mV at SS, covers the chip's network and the block together, because their drops add. The block takes 2.5% (15.75 mV) and the chip 0.5% (3.15 mV), from its feed to the strap ends (Eriskay-ESW specification, section Share of the limit). At this current 3.15 mV allows the chip about 8 um of M7 of the straps' own width between its feed and the strap ends at each edge, or a proportionally longer run on wider M7.
+
+Sign-off measured 10.7 mV on VDD and 11.1 mV on VSS at SS (route-16). That analysis joins each memory's M4 supply strips at one node, so the memories carry current along the north half of the die. The block's share is therefore judged by the specification's drop solve, which keeps each strip a node of its own. It gives 15.2 mV with each memory's current spread evenly over its strips, and 19.3 mV with half of it on the quarter of strips nearest the die's middle row, the worst node in both cases lying on the south strips of the eastern flow-table memory. The chip team should request the real memories' current maps and supply views, give the block's drop again with them, and confirm that the memories' internal grids are not expected to carry any current but their own.
 
 Routing over the block
 ----------------------
@@ -467,12 +474,12 @@ M7 runs vertically. The chip top reserves three bands of M7 over the block, each
    * - 3
      - 161.616 to 186.480
 
-The block has M7 routing blockages over the bands and no shape, strap or pin in them (route-14). The top may route its own vertical M7 wires through the bands across the block. Outside the bands M7 holds the block's straps and signals, so the top must route nothing there over the block, and nothing on M1 to M6 anywhere over the block.
+The block has M7 routing blockages over the bands and no shape, strap or pin in them (route-16). The top may route its own vertical M7 wires through the bands across the block. Outside the bands M7 holds only the block's straps, since the block's signals end on M6, so the top must route nothing there over the block, and nothing on M1 to M6 anywhere over the block.
 
 Estimates
 ---------
 
-The memories' timing and power come from the kit's abstract fakeram views, which have one typical corner only, and sign-off adds the specification's estimate of 6 mW for each 256x256 macro and 1.5 mW for each 1R1W macro to their Liberty power. The power, the current a rail, the drop and the share of the limit left to the chip are therefore estimates, and so is the block's own slack into and out of the memories. The port timing, the mean arrival and the hold figures above do not rest on them, because every port path starts or ends at a flop and the mean arrival leaves the memories out. The views' earliest arrival is that of a memory's clock pin, so it rests on them too.
+The memories' timing and power come from the kit's abstract fakeram views, which have one typical corner only, and sign-off adds the specification's estimate of 6 mW for each 256x256 macro and 1.5 mW for each 1R1W macro to their Liberty power. The power, the current a rail and the drop are therefore estimates, and so is the block's own slack into and out of the memories. How a memory's current spreads over its supply strips is an estimate too, and it moves the block's drop between 15.2 and 19.3 mV (Power, above). The port timing, the mean arrival and the hold figures above do not rest on them, because every port path starts or ends at a flop and the mean arrival leaves the memories out. The views' earliest arrival is that of a memory's clock pin, so it rests on them too.
 
 Delivered views
 ---------------

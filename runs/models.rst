@@ -290,3 +290,41 @@ Not compared
 The reset inputs were left out, because they carry only their bounds of one clock period, and so was ``scan_en``, which is held constant in both modes and has no arc in the views. The bound of each scan port against the other clock and the paths inside the block, which the model does not hold, were not compared either. The views' slew, capacitance and fanout limits, their pin capacitances and output slews, and loads other than the 10 fF of the constraints were not checked, nor was the LEF. No typical corner was compared, since no view is written for it. The views are written from the ``func`` constraints only, so their ``shift`` figures rest on the ``func`` arcs. The credit figures and the memory arrivals above come from path reports of the separate session, which read the same database and constraints but is not part of ``make model-compare``.
 
 The block and the model can't share one session. With the database loaded, the wrapper fails to link because ``esw`` has no LEF master there, and a second ``read_db`` is refused. The router also has no command that drops one mode's constraints from a loaded database. Each corner therefore takes three sessions. The model session links the wrapper from Liberty alone and links it again to drop each mode's constraints, which the router allows.
+
+Models-3 on the release 1.1 layout
+----------------------------------
+
+Run models-3 repeated ``make model-compare`` on the layout of route-16 (commit df520b9), in the clean checkout that route-16 built, with its own views. It took 41 s at 4 threads. The block sessions read +105.37 ps for setup at SS and +14.28 ps for hold at FF, where sign-off read +108.0 and +15.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - models-2 (route-14)
+     - models-3 (route-16)
+   * - inputs ``in_*``, ``up_tready``, largest difference
+     - 0.5 ps
+     - 0.5 ps
+   * - ``host_tready``, largest difference
+     - 0.2 ps
+     - -1.8 ps
+   * - ``scan_in``, largest difference
+     - +2.5 ps
+     - +2.4 ps for hold at SS, -2.6 ps for setup at FF
+   * - outputs, differences
+     - -4.1 to -18.9 ps
+     - -4.0 to -14.6 ps
+   * - ``core_clk`` mean arrival at the registers, SS and FF
+     - 281.4 and 170.1 ps
+     - 268.5 and 163.5 ps
+   * - ``mac_clk`` mean arrival at the registers, SS and FF
+     - 139.4 and 81.3 ps
+     - 145.6 and 83.6 ps
+   * - smallest input hold slack without a driver, FF
+     - +8.8 ps (``scan_in[6]``)
+     - +0.2 ps (``scan_in[14]``)
+   * - smallest input hold slack without a driver, SS
+     - +16.3 ps (``scan_in[10]``)
+     - +2.0 ps (``scan_in[14]``)
+
+A negative difference is a pessimistic model. The views read hold on the compared ``scan_in`` pins better than the block, by up to 2.3 ps at FF and 2.4 ps at SS, while the block itself keeps only +0.2 ps on ``scan_in[14]`` at FF without a driver. Every input keeps positive hold slack without a driver, and with the specification's driver the block meets hold by +15.3 ps (route-16). The other limits of the comparison, above, apply unchanged.

@@ -266,5 +266,95 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 32,416
      - :doc:`release-1.0`
+   * - ir-15
+     - release 1.0 layout rebuilt from b257132; sign-off's power and drop checks alone, for the calibration of the drop solve
+     - +99.0
+     - 0
+     - +17.3
+     - 1
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`grid-release-1.1`
+   * - g1
+     - GDS; grid sized from the line formula: M7 pairs at 1.28 um, M5 0.312 um, signals up to M6; even drop 16.73 mV
+     - +59.7
+     - 0
+     - +11.2
+     - 26
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`grid-release-1.1`
+   * - g4
+     - GDS; g1 with rail via stacks of two cut columns; 16.61 mV
+     - +82.7
+     - 0
+     - +17.4
+     - 4
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`grid-release-1.1`
+   * - g2
+     - GDS; g4 with memory M5 0.504 um; 15.73 mV
+     - +80.4
+     - 0
+     - +18.7
+     - 18
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`grid-release-1.1`
+   * - g3
+     - GDS; g2 with M5 0.408 um; 15.31 mV
+     - +71.6
+     - 0
+     - +6.7
+     - 27
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`grid-release-1.1`
+   * - g7
+     - GDS; g3 with the memory grid's halo at 0.5 um; 15.25 mV
+     - +86.2
+     - 0
+     - +18.1
+     - 16
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`grid-release-1.1`
+   * - g6
+     - GDS; g4 with memory M5 0.6 um and the memory grid's halo at 0.5 um; 15.04 mV
+     - +105.4
+     - 0
+     - +14.3
+     - 41
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`grid-release-1.1`
+   * - g5
+     - GDS; release 1.0 grid with signals up to M6, for the setup lost with M7
+     - +76.8
+     - 0
+     - +12.2
+     - 5
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`grid-release-1.1`
+   * - route-16
+     - make signoff with ``--record`` from a clean checkout of df520b9, the g6 grid; SIGNOFF PASS (28 checks), own checks 8 of 8; even drop 15.18 mV
+     - +108.0
+     - 0
+     - +15.3
+     - 41
+     - 0
+     - 223.8 x 159.8
+     - 31,683
+     - :doc:`grid-release-1.1`
 
-Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2 and route-6, whose figures are the flow's final report, and route-10, which ran sign-off's slack and electrical checks alone. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.
+Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, and ir-15, whose timing is the flow's final report. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

@@ -4,15 +4,15 @@ Eriskay-ESW is the embedded function switch of a four-host 100 GbE SmartNIC. It 
 
 ![routed esw](runs/route-16.png)
 
-The picture is the routed block of run route-16: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands.
+The picture is the routed block of run route-16, which the release run route-17 rebuilt byte for byte: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands.
 
 ## Release 1.1
 
-Release 1.1 changes the power grid so that the block meets its share of the drop limit without current through the memories, which the drop analysis of sign-off joins at one node each (specification, section Power grid). The RTL and the testbench are those of release 1.0 (commit f2a21d5, tag `v1.0`). Run route-16, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a clean checkout of df520b9 with an empty HOME, gave SIGNOFF PASS with 28 checks and wrote runs/signoff.csv, and the project's eight own checks passed, in 35 minutes (runs/grid-release-1.1.rst). `make views` builds the hand-off views into `build/flow/results/asap7/esw/base/views/`, and doc/integration.rst lists them.
+Release 1.1 is commit 43461fe (tag `v1.1`). It changes the power grid so that the block meets its share of the drop limit without current through the memories, which the drop analysis of sign-off joins at one node each (specification, section Power grid). The RTL and the testbench are those of release 1.0 (commit f2a21d5, tag `v1.0`). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean checkout of 43461fe, with no build folder and an empty HOME, gave SIGNOFF PASS with 29 checks, the record and the release bars among them, and the project's eight own checks passed, in 48 minutes (run route-17, runs/release-1.1.rst). Route-16, `--record` on df520b9, had written the figures in runs/signoff.csv, and its grid work is in runs/grid-release-1.1.rst. `make views` builds the hand-off views into `build/flow/results/asap7/esw/base/views/`, and doc/integration.rst lists them.
 
 ## Targets
 
-Figures are sign-off's, from run route-16 on commit df520b9, unless the row says otherwise.
+Figures are sign-off's, from the release run route-17 on commit 43461fe, unless the row says otherwise; route-16 on df520b9 recorded the same figures in runs/signoff.csv.
 
 | target | specification | measured |
 |---|---|---|
@@ -23,20 +23,20 @@ Figures are sign-off's, from run route-16 on commit df520b9, unless the row says
 | port budgets | ingress 0.4 ns, host egress 0.5 ns, uplink 0.9 ns | met; port registers within 16 ps of the mean clock arrival |
 | parser throughput | 1000 beats per 1000 cycles | 1000 (bench `test=workload`) |
 | latency, first ingress beat to first egress beat | at most 20 core cycles | 19 (bench `test=latency`; host egress 10) |
-| placed cells | about 52,000 | 31,683, of which 3,873 hold cells (runs/placement-first.rst, `make hold-classes`) |
+| placed cells | about 52,000 | 31,683, of which 3,873 hold cells (runs/placement-first.rst; `make hold-classes` on route-16) |
 | SLVT share | at most 25% | 1.6% of 31,683 cells; the scan flops are RVT |
 | outline | 1.4:1 at 50% starting utilization; die at most 35,769 um2 | die 223.776 x 159.840 um (35,768 um2), 1.400:1; 50.3% at the floorplan, 52.9% routed |
-| static IR drop | 3% per rail at SS (18.9 mV), memories at 6 and 1.5 mW; the block's share 2.5% (15.75 mV) | sign-off 1.76% (11.1 mV) on VSS, 1.70% on VDD, at 73.3 mW; drop solve with each memory supply strip a node of its own 15.2 mV (2.41%), 19.3 mV with half of each memory's current on a quarter of its strips (estimates, see below) |
+| static IR drop | 3% per rail at SS (18.9 mV), memories at 6 and 1.5 mW; the block's share 2.5% (15.75 mV) | sign-off 1.76% (11.1 mV) on VSS, 1.70% on VDD, at 73.3 mW; drop solve of route-16 with each memory supply strip a node of its own 15.2 mV (2.41%), 19.3 mV with half of each memory's current on a quarter of its strips (estimates, see below) |
 | layers | M1 to M7, reserved M7 bands empty | no M7 shape in a band; grid 63.0%, signals 0% of M7 track length; signals on M2 to M6; the LEF leaves the bands open |
 | DRC, LVS, routing | no marker beyond a stock block's | 0, LVS pass, 0 router violations |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30 and 20 of 20 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (route-16); the project's eight own checks pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record and the release bars (route-17); the project's eight own checks pass |
 
 The memories' timing and power rest on the kit's abstract fakeram views, so the slack into and out of them, the power and the drop are estimates.
 
 ## Status
 
-The block is signed off at one level. Nothing stands in signoff/pending, and no row has a `tool:` reason.
+The block is signed off at one level and released as 1.1 (above). Nothing stands in signoff/pending, and no row has a `tool:` reason.
 
 Closed since release 1.0:
 
@@ -66,7 +66,7 @@ Closed since release 1.0:
 make ci
 ```
 
-This runs the bench, coverage and mutants under the sign-off command, the bench on fifteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit f2a21d5 with an empty HOME it gave 12 passed, 0 failed, in about 15 minutes. `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off, the views and the project's own checks on the routed layout; route-15 took 37 minutes at 8 threads.
+This runs the bench, coverage and mutants under the sign-off command, the bench on fifteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit 43461fe with an empty HOME it gave 12 passed, 0 failed, in about 17 minutes. `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off, the views and the project's own checks on the routed layout; route-16 took 35 minutes at 8 threads.
 
 ## Tools
 

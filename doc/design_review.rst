@@ -143,7 +143,7 @@ The plan to meet the drop without current through the memories was reviewed befo
      - With each memory strip a node of its own, the drop at a memory's far strips depends on how its current spreads over them, which the abstract views do not give.
      - serious
      - The share is judged with an even spread, and a worst case with half of each memory's current on its quarter of strips nearest the die's middle is reported beside it.
-     - The even and worst cases of ``make grid-solve`` on every grid and on the signed-off layout.
+     - The even case of the solve on every trial grid, the worst case on g1, g6 and g7, and both on the release 1.0 layout and on route-16.
    * - 21
      - A drop check of the project's own in the sign-off verdict would duplicate sign-off's drop check.
      - minor

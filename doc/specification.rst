@@ -588,7 +588,7 @@ Route-16 is g6 built again by ``make signoff`` from a clean checkout, with sign-
 
 The worst node of every grid lies on the south strips of the eastern flow-table memory, which stands mostly under the east band, where no M7 strap stands. The lower M5 and M6 layers feed it sideways from the straps of the spans on both sides. The memory M5 was the largest single step (0.9 mV from g4 to g2). The grid g1, sized from the line formula, missed the share by 1.0 mV, and g6 meets it with 0.7 mV to spare. All grids routed without violations. The edges over the derated capacity cluster at the south end of the recirculation channel, on M3 and M5, and have free tracks.
 
-Run g5 routed the release 1.0 grid with signals stopped at M6 and lost 22 ps of setup in the flow's report against the release 1.0 layout (+76.8 against +99.0 ps). The flow-table address paths, which climbed to M7 in route-15, became the worst paths in every grid without M7 signals. Across the trial grids the flow's final setup slack spread from +59.7 to +105.4 ps with no trend in the grid, so about 20 ps of it is run-to-run variation of placement and repair.
+Run g5 routed the release 1.0 grid with signals stopped at M6 and lost 22 ps of setup in the flow's report against the release 1.0 layout (+76.8 against +99.0 ps). In g1, g3 and g4, whose paths were read, the flow-table address paths were the worst, and in the release 1.0 layout the worst of them ran 115 um of its wire on M7. Across the trial grids the flow's final setup slack spread from +59.7 to +105.4 ps with no trend in the grid, so about 20 ps of it is run-to-run variation of placement and repair.
 
 Release 1.0 calculation (superseded)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

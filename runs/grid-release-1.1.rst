@@ -109,9 +109,9 @@ Each trial grid ran the flow from synthesis to GDS at 4 threads in a copy of the
      - +76.8
      - +12.2
 
-G1 was sized from the line formula and missed the share by 1.0 mV. Its wide M5 straps also widened the via stacks from the rails, whose M3 and M4 pads took 12% of M3's capacity, and global routing left 25 edges over the derated capacity. Two cut columns in those stacks (g4) gave the M3 capacity back. The worst node lay on the south strips of the eastern flow-table memory in every grid, and M5 over the memories was the strongest remedy. G6 meets the share with 0.7 mV to spare and was taken. Its 41 edges over the derated capacity lie at the south end of the recirculation channel, on M3 and M5, the place where route-15 had its tightest gcell too.
+G1 was sized from the line formula and missed the share by 1.0 mV. Its wide M5 straps also widened the via stacks from the rails, whose M3 and M4 pads took 12% of M3's capacity, and global routing left 25 edges over the derated capacity. Two cut columns in those stacks (g4) gave the M3 capacity back. The worst node lay on the south strips of the eastern flow-table memory in every grid, and M5 over the memories was the strongest remedy. G6 meets the share with 0.7 mV to spare and was taken. Its 41 edges over the derated capacity lie at the south end of the recirculation channel, on M3 and M5, where g5, the release 1.0 grid with signals up to M6, had its tightest gcell too.
 
-Setup spread from +59.7 to +105.4 ps over the grids with signals up to M6, with no trend in the grid. G5 separates the effect of the signal layers: the release 1.0 grid with signals up to M6 lost 22 ps against ir-15, and in every grid without M7 signals the flow-table address paths became the worst paths, which in release 1.0 had climbed to M7.
+Setup spread from +59.7 to +105.4 ps over the grids with signals up to M6, with no trend in the grid. G5 separates the effect of the signal layers: the release 1.0 grid with signals up to M6 lost 22 ps against ir-15. In g1, g3 and g4, whose paths were read, the flow-table address paths were the worst. In ir-15 the worst address path into the first flow-table memory ran 115 um of its wire on M7, 82.9 um of it on the net into its last gate.
 
 Signed-off grid
 ---------------

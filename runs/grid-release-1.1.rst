@@ -188,4 +188,4 @@ Hold at FF is 1.2 ps below route-15's, within the spread of the trial runs, and 
 Not checked
 -----------
 
-The spread of each memory's current over its strips is an estimate, and the worst case of 19.3 mV lies over the whole limit of 18.9 mV, so the grid meets the block's share only if the real memories draw their current no less evenly than the even case assumes. The solve takes the memories' abstract views, so nothing inside a memory but its strips is modelled. The chip's share rests on the chip continuing the straps at their own width within about 8 um of its feed, which only the chip's own analysis can confirm. The trial grids used route-15's power with cell means for their new instances, not a sign-off power of their own. The bar on global routing (no gcell edge short of tracks before detailed routing) was applied from the first trial, but written into the specification only with these results.
+The spread of each memory's current over its strips is an estimate, and the worst case of 19.3 mV lies over the whole limit of 18.9 mV, so the grid meets the block's share only if the real memories draw their current no less evenly than the even case assumes. The solve takes the memories' abstract views, so nothing inside a memory but its strips is modelled. The chip's share rests on the chip continuing the straps at their own width within about 8 um of its feed, which only the chip's own analysis can confirm. The trial grids used route-15's power with cell means for their new instances, not a sign-off power of their own. The bar on global routing (no gcell edge short of tracks before detailed routing) was applied from the first trial, and the calibration limits were the defaults of ``scripts/grid_solve.py`` before its first comparison, but both were written into the specification only with these results.

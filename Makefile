@@ -70,7 +70,9 @@ $(eval $(call content_stamp,config,flow/config.mk flow/dont_use.mk))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/bands.tcl flow/pins.tcl flow/scan_replace.tcl))
 $(eval $(call content_stamp,macros,flow/macros.tcl flow/bands.tcl))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl flow/supply_pins.tcl flow/bands.tcl))
-$(eval $(call content_stamp,stitch,flow/scan_stitch.tcl flow/port_nets.tcl))
+$(eval $(call content_stamp,stitch,flow/global_place.tcl flow/spares.tcl flow/spare_plan.tcl flow/scan_stitch.tcl flow/port_nets.tcl))
+$(eval $(call content_stamp,detail_place,flow/spares_fixed.tcl))
+$(eval $(call content_stamp,grt,flow/spare_flops.tcl))
 $(eval $(call content_stamp,place_repair,flow/place_repair.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/scan_order.tcl $(FUNC_SDC)))
 $(eval $(call content_stamp,eco,flow/eco.tcl))
@@ -111,7 +113,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(STAMPS)/stitch.sha25
 $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
 	$(FLOW) do-3_4_place_resized
 
-$(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_4_place_resized.odb
+$(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_4_place_resized.odb $(STAMPS)/detail_place.sha256
 	$(FLOW) do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_5_place_dp.odb $(STAMPS)/place_repair.sha256
@@ -123,7 +125,7 @@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc &: $(RESULTS)/3_6_place_repair_timing.
 	$(FLOW) do-4_cts
 
 # global route with repair, judged before detailed routing starts
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(STAMPS)/grt.sha256
 	$(FLOW) do-5_1_grt
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
@@ -260,6 +262,12 @@ grid-solve-bad: $(RESULTS)/6_final.def
 hold-classes: $(RESULTS)/6_final.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes HOLD_CLASS_REPORT=$(REPORTS)/hold_classes.txt
 	cat $(REPORTS)/hold_classes.txt | head -12
+
+# worst setup slack of each unit at SS, from which the spares' reach is derived
+.PHONY: unit-slack
+unit-slack: $(RESULTS)/6_final.def
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/unit_slack.tcl RUN_LOG_NAME_STEM=unit_slack
+	cat $(REPORTS)/unit_slack.txt
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects

@@ -38,6 +38,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # M7 outside the bands is all power grid
 export MAX_ROUTING_LAYER = M6
 
+# spare flops set dont_touch after the repair of global routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)spare_flops.tcl
+
 # placement
 # Cells fill about 30% of the area that the memories leave, so a target near that
 # spreads them over the core. At 0.60 they crowded the middle, under the middle band,
@@ -45,12 +48,16 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_SCRIPTS)scan_stitch.tcl)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)spares_fixed.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)place_repair.tcl
 
 # repair
 export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0
+# In ps. Hold repair keeps every path it touches above this setup slack. At 0 it put a hold
+# buffer of 62 ps on a branch shared by a scan link and the hash into the flow table's
+# address, which then had 69 ps left; at 80 the repair finds other places.
+export SETUP_SLACK_MARGIN = 80
 # In ps, the libraries' unit. Hold after extraction came out about 4 ps worse at the
 # fast corner than the repair saw on global routes, and the chip's flat timing can
 # take another 5 ps inside a block.

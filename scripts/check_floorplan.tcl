@@ -82,6 +82,23 @@ proc flow_setting {config name} {
   return $value
 }
 
+# clusters that can hold the nearest spare of some kind to a point of a box, each entry
+# {cluster complete x_min y_min x_max y_max} with the extent of its cell centres in um
+proc nearest_clusters {clusters x_min y_min x_max y_max} {
+  set bound 1e9
+  foreach entry $clusters {
+    lassign $entry cluster complete left bottom right top
+    set far [expr { max($x_max - $left, $right - $x_min) + max($y_max - $bottom, $top - $y_min) }]
+    if { $complete && $far < $bound } {
+      set bound $far
+    }
+  }
+  lmap entry $clusters {
+    lassign $entry cluster complete left bottom right top
+    expr { max(0.0, $left - $x_max, $x_min - $right) + max(0.0, $bottom - $y_max, $y_min - $top) <= $bound ? $entry : [continue] }
+  }
+}
+
 if { [catch {
   set stage [setting CHECK_STAGE placed]
   if { $stage ni {floorplan placed} } {
@@ -389,6 +406,276 @@ if { [catch {
       }
     }
     check [expr { $listed == $scan_flops }] "$listed chained flops, $scan_flops scan flops in the layout"
+  }
+
+  puts "spare cells"
+  if { $stage eq "floorplan" } {
+    note "spares are added after global placement, so none are read at the floorplan"
+  } else {
+    set plan $::repository/flow/spare_plan.tcl
+    if { ![file readable $plan] } {
+      error "cannot read $plan"
+    }
+    source $plan
+    set kinds [dict keys $::spare_cells]
+
+    # spares by cluster, and the logic that they serve
+    set clusters [dict create]
+    set misnamed {}
+    set logic {}
+    set counted 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if { [$master isBlock] || [$master isFiller] || [$master isEndCap] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} } {
+        continue
+      }
+      set name [$inst getName]
+      if { [string match spare_* $name] } {
+        if { [regexp {^spare_(\d\d)_([a-z0-9]+)_(\d+)$} $name -> cluster kind number] && $kind in $kinds } {
+          dict lappend clusters $cluster [list $inst $kind $number]
+        } else {
+          lappend misnamed $name
+        }
+        continue
+      }
+      incr counted
+      if { [$master getType] in {CORE_TIEHIGH CORE_TIELOW} } {
+        continue
+      }
+      set box [$inst getBBox]
+      lappend logic $name [expr { ([$box xMin] + [$box xMax]) / 2.0 / $units }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $units }]
+    }
+    check [expr { [llength $misnamed] == 0 }] \
+      "every spare named spare_NN_KIND_K with a kind of the plan ([llength $misnamed] otherwise[expr { [llength $misnamed] ? ": [join [lrange $misnamed 0 4] {, }]" : "" }])"
+
+    # recipes
+    set mismatched {}
+    set spare_count 0
+    dict for {cluster members} $clusters {
+      set found [dict create]
+      set numbers_ok 1
+      foreach member $members {
+        lassign $member inst kind number
+        dict incr found $kind
+        if { [[$inst getMaster] getName] ne [dict get $::spare_cells $kind] } {
+          lappend mismatched "[$inst getName] is [[$inst getMaster] getName]"
+        }
+      }
+      foreach member $members {
+        lassign $member inst kind number
+        if { $number >= [dict get $found $kind] } {
+          set numbers_ok 0
+        }
+      }
+      if { !$numbers_ok || [lsort -stride 2 $found] ne [lsort -stride 2 $::spare_cluster] } {
+        lappend mismatched "spare_$cluster holds [lsort -stride 2 $found]"
+      }
+      incr spare_count [llength $members]
+    }
+    check [expr { [llength $mismatched] == 0 }] \
+      "every cluster the plan's cells in the plan's masters ([llength $mismatched] wrong[expr { [llength $mismatched] ? ": [join [lrange $mismatched 0 2] {; }]" : "" }])"
+    check [expr { $spare_count > 0 }] "[dict size $clusters] clusters, $spare_count spare cells"
+    set share [expr { $counted ? 100.0 * $spare_count / $counted : 0.0 }]
+    check [expr { $share <= 4.0 }] \
+      [format "spares %.2f%% of the %d placed standard cells that are not taps, fill or spares (at most 4%%)" $share $counted]
+
+    # ties, open outputs and the flops
+    set loose {}
+    set flop_faults {}
+    set flops {}
+    dict for {cluster members} $clusters {
+      set low spare_${cluster}_tie_low
+      set high spare_${cluster}_tie_high
+      foreach member $members {
+        lassign $member inst kind number
+        if { $kind eq "flop" } {
+          lappend flops [$inst getName]
+        }
+        foreach iterm [$inst getITerms] {
+          set mterm [$iterm getMTerm]
+          if { [$mterm getSigType] in {POWER GROUND} } {
+            continue
+          }
+          set pin [$mterm getName]
+          set net [$iterm getNet]
+          set on [expr { $net eq "NULL" ? "no net" : [$net getName] }]
+          if { $kind eq "flop" } {
+            switch -- $pin {
+              D { set ok [expr { $on eq $low }] }
+              CLK { set ok [expr { [clock_port $block $iterm] eq "core_clk" }] }
+              SE { set ok [expr { [clock_port $block $iterm] eq "scan_en" }] }
+              default { set ok [expr { $net ne "NULL" }] }
+            }
+            if { !$ok } {
+              lappend flop_faults "[$inst getName]/$pin on $on"
+            }
+            continue
+          }
+          if { $kind eq "tiehi" } {
+            set ok [expr { [$iterm isOutputSignal] && $on eq $high }]
+          } elseif { $kind eq "tielo" } {
+            set ok [expr { [$iterm isOutputSignal] && $on eq $low }]
+          } elseif { [$iterm isInputSignal] } {
+            set ok [expr { $on in [list $low $high] }]
+          } else {
+            set ok [expr { $net eq "NULL" }]
+          }
+          if { !$ok } {
+            lappend loose "[$inst getName]/$pin on $on"
+          }
+        }
+      }
+      foreach name [list $low $high] {
+        set net [$block findNet $name]
+        if { $net eq "NULL" } {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if { ![string match spare_${cluster}_* [[$iterm getInst] getName]] } {
+            lappend loose "$name reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          lappend loose "$name reaches port [$bterm getName]"
+        }
+      }
+    }
+    check [expr { [llength $loose] == 0 }] \
+      "spare inputs on their own cluster's ties, outputs open ([llength $loose] wrong[expr { [llength $loose] ? ": [join [lrange $loose 0 4] {, }]" : "" }])"
+    check [expr { [llength $flop_faults] == 0 }] \
+      "spare flops with D on their own tie_low, CLK from core_clk, SE from scan_en, SI and QN on nets ([llength $flop_faults] wrong[expr { [llength $flop_faults] ? ": [join [lrange $flop_faults 0 4] {, }]" : "" }])"
+    set unchained [lmap name $flops { expr { [dict exists $seen $name] ? [continue] : $name } }]
+    check [expr { [llength $unchained] == 0 }] \
+      "[llength $flops] spare flops, [expr { [llength $flops] - [llength $unchained] }] of them in the chains[expr { [llength $unchained] ? " (not: [join [lrange $unchained 0 4] {, }])" : "" }]"
+
+    # recirculation mouth
+    if { [llength $recirculation] == 2 } {
+      lassign [lsort -command {apply {{a b} {expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }}}} $recirculation] west east
+      set south [expr { min([[$west getBBox] yMin], [[$east getBBox] yMin]) }]
+      set zone [list [expr { [[$west getBBox] xMax] - 6 * $units }] [expr { $south - 16 * $units }] \
+        [expr { [[$east getBBox] xMin] + 6 * $units }] [expr { $south + 12 * $units }]]
+      lassign $zone x_min y_min x_max y_max
+      set inside {}
+      dict for {cluster members} $clusters {
+        foreach member $members {
+          set box [[lindex $member 0] getBBox]
+          if { [$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max } {
+            lappend inside [[lindex $member 0] getName]
+          }
+        }
+      }
+      check [expr { [llength $inside] == 0 }] [format "no spare in the recirculation mouth at x %.2f to %.2f um, y %.2f to %.2f um (%d inside%s)" \
+        [microns $block $x_min] [microns $block $x_max] [microns $block $y_min] [microns $block $y_max] \
+        [llength $inside] [expr { [llength $inside] ? ": [join [lrange $inside 0 4] {, }]" : "" }]]
+    } else {
+      check 0 "recirculation mouth not found, so spares are not checked against it"
+    }
+
+    # reach
+    # Cells are binned by 2 um. Each 16 um tile, then each bin, keeps only the clusters
+    # that can hold the nearest spare of some kind to a point of it. Only a cluster that
+    # holds every kind bounds the search.
+    set started [clock milliseconds]
+    set spots [dict create]
+    set extents {}
+    dict for {cluster members} $clusters {
+      set xs {}
+      set ys {}
+      foreach member $members {
+        lassign $member inst kind number
+        set box [$inst getBBox]
+        set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $units }]
+        set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $units }]
+        dict lappend spots $cluster,$kind $x $y
+        lappend xs $x
+        lappend ys $y
+      }
+      set complete [expr { [llength [lsort -unique [lmap member $members { lindex $member 1 }]]] == [llength $kinds] }]
+      lappend extents [list $cluster $complete [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+    set present [lsort -unique [lmap key [dict keys $spots] { lindex [split $key ,] 1 }]]
+    set reach_map [spare_reach_map $block]
+    set bin 2.0
+    set tile 8
+    set span [expr { $tile * $bin }]
+    set bins [dict create]
+    foreach {name x y} $logic {
+      dict lappend bins "[expr { int(floor($x / $bin)) }] [expr { int(floor($y / $bin)) }]" $name $x $y
+    }
+    set tiles [dict create]
+    foreach key [dict keys $bins] {
+      lassign $key i j
+      dict lappend tiles "[expr { $i / $tile }] [expr { $j / $tile }]" $key
+    }
+    set choices [dict create]
+    set reaches [dict create]
+    set totals [dict create]
+    set margins [dict create]
+    set misses {}
+    dict for {tile_key keys} $tiles {
+      lassign $tile_key ti tj
+      set near_tile [nearest_clusters $extents [expr { $ti * $span }] [expr { $tj * $span }] [expr { ($ti + 1) * $span }] [expr { ($tj + 1) * $span }]]
+      foreach key $keys {
+        lassign $key i j
+        set near [lmap entry [nearest_clusters $near_tile [expr { $i * $bin }] [expr { $j * $bin }] [expr { ($i + 1) * $bin }] [expr { ($j + 1) * $bin }]] { lindex $entry 0 }]
+        if { ![dict exists $choices $near] } {
+          set points {}
+          foreach kind $present {
+            set spares {}
+            foreach cluster $near {
+              if { [dict exists $spots $cluster,$kind] } {
+                lappend spares {*}[dict get $spots $cluster,$kind]
+              }
+            }
+            lappend points $kind $spares
+          }
+          dict set choices $near $points
+        }
+        set points [dict get $choices $near]
+        foreach {name x y} [dict get $bins $key] {
+          if { [dict exists $reach_map $name] } {
+            lassign [dict get $reach_map $name] unit reach
+          } else {
+            set unit "top level"
+            set reach [dict get $::spare_reach other]
+          }
+          if { ![dict exists $reaches $unit] } {
+            dict set reaches $unit $reach
+            dict set margins $unit 1e9
+          }
+          set worst 0.0
+          set worst_kind ""
+          foreach {kind spares} $points {
+            set nearest 1e9
+            foreach {spare_x spare_y} $spares {
+              set distance [expr { abs($x - $spare_x) + abs($y - $spare_y) }]
+              if { $distance < $nearest } {
+                set nearest $distance
+              }
+            }
+            if { $nearest > $worst } {
+              set worst $nearest
+              set worst_kind $kind
+            }
+          }
+          dict incr totals $unit
+          if { $reach - $worst < [dict get $margins $unit] } {
+            dict set margins $unit [expr { $reach - $worst }]
+          }
+          if { $worst > $reach } {
+            lappend misses [format "%s %s at %.2f um" $name $worst_kind $worst]
+          }
+        }
+      }
+    }
+    foreach unit [lsort [dict keys $totals]] {
+      note [format "%-16s %6d cells, reach %4.1f um, worst margin %6.2f um" $unit [dict get $totals $unit] [dict get $reaches $unit] [dict get $margins $unit]]
+    }
+    note [format "distances of %d cells to %d spares in %.1f s" [expr { [llength $logic] / 3 }] $spare_count [expr { ([clock milliseconds] - $started) / 1000.0 }]]
+    check [expr { [llength $present] > 0 && [llength $misses] == 0 }] \
+      [format "every logic cell within its unit's reach of a spare of each of %d kinds (%d cells out of reach%s)" \
+         [llength $present] [llength $misses] [expr { [llength $misses] ? ": [join [lrange $misses 0 4] {, }]" : "" }]]
   }
 
   puts "routing layers"

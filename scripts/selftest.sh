@@ -54,6 +54,8 @@ expect floorplan_chains_fifteen fail "15 chains (16)" floorplan floorplan_good c
 expect floorplan_config_m8 fail "MAX_ROUTING_LAYER is M8" floorplan floorplan_good chains_good config_m8
 expect floorplan_config_m7 fail "MAX_ROUTING_LAYER is M7" floorplan floorplan_good chains_good config_m7
 expect floorplan_signal_on_m7 fail "signal routing on M2 to M6 only (M7" floorplan floorplan_signal_on_m7 chains_good config_good
+expect floorplan_spare_far fail "1125 cells out of reach" floorplan floorplan_spare_far chains_spare_far config_good
+expect floorplan_spare_untied fail "spare_02_nand2_0/A on spare_03_tie_low" floorplan floorplan_spare_untied chains_good config_good
 expect floorplan_no_chains fail "cannot read" floorplan floorplan_good chains_absent config_good
 
 echo "M7 track share"
@@ -62,6 +64,11 @@ expect share_routed pass "" share floorplan_routed
 expect share_signal_in_band fail "signal in_tvalid at x 125.984" share floorplan_signal_in_band
 expect share_strap_in_band fail "grid VDD at x 124.000" share floorplan_strap_in_band
 expect share_no_file fail "cannot read" share floorplan_absent
+
+echo "M1 of a metal-only change"
+expect m1_via_on_pin pass "" "$python" "$root/scripts/check_m1_held.py" "$cases/m1_base.gds" "$cases/m1_via_on_pin.gds"
+expect m1_wire_moved fail "1 added and 1 removed M1 areas" "$python" "$root/scripts/check_m1_held.py" "$cases/m1_base.gds" "$cases/m1_wire_moved.gds"
+expect m1_no_file fail "cannot read" "$python" "$root/scripts/check_m1_held.py" "$cases/m1_base.gds" "$cases/m1_absent.gds"
 
 echo "GDS layers"
 expect layers_good pass "" "$python" "$root/scripts/check_gds_layers.py" "$cases/layers_good.gds"

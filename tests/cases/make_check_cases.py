@@ -66,6 +66,81 @@ def mouths():
     return boxes
 
 
+# spare kinds as in the flow's spare plan: master, width in um, inputs, outputs
+SPARE_CELLS = {
+    "tiehi": ("TIEHIx1_ASAP7_75t_L", 0.162, [], ["H"]),
+    "tielo": ("TIELOx1_ASAP7_75t_L", 0.162, [], ["L"]),
+    "nand2": ("NAND2x1_ASAP7_75t_L", 0.324, ["A", "B"], ["Y"]),
+    "nor2": ("NOR2x1_ASAP7_75t_L", 0.324, ["A", "B"], ["Y"]),
+    "inv": ("INVx1_ASAP7_75t_L", 0.162, ["A"], ["Y"]),
+    "aoi22": ("AOI22x1_ASAP7_75t_L", 0.54, ["A1", "A2", "B1", "B2"], ["Y"]),
+    "oai22": ("OAI22x1_ASAP7_75t_L", 0.54, ["A1", "A2", "B1", "B2"], ["Y"]),
+    "xor2": ("XOR2x1_ASAP7_75t_L", 0.648, ["A", "B"], ["Y"]),
+    "ao22": ("AO22x1_ASAP7_75t_L", 0.486, ["A1", "A2", "B1", "B2"], ["Y"]),
+    "buf2": ("BUFx2_ASAP7_75t_L", 0.27, ["A"], ["Y"]),
+    "buf4": ("BUFx4_ASAP7_75t_L", 0.378, ["A"], ["Y"]),
+    "hold": ("HB1xp67_ASAP7_75t_L", 0.216, ["A"], ["Y"]),
+    "flop": ("SDFHx1_ASAP7_75t_R", 1.35, ["CLK", "D", "SE", "SI"], ["QN"]),
+    "gate": ("ICGx1_ASAP7_75t_L", 0.972, ["CLK", "ENA", "SE"], ["GCLK"]),
+}
+CLUSTER = [("tiehi", 1), ("tielo", 1), ("nand2", 1), ("nor2", 1), ("inv", 1), ("aoi22", 1), ("oai22", 1),
+                ("xor2", 1), ("ao22", 1), ("buf2", 1), ("buf4", 1), ("hold", 1), ("flop", 1), ("gate", 1)]
+CORE_CHAINS = 14
+# the cluster at 48 34 um, in the middle of the load cells
+FAR_CLUSTER = 6
+
+
+def spare_sites():
+    # One cluster in the recirculation channel, a third of the way down, then clusters on
+    # a diamond lattice of 26 um pitch wherever it reaches the logic, pulled
+    # into the logic's bounding box. Every cell is then within 28 um of each kind.
+    sites = [(78.25, CORE_TOP - RAM_HEIGHT / 3)]
+    logic = [(CORE_X, CORE_Y, 145.0, 70.0), (10.0, 83.0, 195.0, 85.0)]
+    pitch = 26.0
+    for i in range(-1, 9):
+        for j in range(-1, 5):
+            if (i + j) % 2:
+                continue
+            x = 22.0 + i * pitch
+            y = 8.0 + j * pitch
+            if all(max(0, low_x - x, x - high_x) + max(0, low_y - y, y - high_y) >= pitch
+                   for low_x, low_y, high_x, high_y in logic):
+                continue
+            sites.append((min(max(x, 4.0), 194.0), min(max(y, 4.0), 84.0)))
+    return sites
+
+
+def spare_clusters(missing=()):
+    # cells in rows of 2.5 um from just below the site, ties first, as the flow builds them
+    clusters = []
+    for index, (x, y) in enumerate(spare_sites()):
+        if index in missing:
+            continue
+        left = CORE_X + round((x - 1.25 - CORE_X) / SITE_WIDTH) * SITE_WIDTH
+        row = int((y - 0.54 - CORE_Y) / ROW_HEIGHT)
+        cursor = left
+        cells = []
+        for kind, number in CLUSTER:
+            master, width = SPARE_CELLS[kind][:2]
+            for k in range(number):
+                if cursor + width > left + 2.5 + 1e-6:
+                    cursor = left
+                    row += 1
+                cells.append((f"spare_{index:02d}_{kind}_{k}", kind, master, cursor, CORE_Y + row * ROW_HEIGHT,
+                              "FS" if row % 2 else "N"))
+                cursor += width
+        clusters.append((index, cells))
+    return clusters
+
+
+def chain_members(missing=()):
+    # spare flops join the core clock chains after the chain's own flops
+    members = {chain: [f"u_chain_{chain}_0", f"u_chain_{chain}_1"] for chain in range(16)}
+    for index, _ in spare_clusters(missing):
+        members[index % CORE_CHAINS].append(f"spare_{index:02d}_flop_0")
+    return members
+
+
 def pins(wrong_edge=False):
     rows = []
 
@@ -131,7 +206,8 @@ def load_cells():
     return cells
 
 
-def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=False, signal_in_band=False, routed=False, signal_layer="M5"):
+def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=False, signal_in_band=False, routed=False, signal_layer="M5",
+             missing=(), untied=False):
     lines = [f"# {NOTE}", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN esw ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {dbu(DIE_WIDTH)} {dbu(DIE_HEIGHT)} ) ;"]
     for row in range(ROWS):
@@ -151,6 +227,11 @@ def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=
             x = 10.0 + chain * 12.0 + stage * 3.0
             y = CORE_Y + ROW_HEIGHT * (300 + 4 * stage)
             components.append(f"- u_chain_{chain}_{stage} SDFHx1_ASAP7_75t_L + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
+    components.append(f"- u_scan_enable_buffer BUFx2_ASAP7_75t_L + PLACED ( {dbu(20.0)} {dbu(CORE_Y + ROW_HEIGHT * 312)} ) N ;")
+    clusters = spare_clusters(missing)
+    for _, cells in clusters:
+        for name, _, master, x, y, orient in cells:
+            components.append(f"- {name} {master} + PLACED ( {dbu(x)} {dbu(y)} ) {orient} ;")
     components.extend(load_cells())
     lines.append(f"COMPONENTS {len(components)} ;")
     lines.extend(components)
@@ -183,17 +264,41 @@ def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=
     lines.append("END SPECIALNETS")
 
     nets = []
+    spare_flops = [f"spare_{index:02d}_flop_0" for index, _ in clusters]
     core_direct = [f"( u_chain_{chain}_{stage} CLK )" for chain in range(7) for stage in range(2)]
+    core_direct += [f"( {flop} CLK )" for flop in spare_flops]
     gated = [f"( u_chain_{chain}_{stage} CLK )" for chain in range(7, 14) for stage in range(2)]
     mac = [f"( u_chain_{chain}_{stage} CLK )" for chain in range(14, 16) for stage in range(2)]
     nets.append("- core_clk ( PIN core_clk ) ( u_clock_gate CLK ) " + " ".join(core_direct) + " ;")
     nets.append("- gated_clk ( u_clock_gate GCLK ) " + " ".join(gated) + " ;")
     nets.append("- mac_clk ( PIN mac_clk ) ( u_mac_buffer A ) ;")
     nets.append("- mac_clk_buffered ( u_mac_buffer Y ) " + " ".join(mac) + " ;")
-    for chain in range(16):
-        nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( u_chain_{chain}_0 SI ) ;")
-        nets.append(f"- chain_{chain}_link ( u_chain_{chain}_0 QN ) ( u_chain_{chain}_1 SI ) ;")
-        nets.append(f"- scan_out[{chain}] ( PIN scan_out[{chain}] ) ( u_chain_{chain}_1 QN ) ;")
+    nets.append("- scan_en ( PIN scan_en ) ( u_scan_enable_buffer A ) ;")
+    nets.append("- scan_enable_buffered ( u_scan_enable_buffer Y ) " + " ".join(f"( {flop} SE )" for flop in spare_flops) + " ;")
+    for chain, members in chain_members(missing).items():
+        nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( {members[0]} SI ) ;")
+        for driver, receiver in zip(members, members[1:]):
+            nets.append(f"- {driver}_qn ( {driver} QN ) ( {receiver} SI ) ;")
+        nets.append(f"- scan_out[{chain}] ( PIN scan_out[{chain}] ) ( {members[-1]} QN ) ;")
+
+    # spare ties: NOR and OAI inputs high, every other input low
+    ties = {}
+    for index, cells in clusters:
+        low = ties.setdefault(f"spare_{index:02d}_tie_low", [f"( spare_{index:02d}_tielo_0 L )"])
+        high = ties.setdefault(f"spare_{index:02d}_tie_high", [f"( spare_{index:02d}_tiehi_0 H )"])
+        for name, kind, _, _, _, _ in cells:
+            for pin in SPARE_CELLS[kind][2]:
+                if kind == "flop" and pin != "D":
+                    continue
+                if kind in ("nor2", "oai22"):
+                    high.append(f"( {name} {pin} )")
+                else:
+                    low.append(f"( {name} {pin} )")
+    if untied:
+        ties["spare_02_tie_low"].remove("( spare_02_nand2_0 A )")
+        ties["spare_03_tie_low"].append("( spare_02_nand2_0 A )")
+    for name, members in ties.items():
+        nets.append(f"- {name} " + " ".join(members) + " ;")
     if routed:
         x = 126.0 if signal_in_band else 90.0
         nets.append(f"- in_tvalid ( PIN in_tvalid ) ( u_chain_0_0 D )\n  + ROUTED {signal_layer} ( {dbu(x)} {dbu(20.0)} ) ( * {dbu(120.0)} ) ;")
@@ -204,16 +309,16 @@ def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=
     return "\n".join(lines) + "\n"
 
 
-def chains_text(mixed=False, count=16):
+def chains_text(mixed=False, count=16, missing=()):
     lines = [f"# {NOTE}", "# chain INDEX CLOCK LENGTH INVERSION, then per flop: INSTANCE INVERSION_AT_QN"]
-    members = {chain: [f"u_chain_{chain}_0", f"u_chain_{chain}_1"] for chain in range(16)}
+    members = chain_members(missing)
     if mixed:
         members[0][1], members[15][1] = members[15][1], members[0][1]
     for chain in range(count):
-        clock = "mac_clk" if chain >= 14 else "core_clk"
-        lines.append(f"chain {chain} {clock} 2 0")
-        lines.append(f"{members[chain][0]} 1")
-        lines.append(f"{members[chain][1]} 0")
+        clock = "mac_clk" if chain >= CORE_CHAINS else "core_clk"
+        lines.append(f"chain {chain} {clock} {len(members[chain])} {len(members[chain]) % 2}")
+        for k, flop in enumerate(members[chain]):
+            lines.append(f"{flop} {1 - k % 2}")
     return "\n".join(lines) + "\n"
 
 
@@ -260,6 +365,26 @@ def write(name, text):
         handle.write(text)
 
 
+def write_m1(path, via_inside=False, wire_shift=0):
+    # a cell with an M1 pin bar, under an M1 wire of the routing; a change may add a V1 via
+    # whose M1 enclosure lies inside the pin
+    layout = kdb.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("esw")
+    cell = layout.create_cell("NAND2x1_ASAP7_75t_L")
+    m1 = layout.layer(19, 0)
+    cell.shapes(m1).insert(kdb.Box(342, 99, 360, 171))
+    top.insert(kdb.CellInstArray(cell.cell_index(), kdb.Trans(kdb.Point(1000, 1000))))
+    top.shapes(m1).insert(kdb.Box(2000 + wire_shift, 1000, 2018 + wire_shift, 1300))
+    if via_inside:
+        top.shapes(m1).insert(kdb.Box(1342, 1120, 1360, 1142))
+        top.shapes(layout.layer(21, 0)).insert(kdb.Box(1342, 1122, 1360, 1140))
+    options = kdb.SaveLayoutOptions()
+    options.gds2_libname = NOTE
+    options.gds2_write_timestamps = False
+    layout.write(path, options)
+
+
 def main():
     write("floorplan_good.def.gz", def_text())
     write("floorplan_routed.def.gz", def_text(routed=True))
@@ -269,7 +394,10 @@ def main():
     write("floorplan_macro_rotated.def.gz", def_text(rotated=True))
     write("floorplan_signal_in_band.def.gz", def_text(routed=True, signal_in_band=True, signal_layer="M7"))
     write("floorplan_signal_on_m7.def.gz", def_text(routed=True, signal_layer="M7"))
+    write("floorplan_spare_far.def.gz", def_text(missing=(FAR_CLUSTER,)))
+    write("floorplan_spare_untied.def.gz", def_text(untied=True))
     write("chains_good.txt", chains_text())
+    write("chains_spare_far.txt", chains_text(missing=(FAR_CLUSTER,)))
     write("chains_mixed.txt", chains_text(mixed=True))
     write("chains_fifteen.txt", chains_text(count=15))
     write("config_good.mk", config_text())
@@ -278,6 +406,9 @@ def main():
     write("slvt_good.v", netlist_text(2, 10))
     write("slvt_over.v", netlist_text(4, 10))
     write("slvt_unparsed.v", netlist_text(2, 10, garbage=True))
+    write_m1(os.path.join(HERE, "m1_base.gds"))
+    write_m1(os.path.join(HERE, "m1_via_on_pin.gds"), via_inside=True)
+    write_m1(os.path.join(HERE, "m1_wire_moved.gds"), via_inside=True, wire_shift=36)
     write_gds(os.path.join(HERE, "layers_good.gds"))
     write_gds(os.path.join(HERE, "layers_m8.gds"), (80, 0))
     write_gds(os.path.join(HERE, "layers_v7_pin.gds"), (75, 16))

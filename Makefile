@@ -274,3 +274,4 @@ clean-flow:
 
 include ci.mk
 include signoff.mk
+include eco.mk

@@ -9,6 +9,7 @@ OWN_CHECKS = own-floorplan own-m7-share own-slvt own-gds-layers own-lef handoff-
 signoff: gds views
 	$(MAKE) --no-print-directory signoff-run; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-all || status=1; \
 	exit $$status
 
 signoff-run:

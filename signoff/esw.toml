@@ -1,8 +1,9 @@
 include = "signoff/esw.limits.toml"
-design = "design.json"
+design = "$design_file"
 
 [vars]
 variant = "base"
+design_file = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/esw/$variant/1_2_yosys.v"

@@ -1,0 +1,64 @@
+# metal-only changes on the routed base, each a folder with its edits (edits.tcl), its RTL
+# and bench patches (rtl.patch, bench.patch) and its sign-off configuration (signoff.toml)
+ECO ?=
+ECO_NAME = $(notdir $(patsubst %/,%,$(ECO)))
+ECO_VARIANT = $(if $(filter eco_%,$(ECO_NAME)),$(ECO_NAME),eco_$(ECO_NAME))
+ECO_BUILD = build/eco/$(ECO_NAME)
+ECO_DESIGN = $(ECO_BUILD)/design.json
+BASE_RESULTS = $(WORK)/results/asap7/$(DESIGN_NAME)/base
+ECO_FOLDERS = $(patsubst %/edits.tcl,%,$(wildcard eco/*/edits.tcl))
+
+.PHONY: eco eco-source eco-layout eco-signoff eco-all
+
+# patched copy of the sources and its design description
+eco-source:
+	test -f $(ECO)/edits.tcl
+	rm -rf $(ECO_BUILD)/src
+	mkdir -p $(ECO_BUILD)/src
+	cp -r rtl tb model constraints design.json $(ECO_BUILD)/src/
+	for patch in rtl bench; do \
+		if [ -f $(ECO)/$$patch.patch ]; then patch -s -p1 -d $(ECO_BUILD)/src < $(ECO)/$$patch.patch || exit 1; fi; \
+	done
+	$(PYTHON) flow/eco_design.py $(ECO_BUILD)/src $(ECO_DESIGN)
+
+# the patched RTL synthesised again, then the edits routed on the base and reported
+eco: eco-source $(BASE_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO_VARIANT) \
+		RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')"
+	$(MAKE) --no-print-directory eco-layout FLOW_VARIANT=$(ECO_VARIANT) ECO=$(ECO)
+
+eco-layout:
+	rm -f $(RESULTS)/eco_*.def $(RESULTS)/6_1_fill.odb $(RESULTS)/6_final.*
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=eco_edit \
+		ECO_BASE=$(BASE_RESULTS) ECO_EDITS=$(abspath $(ECO)/edits.tcl)
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	tclsh flow/eco_splice.tcl $(RESULTS)/eco_patched.def $(RESULTS)/eco_routed.def \
+		$(RESULTS)/eco_touched.txt $(RESULTS)/eco_spliced.def
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_load.tcl RUN_LOG_NAME_STEM=eco_load
+	cp $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/6_final.sdc $(BASE_RESULTS)/scan_chains_cts.txt $(RESULTS)/
+	$(FLOW) do-6_report do-gds
+	$(MAKE) --no-print-directory -o $(RESULTS)/6_final.def -o $(RESULTS)/6_final.gds -o $(RESULTS)/6_final.v views
+
+# Sign-off of a change against its own configuration. Its frozen check files each V1 via
+# on a cell's M1 pin as an M1 change, so the change's merged M1 drawing is also compared
+# with the base's.
+eco-signoff: eco
+	$(SIGNOFF) run $(ECO)/signoff.toml -D variant=$(ECO_VARIANT) -D design_file=$(ECO_DESIGN) \
+		-j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_VARIANT) $(SIGNOFF_FLAGS); status=$$?; \
+	$${PYTHON_EXE:-python3} scripts/check_m1_held.py $(BASE_RESULTS)/6_final.gds \
+		$(WORK)/results/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/6_final.gds || status=1; \
+	exit $$status
+
+# the trial change, a test input of the stage
+.PHONY: eco-trial
+eco-trial:
+	$(MAKE) --no-print-directory eco-signoff ECO=tests/cases/eco_trial
+
+# every change in eco/, in name order
+eco-all:
+	@status=0; \
+	for folder in $(ECO_FOLDERS); do \
+		echo "== $$folder"; \
+		$(MAKE) --no-print-directory eco-signoff ECO=$$folder || status=1; \
+	done; \
+	exit $$status

@@ -154,3 +154,48 @@ The plan to meet the drop without current through the memories was reviewed befo
      - serious
      - The joined case is compared with sign-off's map over every cell pin, every memory node and every strap end, against limits set beforehand, on the release 1.0 layout and again on the final one.
      - The comparison in ``make grid-solve`` on route-15 and route-16, and its failure in ``make grid-solve-bad``.
+
+Review of the spare cell plan after release 1.1
+-----------------------------------------------
+
+The plan for spare cells and metal-only changes was reviewed against the requirements, the specification, the flow scripts and sign-off's notes on ``frozen`` and on ECOs, with the design's own figures, before the first run. Each finding now has the run that covers it (Eriskay-ESW specification, section Spare cells and metal-only changes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - Spare flops with their inputs tied and ``dont_touch`` either stop the stitch (a tied clock reaches no port), or stay out of the chains, so that the floorplan check finds fewer chained flops than scan flops and the CI clock check reports them, or stop the tree builder. A stitched spare with SE tied breaks its chain in shift.
+     - serious
+     - Spare flops are created before the stitch, clocked from ``core_clk``, with SE on ``scan_en``, SI stitched and only D tied, and become ``dont_touch`` after the repair of global routing.
+     - The base build through CI's flow checks and the floorplan check (72 spare flops, all in the chains), the scan shift simulation of every chain, and sign-off's structure and clock checks, on route-18.
+   * - 24
+     - A fix in the flow-table hash, compare or select logic, which stands in an 11 um channel 84 um deep, finds no spare within 40 to 95 um if the channels are barred, about 100 to 200 ps of wire at SS against +108 ps.
+     - serious
+     - Clusters at a third and two thirds of each channel's depth and one in the gap between the pairs, and a reach for every cell derived from its unit's slack. Only the recirculation channel's mouth stays clear.
+     - The floorplan check's distance from every cell to the nearest spare of each kind on route-18, and the trial change, whose flop, clock gate and pair logic come from the flow-table channel's lower cluster (trial-2).
+   * - 25
+     - A trial that changes neither RTL nor testbench can only rewire without changing the function, so it never applies a patch, resynthesizes, maps a cone onto spares, proves equivalence to new RTL, runs the bench on a changed netlist or uses a spare flop before the base layers are fixed.
+     - serious
+     - The trial is a functional change, an RTL and bench patch under ``tests/cases/``, that uses a spare flop and gates in the flow-table channel and goes through the whole stage to its own sign-off.
+     - The trial's sign-off run trial-2 (frozen, equiv, rtl, bench and gate simulation on the changed netlist, routing, DRC, LVS, slack in both modes).
+   * - 26
+     - The cluster lists a two-input mux, but the installed ASAP7 libraries hold no mux cell.
+     - minor
+     - ``AO22`` with an inverter on the select.
+     - The specification's cluster table, checked against the libraries by the floorplan check's masters.
+   * - 27
+     - The plan says that the stage reroutes only the nets it touches, but the router moves neighbours and clock trunks whatever their wire type, and a full reroute moved slack by up to 7 ps against +15.3 ps of hold at FF, with no hold cell available to a metal-only change.
+     - serious
+     - Untouched nets, clock nets included, are held as special wires in a scratch session, one hold buffer stands in each cluster, and the record states the nets and layers that changed.
+     - The trial's ``nets_rerouted`` (25, the nets that the edits touched, also a goal of its configuration) and its hold at FF (trial-2).
+   * - 28
+     - ``frozen`` with ``base_layers`` compares cells, places and fill, not M1 wires.
+     - minor
+     - Each change's ``[frozen]`` table also lists M1 under ``layers``.
+     - The trial's ``frozen`` table. The check then counts every V1 via on a cell's M1 pin as an M1 change, so that item stays open with a reason, and the project's comparison of the merged M1 drawing stands in (trial-2).

@@ -386,7 +386,7 @@ Clock trees and hold
 
 Each clock gets a tree of ``BUFx4`` to ``BUFx16f`` buffers after placement, with the clock wires estimated on M5, on which the tree is routed. The memories' clock pins are held off the tree while it is built, because the tree builder would otherwise give them a tree of their own that clocks them long before the registers. Each then gets a buffer of its own on the nearby ungated net where it arrives closest to 80 ps ahead of the registers' mean arrival at SS. The memories need 50 ps of hold on every input at every corner, and their inputs had 190 ps of setup slack or more at SS before the lead, so the early clock covers most of that hold and speeds up the reads.
 
-Hold is repaired against the built tree, at the fast corner, with a margin of 20 ps. Hold at FF came out about 4 ps worse after extraction than the repair saw, and a chip's flat timing can take another 4 to 6 ps inside a block, so the margin leaves at least 10 ps at sign-off. Repair before the tree sees ideal clocks and neither the memories' lead nor the tree's skew, so the hold buffers that it inserts are removed once the tree is built, except those next to a port. The repair after the tree may use the kit's hold cells (``HB1xp67`` to ``HB4xp67``), where one cell does the work of a chain of small buffers. The platform's list of cells not to use keeps them out everywhere else, because the repair after placement used them as weak buffers in the ``scan_en`` tree.
+Hold is repaired against the built tree, at the fast corner, with a margin of 20 ps, and no hold buffer may take a path below 80 ps of setup slack at SS. Hold at FF came out about 4 ps worse after extraction than the repair saw, and a chip's flat timing can take another 4 to 6 ps inside a block, so the margin leaves at least 10 ps at sign-off. Repair before the tree sees ideal clocks and neither the memories' lead nor the tree's skew, so the hold buffers that it inserts are removed once the tree is built, except those next to a port. The repair after the tree may use the kit's hold cells (``HB1xp67`` to ``HB4xp67``), where one cell does the work of a chain of small buffers. The platform's list of cells not to use keeps them out everywhere else, because the repair after placement used them as weak buffers in the ``scan_en`` tree.
 
 The terms of a hold check at FF, measured on the route-12 layout (``make hold-classes``, which counts the hold cells of the routed block by the class of path they sit on and samples 40 paths of each class), were these:
 
@@ -618,6 +618,147 @@ Technology
 
 The seven-layer technology is derived by ``flow/technology.tcl`` from the installed ASAP7 platform into the build folder (``make platform``). It removes M8, M9, V7 and V8 and nothing else: their layers and vias in the technology LEF, their RC settings and tracks, and their entries in the layout viewer's layer maps. Every other file is used unchanged, and the kit's DRC and LVS decks apply as they stand. Signals route on M2 to M6, and M7 holds only the supply straps.
 
+Spare cells and metal-only changes
+----------------------------------
+
+A change made after the chip's base layers are fixed can alter only the wires and vias from V1 upward. The cells, their places and orientations, the taps, the fill cells and every layer up to and including M1 stay as they were, because ASAP7's cells are drawn in those layers and their pins are on M1. The block therefore carries spare cells in its base layers, and the flow has a stage that rewires them on the routed block. Sign-off's ``frozen`` check judges each change against the base layout, with ``base_layers`` kept and M1 listed under its layers, because ``base_layers`` compares cells, places and fill but not the M1 wires.
+
+Cluster
+~~~~~~~
+
+A fix in this design falls mostly in control logic: ingress and its first-beat handling, the arbiter, the parser's field selects, the lookup's action select, the editor, the recirculation reservation and descriptors, the configuration registers, host egress and the uplink FIFO's core side. These are built from two-input gates, and-or terms, selects, enables and single state bits, so every spare cluster holds one cell of each kind below (``flow/spare_plan.tcl``). The kit has no mux cell, and a two-input mux is an ``AO22`` with an inverter on the select. A metal-only change can add no hold cell, so each cluster carries one. Gates are LVT like the logic around them and the flop is RVT like the other scan flops. No spare is SLVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - kind
+     - cell
+     - use
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - and, or with inverted inputs
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - or, and with inverted inputs
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - polarity, mux select
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+     - and-or terms, with a tied input also NOR2
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_L``
+     - or-and terms, with a tied input also NAND2
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - compares, parity
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - two-input mux with ``inv``, and-or
+   * - ``buf2``
+     - ``BUFx2_ASAP7_75t_L``
+     - a long net
+   * - ``buf4``
+     - ``BUFx4_ASAP7_75t_L``
+     - a long or loaded net
+   * - ``hold``
+     - ``HB1xp67_ASAP7_75t_L``
+     - hold on a new short path
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - a state bit
+   * - ``gate``
+     - ``ICGx1_ASAP7_75t_L``
+     - the enable of a new state bit
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - the cluster's own constant 1
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_L``
+     - the cluster's own constant 0
+
+A cluster has 14 cells and 1.76 um2. Every input of a spare gate and of the spare clock gate is tied to its own cluster's tie cells, never to a rail, and every output is open. Inputs of ``nor2`` and ``oai22`` are tied high and all others low, so that both tie cells carry loads.
+
+Reach
+~~~~~
+
+A fix routes a net from its driver to a spare and on to the old load, so it adds about twice the distance to the nearest spare in wire, and at least one gate. The reach of a unit is the distance at which that addition uses up the worst setup slack of the unit's paths at SS::
+
+    reach = (S - t_gate) / (2 k), rounded down to 0.5 um and at most 30 um
+
+``t_gate`` is 40 ps, an ``AO22x1`` at SS with 40 ps of input slew and 3 fF. ``k`` is 1.6 ps for each um of wire. A small LVT driver at SS gives 5.1 ps/fF (``NAND2x1``), and the platform's signal wire has 0.173 fF/um, which makes 0.88 ps/um at the driver. Its output slew grows by about 1.8 ps/um, of which the next gate passes on about a third, 0.58 ps/um. The 5% derate and the wire's own resistance (32 ohm/um, under 2 ps over 40 um) bring the total to 1.6 ps/um. No reach is taken above 30 um, so that a fix that needs more than one cluster finds the next one near.
+
+``S`` is each unit's worst setup slack of the core clock's endpoints at SS on the release 1.1 layout (route-17, built again from its files and read by ``make unit-slack``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - unit
+     - worst slack (ps)
+     - derived (um)
+     - reach (um)
+   * - ``u_recirc``
+     - 105.4
+     - 20.4
+     - 20.0
+   * - ``u_host_egress``
+     - 107.6
+     - 21.1
+     - 21.0
+   * - ``u_lookup``
+     - 114.7
+     - 23.3
+     - 23.0
+   * - ``u_dispatch``
+     - 131.8
+     - 28.7
+     - 28.5
+   * - ``u_editor``
+     - 148.1
+     - 33.8
+     - 30.0
+   * - every other unit, and cells outside the units
+     - 161.7 or more
+     - 38.0 or more
+     - 30.0
+
+The reach holds for every kind of spare, measured between instance centres as a Manhattan distance, from every standard cell but the spares, taps, fill and tie cells.
+
+Placement
+~~~~~~~~~
+
+Spares are placed after global placement, when the logic stands where it belongs, by ``flow/spares.tcl`` in the stage's own hook (``flow/global_place.tcl``), ahead of the scan stitch. The flow-table hash, compare and select logic and the recirculation controller reach into the memory channels, so each channel gets a cluster at a third and at two thirds of its depth, and a fifth one stands halfway down the 10 um gap between the pairs.
+
+Every standard cell takes the reach of its unit. Registers carry their unit's name, but synthesis and repair name gates and buffers freely, so such a cell takes the tightest unit among the named cells that share a net with it, over up to eight steps of logic and past no net of more than 32 pins (``spare_reach_map``). The logic is binned at 1 um, and each bin takes the tightest reach of its cells less 3 um: 1 um from a cell to its bin's centre, 1.5 um from a cluster's site to its farthest cell, and the legalizer's moves. A cell that global placement left over a macro is taken at the macro's nearest edge, and every free bin without a cell takes the loosest reach, for the buffers that repair adds later. Clusters then stand on a diamond lattice of the tightest reach, the Manhattan circles of which tile the core, and a lattice site in a keep-out moves to the nearest free point. A site that no bin needs is dropped, those that reach the fewest bins first, so the lattice stays dense where the tight units stand and thins out elsewhere. Bins left uncovered next to a keep-out get a cluster at the free site within their reach that covers most of them. The keep-outs are the macros with 2 um of halo, the placement blockages, and the recirculation channel's mouth, where the global route of release 1.1 was tightest (41 edges over the derated capacity in route-16): from 12 um inside the channel to 16 um below it and 6 um to either side. The recirculation and arbiter cells there are served from the clusters around the mouth, within their own reach.
+
+The count follows from the reach, not from a share of the cells. The plan's starting point of a cluster every 20 to 25 um, about 1.5 to 2% of placed cells, assumed 52,000 placed cells, and the block has about 33,000. The floorplan check holds the spares to at most 4% of the standard cells at placement, which bounds their area and leakage.
+
+Detailed placement legalizes the spares, which are then set ``FIRM`` (``flow/spares_fixed.tcl``), so that no later legalization moves them. The gates, clock gates and tie cells are ``dont_touch`` from the start, so repair, resizing and hold buffering never use, move or size them. The floorplan check, run in CI on the placed design, counts the spares of each cluster, checks their masters, ties, open outputs and flops, keeps the recirculation mouth clear, and measures the distance from every cell to the nearest spare of each kind against its reach.
+
+Spare flops
+~~~~~~~~~~~
+
+The stitch, the chain order and the project's CI checks take every scan flop, a tied clock stops the stitch, and a ``dont_touch`` flop stops the tree builder. Each spare flop is therefore created with its clock on ``core_clk``, SE on ``scan_en`` and only D tied, before the stitch, which joins it to a chain like any flop. It becomes ``dont_touch`` after the repair of global routing (``flow/spare_flops.tcl``), when the tree, the chain order and hold repair are done. A change that uses one rewires its D, its clock when it takes the spare clock gate, and adds loads to QN, which also drives the next flop's SI.
+
+In route-18 the stitch put the 72 spare flops into the sixteen chains, the tree builder gave them leaves of the core tree, and the chain order kept them. The floorplan check counted as many chained flops as scan flops, the CI check of the placed design found every register clocked and every endpoint constrained, and the scan shift simulation passed through every chain with the spares in. Sign-off's ``structure`` check passed with the open outputs and the tie nets, ``clocks`` timed the spare flops with the rest, and ``equiv`` and ``rtl`` passed, since they compare with ``scan_en`` at 0, where a spare flop's output reaches only the next flop's SI. Sign-off traces no scan chain, so the shift simulation is the only check of the chains through them.
+
+Route-18 placed 72 clusters, 1,008 cells and 127 um2, which are 3.7% of the 27,146 standard cells at placement, 3.1% of the 32,949 cells of the routed block and 2.1% of its cell area. The floorplan check found every cell within its reach of every kind, with at least 1.4 um of margin in ``u_recirc`` and 1.5 um in ``u_host_egress``. Setup at SS came out +142.1 ps and hold at FF +17.0 ps, against +108.0 and +15.3 ps on route-17, once hold repair kept 80 ps of setup slack (section Clock trees and hold). At 0 ps, hold repair had put a hold buffer on a branch shared by a scan link and the flow table's address, which then kept +68.9 ps.
+
+Metal-only change stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The released RTL and scripts stay as they are, so that make rebuilds the base layout. A change is a folder in ``eco/`` with its RTL patch (``rtl.patch``), its bench patch (``bench.patch``), a script of edits on the routed base (``edits.tcl``) and its own sign-off configuration (``signoff.toml``). ``make eco ECO=FOLDER`` applies the patches to a copy of the sources, synthesizes the patched RTL again and builds the flow variant ``eco_NAME``:
+
+#. The routed base is read and the edits run (``flow/eco_edit.tcl``). They take the nearest free spare of each kind to a named instance, find existing nets through the pins of the registers and gates that drive or read them, and move pins between nets. Each touched net must be driven once and read. The touched nets lose their wires, and the patched database is written as DEF.
+#. A scratch session reads that DEF (``flow/eco_route.tcl``). Every net that the change did not touch, clock nets included, becomes a special net with its shapes as special wires, so the global and detailed routers see them as fixed and route only the touched nets, on M2 to M6.
+#. The touched nets' wiring is spliced into the patched DEF (``flow/eco_splice.tcl``), which then becomes the variant's filled database. The final report, the GDS and the hand-off views follow as for the base.
+
+The edits are written from the changed registers' fan-in cones in the netlist of the patched RTL (``flow/eco_cone.py`` prints them), mapped onto the spares by hand. Sign-off's ``equiv`` compares the changed layout with that netlist and ``rtl`` with the patched RTL, and the bench runs on both. The change's configuration includes the base's with the same locked limits, and adds its ``[frozen]`` table (ports, pins, pin order, outline, placement, base layers and the clock tree kept, M1 listed under ``layers``) and its own targets. ``make signoff`` builds and signs off every folder in ``eco/`` after the base. Release 1.2 has none. A trial change, kept as a test input in ``tests/cases/eco_trial/`` and run by ``make eco-trial``, proved the stage on the release 1.2 base (run record Spare cells and the trial change).
+
+Any change reaches a spare's pins with V1 vias on their M1 shapes. The via's M1 enclosure (0.018 x 0.022 um) lies inside the pin, so the M1 drawing does not change, but sign-off's ``frozen`` check counts each new or removed V1 via, which DEF writes under M1, as an M1 change. That item therefore stays open in ``signoff/pending`` with a reason that starts with 'tool:', and ``make eco-signoff`` compares the change's merged M1 drawing with the base's over the whole GDS instead (``scripts/check_m1_held.py``), which must be equal.
+
 Verification
 ------------
 
@@ -681,7 +822,8 @@ The sign-off command, configured in ``signoff/esw.toml``, checks the testbench o
 - the SLVT share,
 - a check that the delivered LEF leaves the three M7 bands without obstruction, pin or shape, and closes M1 to M6 over the block except at the pins,
 - a reading of each hand-off SDC alone on the delivered netlist at both corners, which must refuse an SDC that sources a file or names a pin or port the netlist lacks,
-- a check, run in CI on the placed design, of utilization, keep-outs, channels outside the bands, pin edges, macro orientation, scan chains and routing layers (M2 to M6 for signals).
+- a check, run in CI on the placed design, of utilization, keep-outs, channels outside the bands, pin edges, macro orientation, scan chains, routing layers (M2 to M6 for signals) and the spare cells with their reach,
+- for each metal-only change, a comparison of its merged M1 drawing with the base's (``scripts/check_m1_held.py``), which stands in for the M1 item of sign-off's ``frozen`` check (section Spare cells and metal-only changes).
 
 Flat timing across a hierarchy does not apply, because ``esw`` is one level, and no script stands for it.
 

@@ -328,3 +328,41 @@ Run models-3 repeated ``make model-compare`` on the layout of route-16 (commit d
      - +2.0 ps (``scan_in[14]``)
 
 A negative difference is a pessimistic model. The views read hold on the compared ``scan_in`` pins better than the block, by up to 2.3 ps at FF and 2.4 ps at SS, while the block itself keeps only +0.2 ps on ``scan_in[14]`` at FF without a driver. Every input keeps positive hold slack without a driver, and with the specification's driver the block meets hold by +15.3 ps (route-16). The other limits of the comparison, above, apply unchanged.
+
+Models-4 on the release 1.2 layout
+----------------------------------
+
+Run models-4 repeated ``make model-compare`` on route-18 with its own views, each corner's view written in a session of its own with only that corner loaded, as before. It took 12 s at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - models-3 (route-16)
+     - models-4 (route-18)
+   * - inputs ``in_*``, ``up_tready``, largest difference
+     - 0.5 ps
+     - 0.4 ps
+   * - ``host_tready``, largest difference
+     - -1.8 ps
+     - -0.5 ps
+   * - ``scan_in``, largest difference
+     - +2.4 ps for hold at SS, -2.6 ps for setup at FF
+     - +1.6 ps for hold at SS and FF, -3.4 ps for setup at SS
+   * - outputs, differences
+     - -4.0 to -14.6 ps
+     - -4.1 to -21.2 ps
+   * - ``core_clk`` mean arrival at the registers, SS and FF
+     - 268.5 and 163.5 ps
+     - 263.4 and 156.3 ps
+   * - ``mac_clk`` mean arrival at the registers, SS and FF
+     - 145.6 and 83.6 ps
+     - 140.1 and 81.1 ps
+   * - smallest input hold slack without a driver, FF
+     - +0.2 ps (``scan_in[14]``)
+     - +3.7 ps (``scan_in[6]``)
+   * - smallest input hold slack without a driver, SS
+     - +2.0 ps (``scan_in[14]``)
+     - +25.8 ps (``in_tdata[14]``)
+
+The views stay pessimistic on every output, by up to 21.2 ps on host egress at SS, which route-18's timing repair left with more slack inside the block than the views can show. They read hold on ``scan_in`` up to 1.6 ps better than the block, less than the 3.7 ps that the block keeps at FF without a driver. The other limits of the comparison, above, apply unchanged.

@@ -366,5 +366,75 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 31,683
      - :doc:`release-1.1`
+   * - spares-1
+     - GDS and sign-off with 55 spare clusters; record failed on cell area; floorplan check 2 cells out of reach
+     - +96.4
+     - 0
+     - +12.0
+     -
+     - 0
+     - 223.8 x 159.8
+     -
+     - :doc:`spare-cells`
+   * - trial-1
+     - trial change on spares-1; 27 passed, design (13 runs), frozen and record failed
+     - +97.1
+     - 0
+     - +12.4
+     -
+     - 0
+     - 223.8 x 159.8
+     -
+     - :doc:`spare-cells`
+   * - spares-2
+     - GDS and sign-off with 72 clusters; floorplan check passes; a hold cell on the flow-table address path
+     - +68.9
+     - 0
+     - +11.8
+     -
+     - 0
+     - 223.8 x 159.8
+     -
+     - :doc:`spare-cells`
+   * - spares-3
+     - GDS with hold repair keeping 80 ps of setup slack; sign-off's slack, electrical and clocks checks only
+     - +142.1
+     - 0
+     - +17.0
+     -
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`spare-cells`
+   * - route-18
+     - make signoff on the spares-3 layout; 28 passed, record failed on the moved figures; own checks 8 of 8; even drop 15.24 mV
+     - +142.1
+     - 0
+     - +17.0
+     - 57
+     - 0
+     - 223.8 x 159.8
+     - 32,949
+     - :doc:`spare-cells`
+   * - trial-2
+     - trial change on route-18 with ``--record``; SIGNOFF OPEN (28 passed, frozen's M1 item open on a 'tool:' row); M1 drawing unchanged
+     - +140.7
+     - 0
+     - +17.1
+     -
+     - 0
+     - 223.8 x 159.8
+     - 32,949
+     - :doc:`spare-cells`
+   * - route-19
+     - make signoff with ``--record`` from a clean checkout of b2f973c; SIGNOFF PASS (28 checks), own checks 8 of 8; layout byte for byte route-18's
+     - +142.1
+     - 0
+     - +17.0
+     - 57
+     - 0
+     - 223.8 x 159.8
+     - 32,949
+     - :doc:`spare-cells`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, and ir-15, whose timing is the flow's final report. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

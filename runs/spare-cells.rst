@@ -146,7 +146,7 @@ Trial-2 is ``make eco-trial SIGNOFF_FLAGS=--record`` on route-18's base::
      - 25, exactly the touched nets
    * - layers changed
      -
-     - V1 to M6 on the 25 nets; M1 drawing unchanged
+     - wires on M2 to M6 and vias V1 to V5, on the 25 nets only; every M1 statement of their wiring is a V1 via, and the M1 drawing is unchanged
 
 Frozen's other items passed: ports, pins, pin order, outline, placement and base layers. The 25 nets are the four way-hit outputs, the lookup exception output, the old ``f_exception`` D net, the record enable, one reset tree branch, one clock leaf and one ``scan_en`` branch, the flop's QN (which also drives the next SI), eight new nets and four tie nets of the clusters used. Holding every other net as special wires left them as they were, clock nets included, and hold at FF moved by 0.1 ps. The trial's figures stand in ``runs/signoff.csv`` under ``esw-trial``.
 

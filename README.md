@@ -4,15 +4,15 @@ Eriskay-ESW is the embedded function switch of a four-host 100 GbE SmartNIC. It 
 
 ![routed esw](runs/route-18.png)
 
-The picture is the routed block of run route-18, which route-19 rebuilt byte for byte from a clean checkout: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands. The 72 spare clusters are too small to show.
+The picture is the routed block of run route-18, which the release run route-20 rebuilt byte for byte: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands. The 72 spare clusters are too small to show.
 
 ## Release 1.2
 
-Release 1.2 adds spare cells to the base layout and a stage that makes metal-only changes with them (specification, section Spare cells and metal-only changes). 72 clusters of 14 cells, 1,008 in all, stand in both memory channels, in the gap between the memory pairs and on a lattice over the logic that keeps every cell within its unit's reach of each kind, derived from the unit's setup slack. `make eco ECO=FOLDER` applies a change's RTL and bench patches to a copy, synthesizes it, maps its edits onto the spares of the routed base, routes only the nets it touches while holding every other net as it was, and builds the change's GDS and views; `make signoff` signs off every change in `eco/` after the base, and release 1.2 has none. A trial change in `tests/cases/eco_trial/` (`make eco-trial`) took the stage through its own sign-off before release (runs/spare-cells.rst). The RTL and the testbench are those of release 1.1 (commit 43461fe, tag `v1.1`). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a clean checkout of b2f973c, with no build folder and an empty HOME, gave SIGNOFF PASS with 28 checks and the project's eight own checks passed, in 8.5 minutes (route-19), and wrote the figures in runs/signoff.csv. `make views` builds the hand-off views into `build/flow/results/asap7/esw/base/views/`, and doc/integration.rst lists them.
+Release 1.2 is commit b4bcde9 (tag `v1.2`). It adds spare cells to the base layout and a stage that makes metal-only changes with them (specification, section Spare cells and metal-only changes). 72 clusters of 14 cells, 1,008 in all, stand in both memory channels, in the gap between the memory pairs and on a lattice over the logic that keeps every cell within its unit's reach of each kind, derived from the unit's setup slack. `make eco ECO=FOLDER` applies a change's RTL and bench patches to a copy, synthesizes it, maps its edits onto the spares of the routed base, routes only the nets it touches while holding every other net as it was, and builds the change's GDS and views; `make signoff` signs off every change in `eco/` after the base, and release 1.2 has none. A trial change in `tests/cases/eco_trial/` (`make eco-trial`) took the stage through its own sign-off before release (runs/spare-cells.rst). The RTL and the testbench are those of release 1.1 (commit 43461fe, tag `v1.1`). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean checkout of b4bcde9, with no build folder and an empty HOME, gave SIGNOFF PASS with 29 checks, the record and the release bars among them, and the project's eight own checks passed, in 8 minutes 20 seconds (run route-20, runs/release-1.2.rst). Route-19, `--record` on b2f973c, had written the figures in runs/signoff.csv. `make views` builds the hand-off views into `build/flow/results/asap7/esw/base/views/`, and doc/integration.rst lists them.
 
 ## Targets
 
-Figures are sign-off's, from route-19 on commit b2f973c, which recorded them in runs/signoff.csv, unless the row says otherwise.
+Figures are sign-off's, from the release run route-20 on commit b4bcde9, unless the row says otherwise; route-19 on b2f973c recorded the same figures in runs/signoff.csv.
 
 | target | specification | measured |
 |---|---|---|
@@ -32,13 +32,13 @@ Figures are sign-off's, from route-19 on commit b2f973c, which recorded them in 
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30 and 20 of 20 |
 | spare cells | each cell within its unit's reach (20 to 30 um) of every kind; at most 4% of the cells at placement | 72 clusters, 1,008 cells, 3.7% at placement; every cell within reach, by 1.4 um or more (floorplan check, route-18) |
 | metal-only change | frozen base layers, same limits, its own targets | trial-2: 28 checks pass, M1 item of frozen open on a 'tool:' row, M1 drawing unchanged; 25 nets rerouted, no cell added or moved; setup +140.7 ps, hold +17.1 ps |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with `--record` (route-19); the project's eight own checks pass |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record and the release bars (route-20); the project's eight own checks pass |
 
 The memories' timing and power rest on the kit's abstract fakeram views, so the slack into and out of them, the power and the drop are estimates.
 
 ## Status
 
-The block is signed off at one level (route-19, above). One row stands in signoff/pending, and it is a `tool:` row of the trial change, not of the block: sign-off's `frozen` check counts every V1 via that a metal-only change puts on a cell's M1 pin as an M1 change, though the via's M1 enclosure lies inside the pin and the M1 drawing stays as it was. `make eco-signoff` therefore also compares the change's merged M1 drawing with the base's over the whole GDS (`scripts/check_m1_held.py`), which found them equal on the trial, and that comparison stands in for the item until the check can tell a V1 via from an M1 wire.
+The block is signed off at one level and released as 1.2 (above). One row stands in signoff/pending, and it is a `tool:` row of the trial change, not of the block: sign-off's `frozen` check counts every V1 via that a metal-only change puts on a cell's M1 pin as an M1 change, though the via's M1 enclosure lies inside the pin and the M1 drawing stays as it was. `make eco-signoff` therefore also compares the change's merged M1 drawing with the base's over the whole GDS (`scripts/check_m1_held.py`), which found them equal on the trial, and that comparison stands in for the item until the check can tell a V1 via from an M1 wire.
 
 Closed since release 1.1:
 
@@ -72,7 +72,7 @@ Closed since release 1.1:
 make ci
 ```
 
-This runs the bench, coverage and mutants under the sign-off command, the bench on fifteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit b2f973c with an empty HOME it gave 12 passed, 0 failed. `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off, the views, the project's own checks on the routed layout and every metal-only change in `eco/`; route-18 took about 10 minutes at 8 threads.
+This runs the bench, coverage and mutants under the sign-off command, the bench on fifteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit b2f973c with an empty HOME it gave 12 passed, 0 failed, in about 4 minutes. `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off, the views, the project's own checks on the routed layout and every metal-only change in `eco/`; route-20 took 8 minutes 20 seconds at 8 threads.
 
 ## Tools
 

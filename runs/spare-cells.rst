@@ -150,6 +150,11 @@ Trial-2 is ``make eco-trial SIGNOFF_FLAGS=--record`` on route-18's base::
 
 Frozen's other items passed: ports, pins, pin order, outline, placement and base layers. The 25 nets are the four way-hit outputs, the lookup exception output, the old ``f_exception`` D net, the record enable, one reset tree branch, one clock leaf and one ``scan_en`` branch, the flop's QN (which also drives the next SI), eight new nets and four tie nets of the clusters used. Holding every other net as special wires left them as they were, clock nets included, and hold at FF moved by 0.1 ps. The trial's figures stand in ``runs/signoff.csv`` under ``esw-trial``.
 
+The stage's own guard was seen to fail once, on an edits script outside the project that drove the old ``f_exception`` D net from a spare NAND2 as well::
+
+   [WARNING FLW-0935] eco: net _23815_ has 2 drivers and 1 loads
+   [ERROR FLW-0936] eco: 1 touched nets are not driven once and read
+
 Not run
 -------
 

@@ -156,7 +156,7 @@ Bits 7:0 are constant over a frame.
 
 A frame starts with a beat that has ``in_tuser[21]`` set and ends with the beat that has ``in_tlast`` set. A beat that arrives where a frame should start, but has ``in_tuser[21]`` clear, is accepted and dropped, and so is every beat after it up to and including the next one with ``in_tlast``. Such beats are the rest of a frame that a core reset cut short (section Resets). Inside a frame ``in_tuser[21]`` is not read.
 
-Ethernet frames are 64 to 9,600 bytes. A shorter frame of two beats (33 to 63 bytes) is handled like any other, and a frame of one beat (32 bytes or less) is accepted and sent to the exception function. The length in ``in_tuser`` is used only to reserve recirculation space. A frame whose beats hold a different length is otherwise forwarded as received.
+Ethernet frames are 64 to 9,600 bytes. A shorter frame of two beats (33 to 63 bytes) is handled like any other, and a frame of one beat (32 bytes or less) is accepted and sent to the exception function. The length in ``in_tuser`` is read only for a loopback, to admit it and to reserve recirculation space (section Destination). A frame whose beats hold a different length is otherwise forwarded as received.
 
 Every port is registered inside the block. ``in_tready`` and ``host_tvalid`` are register outputs gated by ``core_rst_n``, and ``up_tvalid`` is a register output gated by the MAC side's reset. ``host_tready`` and ``up_tready`` reach the pipeline only through registered enables, and a skid stage on each ready path absorbs the beat that is already on its way.
 
@@ -265,7 +265,28 @@ The first rule that applies sends the frame:
 #. A frame of one beat, a frame read back from recirculation with its overrun flag, an action of kind 3, a push onto a frame with two tags, and a loopback that can't be admitted, go to host egress, to the exception function, with the exception flag, unchanged.
 #. Kind 0 goes to the uplink, kind 1 to host egress with the peer function as destination, kind 2 into recirculation. The VLAN operation is applied on the way.
 
-A loopback is admitted when the frame has made fewer than two extra passes, a descriptor of 32 is free, and the recirculation buffer (512 beats of 32 bytes) has room for ``ceil(L / 32)`` beats, where ``L`` is the ``in_tuser`` length, plus 4 for a push or minus 4 for a pop of a tagged frame. That space is reserved as the frame is admitted and freed when it has been read out. The whole reservation is held until then, also when the frame holds fewer beats than its ``in_tuser`` length asks for. A refused loopback keeps the edits of its earlier passes, and the VLAN operation of the refused pass is not applied. A frame that runs past its reservation has the excess dropped, and comes back with an overrun flag that sends it to the exception function. A frame read back from recirculation keeps its source function and origin, and counts one more pass. The arbiter takes a stored frame only once its last beat is stored, and then before the next ingress frame.
+A loopback is admitted when the frame has made fewer than two extra passes, its ``in_tuser`` length is 33 to 16,348 bytes, a descriptor of 32 is free, and the recirculation buffer (512 beats of 32 bytes) has room for ``ceil(L / 32)`` beats, where ``L`` is the ``in_tuser`` length, plus 4 for a push or minus 4 for a pop of a tagged frame. That space is reserved as the frame is admitted and freed when it has been read out. The whole reservation is held until then, also when the frame holds fewer beats than its ``in_tuser`` length asks for. A refused loopback keeps the edits of its earlier passes, and the VLAN operation of the refused pass is not applied. A frame that runs past its reservation has the excess dropped, and comes back with an overrun flag that sends it to the exception function. A frame read back from recirculation keeps its source function and origin, and counts one more pass. The arbiter takes a stored frame only once its last beat is stored, and then before the next ingress frame.
+
+The length limits keep every reservation between one beat and 511 beats at the frame's own length, and 14 bits hold every stored length. On a later pass the length read is the one stored with the frame, after the edits of its earlier passes. It can be 32 bytes or less only for a frame that overran or has one beat, which goes to the exception function in any case. It can reach 16,349 bytes only after a push of 16,345 to 16,348 bytes, and that pass is then refused. Outcomes of a loopback of two or more beats on its first pass, by ``in_tuser`` length ``L``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - ``L`` (bytes)
+     - reservation (beats)
+     - outcome
+   * - 0 to 32
+     - none
+     - host egress, to the exception function, with the exception flag, unchanged
+   * - 33 to 16,348
+     - ``ceil(L' / 32)``, where ``L'`` is ``L``, ``L + 4`` for a push or ``L - 4`` for a pop of a tagged frame
+     - recirculation with the VLAN operation applied, when a descriptor and the space are free, otherwise as above. A frame with more beats than its reservation comes back cut to it, with the overrun flag, and goes to the exception function.
+   * - 16,349 to 16,383
+     - none
+     - host egress, to the exception function, with the exception flag, unchanged
+
+The length limits come with release 1.3, as a metal-only change on release 1.2, which lacks them (Eriskay-ESW specification, section Loopback length limits).
 
 The descriptor limit is never reached. Because complete stored frames go ahead of ingress, the frames that wait in the buffer at any time are only those that were on their way from the arbiter to the buffer when the arbiter last took an ingress frame. With frames at least two cycles apart there are only a few of them, far fewer than 32.
 

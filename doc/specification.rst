@@ -759,6 +759,24 @@ The edits are written from the changed registers' fan-in cones in the netlist of
 
 Any change reaches a spare's pins with V1 vias on their M1 shapes. The via's M1 enclosure (0.018 x 0.022 um) lies inside the pin, so the M1 drawing does not change, but sign-off's ``frozen`` check counts each new or removed V1 via, which DEF writes under M1, as an M1 change. That item therefore stays open in ``signoff/pending`` with a reason that starts with 'tool:', and ``make eco-signoff`` compares the change's merged M1 drawing with the base's over the whole GDS instead (``scripts/check_m1_held.py``), which must be equal.
 
+Loopback length limits
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is the release 1.2 base with one metal-only change, ``eco/loop_length``. A loopback whose ``in_tuser`` length is 32 bytes or less, or 16,349 bytes or more, is not admitted and goes to the exception function unchanged (Eriskay-ESW interface, section Destination). Frames to the uplink or a host function, whose length is not read, and two-beat frames of 33 to 63 bytes, are handled as before. The block built from ``rtl/`` alone is release 1.2 and lacks the rule.
+
+The length was read only to reserve recirculation space, and nothing checked it. The change's bench patch drives loopbacks of two and more beats with lengths of 0, 2, 4, 31, 32, 33, 9,600, 16,348, 16,349 and 16,380 bytes, unchanged, pushed and popped, on first and later passes, each followed by a loopback that fits. On the released RTL (``make eco-bench-base``) it shows these misses of release 1.2, which the change closes:
+
+- A reservation of 0 beats (a length of 0, or up to 4 with a pop) drops every beat as overrun, writes no descriptor, and the frame leaves no port.
+- A reservation of one beat (a length of 1 to 32, or up to 36 with a pop, and lengths up to 28 with a push) cuts a frame of two beats or more to one beat, which comes back with the overrun flag and the VLAN operation applied. A push of 29 to 32 bytes reserves two beats and cuts the frame to 64 bytes.
+- A push of 16,349 bytes or more reserves the whole buffer of 512 beats. From 16,380 bytes the stored 14-bit length wraps to 0 to 3 bytes, so the frame frees at most one beat when it is read out, and every later loopback is refused until a core reset.
+
+The term goes into ``f_desc_free``, the free-descriptor bit that the lookup registers at its last stage (E7) for dispatch. Dispatch reads that bit only in its loop term, so admission, the exception and the VLAN edits all follow it, and no path of dispatch, the editor or the recirculation controller gains depth. In the routed base the register's QN drives one ``OR2`` of dispatch's loop term and the next scan flop's SI, and nothing else. The RTL patch reads the reservation terms that the lookup registers at E5 together with the length::
+
+    loop_length_fits = (need_plain > 1) && (need_long < 512)
+    f_desc_free     <= desc_free && loop_length_fits
+
+``need_plain`` is ``ceil(L / 32)``, which is 1 or less exactly for ``L`` of 32 bytes or less. ``need_long`` is ``ceil((L + 4) / 32)``, which reaches 512 exactly for ``L`` of 16,349 bytes or more. The compare therefore takes nine bits of ``need_plain`` and one of ``need_long``, with no new register, spare flop or clock gate.
+
 Verification
 ------------
 

@@ -19,7 +19,7 @@ eco-source:
 	for patch in rtl bench; do \
 		if [ -f $(ECO)/$$patch.patch ]; then patch -s -p1 -d $(ECO_BUILD)/src < $(ECO)/$$patch.patch || exit 1; fi; \
 	done
-	$(PYTHON) flow/eco_design.py $(ECO_BUILD)/src $(ECO_DESIGN)
+	tclsh flow/eco_design.tcl $(ECO_BUILD)/src $(ECO_DESIGN)
 
 # the patched RTL synthesised again, then the edits routed on the base and reported
 eco: eco-source $(BASE_RESULTS)/6_final.def

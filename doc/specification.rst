@@ -755,7 +755,7 @@ The released RTL and scripts stay as they are, so that make rebuilds the base la
 #. A scratch session reads that DEF (``flow/eco_route.tcl``). Every net that the change did not touch, clock nets included, becomes a special net with its shapes as special wires, so the global and detailed routers see them as fixed and route only the touched nets, on M2 to M6.
 #. The touched nets' wiring is spliced into the patched DEF (``flow/eco_splice.tcl``), which then becomes the variant's filled database. The final report, the GDS and the hand-off views follow as for the base.
 
-The edits are written from the changed registers' fan-in cones in the netlist of the patched RTL (``flow/eco_cone.py`` prints them), mapped onto the spares by hand. Sign-off's ``equiv`` compares the changed layout with that netlist and ``rtl`` with the patched RTL, and the bench runs on both. The change's configuration includes the base's with the same locked limits, and adds its ``[frozen]`` table (ports, pins, pin order, outline, placement, base layers and the clock tree kept, M1 listed under ``layers``) and its own targets. ``make signoff`` builds and signs off every folder in ``eco/`` after the base. Release 1.2 has none. A trial change, kept as a test input in ``tests/cases/eco_trial/`` and run by ``make eco-trial``, proved the stage on the release 1.2 base (run record Spare cells and the trial change).
+The edits are written from the changed registers' fan-in cones in the netlist of the patched RTL (``tclsh flow/eco_cone.tcl NETLIST REGISTER`` prints them), mapped onto the spares by hand. Sign-off's ``equiv`` compares the changed layout with that netlist and ``rtl`` with the patched RTL, and the bench runs on both. The change's configuration includes the base's with the same locked limits, and adds its ``[frozen]`` table (ports, pins, pin order, outline, placement, base layers and the clock tree kept, M1 listed under ``layers``) and its own targets. ``make signoff`` builds and signs off every folder in ``eco/`` after the base. Release 1.2 has none. A trial change, kept as a test input in ``tests/cases/eco_trial/`` and run by ``make eco-trial``, proved the stage on the release 1.2 base (run record Spare cells and the trial change).
 
 Any change reaches a spare's pins with V1 vias on their M1 shapes. The via's M1 enclosure (0.018 x 0.022 um) lies inside the pin, so the M1 drawing does not change, but sign-off's ``frozen`` check counts each new or removed V1 via, which DEF writes under M1, as an M1 change. That item therefore stays open in ``signoff/pending`` with a reason that starts with 'tool:', and ``make eco-signoff`` compares the change's merged M1 drawing with the base's over the whole GDS instead (``scripts/check_m1_held.py``), which must be equal.
 

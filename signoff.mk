@@ -2,7 +2,7 @@
 # command on every check, then the project's own scripts
 SIGNOFF_OUT ?= build/signoff/esw
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = own-floorplan own-m7-share own-slvt own-gds-layers own-lef handoff-sdc-bad scan-shift four-state-reset
+OWN_CHECKS = own-floorplan own-spare-reach own-m7-share own-slvt own-gds-layers own-lef handoff-sdc-bad scan-shift four-state-reset
 
 .PHONY: signoff signoff-run own-checks $(filter own-%,$(OWN_CHECKS))
 
@@ -30,6 +30,11 @@ own-checks:
 
 own-floorplan: ci-flow
 	CHECK_DEF=$(RESULTS)/placed.def CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
+		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# the spares' reach again on the routed block, after the tree and hold repair
+own-spare-reach:
+	CHECK_DEF=$(RESULTS)/6_final.def CHECK_CHAINS=$(RESULTS)/scan_chains_cts.txt CHECK_STAGE=routed \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 own-m7-share:

@@ -101,8 +101,8 @@ proc nearest_clusters {clusters x_min y_min x_max y_max} {
 
 if { [catch {
   set stage [setting CHECK_STAGE placed]
-  if { $stage ni {floorplan placed} } {
-    error "CHECK_STAGE is $stage, not floorplan or placed"
+  if { $stage ni {floorplan placed routed} } {
+    error "CHECK_STAGE is $stage, not floorplan, placed or routed"
   }
   set block [load_layout [setting CHECK_DEF]]
   set tech [[ord::get_db] getTech]
@@ -115,227 +115,232 @@ if { [catch {
   }
   set windows [band_windows $block]
 
-  puts "outline"
-  set ratio [expr { double([$die dx]) / [$die dy] }]
-  check [expr { abs($ratio / 1.4 - 1.0) <= 0.01 }] \
-    [format "die %.3f x %.3f um, width to height %.4f (1.4 within 1%%)" [microns $block [$die dx]] [microns $block [$die dy]] $ratio]
+  if { $stage eq "routed" } {
+    note "only the spare cells are checked on the routed block, the outline, utilization, macros, bands, pins, chains and routing layers at placement"
+    set recirculation [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] && [string match *recirc* [$inst getName]] ? $inst : [continue] } }]
+  } else {
+    puts "outline"
+    set ratio [expr { double([$die dx]) / [$die dy] }]
+    check [expr { abs($ratio / 1.4 - 1.0) <= 0.01 }] \
+      [format "die %.3f x %.3f um, width to height %.4f (1.4 within 1%%)" [microns $block [$die dx]] [microns $block [$die dy]] $ratio]
 
-  puts "utilization"
-  # Taps, fill and decap are left out. At the placed stage, repair and clock gates
-  # may add up to ten points above the 50% of the floorplan.
-  set cell_area 0.0
-  set macro_area 0.0
-  set macros {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { [$master isFiller] || [$master isEndCap] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} } {
-      continue
-    }
-    set area [expr { double([$master getWidth]) * [$master getHeight] / $units / $units }]
-    if { [$master isBlock] } {
-      set macro_area [expr { $macro_area + $area }]
-      lappend macros $inst
-    } else {
-      set cell_area [expr { $cell_area + $area }]
-    }
-  }
-  set core_area [expr { double([$core dx]) * [$core dy] / $units / $units }]
-  set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-  set limits [expr { $stage eq "floorplan" ? {47.0 53.0} : {47.0 60.0} }]
-  check [expr { $utilization >= [lindex $limits 0] && $utilization <= [lindex $limits 1] }] \
-    [format "%s utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; window %s%%)" \
-       $stage $utilization $cell_area $macro_area $core_area [join $limits " to "]]
-
-  puts "macros"
-  set rams {}
-  set regfiles {}
-  foreach inst $macros {
-    switch -- [[$inst getMaster] getName] {
-      fakeram7_256x256 { lappend rams $inst }
-      fakeregfile_64x64 { lappend regfiles $inst }
-      default { check 0 "[$inst getName] is an unexpected macro [[$inst getMaster] getName]" }
-    }
-  }
-  set subtables [setting CHECK_SUBTABLES 2]
-  check [expr { [llength $rams] == 2 + $subtables }] "[llength $rams] fakeram7_256x256 (2 recirculation, $subtables flow table)"
-  check [expr { [llength $regfiles] == 4 }] "[llength $regfiles] fakeregfile_64x64"
-  foreach inst [concat $rams $regfiles] {
-    set name [$inst getName]
-    set box [$inst getBBox]
-    check [expr { [$inst getOrient] in {R0 MY} }] "$name orientation [$inst getOrient] (R0 or MY)"
-    if { [[$inst getMaster] getName] eq "fakeram7_256x256" } {
-      check [expr { abs([$box yMax] - [$core yMax]) <= $tolerance }] "$name flush with the north core edge"
-    } else {
-      check [expr { abs([$box yMin] - [$core yMin]) <= $tolerance }] "$name flush with the south core edge"
-      check [expr { [$box xMin] >= ([$die xMin] + [$die xMax]) / 2 }] "$name east of the middle"
-    }
-  }
-
-  # facing pairs
-  set recirculation {}
-  set lookup {}
-  foreach inst $rams {
-    if { [string match *recirc* [$inst getName]] } {
-      lappend recirculation $inst
-    } elseif { [string match *lookup* [$inst getName]] } {
-      lappend lookup $inst
-    }
-  }
-  check [expr { [llength $recirculation] == 2 && [llength $lookup] == $subtables }] \
-    "[llength $recirculation] recirculation and [llength $lookup] flow-table SRAMs found by name"
-  foreach {label pair} [list recirculation $recirculation "flow table" $lookup] {
-    if { [llength $pair] != 2 } {
-      continue
-    }
-    lassign [lsort -command {apply {{a b} {expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }}}} $pair] west east
-    set low [[$west getBBox] xMax]
-    set high [[$east getBBox] xMin]
-    check [expr { [placed_pin_side $west] eq "east" && [placed_pin_side $east] eq "west" }] "$label pair faces its channel"
-    check [expr { $high - $low >= 10.0 * $units }] [format "%s channel %.2f um wide" $label [microns $block [expr { $high - $low }]]]
-    check [expr { ![in_band $windows $low $high] }] [format "%s channel %.2f to %.2f um clear of the M7 bands" $label [microns $block $low] [microns $block $high]]
-  }
-  if { [llength $recirculation] == 2 && [llength $lookup] > 0 } {
-    set recirculation_east [tcl::mathfunc::max {*}[lmap inst $recirculation { [$inst getBBox] xMax }]]
-    set lookup_west [tcl::mathfunc::min {*}[lmap inst $lookup { [$inst getBBox] xMin }]]
-    check [expr { $recirculation_east < $lookup_west }] "recirculation pair west of the flow-table pair"
-  }
-
-  # channels and their mouths
-  set soft {}
-  foreach blockage [$block getBlockages] {
-    if { [$blockage isSoft] } {
-      lappend soft [$blockage getBBox]
-    }
-  }
-  foreach {edge group} [list north $rams south $regfiles] {
-    set sorted [lsort -command {apply {{a b} {expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }}}} $group]
-    if { [llength $sorted] > 0 } {
-      set gap [expr { [[[lindex $sorted 0] getBBox] xMin] - [$core xMin] }]
-      check [expr { $gap <= $tolerance || $gap >= 10.0 * $units }] [format "%s macros %.2f um from the west core edge (flush or 10 um)" $edge [microns $block $gap]]
-      set gap [expr { [$core xMax] - [[[lindex $sorted end] getBBox] xMax] }]
-      check [expr { $gap <= $tolerance || $gap >= 10.0 * $units }] [format "%s macros %.2f um from the east core edge (flush or 10 um)" $edge [microns $block $gap]]
-    }
-    foreach left [lrange $sorted 0 end-1] right [lrange $sorted 1 end] {
-      set low [[$left getBBox] xMax]
-      set high [[$right getBBox] xMin]
-      set label "channel [$left getName] to [$right getName]"
-      check [expr { $high - $low >= 10.0 * $units }] [format "%s %.2f um wide" $label [microns $block [expr { $high - $low }]]]
-      if { $edge eq "north" } {
-        set inner [expr { min([[$left getBBox] yMin], [[$right getBBox] yMin]) }]
-        set mouth [list $low [expr { $inner - 10 * $units }] $high $inner]
-      } else {
-        set inner [expr { max([[$left getBBox] yMax], [[$right getBBox] yMax]) }]
-        set mouth [list $low $inner $high [expr { $inner + 10 * $units }]]
+    puts "utilization"
+    # Taps, fill and decap are left out. At the placed stage, repair and clock gates
+    # may add up to ten points above the 50% of the floorplan.
+    set cell_area 0.0
+    set macro_area 0.0
+    set macros {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if { [$master isFiller] || [$master isEndCap] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} } {
+        continue
       }
-      set covered 0
-      foreach box $soft {
-        lassign $mouth x_min y_min x_max y_max
-        set overlap_x [expr { min($x_max, [$box xMax]) - max($x_min, [$box xMin]) }]
-        set overlap_y [expr { min($y_max, [$box yMax]) - max($y_min, [$box yMin]) }]
-        if { $overlap_y > 0 && 2 * $overlap_x >= $x_max - $x_min } {
-          set covered 1
+      set area [expr { double([$master getWidth]) * [$master getHeight] / $units / $units }]
+      if { [$master isBlock] } {
+        set macro_area [expr { $macro_area + $area }]
+        lappend macros $inst
+      } else {
+        set cell_area [expr { $cell_area + $area }]
+      }
+    }
+    set core_area [expr { double([$core dx]) * [$core dy] / $units / $units }]
+    set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
+    set limits [expr { $stage eq "floorplan" ? {47.0 53.0} : {47.0 60.0} }]
+    check [expr { $utilization >= [lindex $limits 0] && $utilization <= [lindex $limits 1] }] \
+      [format "%s utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; window %s%%)" \
+         $stage $utilization $cell_area $macro_area $core_area [join $limits " to "]]
+
+    puts "macros"
+    set rams {}
+    set regfiles {}
+    foreach inst $macros {
+      switch -- [[$inst getMaster] getName] {
+        fakeram7_256x256 { lappend rams $inst }
+        fakeregfile_64x64 { lappend regfiles $inst }
+        default { check 0 "[$inst getName] is an unexpected macro [[$inst getMaster] getName]" }
+      }
+    }
+    set subtables [setting CHECK_SUBTABLES 2]
+    check [expr { [llength $rams] == 2 + $subtables }] "[llength $rams] fakeram7_256x256 (2 recirculation, $subtables flow table)"
+    check [expr { [llength $regfiles] == 4 }] "[llength $regfiles] fakeregfile_64x64"
+    foreach inst [concat $rams $regfiles] {
+      set name [$inst getName]
+      set box [$inst getBBox]
+      check [expr { [$inst getOrient] in {R0 MY} }] "$name orientation [$inst getOrient] (R0 or MY)"
+      if { [[$inst getMaster] getName] eq "fakeram7_256x256" } {
+        check [expr { abs([$box yMax] - [$core yMax]) <= $tolerance }] "$name flush with the north core edge"
+      } else {
+        check [expr { abs([$box yMin] - [$core yMin]) <= $tolerance }] "$name flush with the south core edge"
+        check [expr { [$box xMin] >= ([$die xMin] + [$die xMax]) / 2 }] "$name east of the middle"
+      }
+    }
+
+    # facing pairs
+    set recirculation {}
+    set lookup {}
+    foreach inst $rams {
+      if { [string match *recirc* [$inst getName]] } {
+        lappend recirculation $inst
+      } elseif { [string match *lookup* [$inst getName]] } {
+        lappend lookup $inst
+      }
+    }
+    check [expr { [llength $recirculation] == 2 && [llength $lookup] == $subtables }] \
+      "[llength $recirculation] recirculation and [llength $lookup] flow-table SRAMs found by name"
+    foreach {label pair} [list recirculation $recirculation "flow table" $lookup] {
+      if { [llength $pair] != 2 } {
+        continue
+      }
+      lassign [lsort -command {apply {{a b} {expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }}}} $pair] west east
+      set low [[$west getBBox] xMax]
+      set high [[$east getBBox] xMin]
+      check [expr { [placed_pin_side $west] eq "east" && [placed_pin_side $east] eq "west" }] "$label pair faces its channel"
+      check [expr { $high - $low >= 10.0 * $units }] [format "%s channel %.2f um wide" $label [microns $block [expr { $high - $low }]]]
+      check [expr { ![in_band $windows $low $high] }] [format "%s channel %.2f to %.2f um clear of the M7 bands" $label [microns $block $low] [microns $block $high]]
+    }
+    if { [llength $recirculation] == 2 && [llength $lookup] > 0 } {
+      set recirculation_east [tcl::mathfunc::max {*}[lmap inst $recirculation { [$inst getBBox] xMax }]]
+      set lookup_west [tcl::mathfunc::min {*}[lmap inst $lookup { [$inst getBBox] xMin }]]
+      check [expr { $recirculation_east < $lookup_west }] "recirculation pair west of the flow-table pair"
+    }
+
+    # channels and their mouths
+    set soft {}
+    foreach blockage [$block getBlockages] {
+      if { [$blockage isSoft] } {
+        lappend soft [$blockage getBBox]
+      }
+    }
+    foreach {edge group} [list north $rams south $regfiles] {
+      set sorted [lsort -command {apply {{a b} {expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }}}} $group]
+      if { [llength $sorted] > 0 } {
+        set gap [expr { [[[lindex $sorted 0] getBBox] xMin] - [$core xMin] }]
+        check [expr { $gap <= $tolerance || $gap >= 10.0 * $units }] [format "%s macros %.2f um from the west core edge (flush or 10 um)" $edge [microns $block $gap]]
+        set gap [expr { [$core xMax] - [[[lindex $sorted end] getBBox] xMax] }]
+        check [expr { $gap <= $tolerance || $gap >= 10.0 * $units }] [format "%s macros %.2f um from the east core edge (flush or 10 um)" $edge [microns $block $gap]]
+      }
+      foreach left [lrange $sorted 0 end-1] right [lrange $sorted 1 end] {
+        set low [[$left getBBox] xMax]
+        set high [[$right getBBox] xMin]
+        set label "channel [$left getName] to [$right getName]"
+        check [expr { $high - $low >= 10.0 * $units }] [format "%s %.2f um wide" $label [microns $block [expr { $high - $low }]]]
+        if { $edge eq "north" } {
+          set inner [expr { min([[$left getBBox] yMin], [[$right getBBox] yMin]) }]
+          set mouth [list $low [expr { $inner - 10 * $units }] $high $inner]
+        } else {
+          set inner [expr { max([[$left getBBox] yMax], [[$right getBBox] yMax]) }]
+          set mouth [list $low $inner $high [expr { $inner + 10 * $units }]]
+        }
+        set covered 0
+        foreach box $soft {
+          lassign $mouth x_min y_min x_max y_max
+          set overlap_x [expr { min($x_max, [$box xMax]) - max($x_min, [$box xMin]) }]
+          set overlap_y [expr { min($y_max, [$box yMax]) - max($y_min, [$box yMin]) }]
+          if { $overlap_y > 0 && 2 * $overlap_x >= $x_max - $x_min } {
+            set covered 1
+          }
+        }
+        check $covered "$label has a soft blockage at its mouth"
+      }
+    }
+
+    puts "M7 bands"
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if { [$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M7" } {
+        continue
+      }
+      set full [expr { [$box yMin] <= [$die yMin] + $tolerance && [$box yMax] >= [$die yMax] - $tolerance }]
+      check $full [format "M7 blockage at x %.3f to %.3f um spans the die height" [microns $block [$box xMin]] [microns $block [$box xMax]]]
+      lappend blocked [list [$box xMin] [$box xMax]]
+    }
+    set merged {}
+    foreach span [lsort -real -index 0 $blocked] {
+      lassign $span low high
+      if { [llength $merged] > 0 && $low <= [lindex $merged end 1] } {
+        lset merged end 1 [expr { max([lindex $merged end 1], $high) }]
+      } else {
+        lappend merged [list $low $high]
+      }
+    }
+    check [expr { [llength $merged] == 3 }] "[llength $merged] M7 blocked bands (3)"
+    foreach window $windows span $merged {
+      lassign $window low high
+      if { $span eq "" } {
+        check 0 [format "no M7 blockage for the band at %.3f to %.3f um" [microns $block $low] [microns $block $high]]
+        continue
+      }
+      if { $window eq "" } {
+        continue
+      }
+      lassign $span found_low found_high
+      check [expr { abs($found_low - $low) <= $tolerance && abs($found_high - $high) <= $tolerance }] \
+        [format "band at %.3f to %.3f um, a ninth of the die width at %.3f to %.3f um" \
+           [microns $block $found_low] [microns $block $found_high] [microns $block $low] [microns $block $high]]
+    }
+    set intruders {}
+    foreach shape [layer_shapes $block M7] {
+      lassign $shape kind owner x_min y_min x_max y_max
+      if { [in_band $windows $x_min $x_max] } {
+        lappend intruders "$kind $owner at x [format %.3f [microns $block $x_min]]"
+      }
+    }
+    check [expr { [llength $intruders] == 0 }] "no M7 shape inside a band ([llength $intruders] found[expr { [llength $intruders] ? ": [join [lrange $intruders 0 4] {, }]" : "" }])"
+
+    puts "pins"
+    set counts [dict create west 0 east 0 south 0 north 0]
+    set misplaced {}
+    foreach bterm [$block getBTerms] {
+      if { [$bterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set name [$bterm getName]
+      if { [regexp {^(in_|core_clk$|core_rst_n$)} $name] } {
+        set edge west
+        set layers {M4 M6}
+      } elseif { [regexp {^host_} $name] } {
+        set edge east
+        set layers {M4 M6}
+      } elseif { [regexp {^(up_|mac_clk$|mac_rst_n$)} $name] } {
+        set edge south
+        set layers {M5}
+      } elseif { [regexp {^scan_} $name] } {
+        set edge north
+        set layers {M5}
+      } else {
+        lappend misplaced "$name has no edge"
+        continue
+      }
+      dict incr counts $edge
+      set boxes {}
+      foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+      }
+      if { [llength $boxes] == 0 } {
+        lappend misplaced "$name is not placed"
+      }
+      foreach box $boxes {
+        set layer [expr { [$box getTechLayer] eq "NULL" ? "none" : [[$box getTechLayer] getName] }]
+        switch $edge {
+          west { set touches [expr { abs([$box xMin] - [$die xMin]) <= $tolerance }] }
+          east { set touches [expr { abs([$box xMax] - [$die xMax]) <= $tolerance }] }
+          south { set touches [expr { abs([$box yMin] - [$die yMin]) <= $tolerance }] }
+          north { set touches [expr { abs([$box yMax] - [$die yMax]) <= $tolerance }] }
+        }
+        if { !$touches || $layer ni $layers } {
+          lappend misplaced "$name on $layer off the $edge edge or layers $layers"
         }
       }
-      check $covered "$label has a soft blockage at its mouth"
     }
+    dict for {edge count} $counts {
+      check [expr { $count > 0 }] "$count pins on the $edge edge"
+    }
+    foreach name [list core_clk core_rst_n mac_clk mac_rst_n scan_en in_tvalid in_tready host_tvalid host_tready up_tvalid up_tready] {
+      check [expr { [$block findBTerm $name] ne "NULL" }] "port $name present"
+    }
+    check [expr { [llength $misplaced] == 0 }] "every pin on its edge and layer ([llength $misplaced] misplaced[expr { [llength $misplaced] ? ": [join [lrange $misplaced 0 4] {, }]" : "" }])"
   }
-
-  puts "M7 bands"
-  set blocked {}
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if { [$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M7" } {
-      continue
-    }
-    set full [expr { [$box yMin] <= [$die yMin] + $tolerance && [$box yMax] >= [$die yMax] - $tolerance }]
-    check $full [format "M7 blockage at x %.3f to %.3f um spans the die height" [microns $block [$box xMin]] [microns $block [$box xMax]]]
-    lappend blocked [list [$box xMin] [$box xMax]]
-  }
-  set merged {}
-  foreach span [lsort -real -index 0 $blocked] {
-    lassign $span low high
-    if { [llength $merged] > 0 && $low <= [lindex $merged end 1] } {
-      lset merged end 1 [expr { max([lindex $merged end 1], $high) }]
-    } else {
-      lappend merged [list $low $high]
-    }
-  }
-  check [expr { [llength $merged] == 3 }] "[llength $merged] M7 blocked bands (3)"
-  foreach window $windows span $merged {
-    lassign $window low high
-    if { $span eq "" } {
-      check 0 [format "no M7 blockage for the band at %.3f to %.3f um" [microns $block $low] [microns $block $high]]
-      continue
-    }
-    if { $window eq "" } {
-      continue
-    }
-    lassign $span found_low found_high
-    check [expr { abs($found_low - $low) <= $tolerance && abs($found_high - $high) <= $tolerance }] \
-      [format "band at %.3f to %.3f um, a ninth of the die width at %.3f to %.3f um" \
-         [microns $block $found_low] [microns $block $found_high] [microns $block $low] [microns $block $high]]
-  }
-  set intruders {}
-  foreach shape [layer_shapes $block M7] {
-    lassign $shape kind owner x_min y_min x_max y_max
-    if { [in_band $windows $x_min $x_max] } {
-      lappend intruders "$kind $owner at x [format %.3f [microns $block $x_min]]"
-    }
-  }
-  check [expr { [llength $intruders] == 0 }] "no M7 shape inside a band ([llength $intruders] found[expr { [llength $intruders] ? ": [join [lrange $intruders 0 4] {, }]" : "" }])"
-
-  puts "pins"
-  set counts [dict create west 0 east 0 south 0 north 0]
-  set misplaced {}
-  foreach bterm [$block getBTerms] {
-    if { [$bterm getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set name [$bterm getName]
-    if { [regexp {^(in_|core_clk$|core_rst_n$)} $name] } {
-      set edge west
-      set layers {M4 M6}
-    } elseif { [regexp {^host_} $name] } {
-      set edge east
-      set layers {M4 M6}
-    } elseif { [regexp {^(up_|mac_clk$|mac_rst_n$)} $name] } {
-      set edge south
-      set layers {M5}
-    } elseif { [regexp {^scan_} $name] } {
-      set edge north
-      set layers {M5}
-    } else {
-      lappend misplaced "$name has no edge"
-      continue
-    }
-    dict incr counts $edge
-    set boxes {}
-    foreach bpin [$bterm getBPins] {
-      lappend boxes {*}[$bpin getBoxes]
-    }
-    if { [llength $boxes] == 0 } {
-      lappend misplaced "$name is not placed"
-    }
-    foreach box $boxes {
-      set layer [expr { [$box getTechLayer] eq "NULL" ? "none" : [[$box getTechLayer] getName] }]
-      switch $edge {
-        west { set touches [expr { abs([$box xMin] - [$die xMin]) <= $tolerance }] }
-        east { set touches [expr { abs([$box xMax] - [$die xMax]) <= $tolerance }] }
-        south { set touches [expr { abs([$box yMin] - [$die yMin]) <= $tolerance }] }
-        north { set touches [expr { abs([$box yMax] - [$die yMax]) <= $tolerance }] }
-      }
-      if { !$touches || $layer ni $layers } {
-        lappend misplaced "$name on $layer off the $edge edge or layers $layers"
-      }
-    }
-  }
-  dict for {edge count} $counts {
-    check [expr { $count > 0 }] "$count pins on the $edge edge"
-  }
-  foreach name [list core_clk core_rst_n mac_clk mac_rst_n scan_en in_tvalid in_tready host_tvalid host_tready up_tvalid up_tready] {
-    check [expr { [$block findBTerm $name] ne "NULL" }] "port $name present"
-  }
-  check [expr { [llength $misplaced] == 0 }] "every pin on its edge and layer ([llength $misplaced] misplaced[expr { [llength $misplaced] ? ": [join [lrange $misplaced 0 4] {, }]" : "" }])"
 
   puts "scan chains"
   if { $stage eq "floorplan" } {
@@ -349,6 +354,7 @@ if { [catch {
     set lines [split [read $handle] "\n"]
     close $handle
     set chains [dict create]
+    set seen [dict create]
     set current ""
     set number 0
     foreach line $lines {
@@ -364,17 +370,21 @@ if { [catch {
         dict set chains $index [dict create clock $clock length $length members {}]
       } elseif { $current ne "" && [regexp {^(\S+)\s+([01])\s*$} $line -> instance inversion] } {
         dict with chains $current { lappend members $instance }
+        dict incr seen $instance
       } else {
         error "$chain_file line $number is not understood: $line"
       }
     }
+  }
+  if { $stage eq "routed" } {
+    note "the chain file is read for the spare flops only, and the chains themselves are checked at placement"
+  } elseif { $stage eq "placed" } {
     check [expr { [dict size $chains] == 16 }] "[dict size $chains] chains (16)"
     set expected {}
     for { set index 0 } { $index < [dict size $chains] } { incr index } {
       lappend expected $index
     }
     check [expr { [lsort -integer [dict keys $chains]] eq $expected }] "chains numbered from 0 without gaps"
-    set seen [dict create]
     set listed 0
     dict for {index chain} $chains {
       set clock [dict get $chain clock]
@@ -382,7 +392,6 @@ if { [catch {
       set domains {}
       set missing 0
       foreach instance $members {
-        dict incr seen $instance
         set inst [$block findInst $instance]
         if { $inst eq "NULL" } {
           incr missing
@@ -423,6 +432,7 @@ if { [catch {
     set clusters [dict create]
     set misnamed {}
     set logic {}
+    set clock_tree [dict create]
     set counted 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
@@ -441,6 +451,22 @@ if { [catch {
       incr counted
       if { [$master getType] in {CORE_TIEHIGH CORE_TIELOW} } {
         continue
+      }
+      # A cell with every pin on a clock net is a buffer of the clock tree. It is left out of
+      # the reach, as a metal-only change keeps the clock tree. Clock gates, enabled by logic, stay in.
+      set signals 0
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        if { [[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" } {
+          continue
+        }
+        incr signals
+        if { [[$iterm getNet] getSigType] eq "CLOCK" } {
+          incr clocked
+        }
+      }
+      if { $signals > 0 && $clocked == $signals } {
+        dict set clock_tree $name 1
       }
       set box [$inst getBBox]
       lappend logic $name [expr { ([$box xMin] + [$box xMax]) / 2.0 / $units }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $units }]
@@ -477,7 +503,7 @@ if { [catch {
     check [expr { $spare_count > 0 }] "[dict size $clusters] clusters, $spare_count spare cells"
     set share [expr { $counted ? 100.0 * $spare_count / $counted : 0.0 }]
     check [expr { $share <= 4.0 }] \
-      [format "spares %.2f%% of the %d placed standard cells that are not taps, fill or spares (at most 4%%)" $share $counted]
+      [format "spares %.2f%% of the %d %s standard cells that are not taps, fill or spares (at most 4%%)" $share $counted $stage]
 
     # ties, open outputs and the flops
     set loose {}
@@ -612,7 +638,11 @@ if { [catch {
     set reaches [dict create]
     set totals [dict create]
     set margins [dict create]
+    set closest [dict create]
     set misses {}
+    set clock_count 0
+    set clock_margin 1e9
+    set clock_worst ""
     dict for {tile_key keys} $tiles {
       lassign $tile_key ti tj
       set near_tile [nearest_clusters $extents [expr { $ti * $span }] [expr { $tj * $span }] [expr { ($ti + 1) * $span }] [expr { ($tj + 1) * $span }]]
@@ -640,10 +670,6 @@ if { [catch {
             set unit "top level"
             set reach [dict get $::spare_reach other]
           }
-          if { ![dict exists $reaches $unit] } {
-            dict set reaches $unit $reach
-            dict set margins $unit 1e9
-          }
           set worst 0.0
           set worst_kind ""
           foreach {kind spares} $points {
@@ -659,9 +685,22 @@ if { [catch {
               set worst_kind $kind
             }
           }
+          if { [dict exists $clock_tree $name] } {
+            incr clock_count
+            if { $reach - $worst < $clock_margin } {
+              set clock_margin [expr { $reach - $worst }]
+              set clock_worst [format "%s %s at %.2f um, reach %.1f um" $name $worst_kind $worst $reach]
+            }
+            continue
+          }
+          if { ![dict exists $reaches $unit] } {
+            dict set reaches $unit $reach
+            dict set margins $unit 1e9
+          }
           dict incr totals $unit
           if { $reach - $worst < [dict get $margins $unit] } {
             dict set margins $unit [expr { $reach - $worst }]
+            dict set closest $unit "$name $worst_kind"
           }
           if { $worst > $reach } {
             lappend misses [format "%s %s at %.2f um" $name $worst_kind $worst]
@@ -670,7 +709,11 @@ if { [catch {
       }
     }
     foreach unit [lsort [dict keys $totals]] {
-      note [format "%-16s %6d cells, reach %4.1f um, worst margin %6.2f um" $unit [dict get $totals $unit] [dict get $reaches $unit] [dict get $margins $unit]]
+      note [format "%-16s %6d cells, reach %4.1f um, worst margin %6.2f um (%s)" $unit [dict get $totals $unit] [dict get $reaches $unit] [dict get $margins $unit] [dict get $closest $unit]]
+    }
+    if { $clock_count > 0 } {
+      note [format "%d clock tree buffers left out of the reach, as a metal-only change keeps the clock tree (worst margin %.2f um, %s)" \
+        $clock_count $clock_margin $clock_worst]
     }
     note [format "distances of %d cells to %d spares in %.1f s" [expr { [llength $logic] / 3 }] $spare_count [expr { ([clock milliseconds] - $started) / 1000.0 }]]
     check [expr { [llength $present] > 0 && [llength $misses] == 0 }] \
@@ -678,32 +721,34 @@ if { [catch {
          [llength $present] [llength $misses] [expr { [llength $misses] ? ": [join [lrange $misses 0 4] {, }]" : "" }]]
   }
 
-  puts "routing layers"
-  set config [setting CHECK_CONFIG $::repository/flow/config.mk]
-  if { ![file readable $config] } {
-    error "cannot read $config"
-  }
-  set bottom [flow_setting $config MIN_ROUTING_LAYER]
-  set top [flow_setting $config MAX_ROUTING_LAYER]
-  check [expr { $bottom eq "M2" }] "MIN_ROUTING_LAYER is [expr { $bottom eq "" ? "not set" : $bottom }] (M2)"
-  check [expr { $top eq "M6" }] "MAX_ROUTING_LAYER is [expr { $top eq "" ? "not set" : $top }] (M6, M7 being the grid's)"
-  set removed [lmap name {M8 M9 V7 V8} { expr { [$tech findLayer $name] ne "NULL" ? $name : [continue] } }]
-  check [expr { [llength $removed] == 0 }] "technology without M8, M9, V7 and V8[expr { [llength $removed] ? " (has $removed)" : "" }]"
-  set wrong [dict create]
-  set segments 0
-  foreach {kind layer box net} [signal_shapes $block] {
-    incr segments
-    if { $kind eq "segment" && $layer ni {M2 M3 M4 M5 M6} } {
-      dict incr wrong $layer
+  if { $stage ne "routed" } {
+    puts "routing layers"
+    set config [setting CHECK_CONFIG $::repository/flow/config.mk]
+    if { ![file readable $config] } {
+      error "cannot read $config"
     }
-    if { $kind eq "via" && $layer ni {M1 M2 M3 M4 M5 M6} } {
-      dict incr wrong $layer
+    set bottom [flow_setting $config MIN_ROUTING_LAYER]
+    set top [flow_setting $config MAX_ROUTING_LAYER]
+    check [expr { $bottom eq "M2" }] "MIN_ROUTING_LAYER is [expr { $bottom eq "" ? "not set" : $bottom }] (M2)"
+    check [expr { $top eq "M6" }] "MAX_ROUTING_LAYER is [expr { $top eq "" ? "not set" : $top }] (M6, M7 being the grid's)"
+    set removed [lmap name {M8 M9 V7 V8} { expr { [$tech findLayer $name] ne "NULL" ? $name : [continue] } }]
+    check [expr { [llength $removed] == 0 }] "technology without M8, M9, V7 and V8[expr { [llength $removed] ? " (has $removed)" : "" }]"
+    set wrong [dict create]
+    set segments 0
+    foreach {kind layer box net} [signal_shapes $block] {
+      incr segments
+      if { $kind eq "segment" && $layer ni {M2 M3 M4 M5 M6} } {
+        dict incr wrong $layer
+      }
+      if { $kind eq "via" && $layer ni {M1 M2 M3 M4 M5 M6} } {
+        dict incr wrong $layer
+      }
     }
+    if { $segments == 0 } {
+      note "no signal routing in the DEF, so only the settings and technology are checked"
+    }
+    check [expr { [dict size $wrong] == 0 }] "signal routing on M2 to M6 only ([expr { [dict size $wrong] ? $wrong : "none elsewhere" }])"
   }
-  if { $segments == 0 } {
-    note "no signal routing in the DEF, so only the settings and technology are checked"
-  }
-  check [expr { [dict size $wrong] == 0 }] "signal routing on M2 to M6 only ([expr { [dict size $wrong] ? $wrong : "none elsewhere" }])"
 } message] } {
   puts "check_floorplan: FAIL ($message)"
   exit 1

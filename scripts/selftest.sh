@@ -37,6 +37,11 @@ floorplan() {
     openroad -no_init -exit "$root/scripts/check_floorplan.tcl"
 }
 
+routed() {
+  CHECK_DEF=$cases/$1.def.gz CHECK_CHAINS=$cases/$2.txt CHECK_STAGE=routed \
+    openroad -no_init -exit "$root/scripts/check_floorplan.tcl"
+}
+
 share() {
   CHECK_DEF=$cases/$1.def.gz openroad -no_init -exit "$root/scripts/m7_share.tcl"
 }
@@ -57,6 +62,10 @@ expect floorplan_signal_on_m7 fail "signal routing on M2 to M6 only (M7" floorpl
 expect floorplan_spare_far fail "1125 cells out of reach" floorplan floorplan_spare_far chains_spare_far config_good
 expect floorplan_spare_untied fail "spare_02_nand2_0/A on spare_03_tie_low" floorplan floorplan_spare_untied chains_good config_good
 expect floorplan_no_chains fail "cannot read" floorplan floorplan_good chains_absent config_good
+
+echo "spare reach on the routed block"
+expect routed_good pass "" routed floorplan_routed chains_good
+expect routed_hold_far fail "(1 cells out of reach: hold1 " routed routed_buffers_far chains_good
 
 echo "M7 track share"
 expect share_good pass "" share floorplan_good

@@ -207,7 +207,7 @@ def load_cells():
 
 
 def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=False, signal_in_band=False, routed=False, signal_layer="M5",
-             missing=(), untied=False):
+             missing=(), untied=False, buffers_far=False):
     lines = [f"# {NOTE}", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN esw ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {dbu(DIE_WIDTH)} {dbu(DIE_HEIGHT)} ) ;"]
     for row in range(ROWS):
@@ -228,6 +228,10 @@ def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=
             y = CORE_Y + ROW_HEIGHT * (300 + 4 * stage)
             components.append(f"- u_chain_{chain}_{stage} SDFHx1_ASAP7_75t_L + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
     components.append(f"- u_scan_enable_buffer BUFx2_ASAP7_75t_L + PLACED ( {dbu(20.0)} {dbu(CORE_Y + ROW_HEIGHT * 312)} ) N ;")
+    if buffers_far:
+        # a clock tree buffer and a hold buffer east of the SRAMs, over 60 um from every spare
+        components.append(f"- clkbuf_0_core_clk BUFx4_ASAP7_75t_L + PLACED ( {dbu(225.0)} {dbu(140.0)} ) N ;")
+        components.append(f"- hold1 HB1xp67_ASAP7_75t_L + PLACED ( {dbu(225.0)} {dbu(120.0)} ) N ;")
     clusters = spare_clusters(missing)
     for _, cells in clusters:
         for name, _, master, x, y, orient in cells:
@@ -269,7 +273,11 @@ def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=
     core_direct += [f"( {flop} CLK )" for flop in spare_flops]
     gated = [f"( u_chain_{chain}_{stage} CLK )" for chain in range(7, 14) for stage in range(2)]
     mac = [f"( u_chain_{chain}_{stage} CLK )" for chain in range(14, 16) for stage in range(2)]
-    nets.append("- core_clk ( PIN core_clk ) ( u_clock_gate CLK ) " + " ".join(core_direct) + " ;")
+    if buffers_far:
+        nets.append("- core_clk ( PIN core_clk ) ( clkbuf_0_core_clk A ) + USE CLOCK ;")
+        nets.append("- clknet_0_core_clk ( clkbuf_0_core_clk Y ) ( u_clock_gate CLK ) " + " ".join(core_direct) + " + USE CLOCK ;")
+    else:
+        nets.append("- core_clk ( PIN core_clk ) ( u_clock_gate CLK ) " + " ".join(core_direct) + " ;")
     nets.append("- gated_clk ( u_clock_gate GCLK ) " + " ".join(gated) + " ;")
     nets.append("- mac_clk ( PIN mac_clk ) ( u_mac_buffer A ) ;")
     nets.append("- mac_clk_buffered ( u_mac_buffer Y ) " + " ".join(mac) + " ;")
@@ -278,6 +286,10 @@ def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=
     for chain, members in chain_members(missing).items():
         nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( {members[0]} SI ) ;")
         for driver, receiver in zip(members, members[1:]):
+            if buffers_far and driver == "u_chain_0_0":
+                nets.append(f"- {driver}_qn ( {driver} QN ) ( hold1 A ) ;")
+                nets.append(f"- hold1_y ( hold1 Y ) ( {receiver} SI ) ;")
+                continue
             nets.append(f"- {driver}_qn ( {driver} QN ) ( {receiver} SI ) ;")
         nets.append(f"- scan_out[{chain}] ( PIN scan_out[{chain}] ) ( {members[-1]} QN ) ;")
 
@@ -396,6 +408,7 @@ def main():
     write("floorplan_signal_on_m7.def.gz", def_text(routed=True, signal_layer="M7"))
     write("floorplan_spare_far.def.gz", def_text(missing=(FAR_CLUSTER,)))
     write("floorplan_spare_untied.def.gz", def_text(untied=True))
+    write("routed_buffers_far.def.gz", def_text(buffers_far=True))
     write("chains_good.txt", chains_text())
     write("chains_spare_far.txt", chains_text(missing=(FAR_CLUSTER,)))
     write("chains_mixed.txt", chains_text(mixed=True))

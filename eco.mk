@@ -39,15 +39,30 @@ eco-layout:
 	$(FLOW) do-6_report do-gds
 	$(MAKE) --no-print-directory -o $(RESULTS)/6_final.def -o $(RESULTS)/6_final.gds -o $(RESULTS)/6_final.v views
 
-# Sign-off of a change against its own configuration. Its frozen check files each V1 via
-# on a cell's M1 pin as an M1 change, so the change's merged M1 drawing is also compared
-# with the base's.
+# Sign-off of a change against its own configuration, then the project's own checks on the
+# changed block. The change's frozen check files each V1 via on a cell's M1 pin as an M1
+# change, so the change's merged M1 drawing is also compared with the base's. That item stays
+# open, so the change takes --record from SIGNOFF_FLAGS but never --release.
+ECO_SIGNOFF_FLAGS ?= $(filter --record,$(SIGNOFF_FLAGS))
+ECO_RESULTS = $(WORK)/results/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
+ECO_OWN_CHECKS = own-m7-share own-slvt own-gds-layers own-lef own-lef-base handoff-sdc-bad scan-shift four-state-reset
+
 eco-signoff: eco
 	$(SIGNOFF) run $(ECO)/signoff.toml -D variant=$(ECO_VARIANT) -D design_file=$(ECO_DESIGN) \
-		-j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_VARIANT) $(SIGNOFF_FLAGS); status=$$?; \
-	$${PYTHON_EXE:-python3} scripts/check_m1_held.py $(BASE_RESULTS)/6_final.gds \
-		$(WORK)/results/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/6_final.gds || status=1; \
+		-j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_VARIANT) $(ECO_SIGNOFF_FLAGS); status=$$?; \
+	echo "== m1-held"; \
+	$${PYTHON_EXE:-python3} scripts/check_m1_held.py $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT) OWN_CHECKS="$(ECO_OWN_CHECKS)" \
+		RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')" \
+		RESET_X_DIR=$(ECO_BUILD)/reset_x SCAN_SHIFT_DIR=$(ECO_BUILD)/scan_shift || status=1; \
+	echo "== model-compare"; \
+	$(MAKE) --no-print-directory model-compare FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
+
+# the change's abstract must equal the base's
+.PHONY: own-lef-base
+own-lef-base:
+	$${PYTHON_EXE:-python3} scripts/compare_lef.py $(BASE_RESULTS)/views/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).lef
 
 # the trial change, a test input of the stage
 .PHONY: eco-trial

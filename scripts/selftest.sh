@@ -93,6 +93,12 @@ expect lef_strap_in_band fail "M7 pin VSS 28 1 28.544 19 in band 3" "$python" "$
 expect lef_not_lef fail "not understood" "$python" "$root/scripts/check_lef.py" "$cases/chains_good.txt"
 expect lef_no_file fail "cannot read" "$python" "$root/scripts/check_lef.py" "$cases/lef_absent.lef"
 
+echo "LEF of a change against the base"
+expect lef_equal_reordered pass "" "$python" "$root/scripts/compare_lef.py" "$cases/lef_good.lef" "$cases/lef_pins_reordered.lef"
+expect lef_equal_obs_added fail "OBS M7 RECT  17 0 17.5 20 ; only in the change" "$python" "$root/scripts/compare_lef.py" "$cases/lef_good.lef" "$cases/lef_obs_in_band.lef"
+expect lef_equal_port_moved fail "pin VSS: ports differ" "$python" "$root/scripts/compare_lef.py" "$cases/lef_good.lef" "$cases/lef_strap_in_band.lef"
+expect lef_equal_not_lef fail "no MACRO" "$python" "$root/scripts/compare_lef.py" "$cases/lef_good.lef" "$cases/chains_good.txt"
+
 echo "SLVT share"
 expect slvt_good pass "" tclsh "$root/scripts/slvt_share.tcl" "$cases/slvt_good.v"
 expect slvt_def pass "" tclsh "$root/scripts/slvt_share.tcl" "$cases/floorplan_good.def.gz"

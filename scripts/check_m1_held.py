@@ -29,6 +29,36 @@ def merged_m1(path):
     return region, layout.dbu
 
 
+# What the change redraws outside M1, for the record of the masks that change: the top
+# cell's own wires by GDS layer, and its via instances by via cell. Cells are left out,
+# since a metal-only change moves none.
+def changed_layers(base_path, change_path):
+    shapes = {}
+    vias = {}
+    for side, path in (("base", base_path), ("change", change_path)):
+        layout = kdb.Layout()
+        layout.read(path)
+        top = layout.top_cells()[0]
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            shapes.setdefault((info.layer, info.datatype), {})[side] = kdb.Region(top.shapes(index))
+        placed = set()
+        for instance in top.each_inst():
+            if instance.cell.name.startswith("VIA"):
+                placed.add((instance.cell.name, instance.trans.disp.x, instance.trans.disp.y))
+        vias[side] = placed
+    for (layer, datatype), regions in sorted(shapes.items()):
+        difference = regions.get("base", kdb.Region()) ^ regions.get("change", kdb.Region())
+        if not difference.is_empty():
+            print(f"  GDS layer {layer}/{datatype}: {difference.count()} areas differ in the top cell's own shapes")
+    added = vias["change"] - vias["base"]
+    removed = vias["base"] - vias["change"]
+    for name in sorted({via[0] for via in added | removed}):
+        print(f"  {name}: {sum(via[0] == name for via in added)} added, {sum(via[0] == name for via in removed)} removed")
+    if not added and not removed:
+        print("  no via instance added or removed")
+
+
 def main(arguments):
     if len(arguments) != 2:
         return fail("name the base GDS and the change's GDS")
@@ -45,6 +75,7 @@ def main(arguments):
     added = change - base
     removed = base - change
     print(f"  M1 polygons: base {base.count()}, change {change.count()}")
+    changed_layers(arguments[0], arguments[1])
     if added.is_empty() and removed.is_empty():
         print(f"m1_held: PASS (merged M1 equal, {change.count()} polygons)")
         return 0

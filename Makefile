@@ -88,6 +88,10 @@ $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc &: $(STAMPS)/synth.sha256 | $(PL
 
 FORCE:
 
+# A change's variant takes its layout from the change stage (eco.mk) alone, so these rules
+# never rebuild it from its own synthesis.
+ifeq ($(filter eco_%,$(FLOW_VARIANT)),)
+
 # layout stages, each restarted only when its inputs change
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)/config.sha256 $(PLATFORM_STAMP)
 	$(FLOW) do-1_synth
@@ -140,6 +144,8 @@ $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_route.odb $(STAMPS)/
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(FLOW) do-gds
+
+endif
 
 # hand-off views for the chip top, all in one folder: GDS, LEF, Liberty of each corner in a
 # session of its own, the netlist with its scan chains, SPEF, and the SDC of each mode

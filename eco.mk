@@ -35,7 +35,7 @@ eco-layout:
 	tclsh flow/eco_splice.tcl $(RESULTS)/eco_patched.def $(RESULTS)/eco_routed.def \
 		$(RESULTS)/eco_touched.txt $(RESULTS)/eco_spliced.def
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_load.tcl RUN_LOG_NAME_STEM=eco_load
-	cp $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/6_final.sdc $(BASE_RESULTS)/scan_chains_cts.txt $(RESULTS)/
+	cp $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/6_final.sdc $(BASE_RESULTS)/scan_chains.txt $(BASE_RESULTS)/scan_chains_cts.txt $(RESULTS)/
 	$(FLOW) do-6_report do-gds
 	$(MAKE) --no-print-directory -o $(RESULTS)/6_final.def -o $(RESULTS)/6_final.gds -o $(RESULTS)/6_final.v views
 

@@ -14,6 +14,21 @@ esw,setup_slack_ns,0.142079
 esw,synth_cells,23311
 esw,timed_endpoints,47018
 esw,wire_length_um,436064
+esw-loop-length,bench_latency_cycles,19
+esw-loop-length,bench_parser_beats_per_kcycle,1000
+esw-loop-length,cell_area_um2,5961.09
+esw-loop-length,core_area_um2,34129.8
+esw-loop-length,die_area_um2,35768.4
+esw-loop-length,excepted_endpoints,480
+esw-loop-length,exceptions,18
+esw-loop-length,hold_slack_ns,0.017018
+esw-loop-length,max_delays_ns,13.56
+esw-loop-length,period_ns,1
+esw-loop-length,power_mw,73.7104
+esw-loop-length,setup_slack_ns,0.142054
+esw-loop-length,synth_cells,23344
+esw-loop-length,timed_endpoints,47018
+esw-loop-length,wire_length_um,436379
 esw-trial,bench_latency_cycles,19
 esw-trial,bench_parser_beats_per_kcycle,1000
 esw-trial,cell_area_um2,5961.09

@@ -9,7 +9,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["M1"]
 reason = "a metal-only change rewires spare cells from V1 upward, so cells, places, fill, M1 and the clock tree stay as in the base"
 
-# metal only: no cell added, removed, resized or moved, and no net rerouted but the 28 that
+# metal only: no cell added, removed, resized or moved, and no net rerouted but the 26 that
 # the edits touch
 [[goal]]
 figure = "cells_added"
@@ -29,4 +29,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 28
+max = 26

@@ -64,6 +64,13 @@ eco-signoff: eco
 own-lef-base:
 	$${PYTHON_EXE:-python3} scripts/compare_lef.py $(BASE_RESULTS)/views/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).lef
 
+# picture of the change's rerouted nets alone, in an area in um (x0 y0 x1 y1)
+PICTURE_AREA ?= 0 0 223.776 159.84
+.PHONY: eco-picture
+eco-picture:
+	$(MAKE) --no-print-directory picture FLOW_VARIANT=$(ECO_VARIANT) STAGE=6_final \
+		PICTURE_NETS=$(ECO_RESULTS)/eco_touched.txt PICTURE_AREA="$(PICTURE_AREA)"
+
 # the trial change, a test input of the stage
 .PHONY: eco-trial
 eco-trial:

@@ -21,3 +21,23 @@ foreach layer {M1 M2 M3 M4 M5 M6 V0 V1 V2 V3 V4 V5 V6} {
 }
 save_image -resolution $resolution {*}$hidden -display_option {Nets/Power true} -display_option {Nets/Ground true} \
   $::env(REPORTS_DIR)/$::env(STAGE)_m7.png
+
+# only the listed nets' wiring over the cells, for the record of a change
+if {[info exists ::env(PICTURE_NETS)]} {
+  set handle [open $::env(PICTURE_NETS)]
+  set shown [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getName] ni $shown && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  # the layers that the M7 picture hid stay hidden otherwise
+  set shown_layers {}
+  foreach layer {M1 M2 M3 M4 M5 M6 V0 V1 V2 V3 V4 V5 V6} {
+    lappend shown_layers -display_option [list Layers/$layer true]
+  }
+  save_image -resolution $resolution -area $::env(PICTURE_AREA) {*}$shown_layers \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(REPORTS_DIR)/$::env(STAGE)_nets.png
+}

@@ -199,3 +199,43 @@ The plan for spare cells and metal-only changes was reviewed against the require
      - minor
      - Each change's ``[frozen]`` table also lists M1 under ``layers``.
      - The trial's ``frozen`` table. The check then counts every V1 via on a cell's M1 pin as an M1 change, so that item stays open with a reason, and the project's comparison of the merged M1 drawing stands in (trial-2).
+
+Review of the first functional change in metal only, after release 1.2
+-----------------------------------------------------------------------
+
+The plan for the first product change in metal only was reviewed against the requirements, the released RTL of the lookup, dispatch and recirculation units, the specification and the trial change's record, and its cases were worked through the reservation arithmetic. Each finding now has the run that covers it (Eriskay-ESW specification, section Loopback length limits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 29
+     - A compare of the length at dispatch adds about five gate levels ahead of the loop term, which drives the editor's wide first-beat select and, through the reservation, the free count of the recirculation controller, the unit with the least slack. A spare flop in its place would need the spare clock gate and a state bit that the RTL patch lacks, so ``equiv`` and ``rtl`` would fail.
+     - serious
+     - The term goes into ``f_desc_free``, the free-descriptor bit that the lookup registers at E7, in the RTL patch as in the edits, with no spare flop, no clock change and no dispatch path deepened.
+     - The change's sign-off run length-3: setup and hold in both modes at SS, TT and FF, ``equiv`` and ``rtl``.
+   * - 30
+     - A pushed loopback of 16,349 bytes or more reserves all 512 beats, and from 16,380 bytes its 14-bit stored length wraps to a few bytes, so the buffer frees almost nothing when it is read out and every later loopback is refused until a core reset. A limit at 32 bytes alone leaves this open.
+     - serious
+     - The rule also refuses lengths of 16,349 bytes and more, one more input to the same term.
+     - The change's bench cases of 9,600, 16,348, 16,349, 16,380 and 16,383 bytes, pushed, each followed by a loopback that fits. On the released RTL those of 16,349 bytes and more are admitted, and from 16,380 bytes the buffer stays held (bench-1.2). All pass on the patched RTL and the changed netlist (length-3).
+   * - 31
+     - The plan said that a popped short loopback wraps its next pass's length. In the RTL the reservation saturates to 0 beats, every beat is dropped, no descriptor is written and the frame leaves no port, while the model predicts the exception function, so the planned test case could not be built.
+     - serious
+     - The gap is stated as a loopback with a zero-beat reservation lost without trace, and the test expects the specification's outcome.
+     - The change's bench run on the released RTL, which loses the frames of lengths 0, 2 and 4 and lists them as misses of release 1.2 (bench-1.2), and the same run on the changed netlist (length-3).
+   * - 32
+     - The change's ``frozen`` check fails on V1 vias as the trial's did, the pending row is keyed to the trial's name, and ``make signoff`` passed its flags, ``--release`` included, to every change, so the release command would fail once ``eco/`` holds one.
+     - serious
+     - A 'tool:' row under the change's own name, ``esw-loop-length``. The release bars apply to the base, and the change is signed off with ``--record`` or no flag, never ``--release``, which the README states.
+     - The release run route-21 and its record.
+   * - 33
+     - The project's own checks read only the base's netlist, chains and views, so the changed netlist and GDS would ship without a scan shift simulation, four-state reset run, GDS layer check or hand-off SDC reading.
+     - serious
+     - ``make eco-signoff`` runs the own checks on the change's variant, with the patched RTL for the four-state run, compares its LEF with the base's and its timing views with the changed block.
+     - The change's sign-off through make, length-3 and route-21.

@@ -500,6 +500,13 @@ The base layers hold 72 clusters of spare cells, 1,008 cells in all, so that a l
 
 A metal-only change is requested as an RTL patch with the bench patch that tests it. The block's team turns it into a folder in ``eco/`` with the patches, a script of edits that maps the changed registers' fan-in cones, taken from the patched RTL's netlist, onto the nearest free spares, and its own sign-off configuration with a frozen table against the released layout. ``make signoff`` rebuilds the released base, applies the change, routes only the nets it touches while every other net is held as it was, and signs it off with the same limits: the function against the patched RTL and its netlist, timing in both modes, routing, DRC and LVS, and the frozen check, which shows that cells, places, fill, pins and the clock tree are unchanged. The delivered views of a change are built as for the base, in ``build/flow/results/asap7/esw/eco_NAME/views/``. Only the masks from V1 upward differ from the base's. A trial change of eight spares and 25 rerouted nets was taken through the stage before release 1.2, and left setup and hold within 1.4 ps of the base.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is release 1.2 with one metal-only change, ``eco/loop_length``, which refuses loopbacks whose ``in_tuser`` length is 32 bytes or less or 16,349 bytes or more (Eriskay-ESW interface, section Destination). It rewires ten spares and reroutes the 26 nets that the edits touch, and nothing else. Its views in ``build/flow/results/asap7/esw/eco_loop_length/views/`` are the hand-off views of release 1.3: GDS, netlist, SPEF, the Liberty views of each corner and the SDC of each mode. Its LEF equals release 1.2's pin for pin and shape for shape (``scripts/compare_lef.py``), so the chip's floorplan, pin connections and routing over the block stay as they are.
+
+Against release 1.2 the change redraws wires on M2 to M6 and vias on V1 to V5 (``scripts/check_m1_held.py``, run length-3). M7, V6, the merged M1 drawing and every layer below them are unchanged, as are the cells, their places, the fill, the pins and the clock tree (sign-off's ``frozen`` check). The chip therefore takes the change with ten new masks, V1 to V5 and M2 to M6, which differ from release 1.2's only over the block, on wafers whose base layers and M1 are those of release 1.2. The chip's netlist, extraction and timing read the new views. Port timing and hold are as for release 1.2 within the figures of the run record (runs/loop-length.rst), and the scan chains keep their order and length.
+
 Estimates
 ---------
 

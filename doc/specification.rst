@@ -744,7 +744,7 @@ The stitch, the chain order and the project's CI checks take every scan flop, a 
 
 In route-18 the stitch put the 72 spare flops into the sixteen chains, the tree builder gave them leaves of the core tree, and the chain order kept them. The floorplan check counted as many chained flops as scan flops, the CI check of the placed design found every register clocked and every endpoint constrained, and the scan shift simulation passed through every chain with the spares in. Sign-off's ``structure`` check passed with the open outputs and the tie nets, ``clocks`` timed the spare flops with the rest, and ``equiv`` and ``rtl`` passed, since they compare with ``scan_en`` at 0, where a spare flop's output reaches only the next flop's SI. Sign-off traces no scan chain, so the shift simulation is the only check of the chains through them.
 
-Route-18 placed 72 clusters, 1,008 cells and 127 um2, which are 3.7% of the 27,146 standard cells at placement, 3.1% of the 32,949 cells of the routed block and 2.1% of its cell area. The floorplan check found every cell within its reach of every kind, with at least 1.4 um of margin in ``u_recirc`` and 1.5 um in ``u_host_egress``. Setup at SS came out +142.1 ps and hold at FF +17.0 ps, against +108.0 and +15.3 ps on route-17, once hold repair kept 80 ps of setup slack (section Clock trees and hold). At 0 ps, hold repair had put a hold buffer on a branch shared by a scan link and the flow table's address, which then kept +68.9 ps.
+Route-18 placed 72 clusters, 1,008 cells and 127 um2, which are 3.7% of the 27,146 standard cells at placement, 3.1% of the 32,949 cells of the routed block and 2.1% of its cell area. The floorplan check found every cell within its reach of every kind, with at least 1.4 um of margin in ``u_recirc`` and 1.5 um in ``u_host_egress``. Measured again on the routed block (the same layout, rebuilt by route-20), after the clock tree, hold repair and routing, every logic cell is still within its reach, with 0.07 um of margin in ``u_recirc``, where a repair buffer moved about 5 um in legalization, 1.53 um in ``u_host_egress`` and 3.10 um in ``u_lookup``. The 829 clock-tree buffers are left out of that measure, since a metal-only change keeps the clock tree, and one of them lies 0.09 um beyond its reach. Setup at SS came out +142.1 ps and hold at FF +17.0 ps, against +108.0 and +15.3 ps on route-17, once hold repair kept 80 ps of setup slack (section Clock trees and hold). At 0 ps, hold repair had put a hold buffer on a branch shared by a scan link and the flow table's address, which then kept +68.9 ps.
 
 Metal-only change stage
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -755,7 +755,7 @@ The released RTL and scripts stay as they are, so that make rebuilds the base la
 #. A scratch session reads that DEF (``flow/eco_route.tcl``). Every net that the change did not touch, clock nets included, becomes a special net with its shapes as special wires, so the global and detailed routers see them as fixed and route only the touched nets, on M2 to M6.
 #. The touched nets' wiring is spliced into the patched DEF (``flow/eco_splice.tcl``), which then becomes the variant's filled database. The final report, the GDS and the hand-off views follow as for the base.
 
-The edits are written from the changed registers' fan-in cones in the netlist of the patched RTL (``tclsh flow/eco_cone.tcl NETLIST REGISTER`` prints them), mapped onto the spares by hand. Sign-off's ``equiv`` compares the changed layout with that netlist and ``rtl`` with the patched RTL, and the bench runs on both. The change's configuration includes the base's with the same locked limits, and adds its ``[frozen]`` table (ports, pins, pin order, outline, placement, base layers and the clock tree kept, M1 listed under ``layers``) and its own targets. ``make signoff`` builds and signs off every folder in ``eco/`` after the base. Release 1.2 has none. A trial change, kept as a test input in ``tests/cases/eco_trial/`` and run by ``make eco-trial``, proved the stage on the release 1.2 base (run record Spare cells and the trial change).
+The edits are written from the changed registers' fan-in cones in the netlist of the patched RTL (``tclsh flow/eco_cone.tcl NETLIST REGISTER`` prints them), mapped onto the spares by hand. Sign-off's ``equiv`` compares the changed layout with that netlist and ``rtl`` with the patched RTL, and the bench runs on both. The change's configuration includes the base's with the same locked limits, and adds its ``[frozen]`` table (ports, pins, pin order, outline, placement, base layers and the clock tree kept, M1 listed under ``layers``) and its own targets. ``make signoff`` builds and signs off every folder in ``eco/`` after the base, runs the project's own checks on each changed block (scan shift, four-state reset, GDS layers, M7 share, SLVT share, LEF bands and hand-off SDC), compares its LEF with the base's (``scripts/compare_lef.py``) and its timing views with the changed block (``make model-compare``). A change's variant is built by the change stage alone, never by the layout rules from its own synthesis. Release 1.2 has no change, and release 1.3 has one (section Loopback length limits). A trial change, kept as a test input in ``tests/cases/eco_trial/`` and run by ``make eco-trial``, proved the stage on the release 1.2 base (run record Spare cells and the trial change).
 
 Any change reaches a spare's pins with V1 vias on their M1 shapes. The via's M1 enclosure (0.018 x 0.022 um) lies inside the pin, so the M1 drawing does not change, but sign-off's ``frozen`` check counts each new or removed V1 via, which DEF writes under M1, as an M1 change. That item therefore stays open in ``signoff/pending`` with a reason that starts with 'tool:', and ``make eco-signoff`` compares the change's merged M1 drawing with the base's over the whole GDS instead (``scripts/check_m1_held.py``), which must be equal.
 
@@ -776,6 +776,42 @@ The term goes into ``f_desc_free``, the free-descriptor bit that the lookup regi
     f_desc_free     <= desc_free && loop_length_fits
 
 ``need_plain`` is ``ceil(L / 32)``, which is 1 or less exactly for ``L`` of 32 bytes or less. ``need_long`` is ``ceil((L + 4) / 32)``, which reaches 512 exactly for ``L`` of 16,349 bytes or more. The compare therefore takes nine bits of ``need_plain`` and one of ``need_long``, with no new register, spare flop or clock gate.
+
+Synthesis of the patched RTL gives the cone ``~(low | need_long[9] | ~rst_n | ~desc_free)`` on the register's D, where ``low`` is the AND of the inverted ``need_plain[9:1]`` (an ``AND4``, an ``AND3``, an ``OR4`` and inverters). In the base, a ``NOR2`` already gives ``desc_free & rst_n`` on that D, so the edits (``eco/loop_length/edits.tcl``) keep it and AND its output with ``~(low | need_long[9])``. The reservation registers stand about 45 um west of ``f_desc_free``, so the length term takes the clusters beside them and only its output crosses to the AND at the flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - spare
+     - function
+     - output
+   * - ``spare_11_nand2_0``, ``spare_17_nand2_0``
+     - ``NAND2``
+     - any of ``need_plain`` bits 1 and 2, bits 5 and 6
+   * - ``spare_11_oai22_0``, ``spare_17_oai22_0``
+     - ``NAND2`` (``A2``, ``B2`` tied low)
+     - any of bits 3 and 4, bits 7 and 8
+   * - ``spare_17_nor2_0``
+     - ``NOR2``
+     - none of bits 1 to 4
+   * - ``spare_17_aoi22_0``
+     - ``NOR2`` (``A2``, ``B2`` tied high)
+     - none of bits 5 to 8
+   * - ``spare_17_ao22_0``
+     - ``AND2`` (``B1``, ``B2`` tied low)
+     - none of bits 1 to 8
+   * - ``spare_17_inv_0``
+     - ``INV``
+     - ``need_long[9]``
+   * - ``spare_11_aoi22_0``
+     - ``AOI22`` (``B2`` tied high)
+     - ``loop_length_fits``
+   * - ``spare_61_ao22_0``
+     - ``AND2`` (``B1``, ``B2`` tied low), 6.7 um from ``f_desc_free``
+     - ``f_desc_free``'s D
+
+The edits touch 26 nets: the outputs of the ten reservation bits, the base's D net, ten new nets and five tie nets of the three clusters. Run length-3 signed the change off with its own configuration. Every check passed but ``frozen``'s M1 item, which counts the change's V1 vias (section Metal-only change stage), and the merged M1 drawing is equal to the base's. No cell was added, removed, resized or moved, exactly the 26 touched nets were rerouted, setup at SS stayed at +142.1 ps and hold at FF at +17.0 ps, and the bench, with the patch's cases, passed on the patched RTL and on the changed netlist. The record is runs/loop-length.rst.
 
 Verification
 ------------
@@ -840,8 +876,8 @@ The sign-off command, configured in ``signoff/esw.toml``, checks the testbench o
 - the SLVT share,
 - a check that the delivered LEF leaves the three M7 bands without obstruction, pin or shape, and closes M1 to M6 over the block except at the pins,
 - a reading of each hand-off SDC alone on the delivered netlist at both corners, which must refuse an SDC that sources a file or names a pin or port the netlist lacks,
-- a check, run in CI on the placed design, of utilization, keep-outs, channels outside the bands, pin edges, macro orientation, scan chains, routing layers (M2 to M6 for signals) and the spare cells with their reach,
-- for each metal-only change, a comparison of its merged M1 drawing with the base's (``scripts/check_m1_held.py``), which stands in for the M1 item of sign-off's ``frozen`` check (section Spare cells and metal-only changes).
+- a check, run in CI on the placed design, of utilization, keep-outs, channels outside the bands, pin edges, macro orientation, scan chains, routing layers (M2 to M6 for signals) and the spare cells with their reach, and the spare cells and their reach again on the routed block (``make own-spare-reach``), where the clock-tree buffers are left out because a metal-only change keeps the clock tree,
+- for each metal-only change, a comparison of its merged M1 drawing with the base's (``scripts/check_m1_held.py``), which stands in for the M1 item of sign-off's ``frozen`` check (section Spare cells and metal-only changes) and reports the layers that the change redraws, a comparison of its LEF with the base's, which must be equal, and the own checks above on the changed block.
 
 Flat timing across a hierarchy does not apply, because ``esw`` is one level, and no script stands for it.
 

@@ -446,5 +446,35 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 32,949
      - :doc:`release-1.2`
+   * - length-1
+     - change loop_length on route-20, first edits; SIGNOFF FAIL on the missing record row and frozen's M1 item; six nets crossed 45 um
+     - +140.4
+     - 0
+     - +17.0
+     -
+     - 0
+     - 223.8 x 159.8
+     - 32,949
+     - :doc:`loop-length`
+   * - length-2
+     - length-1 with ``--record`` and the own checks; SIGNOFF OPEN, but the own checks read a netlist that the layout rules had rebuilt from the patched RTL
+     - +140.4
+     - 0
+     - +17.0
+     -
+     - 0
+     - 223.8 x 159.8
+     - 32,949
+     - :doc:`loop-length`
+   * - length-3
+     - change loop_length with the term beside the reservation registers, ``--record``; SIGNOFF OPEN (28 passed, frozen's M1 item open on a 'tool:' row), own checks 8 of 8, LEF equal to the base's; 26 nets rerouted
+     - +142.1
+     - 0
+     - +17.0
+     -
+     - 0
+     - 223.8 x 159.8
+     - 32,949
+     - :doc:`loop-length`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, and ir-15, whose timing is the flow's final report. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

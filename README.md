@@ -4,21 +4,28 @@ Eriskay-ESW is the embedded function switch of a four-host 100 GbE SmartNIC. It 
 
 ![routed esw](runs/route-18.png)
 
-The picture is the routed block of run route-18, which the release run route-20 rebuilt byte for byte: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands. The 72 spare clusters are too small to show.
+The picture is the routed block of run route-18, which the release runs route-20 and route-21 rebuilt byte for byte: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands. The 72 spare clusters are too small to show. runs/loop-length.png shows the 26 nets that the change of release 1.3 rerouted.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit b4bcde9 (tag `v1.2`). It adds spare cells to the base layout and a stage that makes metal-only changes with them (specification, section Spare cells and metal-only changes). 72 clusters of 14 cells, 1,008 in all, stand in both memory channels, in the gap between the memory pairs and on a lattice over the logic that keeps every cell within its unit's reach of each kind, derived from the unit's setup slack. `make eco ECO=FOLDER` applies a change's RTL and bench patches to a copy, synthesizes it, maps its edits onto the spares of the routed base, routes only the nets it touches while holding every other net as it was, and builds the change's GDS and views; `make signoff` signs off every change in `eco/` after the base, and release 1.2 has none. A trial change in `tests/cases/eco_trial/` (`make eco-trial`) took the stage through its own sign-off before release (runs/spare-cells.rst). The RTL and the testbench are those of release 1.1 (commit 43461fe, tag `v1.1`). `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean checkout of b4bcde9, with no build folder and an empty HOME, gave SIGNOFF PASS with 29 checks, the record and the release bars among them, and the project's eight own checks passed, in 8 minutes 20 seconds (run route-20, runs/release-1.2.rst). Route-19, `--record` on b2f973c, had written the figures in runs/signoff.csv. `make views` builds the hand-off views into `build/flow/results/asap7/esw/base/views/`, and doc/integration.rst lists them.
+Release 1.3 is commit 41db0a2 (tag `v1.3`): the release 1.2 base with one metal-only change, `eco/loop_length`. A loopback whose `in_tuser` length is 32 bytes or less, or 16,349 bytes or more, now goes to the exception function unchanged (interface, section Destination; specification, section Loopback length limits). Release 1.2 lost such frames without trace when they reserved no beat, cut them with their VLAN edit applied when they reserved one, and after a push of 16,380 bytes or more held the recirculation buffer until a core reset. `make eco-bench-base ECO=eco/loop_length` shows these misses on the released RTL. The change ANDs the length term into `f_desc_free`, the bit that the lookup registers at E7 for dispatch's loop term, with ten spares, no spare flop and no clock change. It adds, removes, resizes and moves no cell and reroutes only the 26 nets that it touches. Its masks are V1 to V5 and M2 to M6. The base layers, M1, V6 and M7 stay as in release 1.2, and its LEF equals release 1.2's. The base's RTL and the scripts that build its layout are release 1.2's, and make rebuilds the base's DEF and netlist byte for byte.
+
+`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean checkout of 41db0a2, with no build folder and an empty HOME (run route-21, runs/release-1.3.rst), gave these verdicts:
+
+- the base, `esw`, with the release bars: SIGNOFF PASS with 29 checks, the record among them, and the project's nine own checks passed;
+- the change, `esw-loop-length`, without the release bars: SIGNOFF OPEN with 29 checks passed, the record among them. Its only open item is frozen's M1 item, a 'tool:' row (Status, below), so `--release` cannot pass it, and `make signoff` runs a change with `--record` or no flag, never `--release`. The merged M1 comparison that stands in passed, and so did the own checks on the changed block and the comparison of its LEF with the base's.
+
+Release 1.3 is therefore signed off on the base, and its change is signed off but for that one row. Its hand-off views are the change's, built into `build/flow/results/asap7/esw/eco_loop_length/views/` (integration notes, section Release 1.3).
 
 ## Targets
 
-Figures are sign-off's, from the release run route-20 on commit b4bcde9, unless the row says otherwise; route-19 on b2f973c recorded the same figures in runs/signoff.csv.
+Figures are sign-off's, from the release run route-21 on commit 41db0a2, unless the row says otherwise. Where the base and the change differ, both are given; length-3 recorded the change's figures in runs/signoff.csv, and route-19 the base's.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +142.1 ps at SS, +290 ps at FF |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +142.1 ps at SS, +290 ps at FF (base and change) |
 | MAC clock, setup | 390.625 MHz, 75 ps uncertainty | met (the setup slack above is the worst over both clocks) |
-| hold | 10 ps uncertainty, SS and FF | +17.0 ps at FF, +41.8 ps at SS, in both modes |
+| hold | 10 ps uncertainty, SS and FF | +17.0 ps at FF in both modes; at SS +41.8 ps on the base, +41.1 ps on the change |
 | scan shift mode | 100 MHz | setup +7.54 ns at SS, hold +17.0 ps at FF; shift simulation of all 16 chains, 72 spare flops among them, passes |
 | port budgets | ingress 0.4 ns, host egress 0.5 ns, uplink 0.9 ns | met; port registers within 16 ps of the mean clock arrival |
 | parser throughput | 1000 beats per 1000 cycles | 1000 (bench `test=workload`) |
@@ -30,23 +37,24 @@ Figures are sign-off's, from the release run route-20 on commit b4bcde9, unless 
 | layers | M1 to M7, reserved M7 bands empty | no M7 shape in a band; grid 63.0%, signals 0% of M7 track length; signals on M2 to M6; the LEF leaves the bands open (route-18) |
 | DRC, LVS, routing | no marker beyond a stock block's | 0, LVS pass, 0 router violations |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30 and 20 of 20 |
-| spare cells | each cell within its unit's reach (20 to 30 um) of every kind; at most 4% of the cells at placement | 72 clusters, 1,008 cells, 3.7% at placement; every cell within reach, by 1.4 um or more (floorplan check, route-18) |
-| metal-only change | frozen base layers, same limits, its own targets | trial-2: 28 checks pass, M1 item of frozen open on a 'tool:' row, M1 drawing unchanged; 25 nets rerouted, no cell added or moved; setup +140.7 ps, hold +17.1 ps |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record and the release bars (route-20); the project's eight own checks pass |
+| spare cells | each cell within its unit's reach (20 to 30 um) of every kind; at most 4% of the cells at placement | 72 clusters, 1,008 cells, 3.7% at placement; every cell within reach, by 1.4 um or more at placement and by 0.07 um or more on the routed block, clock-tree buffers left out (floorplan check) |
+| metal-only change | frozen base layers, same limits, its own targets | loop_length: 28 checks pass, frozen's M1 item open on a 'tool:' row, merged M1 equal; 10 spares, 26 nets rerouted, no cell added, removed, resized or moved; masks V1 to V5 and M2 to M6; LEF equal to the base's; own checks 8 of 8 on the changed block |
+| sign-off | SIGNOFF PASS | base: SIGNOFF PASS, 29 checks with the record and the release bars, and the nine own checks (route-21); change: SIGNOFF OPEN, 29 checks pass and frozen's M1 item is open on a 'tool:' row; the eight own checks pass (route-21) |
 
 The memories' timing and power rest on the kit's abstract fakeram views, so the slack into and out of them, the power and the drop are estimates.
 
 ## Status
 
-The block is signed off at one level and released as 1.2 (above). One row stands in signoff/pending, and it is a `tool:` row of the trial change, not of the block: sign-off's `frozen` check counts every V1 via that a metal-only change puts on a cell's M1 pin as an M1 change, though the via's M1 enclosure lies inside the pin and the M1 drawing stays as it was. `make eco-signoff` therefore also compares the change's merged M1 drawing with the base's over the whole GDS (`scripts/check_m1_held.py`), which found them equal on the trial, and that comparison stands in for the item until the check can tell a V1 via from an M1 wire.
+The base is signed off at one level, and release 1.3 adds one metal-only change (above). Two rows stand in signoff/pending, both `tool:` rows, one for the change `esw-loop-length` and one for the trial change `esw-trial`, and none for the base: sign-off's `frozen` check counts every V1 via that a metal-only change puts on a cell's M1 pin as an M1 change, though the via's M1 enclosure lies inside the pin and the M1 drawing stays as it was. `make eco-signoff` therefore also compares the change's merged M1 drawing with the base's over the whole GDS (`scripts/check_m1_held.py`), which found them equal on both changes, and that comparison stands in for the item until the check can tell a V1 via from an M1 wire. Until then no metal-only change can end SIGNOFF PASS, and release 1.3 as a whole is not signed off with the release bars.
 
-Closed since release 1.1:
+Closed since release 1.2:
 
-- Spare cells in the base layout: the cluster derived from the control units, with an AO22 and an inverter as the mux; the reach of each unit derived from its slack and the wire that a fix adds; clusters in both memory channels and in the gap between the pairs, with the recirculation channel's mouth clear; spare flops stitched into the chains before they become dont_touch.
-- The floorplan check counts the spares, checks their cells, ties and flops, and measures every cell's distance to each kind against its reach, and fails on a missing cluster and on a spare tied to another cluster's tie net.
-- The metal-only change stage (`eco.mk`, `flow/eco_*.tcl`), with untouched nets held as special wires, and the trial change through it to its own sign-off (runs/spare-cells.rst).
-- Hold repair keeps 80 ps of setup slack, after a hold cell landed on the flow table's address path.
-- The specification (section Spare cells and metal-only changes), the integration notes (spare cells and how a change is made; chains, clock arrival, input hold, power and drop on route-18), the design review table (findings 23 to 28) and the timing views, compared with the block again (models-4, runs/models.rst).
+- The loopback length limits, as the change `eco/loop_length`, with its bench test written first and run on the released RTL, which shows the misses of release 1.2 (runs/loop-length.rst, design review findings 29 to 33).
+- `make eco-signoff` runs the project's own checks on the changed block (scan shift of every chain, four-state reset on the patched RTL and the changed netlist, GDS layers, M7 share, SLVT share, LEF bands, hand-off SDC), compares the change's LEF with the base's (`scripts/compare_lef.py`) and its timing views with the changed block, and reports the layers that the change redraws. A change's variant is never rebuilt by the layout rules from its own synthesis.
+- `make signoff` gives the base `--release` and a change `--record` or no flag.
+- The spares' reach is measured on the routed block too (`make own-spare-reach`, one of the own checks).
+- The change stage's design description and cone printer are Tcl (`flow/eco_design.tcl`, `flow/eco_cone.tcl`).
+- `make eco-picture` draws a change's rerouted nets (runs/loop-length.png).
 
 ## Known weaknesses
 
@@ -56,11 +64,13 @@ Closed since release 1.1:
 - Without a driver, `scan_in[6]` meets hold at FF by only 3.7 ps, and the timing views read `scan_in` hold up to 1.6 ps better than the block (models-4). Any driver covers it; with the specification's driver the block has +17.0 ps.
 - The registers' paths without logic between them are the largest class of hold cells (1,564 of 3,873). A delay line stage and the next one sit on different branches high in the clock tree and pay the derate of both. Building such branches from one buffer was not tried.
 - One mutant survives: the uplink FIFO's register-file write enable stuck at 1. It is taken as equivalent by reasoning, not by proof, and the bench asserts only the bound on uplink beats in flight that follows from it at the ports, which catches an overfill only while the pipeline is full.
-- The 32-descriptor limit of recirculation cannot be reached from the ports, so it is not exercised. A loopback with an `in_tuser` length of 0, and core and MAC resets that overlap after power-on, are neither specified nor tested.
+- The 32-descriptor limit of recirculation cannot be reached from the ports, so it is not exercised. Core and MAC resets that overlap after power-on are neither specified nor tested.
+- The model holds a looped frame's own reservation until its next pass is admitted, while the RTL frees it as the last beat is read out. A frame of few beats whose `in_tuser` length asks for more than half the buffer (8,177 to 16,348 bytes) can therefore be admitted on a later pass by the RTL where the model predicts the exception function. No test drives that case.
 - On the netlist the four-state reset run leaves `scan_out` unchecked, since the chains end in data flops without a reset.
 - Placed cells are 32,949 against the plan's 52,000, spares included. No function was padded (runs/placement-first.rst). The spares are 3.1% of them, against the plan's starting point of 1.5 to 2%, because their count follows from the reach and not from the cell count.
-- The spares' reach rests on each unit's worst setup slack on route-17 and on an estimate of the wire's delay (1.6 ps/um), not on timed fixes. Gates and buffers without a unit name take the tightest unit among their neighbours, which is a rule of thumb. The floorplan check measures the design at placement only, before the clock tree and hold repair add buffers.
-- The trial change is the only metal-only change taken through the stage. Its configuration stays open on the `tool:` row above. With its patch applied the config run sends most of its later frames to the exception function and checks little else, and a looped frame's later pass that finds a duplicate is not modelled.
+- The spares' reach rests on each unit's worst setup slack on route-17 and on an estimate of the wire's delay (1.6 ps/um), not on timed fixes. Gates and buffers without a unit name take the tightest unit among their neighbours, which is a rule of thumb. On the routed block `u_recirc` keeps only 0.07 um of margin, and the 829 clock-tree buffers are left out of the measure; one of them lies 0.09 um beyond its reach. The reach of the spares that a change leaves is not measured on the changed block, since the check refuses used spares.
+- The trial change stays a test input. Its configuration stays open on the `tool:` row above, and it was not run again with the own checks that `make eco-signoff` now adds. With its patch applied the config run sends most of its later frames to the exception function and checks little else, and a looped frame's later pass that finds a duplicate is not modelled.
+- The loop_length change's length term takes gates from the clusters beside the reservation registers, 45 um west of the E7 register, and only the AND on its D from the cluster nearest to it, where the plan named the clusters nearest the E7 registers for all of them; the first edits that followed the plan more closely crossed six nets instead of one (runs/loop-length.rst).
 - The SLVT share rose from 1.6% to 3.2% with the setup margin of hold repair.
 - The memory placement script handles `SUBTABLES` = 2 only, and stops on another value.
 - The first-beat flag of `in_tuser` is read only where a frame should start. A source that abandons a frame without `in_tlast` and starts another has the two joined.
@@ -76,7 +86,7 @@ This runs the bench, coverage and mutants under the sign-off command, the bench 
 
 ## Tools
 
-The project needs the `signoff` command, which is the project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst) with their versions and the step that each one runs, OpenROAD-flow-scripts in `$FLOW_HOME`, the installed ASAP7 kit, OpenROAD, KLayout, Verilator and Tcl. `build/` holds every result. `make place` runs the flow to placement, `make gds` to the routed GDS, `make views` builds the hand-off views, `make hold-classes` counts the hold cells of the routed block by class, `make model-compare` compares the timing models with the block, and `make grid-solve` solves the routed grid's drop with the memories' supply strips joined and apart, from the power of a sign-off run in `build/signoff/esw` (`GRID_SIGNOFF` names another). The solve needs Python with NumPy and pandas. `make unit-slack` reports each unit's worst setup slack, from which the spares' reach is derived. `make eco ECO=FOLDER` builds a metal-only change on the routed base, `make eco-signoff ECO=FOLDER` signs it off, and `make eco-trial` does both for the trial change.
+The project needs the `signoff` command, which is the project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst) with their versions and the step that each one runs, OpenROAD-flow-scripts in `$FLOW_HOME`, the installed ASAP7 kit, OpenROAD, KLayout, Verilator, and Tcl with tcllib's JSON package for the change stage. `build/` holds every result. `make place` runs the flow to placement, `make gds` to the routed GDS, `make views` builds the hand-off views, `make hold-classes` counts the hold cells of the routed block by class, `make model-compare` compares the timing models with the block, and `make grid-solve` solves the routed grid's drop with the memories' supply strips joined and apart, from the power of a sign-off run in `build/signoff/esw` (`GRID_SIGNOFF` names another). The solve needs Python with NumPy and pandas. `make unit-slack` reports each unit's worst setup slack, from which the spares' reach is derived. `make eco ECO=FOLDER` builds a metal-only change on the routed base, `make eco-signoff ECO=FOLDER` signs it off and runs the own checks on it, `make eco-bench-base ECO=FOLDER` runs its bench patch on the released RTL, `make eco-picture ECO=FOLDER PICTURE_AREA="X0 Y0 X1 Y1"` draws its rerouted nets, and `make eco-trial` signs off the trial change.
 
 ## Contents
 
@@ -88,7 +98,8 @@ The project needs the `signoff` command, which is the project's sign-off, and th
 | `flow/` | technology derivation, layout hooks for OpenROAD-flow-scripts, spare cells, the metal-only change stage, views |
 | `scripts/` | the project's own checks, and the drop solve of the routed grid |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `eco.mk` | make rules of the metal-only change stage; changes go in `eco/NAME/` (none in release 1.2) |
+| `eco.mk` | make rules of the metal-only change stage |
+| `eco/loop_length/` | the change of release 1.3: RTL and bench patches, edits on the routed base, sign-off configuration |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and their records |
 | `tests/cases/` | bad inputs for the own checks and the bench, their generator, and the trial metal-only change |

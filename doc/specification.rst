@@ -811,7 +811,7 @@ Synthesis of the patched RTL gives the cone ``~(low | need_long[9] | ~rst_n | ~d
      - ``AND2`` (``B1``, ``B2`` tied low), 6.7 um from ``f_desc_free``
      - ``f_desc_free``'s D
 
-The edits touch 26 nets: the outputs of the ten reservation bits, the base's D net, ten new nets and five tie nets of the three clusters. Run length-3 signed the change off with its own configuration. Every check passed but ``frozen``'s M1 item, which counts the change's V1 vias (section Metal-only change stage), and the merged M1 drawing is equal to the base's. No cell was added, removed, resized or moved, exactly the 26 touched nets were rerouted, setup at SS stayed at +142.1 ps and hold at FF at +17.0 ps, and the bench, with the patch's cases, passed on the patched RTL and on the changed netlist. The record is runs/loop-length.rst.
+The edits touch 26 nets: the outputs of the ten reservation bits, the base's D net, ten new nets and five tie nets of the three clusters. Run length-3 signed the change off with its own configuration. Every check passed but ``frozen``'s M1 item, which counts the change's V1 vias (section Metal-only change stage), and the merged M1 drawing is equal to the base's. No cell was added, removed, resized or moved, exactly the 26 touched nets were rerouted, setup at SS stayed at +142.1 ps and hold at FF at +17.0 ps, and the bench, with the patch's cases, passed on the patched RTL and on the changed netlist. The record is runs/loop-length.rst. Route-21, ``make signoff --release`` on a clean checkout of commit 41db0a2, rebuilt the base and the change byte for byte in DEF and netlist, gave the base SIGNOFF PASS with the release bars and the change SIGNOFF OPEN on that M1 item alone, with the same figures, and passed the project's own checks on both (runs/release-1.3.rst).
 
 Verification
 ------------

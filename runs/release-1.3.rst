@@ -118,4 +118,4 @@ Each Liberty view was written in a session with its corner alone loaded. Their c
 Not run
 -------
 
-The trial change is a test input, not part of ``make signoff``, and was not run again. The drop solve and ``make hold-classes`` were run on route-18, whose base layout route-21 rebuilt byte for byte, and not on the changed block. CI ran on a clean clone of the commit that adds this record (README).
+The trial change is a test input, not part of ``make signoff``. After route-21, ``make eco-trial`` on the same files (run trial-3) gave SIGNOFF OPEN on frozen's M1 item alone (29 passed), setup +140.7 ps and hold +17.1 ps as trial-2, 25 nets rerouted, the merged M1 and the LEF equal to the base's, and the own checks 8 of 8 on its block. The drop solve and ``make hold-classes`` were run on route-18, whose base layout route-21 rebuilt byte for byte, and not on the changed block. CI ran on a clean clone of the commit that adds this record (README).

@@ -486,5 +486,15 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 32,949
      - :doc:`release-1.3`
+   * - trial-3
+     - trial change on the route-21 base through ``make eco-trial`` with the own checks; SIGNOFF OPEN (29 passed, frozen's M1 item open on a 'tool:' row), own checks 8 of 8, LEF and merged M1 equal to the base's
+     - +140.7
+     - 0
+     - +17.1
+     -
+     - 0
+     - 223.8 x 159.8
+     - 32,949
+     - :doc:`release-1.3`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, and ir-15, whose timing is the flow's final report. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

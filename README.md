@@ -69,7 +69,7 @@ Closed since release 1.2:
 - On the netlist the four-state reset run leaves `scan_out` unchecked, since the chains end in data flops without a reset.
 - Placed cells are 32,949 against the plan's 52,000, spares included. No function was padded (runs/placement-first.rst). The spares are 3.1% of them, against the plan's starting point of 1.5 to 2%, because their count follows from the reach and not from the cell count.
 - The spares' reach rests on each unit's worst setup slack on route-17 and on an estimate of the wire's delay (1.6 ps/um), not on timed fixes. Gates and buffers without a unit name take the tightest unit among their neighbours, which is a rule of thumb. On the routed block `u_recirc` keeps only 0.07 um of margin, and the 829 clock-tree buffers are left out of the measure; one of them lies 0.09 um beyond its reach. The reach of the spares that a change leaves is not measured on the changed block, since the check refuses used spares.
-- The trial change stays a test input. Its configuration stays open on the `tool:` row above, and it was not run again with the own checks that `make eco-signoff` now adds. With its patch applied the config run sends most of its later frames to the exception function and checks little else, and a looped frame's later pass that finds a duplicate is not modelled.
+- The trial change stays a test input. Its configuration stays open on the `tool:` row above. Run again after release 1.3 with the own checks that `make eco-signoff` now adds (trial-3), it gave the same verdict and figures, and its own checks, M1 and LEF comparisons passed. With its patch applied the config run sends most of its later frames to the exception function and checks little else, and a looped frame's later pass that finds a duplicate is not modelled.
 - The loop_length change's length term takes gates from the clusters beside the reservation registers, 45 um west of the E7 register, and only the AND on its D from the cluster nearest to it, where the plan named the clusters nearest the E7 registers for all of them; the first edits that followed the plan more closely crossed six nets instead of one (runs/loop-length.rst).
 - The SLVT share rose from 1.6% to 3.2% with the setup margin of hold repair.
 - The memory placement script handles `SUBTABLES` = 2 only, and stops on another value.

@@ -767,7 +767,7 @@ Release 1.3 is the release 1.2 base with one metal-only change, ``eco/loop_lengt
 The length was read only to reserve recirculation space, and nothing checked it. The change's bench patch drives loopbacks of two and more beats with lengths of 0, 2, 4, 31, 32, 33, 9,600, 16,348, 16,349 and 16,380 bytes, unchanged, pushed and popped, on first and later passes, each followed by a loopback that fits. On the released RTL (``make eco-bench-base``) it shows these misses of release 1.2, which the change closes:
 
 - A reservation of 0 beats (a length of 0, or up to 4 with a pop) drops every beat as overrun, writes no descriptor, and the frame leaves no port.
-- A reservation of one beat (a length of 1 to 32, or up to 36 with a pop, and lengths up to 28 with a push) cuts a frame of two beats or more to one beat, which comes back with the overrun flag and the VLAN operation applied. A push of 29 to 32 bytes reserves two beats and cuts the frame to 64 bytes.
+- Any other length of 32 bytes or less reserves one beat, or two for a push of 29 to 32 bytes. A frame of two beats or more is cut to its reservation and comes back with the overrun flag and its VLAN operation applied, where the rule sends it to the exception function whole and unedited.
 - A push of 16,349 bytes or more reserves the whole buffer of 512 beats. From 16,380 bytes the stored 14-bit length wraps to 0 to 3 bytes, so the frame frees at most one beat when it is read out, and every later loopback is refused until a core reset.
 
 The term goes into ``f_desc_free``, the free-descriptor bit that the lookup registers at its last stage (E7) for dispatch. Dispatch reads that bit only in its loop term, so admission, the exception and the VLAN edits all follow it, and no path of dispatch, the editor or the recirculation controller gains depth. In the routed base the register's QN drives one ``OR2`` of dispatch's loop term and the next scan flop's SI, and nothing else. The RTL patch reads the reservation terms that the lookup registers at E5 together with the length::

@@ -82,7 +82,7 @@ Closed since release 1.2:
 make ci
 ```
 
-This runs the bench, coverage and mutants under the sign-off command, the bench on fifteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit b472a5a with an empty HOME it gave 12 passed, 0 failed, in 4 minutes 44 seconds. `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off, the views, the project's own checks on the routed layout, and every metal-only change in `eco/` with its own sign-off and own checks. Route-21 took 24 minutes 36 seconds at 8 threads.
+This runs the bench, coverage and mutants under the sign-off command, the bench on fifteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit 1a00f4a with an empty HOME it gave 12 passed, 0 failed, in 4 minutes 8 seconds. `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off, the views, the project's own checks on the routed layout, and every metal-only change in `eco/` with its own sign-off and own checks. Route-21 took 24 minutes 36 seconds at 8 threads.
 
 ## Tools
 

@@ -71,7 +71,7 @@ The first edits took the pair gates from clusters 11 and 17, beside the reservat
    ERROR record       0 of 1 items passed
          error run: runs/signoff.csv has no row for esw-loop-length: run once with --record, and commit it
 
-The M1 item is the tool's count of V1 vias on cell pins (Eriskay-ESW specification, section Metal-only change stage), and ``scripts/check_m1_held.py`` found the merged M1 equal. Setup at SS read +140.4 ps against +142.1 ps on the base, on the same path from ``scan_in[11]``. That path was not touched: its budget counts from a register that sign-off takes near the mean clock arrival, and with 0.004 fF more on the clock root the run took ``u_config.function_register[3].action[14]`` in place of ``u_recirc.hold[0].data[221]``, 1.7 ps later. The picture of the touched nets showed the cause of a poorer layout: the reservation registers stand about 45 um west of ``f_desc_free`` (x 19 to 29 um against 67 um), and six nets crossed that distance, 343 um of wire in the touched nets against 73 um before.
+The M1 item is the tool's count of V1 vias on cell pins (Eriskay-ESW specification, section Metal-only change stage), and ``scripts/check_m1_held.py`` found the merged M1 equal. Setup at SS read +140.4 ps against +142.1 ps on the base, on the same path from ``scan_in[11]``. That path was not touched: its budget counts from a register that sign-off takes near the mean clock arrival, and with 0.004 fF more on the clock root the run took ``u_config.function_register[3].action[14]`` in place of ``u_recirc.hold[0].data[221]``, 1.7 ps later. The picture of the touched nets showed the cause of a poorer layout: the reservation registers stand about 45 um west of ``f_desc_free`` (x 19 to 29 um against 67 um), and six nets crossed that distance.
 
 Own checks on a rebuilt netlist (length-2)
 ------------------------------------------

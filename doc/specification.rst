@@ -755,63 +755,27 @@ The released RTL and scripts stay as they are, so that make rebuilds the base la
 #. A scratch session reads that DEF (``flow/eco_route.tcl``). Every net that the change did not touch, clock nets included, becomes a special net with its shapes as special wires, so the global and detailed routers see them as fixed and route only the touched nets, on M2 to M6.
 #. The touched nets' wiring is spliced into the patched DEF (``flow/eco_splice.tcl``), which then becomes the variant's filled database. The final report, the GDS and the hand-off views follow as for the base.
 
-The edits are written from the changed registers' fan-in cones in the netlist of the patched RTL (``tclsh flow/eco_cone.tcl NETLIST REGISTER`` prints them), mapped onto the spares by hand. Sign-off's ``equiv`` compares the changed layout with that netlist and ``rtl`` with the patched RTL, and the bench runs on both. The change's configuration includes the base's with the same locked limits, and adds its ``[frozen]`` table (ports, pins, pin order, outline, placement, base layers and the clock tree kept, M1 listed under ``layers``) and its own targets. ``make signoff`` builds and signs off every folder in ``eco/`` after the base, runs the project's own checks on each changed block (scan shift, four-state reset, GDS layers, M7 share, SLVT share, LEF bands and hand-off SDC), compares its LEF with the base's (``scripts/compare_lef.py``) and its timing views with the changed block (``make model-compare``). A change's variant is built by the change stage alone, never by the layout rules from its own synthesis. Release 1.2 has no change, and release 1.3 has one (section Loopback length limits). A trial change, kept as a test input in ``tests/cases/eco_trial/`` and run by ``make eco-trial``, proved the stage on the release 1.2 base (run record Spare cells and the trial change).
+The edits are written from the changed registers' fan-in cones in the netlist of the patched RTL (``tclsh flow/eco_cone.tcl NETLIST REGISTER`` prints them), mapped onto the spares by hand. Sign-off's ``equiv`` compares the changed layout with that netlist and ``rtl`` with the patched RTL, and the bench runs on both. The change's configuration includes the base's with the same locked limits, and adds its ``[frozen]`` table (ports, pins, pin order, outline, placement, base layers and the clock tree kept, M1 listed under ``layers``) and its own targets. ``make signoff`` builds and signs off every folder in ``eco/`` after the base, runs the project's own checks on each changed block (scan shift, four-state reset, GDS layers, M7 share, SLVT share, LEF bands and hand-off SDC), compares its LEF with the base's (``scripts/compare_lef.py``) and its timing views with the changed block (``make model-compare``). A change's variant is built by the change stage alone, never by the layout rules from its own synthesis. Release 1.2 has no change, release 1.3 has one (section Loopback length limits), and release 1.4, which takes that change into the RTL, has none. A trial change, kept as a test input in ``tests/cases/eco_trial/`` and run by ``make eco-trial``, proved the stage on the release 1.2 base (run record Spare cells and the trial change).
 
 Any change reaches a spare's pins with V1 vias on their M1 shapes. The via's M1 enclosure (0.018 x 0.022 um) lies inside the pin, so the M1 drawing does not change, but sign-off's ``frozen`` check counts each new or removed V1 via, which DEF writes under M1, as an M1 change. That item therefore stays open in ``signoff/pending`` with a reason that starts with 'tool:', and ``make eco-signoff`` compares the change's merged M1 drawing with the base's over the whole GDS instead (``scripts/check_m1_held.py``), which must be equal.
+
+Spare inputs and outputs get no V1 vias or M2 stubs ahead of a change. ``frozen`` reports a V1 via under the net whose wiring holds it, so a via kept in place on a spare input that moves from its tie net to a live net still counts as new, and the M1 item would stay open. Output stubs would also need a net of their own, which the floorplan check and the change stage's free-spare rule both refuse. The gain, one mask (V1) fewer for each change, is not taken.
 
 Loopback length limits
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is the release 1.2 base with one metal-only change, ``eco/loop_length``. A loopback whose ``in_tuser`` length is 32 bytes or less, or 16,349 bytes or more, is not admitted and goes to the exception function unchanged (Eriskay-ESW interface, section Destination). Frames to the uplink or a host function, whose length is not read, and two-beat frames of 33 to 63 bytes, are handled as before. The block built from ``rtl/`` alone is release 1.2 and lacks the rule.
+A loopback whose ``in_tuser`` length is 32 bytes or less, or 16,349 bytes or more, is not admitted and goes to the exception function unchanged (Eriskay-ESW interface, section Destination). Frames to the uplink or a host function, whose length is not read, and two-beat frames of 33 to 63 bytes are not affected.
 
-The length was read only to reserve recirculation space, and nothing checked it. The change's bench patch drives loopbacks of two and more beats with lengths of 0, 2, 4, 31, 32, 33, 9,600, 16,348, 16,349 and 16,380 bytes, unchanged, pushed and popped, on first and later passes, each followed by a loopback that fits. On the released RTL (``make eco-bench-base``) it shows these misses of release 1.2, which the change closes:
-
-- A reservation of 0 beats (a length of 0, or up to 4 with a pop) drops every beat as overrun, writes no descriptor, and the frame leaves no port.
-- Any other length of 32 bytes or less reserves one beat, or two for a push of 29 to 32 bytes. A frame of two beats or more is cut to its reservation and comes back with the overrun flag and its VLAN operation applied, where the rule sends it to the exception function whole and unedited.
-- A push of 16,349 bytes or more reserves the whole buffer of 512 beats. From 16,380 bytes the stored 14-bit length wraps to 0 to 3 bytes, so the frame frees at most one beat when it is read out, and every later loopback is refused until a core reset.
-
-The term goes into ``f_desc_free``, the free-descriptor bit that the lookup registers at its last stage (E7) for dispatch. Dispatch reads that bit only in its loop term, so admission, the exception and the VLAN edits all follow it, and no path of dispatch, the editor or the recirculation controller gains depth. In the routed base the register's QN drives one ``OR2`` of dispatch's loop term and the next scan flop's SI, and nothing else. The RTL patch reads the reservation terms that the lookup registers at E5 together with the length::
+The lookup ANDs a length term into ``f_desc_free``, the free-descriptor bit that it registers at its last stage (E7) for dispatch. Dispatch reads that bit only in its loop term, so admission, the exception and the VLAN edits all follow it, and no path of dispatch, the editor or the recirculation controller gains depth. The term reads the reservation terms that the lookup registers at E5::
 
     loop_length_fits = (need_plain > 1) && (need_long < 512)
     f_desc_free     <= desc_free && loop_length_fits
 
-``need_plain`` is ``ceil(L / 32)``, which is 1 or less exactly for ``L`` of 32 bytes or less. ``need_long`` is ``ceil((L + 4) / 32)``, which reaches 512 exactly for ``L`` of 16,349 bytes or more. The compare therefore takes nine bits of ``need_plain`` and one of ``need_long``, with no new register, spare flop or clock gate.
+``need_plain`` is ``ceil(L / 32)``, which is 1 or less exactly for ``L`` of 32 bytes or less. ``need_long`` is ``ceil((L + 4) / 32)``, which reaches 512 exactly for ``L`` of 16,349 bytes or more. The compare takes nine bits of ``need_plain`` and one of ``need_long``, with no new register.
 
-Synthesis of the patched RTL gives the cone ``~(low | need_long[9] | ~rst_n | ~desc_free)`` on the register's D, where ``low`` is the AND of the inverted ``need_plain[9:1]`` (an ``AND4``, an ``AND3``, an ``OR4`` and inverters). In the base, a ``NOR2`` already gives ``desc_free & rst_n`` on that D, so the edits (``eco/loop_length/edits.tcl``) keep it and AND its output with ``~(low | need_long[9])``. The reservation registers stand about 45 um west of ``f_desc_free``, so the length term takes the clusters beside them and only its output crosses to the AND at the flop:
+Without the rule, release 1.2 lost a loopback that reserved no beat (a length of 0, or up to 4 with a pop), cut one of 32 bytes or less to one or two beats and sent it back with the overrun flag and its VLAN edit applied, and after a push of 16,380 bytes or more, whose stored 14-bit length wraps, held the recirculation buffer until a core reset. The recirc run drives loopbacks of two and more beats with lengths of 0, 2, 4, 31, 32, 33, 9,600, 16,348, 16,349 and 16,380 bytes, unchanged, pushed and popped, on first and later passes, each followed by a loopback that fits.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 30 46
-
-   * - spare
-     - function
-     - output
-   * - ``spare_11_nand2_0``, ``spare_17_nand2_0``
-     - ``NAND2``
-     - any of ``need_plain`` bits 1 and 2, bits 5 and 6
-   * - ``spare_11_oai22_0``, ``spare_17_oai22_0``
-     - ``NAND2`` (``A2``, ``B2`` tied low)
-     - any of bits 3 and 4, bits 7 and 8
-   * - ``spare_17_nor2_0``
-     - ``NOR2``
-     - none of bits 1 to 4
-   * - ``spare_17_aoi22_0``
-     - ``NOR2`` (``A2``, ``B2`` tied high)
-     - none of bits 5 to 8
-   * - ``spare_17_ao22_0``
-     - ``AND2`` (``B1``, ``B2`` tied low)
-     - none of bits 1 to 8
-   * - ``spare_17_inv_0``
-     - ``INV``
-     - ``need_long[9]``
-   * - ``spare_11_aoi22_0``
-     - ``AOI22`` (``B2`` tied high)
-     - ``loop_length_fits``
-   * - ``spare_61_ao22_0``
-     - ``AND2`` (``B1``, ``B2`` tied low), 6.7 um from ``f_desc_free``
-     - ``f_desc_free``'s D
-
-The edits touch 26 nets: the outputs of the ten reservation bits, the base's D net, ten new nets and five tie nets of the three clusters. Run length-3 signed the change off with its own configuration. Every check passed but ``frozen``'s M1 item, which counts the change's V1 vias (section Metal-only change stage), and the merged M1 drawing is equal to the base's. No cell was added, removed, resized or moved, exactly the 26 touched nets were rerouted, setup at SS stayed at +142.1 ps and hold at FF at +17.0 ps, and the bench, with the patch's cases, passed on the patched RTL and on the changed netlist. The record is runs/loop-length.rst. Route-21, ``make signoff --release`` on a clean checkout of commit 41db0a2, rebuilt the base and the change byte for byte in DEF and netlist, gave the base SIGNOFF PASS with the release bars and the change SIGNOFF OPEN on that M1 item alone, with the same figures, and passed the project's own checks on both (runs/release-1.3.rst).
+The rule came first as a metal-only change on the routed release 1.2 base, which was release 1.3: ten spares and 26 rerouted nets, signed off with its own configuration but for ``frozen``'s M1 item (runs/loop-length.rst, runs/release-1.3.rst). Those edits fit only that base. Release 1.4 has the term in ``rtl/esw_lookup.v``, its cases in the bench and model, a base laid out again from the same floorplan and spare plan, and no change in ``eco/``.
 
 Verification
 ------------

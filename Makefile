@@ -269,6 +269,13 @@ hold-classes: $(RESULTS)/6_final.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes HOLD_CLASS_REPORT=$(REPORTS)/hold_classes.txt
 	cat $(REPORTS)/hold_classes.txt | head -12
 
+# launch and capture clock branches of the largest hold class at the fast corner: where they
+# part in the tree, the latency below that point and the derate it pays
+.PHONY: clock-branches
+clock-branches: $(RESULTS)/6_final.odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_branches.tcl RUN_LOG_NAME_STEM=clock_branches CLOCK_BRANCH_REPORT=$(REPORTS)/clock_branches.txt
+	head -16 $(REPORTS)/clock_branches.txt
+
 # worst setup slack of each unit at SS, from which the spares' reach is derived
 .PHONY: unit-slack
 unit-slack: $(RESULTS)/6_final.def

@@ -276,6 +276,17 @@ clock-branches: $(RESULTS)/6_final.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_branches.tcl RUN_LOG_NAME_STEM=clock_branches CLOCK_BRANCH_REPORT=$(REPORTS)/clock_branches.txt
 	head -16 $(REPORTS)/clock_branches.txt
 
+# power of the routed block by group, from a sign-off run's per-instance power at SS and the
+# memory estimates that sign-off adds. The layout is read as it stands and never rebuilt here.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_DEF ?= $(RESULTS)/6_final.def
+
+.PHONY: power-groups
+power-groups:
+	$(PYTHON) scripts/power_groups.py --def $(POWER_DEF) --platform $(PLATFORM_DIR) \
+		--power $(POWER_SIGNOFF)/power/instances.tsv --report $(POWER_SIGNOFF)/report.json \
+		--limits signoff/esw.limits.toml --out $(REPORTS)/power_groups.txt
+
 # worst setup slack of each unit at SS, from which the spares' reach is derived
 .PHONY: unit-slack
 unit-slack: $(RESULTS)/6_final.def

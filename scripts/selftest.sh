@@ -46,6 +46,11 @@ share() {
   CHECK_DEF=$cases/$1.def.gz openroad -no_init -exit "$root/scripts/m7_share.tcl"
 }
 
+power() {
+  "$python" "$root/scripts/power_groups.py" --def "$cases/$1.def" --platform "$root/build/platform/asap7_m7" \
+    --power "$cases/$2.tsv" --report "$cases/$3.json" --limits "$root/signoff/esw.limits.toml"
+}
+
 echo "floorplan and scan"
 expect floorplan_good pass "" floorplan floorplan_good chains_good config_good
 expect floorplan_routed pass "" floorplan floorplan_routed chains_good config_good
@@ -104,6 +109,14 @@ expect slvt_good pass "" tclsh "$root/scripts/slvt_share.tcl" "$cases/slvt_good.
 expect slvt_def pass "" tclsh "$root/scripts/slvt_share.tcl" "$cases/floorplan_good.def.gz"
 expect slvt_over fail "SLVT 40.0%" tclsh "$root/scripts/slvt_share.tcl" "$cases/slvt_over.v"
 expect slvt_unparsed fail "not understood" tclsh "$root/scripts/slvt_share.tcl" "$cases/slvt_unparsed.v"
+
+echo "power by group"
+expect power_good pass "" power power_good power_good power_good
+expect power_unparsed fail "power_unparsed.tsv line 4 not understood" power power_good power_unparsed power_good
+expect power_unknown fail "instance hold2 of the power report is not in" power power_good power_unknown power_good
+expect power_no_view fail "instance _100_ (NAND9xp5_ASAP7_75t_L) cannot be classified" power power_no_view power_no_view power_good
+expect power_other_run fail "not of one run" power power_good power_good power_other_run
+expect power_no_file fail "cannot read" power power_good power_absent power_good
 
 if [ $misses -ne 0 ]; then
   echo "selftest: FAIL ($misses of $count cases missed, logs in $logs)"

@@ -18,7 +18,7 @@ A monitor outside the repository read the arbiter, the lookup and the free count
 The cases
 ---------
 
-The ``recirc`` run now ends its limit cases with frames that loop twice in an empty buffer, each followed by a loopback of 100 bytes that fits (``space_freed`` in ``tb/esw_tb.sv``). Address 171 loops twice through rewrite entries (tags 0x1A0 to 0x1A2) and then goes to peer 29. Address 172 is pushed (tag 0x1B0) and then rewritten (0x1B1) on its two loops. Address 162 is pushed on both loops and then goes to peer 27. The frames of 8,270 and 8,289 bytes also run with host egress ready in 60% of cycles. The last four cases send each two-beat length right behind a two-beat loopback of 8,192 bytes that holds 256 beats while the frame behind it is sampled for its first pass. The holder is read out and sent to peer 25 before the second pass, and the bench fails the case if the three frames did not follow each other at once.
+The ``recirc`` run now ends its limit cases with frames that loop twice in an empty buffer, each followed by a loopback of 100 bytes that fits (``space_freed`` in ``tb/esw_tb.sv``). Address 171 loops twice through rewrite entries (tags 0x1A0 to 0x1A2) and then goes to peer 29. Address 172 is pushed (tag 0x1B0) and then rewritten (0x1B1) on its two loops. Address 162 is pushed on both loops and then goes to peer 27. The frames of 8,270 and 8,289 bytes also run with host egress ready in 60% of cycles. Frames of six and seven beats asking for 260 beats bound the beat count at which a frame still holds space. The last four cases send each two-beat length right behind a two-beat loopback of 8,192 bytes that holds 256 beats while the frame behind it is sampled for its first pass. The holder is read out and sent to peer 25 before the second pass, and the bench fails the case if the three frames did not follow each other at once.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +39,14 @@ The ``recirc`` run now ends its limit cases with frames that loop twice in an em
    * - 9,600 bytes (300 beats), two rewrites
      - 300, refused
      - exception function after one pass, tag 0x1A1 (free 218)
+     - the same
+   * - 192 bytes (six beats), ``in_tuser`` 8,289 bytes, two rewrites
+     - 260, 260
+     - peer 29 (free 512)
+     - exception function after one pass (case added after space-1)
+   * - 193 bytes (seven beats), ``in_tuser`` 8,289 bytes, two rewrites
+     - 260, refused
+     - exception function after one pass (free 258)
      - the same
    * - two beats, ``in_tuser`` 8,192 bytes
      - 256, 256
@@ -92,3 +100,62 @@ The ``recirc`` run with these cases ran on the model as it stood, in the simulat
        expected for serial 1526: 64 bytes, tuser 0xbf, no recirculation space, passes 1
 
 The cases of 260 beats, 9,600 bytes, 8,192 bytes, 8,188 and 8,184 bytes and all four cases behind the held beats passed, as did every earlier case of the run. The model added the frame's whole previous reservation to the space that the next pass asks for, which refuses a two-beat frame from 8,193 bytes and the frame of 259 beats, where the RTL has freed all of the first or six beats of the second.
+
+The model's rule (space-2)
+--------------------------
+
+The model now works out what a looped frame still holds when its next pass is admitted. A frame whose last pass stored six beats or fewer holds nothing, and a longer one holds its last reservation less ``BEATS_TAKEN_BEFORE_SAMPLE`` (6), the beats that the arbiter takes while the first beat goes from the arbiter to E7. Space held by other frames still comes from the bench, which sets it by hand in the cases where another frame holds space. In the cases behind 256 held beats the second pass is predicted only once the holder has been read out, through the bench's pass hold, released by the first beat of the peer frame that follows. The RTL was not changed.
+
+The frames of six and seven beats were added after space-1. With them, the ``recirc`` run gave these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - errors
+     - cases failed
+   * - as it stood
+     - 16
+     - the seven of space-1, and six beats asking for 260
+   * - corrected, constant 6 (space-2)
+     - 0
+     - none
+   * - constant 5
+     - 6
+     - 259 beats with and without host stalls, six beats asking for 260
+   * - constant 7
+     - 2
+     - seven beats asking for 260
+
+The run passed with 1,643 frames in 28,901 cycles.
+
+Sign-off's function checks (space-3)
+------------------------------------
+
+The sign-off command ran lock, design, bench, coverage and mutants on the corrected model and the unchanged RTL, at 4 threads, in about 6 minutes. It ended SIGNOFF PARTIAL, as ``--only`` gives, with every check that ran passed::
+
+   PASS  bench        16 of 16 items passed, 85 s
+   PASS  coverage     3 of 3 items passed, 86 s
+   PASS  mutants      2 of 2 items passed, 152 s
+           note: survivor 15 (all): rtl/esw_regfile_64x64.v:12: u_uplink_fifo.storage[0].u_regfile.write_enable stuck at 1 at pin wen_in of u_uplink_fifo.storage[0].u_regfile.u_macro
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - space-3
+   * - bench runs passed
+     - 12 of 12, 1.98 s of simulation together
+   * - line coverage
+     - 100% (632 of 632)
+   * - branch coverage
+     - 100% (284 of 284)
+   * - mutants caught
+     - 29 of 30, the survivor the uplink FIFO's write enable stuck at 1 as before; 20 of 20 in control logic
+
+Not covered
+-----------
+
+- The model's rule rests on a stored frame being read without a gap in its first six beats. The buffer is specified to read one beat per pipeline cycle (Eriskay-ESW specification, section Recirculation) and the monitor saw no gap, but no proof covers it. A gap would leave the free count lower than the model's, so the RTL would refuse where the model admits.
+- The model holds no account of the other frames in the buffer. Where another frame holds space, the bench gives the model its figure by hand, and the cases here keep it simple: the holder is unread at the first sample and gone at the second. Beats of a stored frame read right behind a short frame, which are freed before the short frame's sample, are in no case at a limit.
+- The monitor that counted the beats taken before each sample is a scratch module outside the repository, since the bench may not look inside the block.

@@ -239,3 +239,28 @@ The plan for the first product change in metal only was reviewed against the req
      - serious
      - ``make eco-signoff`` runs the own checks on the change's variant, with the patched RTL for the four-state run, compares its LEF with the base's and its timing views with the changed block.
      - The change's sign-off through make, length-3 and route-21.
+
+Review of the length rule in the RTL and the bench before its lock, after release 1.3
+--------------------------------------------------------------------------------------
+
+The plan for release 1.4 was reviewed against the requirements, the recirculation controller's space accounting, the lookup's E7 record, the uplink FIFO's reset handshake, the model's admission, the change stage and the records of the loopback length change. Each finding has the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - A frame of 259 beats (8,270 bytes) looped twice in an otherwise empty buffer leaves 253 beats free after its first admission. When its second pass is sampled the RTL has freed the six beats already taken, finds 259 free and admits it, where the interface (the whole reservation held until the frame is read out) and the model refused it. A model that dropped a frame's own reservation before its next pass would admit a frame of 9,600 bytes looped twice, which the RTL refuses with 218 free. Test frames of few beats cannot tell the rules apart, and the bench would be locked with whichever rule it held.
+     - serious
+     - The interface and the model state and follow the RTL's rule: each beat is freed as the arbiter takes it, and the unused rest of the reservation with the last beat. The model works out what a looped frame still holds at each pass's admission from its beats and the six beats taken before the E7 sample.
+     - The ``test=recirc`` run, with frames of 259 beats (admitted again), 260 beats and 9,600 bytes (refused) looped twice through rewrite entries, with and without host stalls, and frames of six and seven beats asking for 260 beats (admitted again, refused). The 259-beat cases failed on the model as it stood (space-1) and pass on the corrected model (space-2) and in sign-off's bench, coverage and mutant checks (space-3).
+   * - 35
+     - Two-beat loopbacks of 8,177 to 8,192 bytes reserve exactly 256 beats, which the old model and the RTL both admit twice, so a test at 8,177 bytes passes on the old model and shows nothing.
+     - minor
+     - The rules part from 8,193 bytes unchanged, 8,189 with one push and 8,185 with two, and the cases take those lengths and their neighbours.
+     - The ``test=recirc`` run, with two-beat frames asking for 8,192, 8,193, 8,200 and 16,348 bytes alone and behind 256 held beats, 8,188 and 8,189 bytes with one push and 8,184 and 8,185 with two. On the model as it stood 8,192, 8,188 and 8,184 passed and 8,193, 8,200, 16,348, 8,189 and 8,185 failed (space-1). All pass on the corrected model (space-2, space-3).

@@ -265,7 +265,9 @@ The first rule that applies sends the frame:
 #. A frame of one beat, a frame read back from recirculation with its overrun flag, an action of kind 3, a push onto a frame with two tags, and a loopback that can't be admitted, go to host egress, to the exception function, with the exception flag, unchanged.
 #. Kind 0 goes to the uplink, kind 1 to host egress with the peer function as destination, kind 2 into recirculation. The VLAN operation is applied on the way.
 
-A loopback is admitted when the frame has made fewer than two extra passes, its ``in_tuser`` length is 33 to 16,348 bytes, a descriptor of 32 is free, and the recirculation buffer (512 beats of 32 bytes) has room for ``ceil(L / 32)`` beats, where ``L`` is the ``in_tuser`` length, plus 4 for a push or minus 4 for a pop of a tagged frame. That space is reserved as the frame is admitted and freed when it has been read out. The whole reservation is held until then, also when the frame holds fewer beats than its ``in_tuser`` length asks for. A refused loopback keeps the edits of its earlier passes, and the VLAN operation of the refused pass is not applied. A frame that runs past its reservation has the excess dropped, and comes back with an overrun flag that sends it to the exception function. A frame read back from recirculation keeps its source function and origin, and counts one more pass. The arbiter takes a stored frame only once its last beat is stored, and then before the next ingress frame.
+A loopback is admitted when the frame has made fewer than two extra passes, its ``in_tuser`` length is 33 to 16,348 bytes, a descriptor of 32 is free, and the recirculation buffer (512 beats of 32 bytes) has room for ``ceil(L / 32)`` beats, where ``L`` is the ``in_tuser`` length, plus 4 for a push or minus 4 for a pop of a tagged frame. That space is reserved as the frame is admitted. Each beat is freed as the arbiter takes it from the buffer, and the part of the reservation that the frame left unused is freed with its last beat, so a frame that holds fewer beats than its ``in_tuser`` length asks for keeps that part until it has been read out. A refused loopback keeps the edits of its earlier passes, and the VLAN operation of the refused pass is not applied. A frame that runs past its reservation has the excess dropped, and comes back with an overrun flag that sends it to the exception function. A frame read back from recirculation keeps its source function and origin, and counts one more pass. The arbiter takes a stored frame only once its last beat is stored, and then before the next ingress frame.
+
+The free space that admits a frame is counted once six pipeline cycles have passed, starting with the cycle in which the frame's first beat passed the arbiter. Pipeline cycles stop while the pipeline stalls. Every beat that the arbiter took from the buffer in those six cycles has been freed by then, whichever frame it belongs to, while ingress beats free nothing. A stored frame is read at one beat per pipeline cycle, so when a looped frame's next pass is counted its first six beats have been freed. A frame of more than six beats then still holds its reservation less six beats, and a frame of six beats or fewer holds nothing. In an otherwise empty buffer a frame of 259 beats that loops twice is admitted both times, with 259 beats free for its second pass, and a frame of 260 beats is refused on its second pass, with 258 free. A frame of two beats is admitted on each of its passes at any ``in_tuser`` length up to 16,348 bytes when no other frame holds space.
 
 The length limits keep every reservation between one beat and 511 beats at the frame's own length, and 14 bits hold every stored length. On a later pass the length read is the one stored with the frame, after the edits of its earlier passes. It can be 32 bytes or less only for a frame that overran or has one beat, which goes to the exception function in any case. It can reach 16,349 bytes only after a push of 16,345 to 16,348 bytes, and that pass is then refused. Outcomes of a loopback of two or more beats on its first pass, by ``in_tuser`` length ``L``:
 

@@ -164,7 +164,7 @@ Recirculation
 
 The recirculation buffer holds 512 beats of 32 bytes (16 KB) in two ``fakeram7_256x256``, each with its own address. Beats alternate between the two macros in stream order, so a frame may start in either and a frame with an odd number of beats wastes no read slot. The buffer is written and read on alternate cycles, two beats at a time, and a stored frame can be read while others are written.
 
-Admission follows the rule in Eriskay-ESW interface, section Destination. The lookup samples the free space and descriptor count in the cycle ending at the frame's E7 edge, and dispatch reserves the frame's beats in the cycle ending at its E8 edge. Frames are at least two cycles apart, and the next frame's sample sees the reservation. The largest frame with a push (9,604 bytes) needs 301 beats and always fits an empty buffer. Reserved space is freed as the frame is read out. Beats past a frame's reservation are dropped, and the frame is flagged as overrun.
+Admission follows the rule in Eriskay-ESW interface, section Destination. The lookup samples the free space and descriptor count in the cycle ending at the frame's E7 edge, and dispatch reserves the frame's beats in the cycle ending at its E8 edge. Frames are at least two cycles apart, and the next frame's sample sees the reservation. The largest frame with a push (9,604 bytes) needs 301 beats and always fits an empty buffer. The free count gains each beat as the arbiter takes it from the buffer, and the part of a reservation that the frame left unused with its last beat. A looped frame's first beat needs six pipeline steps from the arbiter to its E7 sample, so six of its beats have been freed when its next pass is sampled. Beats past a frame's reservation are dropped, and the frame is flagged as overrun.
 
 The buffer cannot deadlock the pipeline. A frame is admitted only with its whole length reserved. Its writes are never refused, and dispatch never waits for the buffer. The arbiter takes a stored frame only once all of it is stored, and then reads one beat per cycle whenever the pipeline advances. The pipeline itself waits only for host egress, the uplink FIFO, the editor's one-cycle holds and the port beat of an ingress frame, none of which depends on the buffer. Because a frame makes at most two extra passes, the arbiter's preference for stored frames holds off ingress only until the stored frames have drained.
 
@@ -799,7 +799,7 @@ A reference model (``model/esw_model.sv``) predicts every egress frame from the 
    * - ``config``
      - each configuration record ahead of and behind the frames that use it, administrative function changes, bucket rewrites to invalid, priority across subtables and ways, malformed records; a bucket, key mask, default action or exception function rewritten between two passes of a looped frame, with the configuration frame passing the arbiter before the next pass, between two passes, and after all of them
    * - ``recirc``
-     - the pass limit, with a refused third pass that would push or pop; a reservation that cannot fit, and one that fits exactly at the 512-beat limit, plain, pushed and popped; a reservation held until its frame is read out, when the frame is shorter than its ``in_tuser`` length; looped frames piled up behind paused ingress, none refused for want of a descriptor; overrun frames, more than 16 KB of looped frames, throughput of looped three-beat frames
+     - the pass limit, with a refused third pass that would push or pop; a reservation that cannot fit, and one that fits exactly at the 512-beat limit, plain, pushed and popped; a reservation held until its frame is read out, when the frame is shorter than its ``in_tuser`` length; frames looped twice of 259 beats (admitted again), 260 beats and 9,600 bytes (refused), also under host stalls, frames of six and seven beats looped twice asking for 260 beats (admitted again, refused), and two-beat frames asking for 8,184 to 16,348 bytes, unchanged and pushed, alone and behind 256 held beats; looped frames piled up behind paused ingress, none refused for want of a descriptor; overrun frames, more than 16 KB of looped frames, throughput of looped three-beat frames
    * - ``core_reset``
      - core reset alone in mid-traffic, asserted at eight phases of the cycle with a beat offered, a frame offered in the first cycle after release; the source sends the rest of a cut frame after the reset, including a 1,500-byte frame of the administrative function whose later beats each look like a configuration frame; host frames cut by the reset are dropped on the next first-beat flag; four 1,500-byte uplink frames cut by core resets, each of which must end with exactly one beat with ``up_tuser[0]``, and resets with the uplink idle, after which none may come
    * - ``mac_reset``

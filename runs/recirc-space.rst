@@ -1,7 +1,7 @@
 Recirculation space freed as a looped frame is read
 ===================================================
 
-Eriskay-ESW interface said that a looped frame holds its whole reservation until its last beat is read, and the model followed it. The RTL frees less late than that. In ``rtl/esw_recirc.v`` the free count is a register that loses a frame's reservation at dispatch's frame start (the E8 edge) and gains one beat for every beat that the arbiter takes from the buffer (``rd_valid & rd_ready``). The part of the reservation that the frame left unused (``head_slack``) is added with its last beat taken, or at once for a frame that stored nothing. ``rtl/esw_lookup.v`` compares ``need_short``, ``need_plain`` and ``need_long`` (registered at E5) with that register as the frame's first beat passes E7. A looped frame's next pass is therefore sampled while the frame is still being read, and what it still holds then depends on how many of its beats the arbiter has taken.
+Eriskay-ESW interface said that a looped frame holds its whole reservation until its last beat is read, and the model followed it. The RTL frees the space sooner. In ``rtl/esw_recirc.v`` the free count is a register that loses a frame's reservation at dispatch's frame start (the E8 edge) and gains one beat for every beat that the arbiter takes from the buffer (``rd_valid & rd_ready``). The part of the reservation that the frame left unused (``head_slack``) is added with its last beat taken, or at once for a frame that stored nothing. ``rtl/esw_lookup.v`` compares ``need_short``, ``need_plain`` and ``need_long`` (registered at E5) with that register as the frame's first beat passes E7. A looped frame's next pass is therefore sampled while the frame is still being read, and what it still holds then depends on how many of its beats the arbiter has taken.
 
 How many beats are taken before the sample
 ------------------------------------------

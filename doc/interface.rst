@@ -288,7 +288,7 @@ The length limits keep every reservation between one beat and 511 beats at the f
      - none
      - host egress, to the exception function, with the exception flag, unchanged
 
-The length limits come with release 1.3, as a metal-only change on release 1.2, which lacks them (Eriskay-ESW specification, section Loopback length limits).
+Release 1.2 lacks the length limits. They came with release 1.3 as a metal-only change, and from release 1.4 they are part of the RTL (Eriskay-ESW specification, section Loopback length limits).
 
 The descriptor limit is never reached. Because complete stored frames go ahead of ingress, the frames that wait in the buffer at any time are only those that were on their way from the arbiter to the buffer when the arbiter last took an ingress frame. With frames at least two cycles apart there are only a few of them, far fewer than 32.
 

@@ -23,13 +23,9 @@ set ::spare_cluster {tiehi 1 tielo 1 nand2 1 nor2 1 inv 1 aoi22 1 oai22 1 xor2 1
 
 # reach from a cell to the nearest spare of each kind, by unit, in um
 # Derived in the specification (section Spare cells and metal-only changes) from each
-# unit's worst setup slack at SS on route-17, and never above 30 um.
-set ::spare_reach [dict create \
-  u_recirc 20.0 \
-  u_host_egress 21.0 \
-  u_lookup 23.0 \
-  u_dispatch 28.5 \
-  other 30.0]
+# unit's worst setup slack at SS on route-22, and never above 30 um. Every unit there
+# derives more than 30 um.
+set ::spare_reach [dict create other 30.0]
 
 proc spare_reach_of {name} {
   set unit [lindex [split $name .] 0]

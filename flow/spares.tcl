@@ -42,10 +42,11 @@ foreach blockage [$block getBlockages] {
 }
 
 # The recirculation channel's mouth, where global routing is tightest, stays clear from
-# 12 um inside the channel to 16 um below it, and 6 um to either side.
+# 12 um inside the channel to 16 um below it, and 6 um to either side. Sites keep another
+# 1.5 um from it, since legalization moved a cluster's cells up to 1 um towards it.
 lassign [lindex $north 0] - mouth_y channel_left
 set channel_right [lindex $north 1 0]
-lappend keep_out [list [expr {$channel_left - 6.0}] [expr {$mouth_y - 16.0}] [expr {$channel_right + 6.0}] [expr {$mouth_y + 12.0}]]
+lappend keep_out [list [expr {$channel_left - 7.5}] [expr {$mouth_y - 17.5}] [expr {$channel_right + 7.5}] [expr {$mouth_y + 13.5}]]
 
 proc spare_kept_out {x y keep_out} {
   foreach box $keep_out {

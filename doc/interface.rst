@@ -454,3 +454,48 @@ MAC reset alone
 ``up_tvalid`` falls as the reset is asserted. A frame that was open on ``up_*`` is left unfinished, and the MAC, which is in reset as well, drops it. No beat with ``up_tuser[0]`` is sent for a MAC reset, and the first uplink beat after it starts a frame. The uplink FIFO is emptied. The core side stops writing, and discards and counts frames for the uplink, the one in progress included, until the MAC side has left reset and acknowledged. Writing resumes with the next frame after that. Host egress and recirculation go on.
 
 Every uplink frame that ends with ``up_tuser[0]`` clear is whole and correct. Around a reset, frames for the uplink may be missing, a core reset can end one early with the close beat, and a MAC reset can leave one unfinished.
+
+Core and MAC resets that overlap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After power-on the two resets may overlap in any order: one asserted while the other is held, and released in either order or together. The core side's ports then behave as for a core reset alone, whatever the MAC reset does. ``in_tready`` falls as ``core_rst_n`` is asserted and rises after the 256-cycle clear that follows the core reset, also while ``mac_rst_n`` is still asserted. ``host_tvalid`` is low during the core reset, host egress carries frames again once ``in_tready`` has risen, and its first beat after the core reset has ``host_tuser[8]`` set.
+
+The uplink follows the rules of a MAC reset. ``up_tvalid`` falls as ``mac_rst_n`` is asserted, and the frame open on ``up_*`` at that point is left unfinished. It stays low after the MAC reset ends until the core reset has ended too and the handshake has run. No beat with ``up_tuser[0]`` is sent for overlapping resets, because the MAC reset clears the MAC side's record of an open frame and the writer's request cannot reach the MAC side before the core reset has ended. The uplink FIFO is emptied, so the first uplink beat after the resets starts a frame whose first beat was transferred on ingress after the core reset.
+
+The core reset clears the discard count, so frames discarded under a MAC reset that began earlier are not counted. From the end of the core reset the core side discards and counts every uplink frame, the one in progress included, until the MAC side has acknowledged. Writing resumes with the next frame, no later than 8 MAC cycles and 7 core cycles after the later of the two resets has ended. An uplink frame reaches the FIFO no sooner than 9 core cycles after ``in_tready`` has risen. The count read after the resets is therefore 0 when the MAC reset ends no more than 200 core cycles after the core reset.
+
+The order of assertion decides what the uplink sends before both resets are asserted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - asserted
+     - ports until both resets are asserted
+   * - core reset first
+     - ``in_tready`` and ``host_tvalid`` fall with the core reset. The MAC side goes on sending what the uplink FIFO holds until the MAC reset is asserted, so a frame that was whole in the FIFO may be sent whole.
+   * - MAC reset first
+     - ``up_tvalid`` falls with the MAC reset. Ingress and host egress go on, and uplink frames are discarded and counted until the core reset is asserted.
+   * - together
+     - no transfer is offered or taken on any port from the first edge of the resets
+
+The order of release decides what the ports do while one reset is still held, and what the discard count reads afterwards:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - released
+     - ports while the other reset is held
+     - discard count after the resets
+   * - MAC reset first
+     - ``up_tvalid`` stays low while the core reset is held, and the MAC side sends nothing from the FIFO
+     - 0
+   * - core reset first
+     - ``in_tready`` rises after the clear and host egress runs. Uplink frames are discarded and counted until writing resumes after the MAC reset.
+     - uplink frames that reached the FIFO before writing resumed, 0 if the MAC reset ends within 200 core cycles of the core reset
+   * - together
+     - none
+     - 0
+
+Every uplink frame sent after the resets ends with ``up_tuser[0]`` clear and is whole and correct.

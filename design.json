@@ -44,8 +44,7 @@
       "+test=core_reset",
       "+test=mac_reset",
       "+test=stalls",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +rounds=2",
       "+test=registers"
     ]
   },

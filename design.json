@@ -43,6 +43,7 @@
       "+test=recirc",
       "+test=core_reset",
       "+test=mac_reset",
+      "+test=reset_order",
       "+test=stalls",
       "+test=random +seed=1 +rounds=2",
       "+test=registers"

@@ -804,10 +804,12 @@ A reference model (``model/esw_model.sv``) predicts every egress frame from the 
      - core reset alone in mid-traffic, asserted at eight phases of the cycle with a beat offered, a frame offered in the first cycle after release; the source sends the rest of a cut frame after the reset, including a 1,500-byte frame of the administrative function whose later beats each look like a configuration frame; host frames cut by the reset are dropped on the next first-beat flag; four 1,500-byte uplink frames cut by core resets, each of which must end with exactly one beat with ``up_tuser[0]``, and resets with the uplink idle, after which none may come
    * - ``mac_reset``
      - MAC reset alone in mid-traffic, short and long, with ``up_tready`` high from the first cycle after release, and the discard count; no beat with ``up_tuser[0]`` may come
+   * - ``reset_order``
+     - core and MAC resets that overlap, asserted core first, MAC first or together and released in the same three orders, each pair at five phases of ``mac_clk`` against ``core_clk``, with an uplink frame open on ``up_*`` and overlaps of one cycle and more; no beat with ``up_tuser[0]`` may come, ``up_tvalid`` stays low until a frame taken after the core reset can have reached the FIFO, and the discard count in a completion must read 0 unless the MAC reset outlasts the core reset by more than 200 core cycles, which nine rounds do while host egress runs
    * - ``stalls``
      - host egress stalls of one to four cycles at every spacing, back-to-back one-beat frames, one-beat frames from ingress and from recirculation while looped frames wait, a full uplink FIFO with host traffic behind
    * - ``random``
-     - random tables, frames, stalls and configuration changes
+     - random tables, frames, stalls and configuration changes, in two rounds from seeds 1 and 2 with both resets held together between them
    * - ``registers``
      - reset values of every function's key mask and default action, and two rounds of writes to each, checked by hits and misses
 
@@ -834,7 +836,7 @@ The sign-off command, configured in ``signoff/esw.toml``, checks the testbench o
 
 - a scan shift simulation through every chain of the final netlist, in the order that the chains take after the clock tree is built,
 - a four-state simulation in which no control output is unknown after reset,
-- the testbench on fifteen copies of the RTL, each with one protection of the design removed, where a named run must fail (``make bench-bad``),
+- the testbench on sixteen copies of the RTL, each with one protection of the design removed, where a named run must fail (``make bench-bad``),
 - a check that the GDS has no shape on M8, M9, V7 or V8 (GDS layers 80, 90, 75 and 85),
 - a report of the M7 track share taken by the grid, by signals and by the bands, showing no block shape inside a band,
 - the SLVT share,
@@ -845,7 +847,7 @@ The sign-off command, configured in ``signoff/esw.toml``, checks the testbench o
 
 Flat timing across a hierarchy does not apply, because ``esw`` is one level, and no script stands for it.
 
-CI runs the lock, design, testbench, coverage and mutants checks, the testbench on the fifteen patched RTL copies, the flow through global placement, equivalence of that flow's last netlist with the RTL (and its failure on a netlist with one gate changed), the early sign-off check on the placed design, the floorplan and scan check, the scan shift and four-state reset simulations, and the project's checks on their bad inputs. ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the sign-off command and the scripts above, outside CI. The block is signed off when one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss is listed with its figure in ``signoff/pending``. Results of the runs are kept in ``runs/``. Figures that rest on the abstract SRAM models are estimates.
+CI runs the lock, design, testbench, coverage and mutants checks, the testbench on the sixteen patched RTL copies, the flow through global placement, equivalence of that flow's last netlist with the RTL (and its failure on a netlist with one gate changed), the early sign-off check on the placed design, the floorplan and scan check, the scan shift and four-state reset simulations, and the project's checks on their bad inputs. ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the sign-off command and the scripts above, outside CI. The block is signed off when one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss is listed with its figure in ``signoff/pending``. Results of the runs are kept in ``runs/``. Figures that rest on the abstract SRAM models are estimates.
 
 RTL freeze
 ----------

@@ -264,3 +264,8 @@ The plan for release 1.4 was reviewed against the requirements, the recirculatio
      - minor
      - The rules part from 8,193 bytes unchanged, 8,189 with one push and 8,185 with two, and the cases take those lengths and their neighbours.
      - The ``test=recirc`` run, with two-beat frames asking for 8,192, 8,193, 8,200 and 16,348 bytes alone and behind 256 held beats, 8,188 and 8,189 bytes with one push and 8,184 and 8,185 with two. On the model as it stood 8,192, 8,188 and 8,184 passed and 8,193, 8,200, 16,348, 8,189 and 8,185 failed (space-1). All pass on the corrected model (space-2, space-3).
+   * - 36
+     - A V1 via kept in place on a spare input that moves from its tie net into a live net is still reported by ``frozen`` as a new ``VIA12`` under the live net, since the check files vias by the net whose wiring holds them (25 changes over the 26 nets that length-3 touched, the tie net that only lost pins not counted). Output stubs would also need a net of their own, which the floorplan check and the change stage's free-spare rule refuse.
+     - minor
+     - Spares get no V1 vias or M2 stubs ahead of a change in release 1.4. The trial keeps its 'tool:' row, and the gain of one mask for each change is recorded as not taken (Eriskay-ESW specification, section Metal-only change stage).
+     - The retargeted trial's ``frozen`` M1 item and the merged M1 comparison (trial-4).

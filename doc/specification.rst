@@ -689,7 +689,7 @@ A fix routes a net from its driver to a spare and on to the old load, so it adds
 
 ``t_gate`` is 40 ps, an ``AO22x1`` at SS with 40 ps of input slew and 3 fF. ``k`` is 1.6 ps for each um of wire. A small LVT driver at SS gives 5.1 ps/fF (``NAND2x1``), and the platform's signal wire has 0.173 fF/um, which makes 0.88 ps/um at the driver. Its output slew grows by about 1.8 ps/um, of which the next gate passes on about a third, 0.58 ps/um. The 5% derate and the wire's own resistance (32 ohm/um, under 2 ps over 40 um) bring the total to 1.6 ps/um. No reach is taken above 30 um, so that a fix that needs more than one cluster finds the next one near.
 
-``S`` is each unit's worst setup slack of the core clock's endpoints at SS on the release 1.1 layout (route-17, built again from its files and read by ``make unit-slack``):
+``S`` is each unit's worst setup slack of the core clock's endpoints at SS on the first layout of release 1.4 (route-22, read by ``make unit-slack``):
 
 .. list-table::
    :header-rows: 1
@@ -699,30 +699,28 @@ A fix routes a net from its driver to a spare and on to the old load, so it adds
      - worst slack (ps)
      - derived (um)
      - reach (um)
-   * - ``u_recirc``
-     - 105.4
-     - 20.4
-     - 20.0
-   * - ``u_host_egress``
-     - 107.6
-     - 21.1
-     - 21.0
    * - ``u_lookup``
-     - 114.7
-     - 23.3
-     - 23.0
+     - 173.1
+     - 41.6
+     - 30.0
+   * - ``u_recirc``
+     - 178.7
+     - 43.3
+     - 30.0
+   * - ``u_host_egress``
+     - 192.8
+     - 47.7
+     - 30.0
    * - ``u_dispatch``
-     - 131.8
-     - 28.7
-     - 28.5
-   * - ``u_editor``
-     - 148.1
-     - 33.8
+     - 207.5
+     - 52.3
      - 30.0
    * - every other unit, and cells outside the units
-     - 161.7 or more
-     - 38.0 or more
+     - 221.8 or more
+     - 56.8 or more
      - 30.0
+
+Releases 1.2 and 1.3 took ``S`` from route-17, the release 1.1 layout, where ``u_recirc`` had 105.4 ps, ``u_host_egress`` 107.6, ``u_lookup`` 114.7 and ``u_dispatch`` 131.8, for reaches of 20.0, 21.0, 23.0 and 28.5 um. Hold repair has kept 80 ps of setup slack since route-18, so those units gained slack, and release 1.3's layout already read 152.5 ps or more in every unit. Route-22 placed the spares by the old reaches, and the routed check found a repair buffer of ``u_recirc`` 0.39 um beyond its 20 um, so the reach was derived again from route-22 and the lattice followed it.
 
 The reach holds for every kind of spare, measured between instance centres as a Manhattan distance, from every standard cell but the spares, taps, fill and tie cells.
 
@@ -731,9 +729,9 @@ Placement
 
 Spares are placed after global placement, when the logic stands where it belongs, by ``flow/spares.tcl`` in the stage's own hook (``flow/global_place.tcl``), ahead of the scan stitch. The flow-table hash, compare and select logic and the recirculation controller reach into the memory channels, so each channel gets a cluster at a third and at two thirds of its depth, and a fifth one stands halfway down the 10 um gap between the pairs.
 
-Every standard cell takes the reach of its unit. Registers carry their unit's name, but synthesis and repair name gates and buffers freely, so such a cell takes the tightest unit among the named cells that share a net with it, over up to eight steps of logic and past no net of more than 32 pins (``spare_reach_map``). The logic is binned at 1 um, and each bin takes the tightest reach of its cells less 3 um: 1 um from a cell to its bin's centre, 1.5 um from a cluster's site to its farthest cell, and the legalizer's moves. A cell that global placement left over a macro is taken at the macro's nearest edge, and every free bin without a cell takes the loosest reach, for the buffers that repair adds later. Clusters then stand on a diamond lattice of the tightest reach, the Manhattan circles of which tile the core, and a lattice site in a keep-out moves to the nearest free point. A site that no bin needs is dropped, those that reach the fewest bins first, so the lattice stays dense where the tight units stand and thins out elsewhere. Bins left uncovered next to a keep-out get a cluster at the free site within their reach that covers most of them. The keep-outs are the macros with 2 um of halo, the placement blockages, and the recirculation channel's mouth, where the global route of release 1.1 was tightest (41 edges over the derated capacity in route-16): from 12 um inside the channel to 16 um below it and 6 um to either side. The recirculation and arbiter cells there are served from the clusters around the mouth, within their own reach.
+Every standard cell takes the reach of its unit. Registers carry their unit's name, but synthesis and repair name gates and buffers freely, so such a cell takes the tightest unit among the named cells that share a net with it, over up to eight steps of logic and past no net of more than 32 pins (``spare_reach_map``). The logic is binned at 1 um, and each bin takes the tightest reach of its cells less 3 um: 1 um from a cell to its bin's centre, 1.5 um from a cluster's site to its farthest cell, and the legalizer's moves. A cell that global placement left over a macro is taken at the macro's nearest edge, and every free bin without a cell takes the loosest reach, for the buffers that repair adds later. Clusters then stand on a diamond lattice of the tightest reach, the Manhattan circles of which tile the core, and a lattice site in a keep-out moves to the nearest free point. A site that no bin needs is dropped, those that reach the fewest bins first, so the lattice stays dense where the tight units stand and thins out elsewhere. Bins left uncovered next to a keep-out get a cluster at the free site within their reach that covers most of them. The keep-outs are the macros with 2 um of halo, the placement blockages, and the recirculation channel's mouth, where the global route of release 1.1 was tightest (41 edges over the derated capacity in route-16): from 12 um inside the channel to 16 um below it and 6 um to either side. Sites keep another 1.5 um from the mouth, because legalization can move a cluster's cells about 1 um. The recirculation and arbiter cells there are served from the clusters around the mouth, within their own reach.
 
-The count follows from the reach, not from a share of the cells. The plan's starting point of a cluster every 20 to 25 um, about 1.5 to 2% of placed cells, assumed 52,000 placed cells, and the block has about 33,000. The floorplan check holds the spares to at most 4% of the standard cells at placement, which bounds their area and leakage.
+The count follows from the reach, not from a share of the cells. The plan's starting point of a cluster every 20 to 25 um, about 1.5 to 2% of placed cells, assumed 52,000 placed cells, and the block has about 32,000. With a reach of 30 um everywhere the lattice holds 40 clusters, 2.1% of the cells at placement. The floorplan check holds the spares to at most 4% of the standard cells at placement, which bounds their area and leakage.
 
 Detailed placement legalizes the spares, which are then set ``FIRM`` (``flow/spares_fixed.tcl``), so that no later legalization moves them. The gates, clock gates and tie cells are ``dont_touch`` from the start, so repair, resizing and hold buffering never use, move or size them. The floorplan check, run in CI on the placed design, counts the spares of each cluster, checks their masters, ties, open outputs and flops, keeps the recirculation mouth clear, and measures the distance from every cell to the nearest spare of each kind against its reach.
 
@@ -742,9 +740,11 @@ Spare flops
 
 The stitch, the chain order and the project's CI checks take every scan flop, a tied clock stops the stitch, and a ``dont_touch`` flop stops the tree builder. Each spare flop is therefore created with its clock on ``core_clk``, SE on ``scan_en`` and only D tied, before the stitch, which joins it to a chain like any flop. It becomes ``dont_touch`` after the repair of global routing (``flow/spare_flops.tcl``), when the tree, the chain order and hold repair are done. A change that uses one rewires its D, its clock when it takes the spare clock gate, and adds loads to QN, which also drives the next flop's SI.
 
-In route-18 the stitch put the 72 spare flops into the sixteen chains, the tree builder gave them leaves of the core tree, and the chain order kept them. The floorplan check counted as many chained flops as scan flops, the CI check of the placed design found every register clocked and every endpoint constrained, and the scan shift simulation passed through every chain with the spares in. Sign-off's ``structure`` check passed with the open outputs and the tie nets, ``clocks`` timed the spare flops with the rest, and ``equiv`` and ``rtl`` passed, since they compare with ``scan_en`` at 0, where a spare flop's output reaches only the next flop's SI. Sign-off traces no scan chain, so the shift simulation is the only check of the chains through them.
+In route-18 the stitch put the 72 spare flops into the sixteen chains, the tree builder gave them leaves of the core tree, and the chain order kept them. The floorplan check counted as many chained flops as scan flops, the CI check of the placed design found every register clocked and every endpoint constrained, and the scan shift simulation passed through every chain with the spares in. Sign-off's ``structure`` check passed with the open outputs and the tie nets, ``clocks`` timed the spare flops with the rest, and ``equiv`` and ``rtl`` passed, since they compare with ``scan_en`` at 0, where a spare flop's output reaches only the next flop's SI. Sign-off traces no scan chain, so the shift simulation is the only check of the chains through them. Route-24 gave the same results with its 40 spare flops.
 
-Route-18 placed 72 clusters, 1,008 cells and 127 um2, which are 3.7% of the 27,146 standard cells at placement, 3.1% of the 32,949 cells of the routed block and 2.1% of its cell area. The floorplan check found every cell within its reach of every kind, with at least 1.4 um of margin in ``u_recirc`` and 1.5 um in ``u_host_egress``. Measured again on the routed block (the same layout, rebuilt by route-20), after the clock tree, hold repair and routing, every logic cell is still within its reach, with 0.07 um of margin in ``u_recirc``, where a repair buffer moved about 5 um in legalization, 1.53 um in ``u_host_egress`` and 3.10 um in ``u_lookup``. The 829 clock-tree buffers are left out of that measure, since a metal-only change keeps the clock tree, and one of them lies 0.09 um beyond its reach. Setup at SS came out +142.1 ps and hold at FF +17.0 ps, against +108.0 and +15.3 ps on route-17, once hold repair kept 80 ps of setup slack (section Clock trees and hold). At 0 ps, hold repair had put a hold buffer on a branch shared by a scan link and the flow table's address, which then kept +68.9 ps.
+Route-24, the release 1.4 layout, placed 40 clusters, 560 cells and 70 um2, which are 2.1% of the 27,084 standard cells at placement and 1.8% of the 31,083 routed standard cells that are not taps, fill or spares. The floorplan check found every cell within 30 um of every kind, with at least 1.06 um of margin in ``u_recirc`` at placement and on the routed block, where the 911 clock-tree buffers, left out of the measure since a metal-only change keeps the clock tree, also lie within reach by 1.87 um. Route-23 had placed the same lattice, but legalization moved one spare flop 0.9 um into the recirculation mouth, so sites now keep another 1.5 um from the mouth. Setup at SS came out +148.3 ps and hold at FF +11.8 ps.
+
+Route-18, the layout of releases 1.2 and 1.3, placed 72 clusters of the older reaches, 1,008 cells, 3.7% of the standard cells at placement. Its floorplan check found every cell within reach with at least 1.4 um of margin, and on the routed block with 0.07 um in ``u_recirc``.
 
 Metal-only change stage
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -96,7 +96,7 @@ Not covered
 - Resets that do not overlap at the pins but inside the synchronizers, the second asserted within three cycles of the first one's release, are not driven on purpose.
 - A second overlap while the handshake of the first is still running, and ``up_tready`` held low across an overlap, are not driven.
 - The time at which writing resumes is checked only through the frames that follow, at 20 core cycles, not at the 27.5 ns bound itself.
-- Every run starts with a power-on reset that holds both resets together for 8 core cycles, about 3 MAC cycles, where the interface asks for 16.
+- Every run started with a power-on reset that held both resets together for 8 core cycles, about 3 MAC cycles, where the interface asks for 16. The bench now holds them for 16 MAC cycles, and sign-off's bench, coverage and mutant checks passed with it (run function-1.4: 12 of 12 runs, 100% of lines and branches, 29 of 30 and 20 of 20 mutants).
 - The random run's second round runs at seed 1's MAC phase (1.763 ns), not at the 0.180 ns that a run of seed 2 had.
-- ``tests/cases/bench_space_exact_fit.patch`` no longer applies to ``rtl/esw_lookup.v`` since the length rule went into the RTL, and ``make bench-bad`` stops there. The other fifteen copies, run without it, each fail their run.
-- Gate-level runs and the four-state reset simulation were not run, since the RTL did not change.
+- ``tests/cases/bench_space_exact_fit.patch`` no longer applied to ``rtl/esw_lookup.v`` once the length rule went into the RTL, and ``make bench-bad`` stopped there. Its context was taken again from the new RTL, and all sixteen copies then failed their runs.
+- Gate-level runs and the four-state reset simulation were not run on this branch, since the RTL did not change. The release runs ran both on the release layout.

@@ -366,3 +366,41 @@ Run models-4 repeated ``make model-compare`` on route-18 with its own views, eac
      - +25.8 ps (``in_tdata[14]``)
 
 The views stay pessimistic on every output, by up to 21.2 ps on host egress at SS, which route-18's timing repair left with more slack inside the block than the views can show. They read hold on ``scan_in`` up to 1.6 ps better than the block, less than the 3.7 ps that the block keeps at FF without a driver. The other limits of the comparison, above, apply unchanged.
+
+Models-5 on the release 1.4 layout
+----------------------------------
+
+Run models-5 repeated ``make model-compare`` on route-24 with its own views, written as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - models-4 (route-18)
+     - models-5 (route-24)
+   * - inputs ``in_*``, ``up_tready``, largest difference
+     - 0.4 ps
+     - -1.5 ps
+   * - ``host_tready``, largest difference
+     - -0.5 ps
+     - -0.1 ps
+   * - ``scan_in``, largest difference
+     - +1.6 ps for hold at SS and FF, -3.4 ps for setup at SS
+     - +1.7 ps for hold at FF, -9.5 ps for setup in ``shift`` mode
+   * - outputs, differences
+     - -4.1 to -21.2 ps
+     - -4.2 to -20.9 ps
+   * - ``core_clk`` mean arrival at the registers, SS and FF
+     - 263.4 and 156.3 ps
+     - 266.1 and 160.8 ps
+   * - ``mac_clk`` mean arrival at the registers, SS and FF
+     - 140.1 and 81.1 ps
+     - 154.8 and 89.6 ps
+   * - smallest input hold slack without a driver, FF
+     - +3.7 ps (``scan_in[6]``)
+     - -5.2 ps (``scan_in[9]``)
+   * - smallest input hold slack without a driver, SS
+     - +25.8 ps (``in_tdata[14]``)
+     - -10.4 ps (``scan_in[9]``)
+
+``scan_in[9]`` is the only input that misses hold without a driver. Hold repair runs with the specification's driver on every port, and with it the block meets hold by +11.8 ps at FF (route-24), so the repair saw no miss there. The next input without a driver is ``in_tuser[0]``, with +12.5 ps at FF. The views carry the requirement in their hold arcs and read it up to 1.7 ps better than the block. The other limits of the comparison, above, apply unchanged.

@@ -496,5 +496,55 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 32,949
      - :doc:`release-1.3`
+   * - route-22
+     - first layout of release 1.4, the length rule in the RTL, spares by route-17's reaches; ``make signoff`` in the working checkout: SIGNOFF PASS (29 checks), own checks 7 of 9, the spares' reach failed at placement (a scan-out buffer 0.28 um beyond ``u_recirc``'s 20 um) and on the routed block (a repair buffer 0.39 um beyond); unit slack 173.1 ps or more in every unit
+     - +152.4
+     - 0
+     - +16.8
+     - 135
+     - 0
+     - 223.8 x 159.8
+     - 32,564
+     - :doc:`release-1.4`
+   * - route-23
+     - reach derived again from route-22 (30 um in every unit), 40 clusters; SIGNOFF PASS (29 checks), every cell within reach, but the floorplan check found a spare flop legalized 0.9 um into the recirculation mouth; own checks stopped there
+     - +142.6
+     - 0
+     - +14.0
+     - 97
+     - 0
+     - 223.8 x 159.8
+     - 32,708
+     - :doc:`release-1.4`
+   * - route-24
+     - sites keep 1.5 um more from the recirculation mouth; ``make signoff`` in the working checkout: SIGNOFF PASS (29 checks), own checks 9 of 9, reach margin 1.06 um or more; LEF equal to release 1.3's
+     - +148.3
+     - 0
+     - +11.8
+     - 98
+     - 0
+     - 223.8 x 159.8
+     - 31,643
+     - :doc:`release-1.4`
+   * - route-25
+     - ``make signoff`` with ``--record`` in the working checkout on route-24's layout; SIGNOFF PASS (28 checks, record written), own checks 9 of 9
+     - +148.3
+     - 0
+     - +11.8
+     - 98
+     - 0
+     - 223.8 x 159.8
+     - 31,643
+     - :doc:`release-1.4`
+   * - trial-4
+     - trial change retargeted to the release 1.4 sources, on the route-24 base through ``make eco-trial`` with ``--record``; SIGNOFF OPEN (28 passed, frozen's M1 item open on a 'tool:' row, 21 V1 vias), own checks 8 of 8, LEF and merged M1 equal to the base's; 25 nets rerouted, no cell added, removed, resized or moved
+     - +147.9
+     - 0
+     - +13.5
+     -
+     - 0
+     - 223.8 x 159.8
+     - 31,643
+     - :doc:`release-1.4`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, and ir-15, whose timing is the flow's final report. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

@@ -536,6 +536,16 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 31,643
      - :doc:`release-1.4`
+   * - route-26
+     - release 1.4: make signoff with ``--release`` from a clean checkout of 73f3ce2; SIGNOFF PASS (29 checks, record 17 of 17), own checks 9 of 9; DEF, netlist, chains and LEF byte for byte route-24's; 9 min 58 s
+     - +148.3
+     - 0
+     - +11.8
+     - 98
+     - 0
+     - 223.8 x 159.8
+     - 31,643
+     - :doc:`release-1.4`
    * - trial-4
      - trial change retargeted to the release 1.4 sources, on the route-24 base through ``make eco-trial`` with ``--record``; SIGNOFF OPEN (28 passed, frozen's M1 item open on a 'tool:' row, 21 V1 vias), own checks 8 of 8, LEF and merged M1 equal to the base's; 25 nets rerouted, no cell added, removed, resized or moved
      - +147.9

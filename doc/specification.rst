@@ -742,7 +742,7 @@ The stitch, the chain order and the project's CI checks take every scan flop, a 
 
 In route-18 the stitch put the 72 spare flops into the sixteen chains, the tree builder gave them leaves of the core tree, and the chain order kept them. The floorplan check counted as many chained flops as scan flops, the CI check of the placed design found every register clocked and every endpoint constrained, and the scan shift simulation passed through every chain with the spares in. Sign-off's ``structure`` check passed with the open outputs and the tie nets, ``clocks`` timed the spare flops with the rest, and ``equiv`` and ``rtl`` passed, since they compare with ``scan_en`` at 0, where a spare flop's output reaches only the next flop's SI. Sign-off traces no scan chain, so the shift simulation is the only check of the chains through them. Route-24 gave the same results with its 40 spare flops.
 
-Route-24, the release 1.4 layout, placed 40 clusters, 560 cells and 70 um2, which are 2.1% of the 27,084 standard cells at placement and 1.8% of the 31,083 routed standard cells that are not taps, fill or spares. The floorplan check found every cell within 30 um of every kind, with at least 1.06 um of margin in ``u_recirc`` at placement and on the routed block, where the 911 clock-tree buffers, left out of the measure since a metal-only change keeps the clock tree, also lie within reach by 1.87 um. Route-23 had placed the same lattice, but legalization moved one spare flop 0.9 um into the recirculation mouth, so sites now keep another 1.5 um from the mouth. Setup at SS came out +148.3 ps and hold at FF +11.8 ps.
+Route-24, the release 1.4 layout, which the release run route-26 rebuilt byte for byte from commit 73f3ce2, placed 40 clusters, 560 cells and 70 um2, which are 2.1% of the 27,084 standard cells at placement and 1.8% of the 31,083 routed standard cells that are not taps, fill or spares. The floorplan check found every cell within 30 um of every kind, with at least 1.06 um of margin in ``u_recirc`` at placement and on the routed block, where the 911 clock-tree buffers, left out of the measure since a metal-only change keeps the clock tree, also lie within reach by 1.87 um. Route-23 had placed the same lattice, but legalization moved one spare flop 0.9 um into the recirculation mouth, so sites now keep another 1.5 um from the mouth. Setup at SS came out +148.3 ps and hold at FF +11.8 ps.
 
 Route-18, the layout of releases 1.2 and 1.3, placed 72 clusters of the older reaches, 1,008 cells, 3.7% of the standard cells at placement. Its floorplan check found every cell within reach with at least 1.4 um of margin, and on the routed block with 0.07 um in ``u_recirc``.
 
@@ -775,7 +775,7 @@ The lookup ANDs a length term into ``f_desc_free``, the free-descriptor bit that
 
 Without the rule, release 1.2 lost a loopback that reserved no beat (a length of 0, or up to 4 with a pop), cut one of 32 bytes or less to one or two beats and sent it back with the overrun flag and its VLAN edit applied, and after a push of 16,380 bytes or more, whose stored 14-bit length wraps, held the recirculation buffer until a core reset. The recirc run drives loopbacks of two and more beats with lengths of 0, 2, 4, 31, 32, 33, 9,600, 16,348, 16,349 and 16,380 bytes, unchanged, pushed and popped, on first and later passes, each followed by a loopback that fits.
 
-The rule came first as a metal-only change on the routed release 1.2 base, which was release 1.3: ten spares and 26 rerouted nets, signed off with its own configuration but for ``frozen``'s M1 item (runs/loop-length.rst, runs/release-1.3.rst). Those edits fit only that base. Release 1.4 has the term in ``rtl/esw_lookup.v``, its cases in the bench and model, a base laid out again from the same floorplan and spare plan, and no change in ``eco/``.
+The rule came first as a metal-only change on the routed release 1.2 base, which was release 1.3: ten spares and 26 rerouted nets, signed off with its own configuration but for ``frozen``'s M1 item (runs/loop-length.rst, runs/release-1.3.rst). Those edits fit only that base. Release 1.4 (commit 73f3ce2) has the term in ``rtl/esw_lookup.v``, its cases in the bench and model, a base laid out again from the same floorplan and spare plan, and no change in ``eco/``. Route-26, ``make signoff --release`` on a clean checkout of that commit, gave SIGNOFF PASS with the release bars and passed the project's own checks (runs/release-1.4.rst).
 
 Verification
 ------------
@@ -852,4 +852,4 @@ CI runs the lock, design, testbench, coverage and mutants checks, the testbench 
 RTL freeze
 ----------
 
-The RTL was frozen at commit cd8d4ec. An RTL change from there on needs a reason from a report, a review or a failing test. The second review of the plan gave one: the first-beat flags on ``in_tuser[21]`` and ``host_tuser[8]``, which drop the rest of a frame that a core reset cut short (Eriskay-ESW design review). The outline stayed as frozen.
+The RTL was frozen at commit cd8d4ec. An RTL change from there on needs a reason from a report, a review or a failing test. The second review of the plan gave one: the first-beat flags on ``in_tuser[21]`` and ``host_tuser[8]``, which drop the rest of a frame that a core reset cut short (Eriskay-ESW design review). Release 1.4 gave another: the loopback length rule, whose bench cases fail on release 1.2's RTL, went from the metal-only change of release 1.3 into the RTL (section Loopback length limits). The outline stayed as frozen.

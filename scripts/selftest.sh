@@ -51,6 +51,11 @@ power() {
     --power "$cases/$2.tsv" --report "$cases/$3.json" --limits "$root/signoff/esw.limits.toml"
 }
 
+vcd() {
+  "$python" "$root/scripts/vcd_ports.py" --top "$cases/vcd_top.v" --module pair --scope bench.dut \
+    --vcd "$cases/$1.vcd" --out "$logs/$1_ports.vcd" --gates "$logs/$1_gates.tsv"
+}
+
 echo "floorplan and scan"
 expect floorplan_good pass "" floorplan floorplan_good chains_good config_good
 expect floorplan_routed pass "" floorplan floorplan_routed chains_good config_good
@@ -117,6 +122,12 @@ expect power_unknown fail "instance hold2 of the power report is not in" power p
 expect power_no_view fail "instance _100_ (NAND9xp5_ASAP7_75t_L) cannot be classified" power power_no_view power_no_view power_good
 expect power_other_run fail "not of one run" power power_good power_good power_other_run
 expect power_no_file fail "cannot read" power power_good power_absent power_good
+
+echo "ports of the workload dump"
+expect vcd_good pass "" vcd vcd_good
+expect vcd_port_missing fail "scope bench.dut lacks 1 ports, first data_out" vcd vcd_port_missing
+expect vcd_unparsed fail "not understood: b01" vcd vcd_unparsed
+expect vcd_no_file fail "cannot read" vcd vcd_absent
 
 if [ $misses -ne 0 ]; then
   echo "selftest: FAIL ($misses of $count cases missed, logs in $logs)"

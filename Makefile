@@ -276,6 +276,40 @@ clock-branches: $(RESULTS)/6_final.odb
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_branches.tcl RUN_LOG_NAME_STEM=clock_branches CLOCK_BRANCH_REPORT=$(REPORTS)/clock_branches.txt
 	head -16 $(REPORTS)/clock_branches.txt
 
+# hold cells by class, worst slack of both modes and the power by group after the clock trees and
+# hold repair, before routing: placement parasitics, and the bench's workload run on the RTL
+# replayed at the ports with each gated clock at its gate's measured rate
+ESTIMATE = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/estimate.tcl \
+	ESTIMATE_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc ESTIMATE_LIMITS=$(CURDIR)/signoff/esw.limits.toml \
+	ESTIMATE_ACTIVITY_TCL=$(CURDIR)/$(WORKLOAD_ACTIVITY_TCL) WORKLOAD_VCD=$(abspath $(WORKLOAD_VCD))
+
+.PHONY: estimate estimate-bad
+estimate: $(RESULTS)/4_cts.odb $(WORKLOAD_VCD) $(WORKLOAD_GATES)
+	rm -f $(REPORTS)/estimate.txt
+	$(ESTIMATE) RUN_LOG_NAME_STEM=estimate ESTIMATE_FUNC_SDC=$(CURDIR)/constraints/func.sdc \
+		WORKLOAD_GATES=$(abspath $(WORKLOAD_GATES)) ESTIMATE_REPORT=$(REPORTS)/estimate.txt
+	cat $(REPORTS)/estimate.txt
+
+# the estimate must stop, and write no report, on a gate table that lacks a gate of the layout
+# and on constraints that leave the slack without a path
+ESTIMATE_BAD = gates_short:FLW-0963 no_clocks:FLW-0960
+
+estimate-bad: $(RESULTS)/4_cts.odb $(WORKLOAD_VCD) $(WORKLOAD_GATES)
+	@for case in $(ESTIMATE_BAD); do \
+		name=estimate_$${case%%:*}; log=$(LOGS)/$$name.log; report=$(REPORTS)/$$name.txt; \
+		gates=$(abspath $(WORKLOAD_GATES)); sdc=$(CURDIR)/constraints/func.sdc; \
+		if [ -f tests/cases/$$name.tsv ]; then gates=$(CURDIR)/tests/cases/$$name.tsv; fi; \
+		if [ -f tests/cases/$$name.sdc ]; then sdc=$(CURDIR)/tests/cases/$$name.sdc; fi; \
+		rm -f $$report; \
+		if $(ESTIMATE) RUN_LOG_NAME_STEM=$$name ESTIMATE_FUNC_SDC=$$sdc WORKLOAD_GATES=$$gates \
+			ESTIMATE_REPORT=$$report > /dev/null 2>&1; then \
+			echo "$$name: the estimate passed"; exit 1; \
+		fi; \
+		test ! -f $$report || { echo "$$name: a report was written"; exit 1; }; \
+		grep -q "$${case#*:}" $$log || { echo "$$name failed for another reason, see $$log"; exit 1; }; \
+		echo "$$name refused: $$(grep -m 1 "$${case#*:}" $$log)"; \
+	done
+
 # power of the routed block by group, from a sign-off run's per-instance power at SS and the
 # memory estimates that sign-off adds. The layout is read as it stands and never rebuilt here.
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)

@@ -1,0 +1,1 @@
+# no clocks: every slack is left without a path

@@ -310,6 +310,14 @@ estimate-bad: $(RESULTS)/4_cts.odb $(WORKLOAD_VCD) $(WORKLOAD_GATES)
 		echo "$$name refused: $$(grep -m 1 "$${case#*:}" $$log)"; \
 	done
 
+# clock trees of a stage, as STAGE=4_cts or STAGE=6_final: insertion delay, skew, levels, buffers
+# by size, gates and wire length of each clock, the memories' early taps apart
+.PHONY: clock-tree-report
+clock-tree-report: $(RESULTS)/$(STAGE).odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree_$(STAGE) \
+		STAGE=$(STAGE) CLOCK_TREE_REPORT=$(REPORTS)/clock_tree_$(STAGE).txt
+	cat $(REPORTS)/clock_tree_$(STAGE).txt
+
 # power of the routed block by group, from a sign-off run's per-instance power at SS and the
 # memory estimates that sign-off adds. The layout is read as it stands and never rebuilt here.
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)

@@ -556,5 +556,15 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 31,643
      - :doc:`release-1.4`
+   * - est-1
+     - release 1.4 rebuilt from its commit to GDS, byte for byte route-24's layout; estimate on ``4_cts.odb`` and clock tree reports of ``4_cts`` and ``6_final``
+     - +105.5
+     -
+     - +20.0
+     - 98
+     -
+     - 223.8 x 159.8
+     - 31,643
+     - :doc:`estimate-start`
 
-Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, and ir-15, whose timing is the flow's final report. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.
+Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, and est-1, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

@@ -43,69 +43,6 @@ foreach cell $cells($largest) {
   }
 }
 
-# odb escapes brackets in names, and reports do not
-proc plain {name} {
-  string map {\\ {}} $name
-}
-
-# points of a hold path at the fast corner: the launch clock path to the launch register's
-# clock pin, the capture clock path to the capture register's, the crpr, the hold cells' delay
-# and the slack
-proc hold_path {launch capture end_pin} {
-  with_output_to_variable text {
-    report_checks -path_delay min -from [get_pins $launch/CLK] -to [get_pins $end_pin] -corner fast \
-      -format full_clock_expanded -digits 3
-  }
-  set launch [plain $launch]
-  set capture [plain $capture]
-  set part launch
-  set points(launch) {}
-  set points(capture) {}
-  set crpr 0.0
-  set hold_cells 0.0
-  set slack ""
-  set clock_done 0
-  foreach line [split $text "\n"] {
-    regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock reconvergence pessimism} $line -> crpr
-    regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack
-    if {[string match "*data arrival time*" $line]} {
-      set part capture
-    }
-    if {![regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)\s+\((\S+)\)\s*$} $line -> delay time name master]} {
-      continue
-    }
-    if {$part eq "launch" && $clock_done} {
-      if {[string match hold* [file dirname $name]]} {
-        set hold_cells [expr {$hold_cells + $delay}]
-      }
-    } elseif {$part eq "launch"} {
-      lappend points(launch) [list $name $time $master]
-      set clock_done [expr {$name eq "$launch/CLK"}]
-    } elseif {[lindex $points(capture) end 0] ne "$capture/CLK"} {
-      lappend points(capture) [list $name $time $master]
-    }
-  }
-  if {$slack eq ""} {
-    return {}
-  }
-  if {!$clock_done || [lindex $points(capture) end 0] ne "$capture/CLK"} {
-    utl::error FLW 951 "clock branches: no clock path read from the report of $launch to [plain $end_pin]"
-  }
-  return [list $points(launch) $points(capture) $crpr $hold_cells $slack]
-}
-
-# deepest point that both clock paths pass, as its index
-proc parting_index {launch_points capture_points} {
-  set index -1
-  foreach a $launch_points b $capture_points {
-    if {$a eq "" || $b eq "" || [lindex $a 0] ne [lindex $b 0]} {
-      break
-    }
-    incr index
-  }
-  return $index
-}
-
 # hold paths with and without derates
 set untimed {}
 dict for {key hold_names} $pairs {

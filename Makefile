@@ -318,6 +318,27 @@ clock-tree-report: $(RESULTS)/$(STAGE).odb
 		STAGE=$(STAGE) CLOCK_TREE_REPORT=$(REPORTS)/clock_tree_$(STAGE).txt
 	cat $(REPORTS)/clock_tree_$(STAGE).txt
 
+# scan links by cause, with the hold cells on them: on the routed block with its extraction,
+# or with STAGE=4_cts on the tree's database with placement parasitics
+SCAN_LINK_STAGE = $(if $(filter 4_cts,$(STAGE)),4_cts,6_final)
+SCAN_LINK_CHAINS ?= $(RESULTS)/scan_chains_cts.txt
+SCAN_LINK_REPORT = $(REPORTS)/scan_links$(if $(filter 4_cts,$(SCAN_LINK_STAGE)),_4_cts).txt
+
+.PHONY: scan-links scan-links-bad
+scan-links: $(RESULTS)/$(SCAN_LINK_STAGE).odb
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scan_links.tcl RUN_LOG_NAME_STEM=scan_links_$(SCAN_LINK_STAGE) \
+		SCAN_LINK_STAGE=$(SCAN_LINK_STAGE) SCAN_LINK_CHAINS=$(SCAN_LINK_CHAINS) SCAN_LINK_REPORT=$(SCAN_LINK_REPORT)
+	head -18 $(SCAN_LINK_REPORT)
+
+# the count must stop on a chain file in which the second and third flops of the first chain trade places
+scan-links-bad: $(RESULTS)/$(SCAN_LINK_STAGE).odb
+	awk '/^chain/ {chain++} chain == 1 && ++row == 3 {held = $$0; next} chain == 1 && row == 4 {print; print held; next} {print}' \
+		$(SCAN_LINK_CHAINS) > $(RESULTS)/scan_chains_swapped.txt
+	if $(MAKE) --no-print-directory scan-links SCAN_LINK_CHAINS=$(RESULTS)/scan_chains_swapped.txt \
+		SCAN_LINK_REPORT=$(REPORTS)/scan_links_swapped.txt > $(LOGS)/scan_links_swapped.out 2>&1; then \
+		echo "the scan link count passed a chain file that the netlist does not follow"; exit 1; fi
+	grep "FLW-0964" $(LOGS)/scan_links_swapped.out
+
 # power of the routed block by group, from a sign-off run's per-instance power at SS and the
 # memory estimates that sign-off adds. The layout is read as it stands and never rebuilt here.
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)

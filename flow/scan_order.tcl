@@ -2,9 +2,9 @@
 # tree does not exist. Once it is built, neighbouring links of a chain often sit
 # on different leaves, or behind different clock gates, and each such link pays
 # the skew and the derate of the branches that it crosses in hold buffers. The
-# chains are therefore ordered again here: by leaf net (which lies inside one
-# clock-gating group), and by position within a leaf. Every chain keeps its
-# ports, its clock domain and its scan-out buffers.
+# chains are therefore ordered again here: by clock gate, by leaf net within a
+# gate's group, and by position within a leaf. Every chain keeps its ports, its
+# clock domain and its scan-out buffers.
 
 set block [ord::get_db_block]
 
@@ -109,6 +109,39 @@ dict for {index chain} $chains {
   }
 }
 
+# clock gate above each leaf, or the clock port of an ungated leaf
+proc order_gate {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [order_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [order_single_input $inst]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+set gate_of [dict create]
+foreach leaf [lsort -unique [dict values $leaf_of]] {
+  set gate [order_gate [$block findNet $leaf]]
+  if {$gate eq ""} {
+    utl::error FLW 926 "scan order: leaf net $leaf reaches neither a clock gate nor a clock port"
+  }
+  dict set gate_of $leaf $gate
+}
+
 # crossing receivers stay off chain ends, as in the stitch
 set receivers [dict create]
 set handle [open $::env(RESULTS_DIR)/scan_receivers.txt]
@@ -168,24 +201,56 @@ dict for {domain indices} $domain_chains {
     utl::error FLW 925 "scan order: $domain has [llength $stripes] stripes for $stripe_count chains"
   }
 
-  # each chain runs south through the west half of its stripe and back north
-  # through the east half, so both ends stay near the scan pins on the north edge
+  # Each chain runs south through the west half of its stripe and back north
+  # through the east half, so both ends stay near the scan pins on the north
+  # edge. The leaves of one clock gate are taken together, and a gate's group
+  # stays in one half. Ordered by the leaves' own positions, a chain often left
+  # a group and came back to it, and each return is a link across gates that
+  # pays the skew and derate of two gated branches in hold cells.
   set orders {}
   foreach stripe $stripes {
-    set half [expr {[llength $stripe] / 2}]
-    set west [lsort -real -decreasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-    set east [lsort -real -increasing -index 2 [lrange $stripe $half end]]
-    set order {}
-    foreach cluster $west {
-      set keyed [lmap inst [dict get $clusters [lindex $cluster 0]] {list $inst {*}[order_center $inst]}]
-      foreach entry [lsort -real -decreasing -index 2 $keyed] {
-        lappend order [lindex $entry 0]
-      }
+    set groups [dict create]
+    foreach cluster $stripe {
+      dict lappend groups [dict get $gate_of [lindex $cluster 0]] $cluster
     }
-    foreach cluster $east {
-      set keyed [lmap inst [dict get $clusters [lindex $cluster 0]] {list $inst {*}[order_center $inst]}]
-      foreach entry [lsort -real -increasing -index 2 $keyed] {
-        lappend order [lindex $entry 0]
+    set group_list {}
+    set stripe_size 0
+    dict for {gate members} $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach cluster $members {
+        lassign $cluster leaf x y size
+        set sum_x [expr {$sum_x + $x * $size}]
+        set sum_y [expr {$sum_y + $y * $size}]
+        incr count $size
+      }
+      lappend group_list [list $gate [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+      incr stripe_size $count
+    }
+
+    set west {}
+    set east {}
+    set placed 0
+    foreach group [lsort -real -index 1 $group_list] {
+      set size [lindex $group 3]
+      if {[llength $west] == 0 || $placed + $size / 2.0 <= $stripe_size / 2.0} {
+        lappend west $group
+      } else {
+        lappend east $group
+      }
+      incr placed $size
+    }
+
+    set order {}
+    foreach {half direction} [list $west -decreasing $east -increasing] {
+      foreach group [lsort -real $direction -index 2 $half] {
+        foreach cluster [lsort -real $direction -index 2 [dict get $groups [lindex $group 0]]] {
+          set keyed [lmap inst [dict get $clusters [lindex $cluster 0]] {list $inst {*}[order_center $inst]}]
+          foreach entry [lsort -real $direction -index 2 $keyed] {
+            lappend order [lindex $entry 0]
+          }
+        }
       }
     }
     if {[dict exists $receivers [[lindex $order end] getName]]} {
@@ -271,6 +336,7 @@ set out [open $::env(RESULTS_DIR)/scan_chains_cts.txt w]
 puts $out "# chain INDEX CLOCK LENGTH INVERSION, then per flop: INSTANCE INVERSION_AT_QN"
 set links 0
 set leaf_changes 0
+set gate_changes 0
 foreach index [lsort -integer [dict keys $new_order]] {
   set order [dict get $new_order $index]
   set parity [expr {([llength $order] + [dict get $inversions_of $index]) % 2}]
@@ -282,12 +348,18 @@ foreach index [lsort -integer [dict keys $new_order]] {
     puts $out "[$inst getName] $inversion"
     if {$previous ne ""} {
       incr links
-      if {[dict get $leaf_of $previous] ne [dict get $leaf_of $inst]} {
+      set previous_leaf [dict get $leaf_of $previous]
+      set leaf [dict get $leaf_of $inst]
+      if {$previous_leaf ne $leaf} {
         incr leaf_changes
+      }
+      if {[dict get $gate_of $previous_leaf] ne [dict get $gate_of $leaf]} {
+        incr gate_changes
       }
     }
     set previous $inst
   }
 }
 close $out
-puts "scan order: [dict size $new_order] chains ordered by leaf, $leaf_changes of $links links change leaf, $removed buffers of old links removed"
+puts "scan order: [dict size $new_order] chains ordered by gate and leaf, $leaf_changes of $links links change leaf\
+  and $gate_changes change gate, $removed buffers of old links removed"

@@ -567,4 +567,15 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 31,643
      - :doc:`estimate-start`
 
+   * - scan-order-1
+     - routed: chains ordered by clock gate, then leaf, after the tree; 964 hold cells on scan links of the two scan classes (1,068 in route-24), shift simulation of the 16 chains passed; sign-off not run
+     - +138.7
+     - 0
+     - +17.7
+     -
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`scan-links`
+
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, and est-1, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

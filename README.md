@@ -58,12 +58,13 @@ Closed since release 1.3:
 - The spares' reach was derived again, and sites keep 1.5 um more from the recirculation mouth (runs/release-1.4.rst).
 - The trial change is retargeted to the release 1.4 sources and base (trial-4).
 - `make clock-branches` and `make power-groups` give the starting figures of a clock tree rework (runs/clock-tree-start.rst).
+- `make scan-links` counts the scan links by cause with their hold cells. Ordering the chains by clock gate took the scan link classes from 1,068 to 964 hold cells on a routed layout that was not signed off (run records Scan links by cause, and Hold trace at FF, release 1.4).
 
 ## Known weaknesses
 
 - The drop rests on estimates. With half of each memory's current on its quarter of strips nearest the die's middle the solve gives 19.2 mV, over the whole limit of 18.9 mV, so the grid meets the block's share only if the real memories spread their current as evenly as the solve assumes. The worst node lies on the eastern flow-table memory. The chip team must confirm the drop with the real memories' views.
 - Without a driver, `scan_in[9]` misses hold by 5.2 ps at FF and 10.4 ps at SS, where every input of release 1.3 met it by 3.7 ps or more. With the specification's driver the block meets hold by +11.8 ps at FF, and the views carry the requirement (integration notes, section Hold at the inputs). Hold repair is not run without the drivers.
-- Hold at FF has 11.8 ps, against 17.0 ps in release 1.3.
+- Hold at FF has 11.8 ps, against 17.0 ps in release 1.3. The worst path is `scan_in[9]` into chain 9's head, whose one hold cell was judged on an estimated port wire that routing made about 14 ps faster.
 - The registers' paths without logic between them are the largest class of hold cells (975 of 2,996). A delay-line stage and the next one sit on different branches high in the clock tree and pay the derate of both, 8.9 ps a pair on average (runs/clock-tree-start.rst).
 - Global routing of route-24 left 98 tracks of overflow on 97 gcell edges, none short of tracks (57 in route-18). Detailed routing ended without violations.
 - One mutant survives: the uplink FIFO's register-file write enable stuck at 1. It is taken as equivalent by reasoning, not by proof, and the bench asserts only the bound on uplink beats in flight that follows from it at the ports, which catches an overfill only while the pipeline is full.

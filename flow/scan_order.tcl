@@ -2,9 +2,9 @@
 # tree does not exist. Once it is built, neighbouring links of a chain often sit
 # on different leaves, or behind different clock gates, and each such link pays
 # the skew and the derate of the branches that it crosses in hold buffers. The
-# chains are therefore ordered again here: by clock gate, by leaf net within a
-# gate's group, and by position within a leaf. Every chain keeps its ports, its
-# clock domain and its scan-out buffers.
+# chains are therefore ordered again here: by clock gate, then by clock arrival
+# over the leaves of a gate's group and the flops of a leaf. Every chain keeps
+# its ports, its clock domain and its scan-out buffers.
 
 set block [ord::get_db_block]
 
@@ -142,6 +142,40 @@ foreach leaf [lsort -unique [dict values $leaf_of]] {
   dict set gate_of $leaf $gate
 }
 
+# clock arrival and clock to output of each flop
+# Hold is closed at the fast corner, so the order reads the built tree there,
+# with placement parasitics. The arrival is taken midway between early and late.
+estimate_parasitics -placement
+set arrival_of [dict create]
+set launch_of [dict create]
+foreach inst [dict keys $leaf_of] {
+  set cell [get_cells [$inst getName]]
+  set pin [get_pins -of_objects $cell -filter "name == CLK"]
+  with_output_to_variable text {report_arrival -scene fast -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    utl::error FLW 927 "scan order: no clock arrives at [$inst getName] at the fast corner"
+  }
+  dict set arrival_of $inst [expr {($early + $late) / 2}]
+
+  set pin [get_pins -of_objects $cell -filter "name == QN"]
+  with_output_to_variable text {report_arrival -scene fast -digits 3 $pin}
+  set output ""
+  foreach {-> value} [regexp -all -inline {[rf] (-?[0-9.]+):} $text] {
+    if {$output eq "" || $value < $output} {
+      set output $value
+    }
+  }
+  if {$output eq ""} {
+    utl::error FLW 928 "scan order: no arrival at the output of [$inst getName] at the fast corner"
+  }
+  dict set launch_of $inst [expr {$output - $early}]
+}
+
+# On a link within one leaf, clock to output must cover the hold time, 10 ps of
+# uncertainty and the repair's 20 ps margin, about 37 ps at the fast corner. A
+# flop under 40 ps is taken as fast, and its link should go to an earlier clock.
+set fast_launch 40.0
+
 # crossing receivers stay off chain ends, as in the stitch
 set receivers [dict create]
 set handle [open $::env(RESULTS_DIR)/scan_receivers.txt]
@@ -151,6 +185,18 @@ foreach name [split [read $handle] "\n"] {
   }
 }
 close $handle
+
+proc order_tail_off_receivers {order receivers} {
+  if {![dict exists $receivers [[lindex $order end] getName]]} {
+    return $order
+  }
+  for {set j [expr {[llength $order] - 2}]} {$j >= 0} {incr j -1} {
+    if {![dict exists $receivers [[lindex $order $j] getName]]} {
+      break
+    }
+  }
+  concat [lreplace $order $j $j] [list [lindex $order $j]]
+}
 
 set new_order [dict create]
 dict for {domain indices} $domain_chains {
@@ -174,7 +220,12 @@ dict for {domain indices} $domain_chains {
       incr sum_y $y
     }
     set count [llength $members]
-    lappend cluster_list [list $leaf [expr {double($sum_x) / $count}] [expr {double($sum_y) / $count}] $count]
+    set sum_arrival 0.0
+    foreach inst $members {
+      set sum_arrival [expr {$sum_arrival + [dict get $arrival_of $inst]}]
+    }
+    lappend cluster_list [list $leaf [expr {double($sum_x) / $count}] [expr {double($sum_y) / $count}] $count \
+      [expr {$sum_arrival / $count}]]
   }
 
   # upright stripes of whole clusters, one a chain, cut near equal flop counts
@@ -242,26 +293,37 @@ dict for {domain indices} $domain_chains {
       incr placed $size
     }
 
+    # The skews along a chain add up to the difference between its ends, so
+    # not every link can go to an earlier clock. Fast flops launch towards
+    # earlier clocks and slow flops, which have the slack, take the rises. A
+    # leaf is entered at its earliest slow flop, runs down through its fast
+    # flops from the latest, and climbs through the other slow flops to leave
+    # at the latest. The leaves of a group follow in order of arrival, so that
+    # a group is left late and the next one entered early.
     set order {}
     foreach {half direction} [list $west -decreasing $east -increasing] {
       foreach group [lsort -real $direction -index 2 $half] {
-        foreach cluster [lsort -real $direction -index 2 [dict get $groups [lindex $group 0]]] {
-          set keyed [lmap inst [dict get $clusters [lindex $cluster 0]] {list $inst {*}[order_center $inst]}]
-          foreach entry [lsort -real $direction -index 2 $keyed] {
+        foreach cluster [lsort -real -increasing -index 4 [dict get $groups [lindex $group 0]]] {
+          set fast {}
+          set slow {}
+          foreach inst [dict get $clusters [lindex $cluster 0]] {
+            set entry [list $inst [dict get $arrival_of $inst]]
+            if {[dict get $launch_of $inst] < $fast_launch} {
+              lappend fast $entry
+            } else {
+              lappend slow $entry
+            }
+          }
+          set slow [lsort -real -increasing -index 1 $slow]
+          set leaf_order [lrange $slow 0 0]
+          lappend leaf_order {*}[lsort -real -decreasing -index 1 $fast] {*}[lrange $slow 1 end]
+          foreach entry $leaf_order {
             lappend order [lindex $entry 0]
           }
         }
       }
     }
-    if {[dict exists $receivers [[lindex $order end] getName]]} {
-      for {set j [expr {[llength $order] - 2}]} {$j >= 0} {incr j -1} {
-        if {![dict exists $receivers [[lindex $order $j] getName]]} {
-          break
-        }
-      }
-      set order [concat [lreplace $order $j $j] [list [lindex $order $j]]]
-    }
-    lappend orders $order
+    lappend orders [order_tail_off_receivers $order $receivers]
   }
 
   # chains to stripes, west to east in the order of their scan pins

@@ -336,6 +336,69 @@ dict for {domain indices} $domain_chains {
   }
 }
 
+# chain heads
+# A scan input has a minimum delay of 0 from the mean clock arrival and gets no
+# common path credit, so a head on a late leaf pays the difference and both
+# derates in hold cells, and a long port net leaves that repair to the wire
+# estimate. Each chain therefore starts at its flop nearest the scan_in pin
+# whose clock arrives no later than the mean. Its leaf and its gate's group move
+# to the front with it. The scan pins sit together near the north-west corner,
+# so the heads of the eastern stripes stay far from them.
+if {[info commands mean_clock_arrival] eq ""} {
+  utl::error FLW 929 "scan order: mean_clock_arrival is not defined, the constraints helper was not read"
+}
+set mean_of [dict create]
+dict for {index order} $new_order {
+  set clock [dict get $chains $index clock]
+  if {![dict exists $mean_of $clock]} {
+    dict set mean_of $clock [mean_clock_arrival $clock fast]
+  }
+  set head_mean [dict get $mean_of $clock]
+  set pin_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set candidates {}
+  foreach inst $order {
+    lassign [order_center $inst] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {[dict get $arrival_of $inst] <= $head_mean} {
+      lappend candidates [list $inst $distance]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    puts [format "scan order: chain %d keeps its head, none of its flops is clocked by %.1f ps (fast)" $index $head_mean]
+    continue
+  }
+  lassign [lindex [lsort -integer -index 1 $candidates] 0] head distance
+
+  set leaf [dict get $leaf_of $head]
+  set gate [dict get $gate_of $leaf]
+  set group {}
+  set rest {}
+  foreach inst $order {
+    if {[dict get $gate_of [dict get $leaf_of $inst]] eq $gate} {
+      lappend group $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set same_leaf {}
+  set other_leaves {}
+  foreach inst $group {
+    if {$inst eq $head} {
+      continue
+    }
+    if {[dict get $leaf_of $inst] eq $leaf} {
+      lappend same_leaf $inst
+    } else {
+      lappend other_leaves $inst
+    }
+  }
+  dict set new_order $index [order_tail_off_receivers [concat [list $head] $same_leaf $other_leaves $rest] $receivers]
+  puts [format "scan order: chain %d starts at %s, %.1f um from scan_in, clocked at %.1f ps against a mean of %.1f ps (fast)" \
+    $index [$head getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}] [dict get $arrival_of $head] $head_mean]
+}
+
 # restitch
 # Buffers that served only the old links are removed once nothing reads them.
 set old_links {}

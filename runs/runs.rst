@@ -577,5 +577,36 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      -
      - :doc:`scan-links`
+   * - scan-order-2
+     - routed: chains ordered by clock arrival within each gate's group; 792 hold cells in the two scan classes; sign-off not run
+     - +139.9
+     - 0
+     - +13.4
+     -
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`scan-links`
+   * - scan-order-3
+     - routed: scan-order-2 with the scan flops kept at RVT by repair; 505 hold cells in the two scan classes; sign-off not run
+     - +116.8
+     - 0
+     - +14.6
+     -
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`scan-links`
+   * - scan-order-4
+     - routed from synthesis on 3487f2f: scan-order-3 with chain heads no later than the mean arrival; 497 hold cells in the two scan classes, shift simulation of the 16 chains passed; sign-off not run
+     - +133.2
+     - 0
+     - +13.2
+     -
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`scan-links`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, and est-1, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.
+Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, and scan-order-1 to scan-order-4, whose timing is the flow's extraction read by ``report_worst_slack``. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

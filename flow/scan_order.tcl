@@ -345,7 +345,7 @@ dict for {domain indices} $domain_chains {
 # to the front with it. The scan pins sit together near the north-west corner,
 # so the heads of the eastern stripes stay far from them.
 if {[info commands mean_clock_arrival] eq ""} {
-  utl::error FLW 929 "scan order: mean_clock_arrival is not defined, the constraints helper was not read"
+  utl::error FLW 929 "scan order: mean_clock_arrival is not defined, /opt/signoff/sdc.tcl was not sourced"
 }
 set mean_of [dict create]
 dict for {index order} $new_order {

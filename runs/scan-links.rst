@@ -353,7 +353,7 @@ The last two runs show how far one placement differs from the next: the two clas
 Commands
 --------
 
-``make NUM_CORES=4 gds`` for each run, from the tree stage on the placement it names, or from global placement (from synthesis for scan-order-4). The side runs and scan-order-3 before its commit took the don't-use list on the command line (``LAYOUT_DONT_USE=...``) and the density as ``PLACE_DENSITY=0.401``. Then ``make scan-links``, ``make scan-links STAGE=4_cts``, ``make hold-classes``, ``report_worst_slack`` on each ``6_final.odb`` with its SPEF, and ``make scan-shift`` and ``make scan-shift-bad`` with ``SCAN_NETLIST`` set to ``6_final.v`` and ``SCAN_CHAINS`` to ``scan_chains_cts.txt``. The new stops of the order were seen to fail on bad input in a session on scan-order-4's placement: without clocks it stopped with ``FLW-0927``, and without the constraints helper with ``FLW-0929``.
+``make NUM_CORES=4 gds`` for each run, from the tree stage on the placement it names, or from global placement (from synthesis for scan-order-4). The side runs and scan-order-3 before its commit took the don't-use list on the command line (``LAYOUT_DONT_USE=...``) and the density as ``PLACE_DENSITY=0.401``. Then ``make scan-links``, ``make scan-links STAGE=4_cts``, ``make hold-classes``, ``report_worst_slack`` on each ``6_final.odb`` with its SPEF, and ``make scan-shift`` and ``make scan-shift-bad`` with ``SCAN_NETLIST`` set to ``6_final.v`` and ``SCAN_CHAINS`` to ``scan_chains_cts.txt``. The new stops of the order were seen to fail on bad input in a session on scan-order-4's placement: without clocks it stopped with ``FLW-0927``, and without ``mean_clock_arrival`` (``/opt/signoff/sdc.tcl`` not sourced) with ``FLW-0929``.
 
 Open and unchecked
 ------------------

@@ -12,7 +12,7 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 
 set block [ord::get_db_block]
 
-# largest class of hold cells
+# hold cells of the class asked for, by default register to register without logic
 foreach {class label} $hold_class_names {
   set cells($class) {}
 }
@@ -23,13 +23,11 @@ foreach inst [$block getInsts] {
   }
 }
 set largest register
-foreach {class label} $hold_class_names {
-  if {[llength $cells($class)] > [llength $cells($largest)]} {
-    set largest $class
-  }
+if {[info exists ::env(CLOCK_BRANCH_CLASS)]} {
+  set largest $::env(CLOCK_BRANCH_CLASS)
 }
 if {$largest ni {register scan_within scan_across}} {
-  utl::error FLW 950 "clock branches: the largest class, [dict get $hold_class_names $largest], has no launch register"
+  utl::error FLW 950 "clock branches: the class '$largest' has no launch register"
 }
 
 # launch and capture pairs, with the hold cells on each

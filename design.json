@@ -11,6 +11,7 @@
     "rtl/esw_parser.v",
     "rtl/esw_lookup.v",
     "rtl/esw_config.v",
+    "rtl/esw_delay_line_order.v",
     "rtl/esw_delay_line.v",
     "rtl/esw_editor.v",
     "rtl/esw_dispatch.v",

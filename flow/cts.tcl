@@ -39,9 +39,12 @@ puts "memory clock pins held off the tree: [llength $macro_clock_pins]"
 # No non-default rule on the clock nets: a rule written for the seven-layer stack
 # names no M8 or M9, and the kit's technology LEF, which reads the layout at
 # sign-off, then refuses the DEF.
+# Leaves take up to 64 sinks within 60 um. A delay-line slice (32 flops, 40 um across
+# on average when placed) then fits a leaf with room, and the placed trees read less
+# power than at the defaults (spec, section Clock trees and hold).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 log_cmd clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_size 64 -sink_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 
@@ -55,7 +58,7 @@ proc tree_nets {root_net} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set buffer [string match BUF* [[$inst getMaster] getName]]
-      if {[$iterm isInputSignal] && $buffer && ![string match macro_clock_* [$inst getName]]} {
+      if {[$iterm isInputSignal] && $buffer && ![string match macro_clock_* [$inst getName]] && ![string match delay_group_clock_* [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
         lappend found $output
         lappend nets $output
@@ -77,6 +80,227 @@ proc clock_arrival {pin {corner slow}} {
   }
   list $clock [expr {($early + $late) / 2}]
 }
+
+# The delay line gates each stage by group of bits. The six gates of a group come off
+# their leaves onto a buffer of the group's own, so that a stage and the next part at
+# their gates. Apart, they parted two or three levels up and paid the derate of 80 to
+# 120 ps of separate branches in hold cells.
+set group_gates [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_delay_line\.delay_stage\[\d\]\.slice\[(\d+)\]\.u_gate\.u_cell$} $name -> group]} {
+    dict lappend group_gates $group $inst
+  }
+}
+
+proc mean_pin_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [lindex [clock_arrival $pin] 1]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Below each of these gates the tree builder puts one or two levels of buffers, by
+# how far its flops spread, and a stage with two levels was clocked 10 ps after the
+# next. Each gate gets a single buffer instead, at the middle of its flops.
+proc clock_sinks {net} {
+  set sinks {}
+  set buffers {}
+  set nets [list $net]
+  while {$nets ne ""} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  list $sinks $buffers
+}
+
+proc group_flop_pins {gates} {
+  set pins {}
+  foreach gate $gates {
+    foreach sink [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0] {
+      lappend pins [string cat [[$sink getInst] getName] / [[$sink getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# A slice whose flops spread wider than two leaf clusters keeps the tree that was
+# built below its gate.
+set slice_span [expr {100 * $dbu}]
+set group_gates [dict filter $group_gates script {group gates} {expr {[llength $gates] > 1}}]
+
+estimate_parasitics -placement
+set group_aim [dict create]
+dict for {group gates} $group_gates {
+  dict set group_aim $group [mean_pin_arrival [group_flop_pins $gates]]
+}
+
+dict for {group gates} $group_gates {
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    lassign [clock_sinks $gated_net] sinks buffers
+    set xs [lmap sink $sinks {lindex [center [[$sink getInst] getBBox]] 0}]
+    set ys [lmap sink $sinks {lindex [center [[$sink getInst] getBBox]] 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $slice_span} {
+      puts [format "delay-line slice %s spreads over %.1f um and keeps its tree" [$gate getName] [expr {double($span) / $dbu}]]
+      continue
+    }
+    # the buffer grows with the span, so that a wide slice is not clocked after a narrow
+    # one in the next stage
+    if {$span > 60 * $dbu} {
+      set master BUFx16f_ASAP7_75t_L
+    } elseif {$span > 35 * $dbu} {
+      set master BUFx12_ASAP7_75t_L
+    } else {
+      set master BUFx8_ASAP7_75t_L
+    }
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [center [[$sink getInst] getBBox]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    regexp {delay_stage\\?\[(\d)\\?\]} [$gate getName] -> stage
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "delay_slice_clock_buffer_${stage}_$group"]
+    set net [odb::dbNet_create $block "delay_slice_clock_${stage}_$group"]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $net
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $net
+    }
+  }
+}
+
+# The group buffer stands at the middle of its gates, on a nearby net of the ungated
+# tree. The nets whose arrival plus the group's own delay comes closest to where the
+# flops were before (slow corner) are tried, and the closest is kept.
+set group_reach [expr {60 * $dbu}]
+dict for {group gates} $group_gates {
+  set pins [group_flop_pins $gates]
+  set aim [dict get $group_aim $group]
+
+  set sum_x 0
+  set sum_y 0
+  foreach gate $gates {
+    lassign [center [$gate getBBox]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set group_x [expr {$sum_x / [llength $gates]}]
+  set group_y [expr {$sum_y / [llength $gates]}]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "delay_group_clock_buffer_$group"]
+  set net [odb::dbNet_create $block "delay_group_clock_$group"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $group_x $group_y
+  $buffer setPlacementStatus PLACED
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+
+  set candidates {}
+  foreach tap [tree_nets [$block findNet core_clk]] {
+    if {[llength [$tap getITerms]] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$tap getITerms] {
+      lassign [center [[$iterm getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set dx [expr {max(0, [tcl::mathfunc::min {*}$xs] - $group_x, $group_x - [tcl::mathfunc::max {*}$xs])}]
+    set dy [expr {max(0, [tcl::mathfunc::min {*}$ys] - $group_y, $group_y - [tcl::mathfunc::max {*}$ys])}]
+    if {$dx + $dy <= $group_reach} {
+      lappend candidates [list [expr {$dx + $dy}] $tap]
+    }
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+
+  # the group's own delay, from the nearest tap
+  set tap [lindex $candidates 0 1]
+  [$buffer findITerm A] connect $tap
+  estimate_parasitics -placement
+  set tap_pin [string cat [[[$tap getFirstOutput] getInst] getName] /Y]
+  set own_delay [expr {[mean_pin_arrival $pins] - [lindex [clock_arrival $tap_pin] 1]}]
+  [$buffer findITerm A] disconnect
+
+  set ranked {}
+  foreach candidate $candidates {
+    set tap [lindex $candidate 1]
+    set tap_pin [string cat [[[$tap getFirstOutput] getInst] getName] /Y]
+    set expected [expr {[lindex [clock_arrival $tap_pin] 1] + $own_delay}]
+    lappend ranked [list [expr {abs($expected - $aim)}] $tap [lindex $candidate 0]]
+  }
+  set best {}
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+    lassign $candidate -> tap distance
+    [$buffer findITerm A] connect $tap
+    estimate_parasitics -placement
+    set arrival [mean_pin_arrival $pins]
+    if {$best eq "" || abs($arrival - $aim) < abs([lindex $best 0] - $aim)} {
+      set best [list $arrival $tap $distance]
+    }
+    [$buffer findITerm A] disconnect
+  }
+  lassign $best arrival tap distance
+  [$buffer findITerm A] connect $tap
+  puts [format "delay-line group %s: %d gates on %s from %s, %.1f um away: flops at %.1f ps against %.1f ps before (slow)" \
+    $group [llength $gates] [$buffer getName] [$tap getName] [expr {double($distance) / $dbu}] $arrival $aim]
+}
+
+# leaves that the gates left empty
+set emptied 1
+while {$emptied} {
+  set emptied 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      puts "clock buffer [$inst getName] drives nothing now and is removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set emptied 1
+    }
+  }
+}
+
+# trees evened out after the edits
+estimate_parasitics -placement
+log_cmd repair_clock_tree
 
 # Each memory clock pin gets a buffer of its own, halfway between the pin and a
 # net of the ungated tree of its clock, on the nearby net where it arrives

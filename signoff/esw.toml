@@ -73,3 +73,17 @@ scheme = "reset"
 from = ["mac_rst_n"]
 modes = ["func"]
 reason = "asynchronous MAC reset, released through the MAC reset synchronizer"
+
+# release 2.0: the clock trees' power, the whole power and the hold kept at sign-off, each
+# at SS under the workload or over both modes and corners
+[[goal]]
+figure = "clock_power_mw"
+max = 3.40
+
+[[goal]]
+figure = "power_mw"
+max = 73.55
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010

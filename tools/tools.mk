@@ -29,4 +29,4 @@ define run_synthesis
 endef
 
 # steps run by these tools
-include tools/scan_shift.mk tools/equivalence.mk tools/four_state_reset.mk tools/bench_bad.mk tools/eco_bench.mk tools/workload.mk
+include tools/scan_shift.mk tools/equivalence.mk tools/equivalence_release.mk tools/four_state_reset.mk tools/bench_bad.mk tools/eco_bench.mk tools/workload.mk

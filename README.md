@@ -90,7 +90,7 @@ This runs the bench, coverage and mutants under the sign-off command, the bench 
 
 ## Tools
 
-The project needs the `signoff` command, which is the project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst) with their versions and the step that each one runs, OpenROAD-flow-scripts in `$FLOW_HOME`, the installed ASAP7 kit, OpenROAD, KLayout, Verilator, and Tcl with tcllib's JSON package for the change stage. `build/` holds every result. `make place` runs the flow to placement, `make gds` to the routed GDS, `make views` builds the hand-off views, `make hold-classes` counts the hold cells of the routed block by class, `make clock-branches` shows where the launch and capture clocks of the largest class part in the tree and the derate they pay, `make power-groups` splits a sign-off run's power by group of cells, `make estimate` gives the hold cells by class, the worst slack of both modes and the power by group on the database after the clock trees, before routing, with the bench's workload as activity (`make estimate-bad` sees it stop on bad inputs), `make clock-tree-report STAGE=4_cts` (or `6_final`) reports each clock tree's insertion delay, skew, levels, buffers, gates and wire, `make model-compare` compares the timing models with the block, and `make grid-solve` solves the routed grid's drop with the memories' supply strips joined and apart, from the power of a sign-off run in `build/signoff/esw` (`GRID_SIGNOFF` names another). The solve needs Python with NumPy and pandas. `make unit-slack` reports each unit's worst setup slack, from which the spares' reach is derived. `make eco ECO=FOLDER` builds a metal-only change on the routed base, `make eco-signoff ECO=FOLDER` signs it off and runs the own checks on it, `make eco-bench-base ECO=FOLDER` runs its bench patch on the released RTL, `make eco-picture ECO=FOLDER PICTURE_AREA="X0 Y0 X1 Y1"` draws its rerouted nets, and `make eco-trial` signs off the trial change.
+The project needs the `signoff` command, which is the project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst) with their versions and the step that each one runs, OpenROAD-flow-scripts in `$FLOW_HOME`, the installed ASAP7 kit, OpenROAD, KLayout, Verilator, and Tcl with tcllib's JSON package for the change stage. `build/` holds every result. `make place` runs the flow to placement, `make gds` to the routed GDS, `make views` builds the hand-off views, `make hold-classes` counts the hold cells of the routed block by class, `make clock-branches` shows where the launch and capture clocks of the largest class part in the tree and the derate they pay, `make power-groups` splits a sign-off run's power by group of cells, `make estimate` gives the hold cells by class, the worst slack of both modes and the power by group on the database after the clock trees, before routing, with the bench's workload as activity (`make estimate-bad` sees it stop on bad inputs), `make clock-tree-report STAGE=4_cts` (or `6_final`) reports each clock tree's insertion delay, skew, levels, buffers, gates and wire, `make model-compare` compares the timing models with the block, and `make grid-solve` solves the routed grid's drop with the memories' supply strips joined and apart, from the power of a sign-off run in `build/signoff/esw` (`GRID_SIGNOFF` names another). The solve needs Python with NumPy and pandas. `make unit-slack` reports each unit's worst setup slack, from which the spares' reach is derived. `make equivalence-release` proves the RTL equal to release 1.4's, the delay line register by register with its sliced registers renamed by a map generated from the bit order, and the block as a whole, and `make equivalence-release-bad` sees the delay line proof refuse a map with two bits swapped (runs/equivalence-release.rst). `make eco ECO=FOLDER` builds a metal-only change on the routed base, `make eco-signoff ECO=FOLDER` signs it off and runs the own checks on it, `make eco-bench-base ECO=FOLDER` runs its bench patch on the released RTL, `make eco-picture ECO=FOLDER PICTURE_AREA="X0 Y0 X1 Y1"` draws its rerouted nets, and `make eco-trial` signs off the trial change.
 
 ## Contents
 

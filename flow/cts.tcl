@@ -39,14 +39,18 @@ puts "memory clock pins held off the tree: [llength $macro_clock_pins]"
 # No non-default rule on the clock nets: a rule written for the seven-layer stack
 # names no M8 or M9, and the kit's technology LEF, which reads the layout at
 # sign-off, then refuses the DEF.
-# Leaves take up to 64 sinks within 60 um. A delay-line slice (32 flops, 40 um across
+# Leaves take up to 64 sinks within 70 um. A delay-line slice (32 flops, 40 um across
 # on average when placed) then fits a leaf with room, and the placed trees read less
 # power than at the defaults (spec, section Clock trees and hold).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 log_cmd clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_size 64 -sink_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none
+  -sink_clustering_size 64 -sink_clustering_max_diameter 70 -repair_clock_nets -apply_ndr none
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
+
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
 # nets of the ungated part of a tree, below its root
 proc tree_nets {root_net} {
@@ -66,10 +70,6 @@ proc tree_nets {root_net} {
     }
   }
   return $found
-}
-
-proc center {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # clock and arrival midway between early and late
@@ -426,6 +426,58 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_design_area
+
+# The chip is balanced to release 1.4's mean clock arrivals at the registers, as this
+# step read them at its end (ps, slow and fast corner). The root buffer and the trunk
+# buffers below it take the sizes that bring both corners closest, which moves every
+# register of the clock alike, after the repairs.
+set release_arrival [dict create core_clk {290.2 174.0} mac_clk {182.3 104.3}]
+proc arrival_miss {clock aims} {
+  estimate_parasitics -placement
+  lassign $aims slow fast
+  list [expr {[mean_clock_arrival $clock slow] - $slow}] [expr {[mean_clock_arrival $clock fast] - $fast}]
+}
+proc worst_miss {misses} {
+  tcl::mathfunc::max {*}[lmap miss $misses {expr {abs($miss)}}]
+}
+dict for {clock aims} $release_arrival {
+  set root [[lindex [lsearch -all -inline -not [[$block findNet $clock] getITerms] NULL] 0] getInst]
+  set trunk {}
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend trunk $inst
+    }
+  }
+  set root_master [[$root getMaster] getName]
+  set trunk_masters [lmap inst $trunk {[$inst getMaster] getName}]
+  set start [arrival_miss $clock $aims]
+  set best [list $root_master keep $start]
+  foreach root_size {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+    foreach trunk_size {keep BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+      $root swapMaster [[ord::get_db] findMaster $root_size]
+      foreach inst $trunk master $trunk_masters {
+        $inst swapMaster [[ord::get_db] findMaster [expr {$trunk_size eq "keep" ? $master : $trunk_size}]]
+      }
+      set misses [arrival_miss $clock $aims]
+      puts [format "%s with root %s, trunk %s: %+.1f and %+.1f ps" $clock $root_size $trunk_size {*}$misses]
+      if {[worst_miss $misses] < [worst_miss [lindex $best 2]] - 0.5} {
+        set best [list $root_size $trunk_size $misses]
+      }
+    }
+  }
+  lassign $best root_size trunk_size misses
+  $root swapMaster [[ord::get_db] findMaster $root_size]
+  foreach inst $trunk master $trunk_masters {
+    $inst swapMaster [[ord::get_db] findMaster [expr {$trunk_size eq "keep" ? $master : $trunk_size}]]
+  }
+  puts [format "%s root %s, trunk %s: mean arrival %+.1f and %+.1f ps from release 1.4's (slow, fast), %+.1f and %+.1f before" \
+    $clock $root_size $trunk_size {*}$misses {*}$start]
+}
+detailed_placement
+check_placement -verbose
+source $::env(FUNC_SDC)
+estimate_parasitics -placement
 
 # port registers against the mean clock arrival
 set port_registers {}

@@ -118,12 +118,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every other free bin of the core takes the loosest reach, for the buffers that repair
-# adds later.
+# Every other bin of the core takes the loosest reach, for the buffers that repair adds
+# later. Repair and legalization may put a cell anywhere outside the macros' halo of 2 um,
+# also in the soft blockages and the recirculation mouth, which only the sites keep clear,
+# so a bin is left out only where its centre lies within 1.5 um of a macro (a cell's centre
+# outside the halo lies in a bin whose centre is at least 1.5 um from the macro).
 set loosest [expr {[dict get $::spare_reach other] - 3.0}]
+set macro_zone {}
+foreach outline $macros {
+  lassign $outline x0 y0 x1 y1
+  lappend macro_zone [list [expr {$x0 - 1.5}] [expr {$y0 - 1.5}] [expr {$x1 + 1.5}] [expr {$y1 + 1.5}]]
+}
 for {set i [expr {int(ceil($core_left / $bin))}]} {($i + 1) * $bin <= $core_right} {incr i} {
   for {set j [expr {int(ceil($core_bottom / $bin))}]} {($j + 1) * $bin <= $core_top} {incr j} {
-    if {![dict exists $slack_of_bin $i,$j] && ![spare_kept_out [expr {($i + 0.5) * $bin}] [expr {($j + 0.5) * $bin}] $keep_out]} {
+    if {![dict exists $slack_of_bin $i,$j] && ![spare_inside [expr {($i + 0.5) * $bin}] [expr {($j + 0.5) * $bin}] $macro_zone]} {
       dict set slack_of_bin $i,$j $loosest
     }
   }

@@ -428,14 +428,23 @@ report_worst_slack -min
 report_design_area
 
 # The chip is balanced to release 1.4's mean clock arrivals at the registers, as this
-# step read them at its end (ps, slow and fast corner). The root buffer and the trunk
-# buffers below it take the sizes that bring both corners closest, which moves every
-# register of the clock alike, after the repairs.
-set release_arrival [dict create core_clk {290.2 174.0} mac_clk {182.3 104.3}]
-proc arrival_miss {clock aims} {
+# step read them at its end (ps, slow and fast corner), counted from the edge at the
+# clock pin as the integration notes count them: the arrival at the root buffer's input,
+# which holds the constraints' driving cell and the port's wire, is taken off. The root
+# buffer and the trunk buffers below it take the sizes that bring both corners closest,
+# which moves every register of the clock alike, after the repairs.
+set release_arrival [dict create core_clk {270.4 163.9} mac_clk {157.5 91.2}]
+proc arrival_from_pin {clock root corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 2 [get_pins [$root getName]/A]}
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    utl::error FLW 913 "no clock arrives at the root buffer [$root getName] of $clock"
+  }
+  expr {[mean_clock_arrival $clock $corner] - ($early + $late) / 2}
+}
+proc arrival_miss {clock root aims} {
   estimate_parasitics -placement
   lassign $aims slow fast
-  list [expr {[mean_clock_arrival $clock slow] - $slow}] [expr {[mean_clock_arrival $clock fast] - $fast}]
+  list [expr {[arrival_from_pin $clock $root slow] - $slow}] [expr {[arrival_from_pin $clock $root fast] - $fast}]
 }
 proc worst_miss {misses} {
   tcl::mathfunc::max {*}[lmap miss $misses {expr {abs($miss)}}]
@@ -451,7 +460,7 @@ dict for {clock aims} $release_arrival {
   }
   set root_master [[$root getMaster] getName]
   set trunk_masters [lmap inst $trunk {[$inst getMaster] getName}]
-  set start [arrival_miss $clock $aims]
+  set start [arrival_miss $clock $root $aims]
   set best [list $root_master keep $start]
   foreach root_size {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
     foreach trunk_size {keep BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
@@ -459,7 +468,7 @@ dict for {clock aims} $release_arrival {
       foreach inst $trunk master $trunk_masters {
         $inst swapMaster [[ord::get_db] findMaster [expr {$trunk_size eq "keep" ? $master : $trunk_size}]]
       }
-      set misses [arrival_miss $clock $aims]
+      set misses [arrival_miss $clock $root $aims]
       puts [format "%s with root %s, trunk %s: %+.1f and %+.1f ps" $clock $root_size $trunk_size {*}$misses]
       if {[worst_miss $misses] < [worst_miss [lindex $best 2]] - 0.5} {
         set best [list $root_size $trunk_size $misses]

@@ -1,19 +1,19 @@
 name,figure,value
 esw,bench_latency_cycles,19
 esw,bench_parser_beats_per_kcycle,1000
-esw,cell_area_um2,5853.8
+esw,cell_area_um2,5803.74
 esw,core_area_um2,34129.8
 esw,die_area_um2,35768.4
 esw,excepted_endpoints,480
 esw,exceptions,18
-esw,hold_slack_ns,0.011771
+esw,hold_slack_ns,0.014339
 esw,max_delays_ns,13.56
 esw,period_ns,1
-esw,power_mw,73.5349
-esw,setup_slack_ns,0.148343
-esw,synth_cells,23344
-esw,timed_endpoints,46954
-esw,wire_length_um,428476
+esw,power_mw,73.2427
+esw,setup_slack_ns,0.137682
+esw,synth_cells,23467
+esw,timed_endpoints,47056
+esw,wire_length_um,465439
 esw-loop-length,bench_latency_cycles,19
 esw-loop-length,bench_parser_beats_per_kcycle,1000
 esw-loop-length,cell_area_um2,5961.09

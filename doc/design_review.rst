@@ -269,3 +269,45 @@ The plan for release 1.4 was reviewed against the requirements, the recirculatio
      - minor
      - Spares get no V1 vias or M2 stubs ahead of a change in release 1.4. The trial keeps its 'tool:' row, and the gain of one mask for each change is recorded as not taken (Eriskay-ESW specification, section Metal-only change stage).
      - The retargeted trial's ``frozen`` M1 item and the merged M1 comparison (trial-4).
+
+Review of the clock tree and hold rework before it starts, after release 1.4
+-----------------------------------------------------------------------------
+
+The findings below were raised on the plan for release 2.0, read against the requirements, the starting figures of the clock tree, the release 1.4 record, the tree, scan order and hold scripts, both constraint files, the delay line, arbiter and clock gate RTL, and the specification's sections on clocks, hold, floorplan, scan and spares. Each finding has the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 37
+     - A hold goal of "at least 0" lets release 2.0 sign off at +2 ps at FF while it removes half the hold cells, where the 20 ps repair margin is set so that at least 10 ps stays at sign-off: extraction reads about 4 ps worse, and the chip's flat timing takes another 4 to 6 ps inside a block.
+     - serious
+     - Sign-off hold at least +10 ps at FF and at SS in both modes, on sign-off's own extraction, as a goal in the project's sign-off configuration (``hold_slack_ns``, with ``clock_power_mw`` and ``power_mw``).
+     - Route-27 and the release run: +14.3 ps at FF and +27.5 ps at SS in both modes, against +11.8 and +24.3 ps in release 1.4 (runs/clock-tree-rework.rst, runs/release-2.0.rst).
+   * - 38
+     - An input-port item that asks the port registers to stay within 20 ps of the mean arrival changes nothing, and the specification counts the input ports' hold cells as a floor (minimum delay 0 from the mean, about two cells a port bit). With the ports (591), memory inputs (193) and paths through logic (169) untouched, a total of 1,500 needs about 68% of the scan links' cells to go as well as all of the delay line's.
+     - serious
+     - Goals class by class: register to register without logic at most 250, scan links at most 550, all classes at most 1,800, the other 953 cells as they come.
+     - The hold classes of route-27 beside release 1.4's: 331 (missed), 537 (met), 2,177 (missed); the classes left as they come rose from 953 to 1,309, 517 of them through logic (runs/clock-tree-rework.rst).
+   * - 39
+     - One gate for stages 2 to 7 of a slice spreads each gated net along the whole west-to-east run of the delay line, where stage 2 is fed from the arbiter in the west, stage 4 read by configuration and the editor and stage 7 by the editor in the east, so a stage and the next still fall on different leaves, and some fifty long gated nets work against the power goal. A slice width fixed from a clustering of the same RTL makes each retry another RTL change.
+     - serious
+     - Each stage's gate is split by group of bits, the groups taken from where the bits lie on release 1.4's routed placement by a script, a group and the same group of the next stage driven from one buffer; the placement, with gated wire and tree power estimated, is judged before the RTL commit.
+     - f21's estimate on the built tree (slices 40 um across, trees 3.32 mW against 3.93 mW, delay-line pairs with hold cells 83 against 675) before the RTL commit, and ``make clock-branches`` on route-27: delay-line pairs part at their group buffer with 3.8 ps of derate (runs/clock-tree-rework.rst).
+   * - 40
+     - The chip is balanced to the block's mean clock arrival (core 266.1 and 160.8 ps, MAC 154.8 and 89.6 ps at SS and FF). A cheaper tree moves it, and with minimum delays of 0 both ways each picosecond becomes hold lost at the chip's capture or the block's, though the LEF is unchanged.
+     - serious
+     - Each clock's mean arrival at SS and FF within 5 ps of release 1.4's; the root and trunk sizes bring it back, judged on the mean counted from the clock pin.
+     - ``make model-compare`` on route-27 (models-6): MAC within 0.7 ps, core 12.6 and 10.5 ps later, which misses the goal; the integration notes give the new means (runs/clock-tree-rework.rst, section Mean clock arrival).
+   * - 41
+     - The hold classes and clock branches read the routed database and its SPEF, and the power split reads a sign-off run's power, so no script gives the figures before routing, where each idea is to be judged, and hold read before extraction is about 4 ps better than at sign-off.
+     - serious
+     - An estimate step on the database after the tree (``make estimate``: placement parasitics, the workload's activity with each gated clock at its gate's rate) gives the classes and the tree's power, and each goal is judged on it less the known gap.
+     - The estimate of route-27 beside its routed and signed-off figures: hold cells 27% fewer, hold 6 ps better, tree power 3.5% higher than signed off (runs/clock-tree-rework.rst), and est-1 on release 1.4 (runs/estimate-start.rst).
+
+Minor points, each taken into the plan: the buffer list and the root buffer were already chosen in the tree script, so only sink clustering was at its defaults; the 911 buffers include the MAC tree and the memories' early taps; release 1.4's hold at SS is +24.3 ps; comparing two RTL versions needs an equivalence run of its own with a register map (``make equivalence-release``); and the locked bench holds only the model of ``ICGx1``, so the new gates stay ``ICGx1``.

@@ -231,7 +231,7 @@ The top supplies ``core_clk`` at 1.0 GHz and ``mac_clk`` at 390.625 MHz. The two
      - ``shift``
      - 2.0 ns
 
-A budget is the delay that the top may spend outside the block, counted from the mean clock arrival at the block's port registers, and its minimum is 0. The top must therefore clock its own registers on each port path at that mean arrival and balance its trees to it. The block's port registers lie within sign-off's skew limit of the mean (route-24). Times below are from the clock edge at the block's pin, without the driving cell of the constraints (models-4, on route-18):
+A budget is the delay that the top may spend outside the block, counted from the mean clock arrival at the block's port registers, and its minimum is 0. The top must therefore clock its own registers on each port path at that mean arrival and balance its trees to it. The block's port registers lie within sign-off's skew limit of the mean (route-27). Times below are from the clock edge at the block's pin, without the driving cell of the constraints (models-6, on route-27, the release 2.0 layout):
 
 .. list-table::
    :header-rows: 1
@@ -243,33 +243,33 @@ A budget is the delay that the top may spend outside the block, counted from the
      - view latest
    * - ``core_clk``
      - SS
-     - 266.1 ps
-     - 144.0 ps
-     - 281.3 ps
+     - 278.7 ps
+     - 159.9 ps
+     - 294.0 ps
    * - ``core_clk``
      - FF
-     - 160.8 ps
-     - 99.1 ps
-     - 170.9 ps
+     - 171.3 ps
+     - 113.5 ps
+     - 186.2 ps
    * - ``mac_clk``
      - SS
-     - 154.8 ps
-     - 66.9 ps
-     - 151.9 ps
+     - 154.5 ps
+     - 90.5 ps
+     - 151.0 ps
    * - ``mac_clk``
      - FF
-     - 89.6 ps
-     - 42.4 ps
-     - 93.1 ps
+     - 88.9 ps
+     - 51.9 ps
+     - 92.4 ps
 
-The Liberty views give only the earliest and latest arrival at the block's clock pins, as their clock tree paths. The earliest is that of a memory, because the memories are clocked ahead of the registers (Eriskay-ESW specification, section Clock trees and hold). Balance the top to the mean in the table, because the middle of the views' range lies 22 to 54 ps earlier. The figures are those of models-5, on the release 1.4 layout (route-24).
+The Liberty views give only the earliest and latest arrival at the block's clock pins, as their clock tree paths. The earliest is that of a memory, because the memories are clocked ahead of the registers (Eriskay-ESW specification, section Clock trees and hold). Balance the top to the mean in the table, because the middle of the views' range lies 17 to 52 ps earlier. Release 1.4's means were 266.1 and 160.8 ps for ``core_clk`` and 154.8 and 89.6 ps for ``mac_clk`` (models-5, route-24): the core clock of release 2.0 arrives 12.6 ps later at SS and 10.5 ps later at FF, and the MAC clock within 0.7 ps (section Release 2.0, below).
 
-The views are written from the routed block with its extracted parasitics, one corner in a session of its own, from the ``func`` constraints without a driving cell, so their arcs hold no delay of an assumed driver. In models-5 they matched the block within 1.5 ps on the ``in_*`` inputs, ``up_tready`` and ``host_tready``, and read every output 4.2 to 20.9 ps worse than the block. On ``scan_in`` they read setup up to 9.5 ps worse in ``shift`` mode and hold up to 1.7 ps better. The block's timer takes back the derate on the clock buffers that a port register shares with the register that the budgets count from, and a view can't. The views hold no arc for ``scan_en``, and their scan port arcs serve in shift mode too.
+The views are written from the routed block with its extracted parasitics, one corner in a session of its own, from the ``func`` constraints without a driving cell, so their arcs hold no delay of an assumed driver. In models-6 they matched the block within 0.3 ps on the ``in_*`` inputs, ``up_tready`` and ``host_tready``, and read every output 4.2 to 15.3 ps worse than the block. On ``scan_in`` they read setup up to 4.1 ps worse in ``shift`` mode and hold up to 3.0 ps better. The block's timer takes back the derate on the clock buffers that a port register shares with the register that the budgets count from, and a view can't. The views hold no arc for ``scan_en``, and their scan port arcs serve in shift mode too.
 
 Hold at the inputs
 ~~~~~~~~~~~~~~~~~~
 
-At FF, with nothing driving them, the views ask that the data at the inputs stay stable until the time below after the clock edge at the block's pin, with the 10 ps hold uncertainty (models-5). The slack is that of a minimum outside delay of 0 counted as sign-off counts it, from the early arrival of the register that the budgets count from, 148.7 ps after the ``core_clk`` edge at the pin and 82.5 ps after the ``mac_clk`` edge. A negative slack would be the delay that the top's driver and wire must add at least.
+At FF, with nothing driving them, the views ask that the data at the inputs stay stable until the time below after the clock edge at the block's pin, with the 10 ps hold uncertainty (models-6, route-27). The slack is that of a minimum outside delay of 0 counted as sign-off counts it, from the early arrival of the register that the budgets count from, 158.2 ps after the ``core_clk`` edge at the pin and 82.5 ps after the ``mac_clk`` edge. A negative slack would be the delay that the top's driver and wire must add at least.
 
 .. list-table::
    :header-rows: 1
@@ -281,51 +281,51 @@ At FF, with nothing driving them, the views ask that the data at the inputs stay
      - slack at 0 ps
    * - ``in_tdata``
      - ``core_clk``
-     - ``in_tdata[95]``
-     - 132.5 ps
-     - +16.2 ps
+     - ``in_tdata[247]``
+     - 143.6 ps
+     - +14.5 ps
    * - ``in_tkeep``
      - ``core_clk``
-     - ``in_tkeep[12]``
-     - 116.7 ps
-     - +32.0 ps
+     - ``in_tkeep[9]``
+     - 145.5 ps
+     - +12.6 ps
    * - ``in_tuser``
      - ``core_clk``
-     - ``in_tuser[0]``
-     - 136.2 ps
-     - +12.5 ps
+     - ``in_tuser[9]``
+     - 146.6 ps
+     - +11.5 ps
    * - ``in_tlast``
      - ``core_clk``
      - ``in_tlast``
-     - 130.0 ps
-     - +18.7 ps
+     - 145.0 ps
+     - +13.2 ps
    * - ``in_tvalid``
      - ``core_clk``
      - ``in_tvalid``
-     - 125.8 ps
-     - +23.0 ps
+     - 119.5 ps
+     - +38.6 ps
    * - ``host_tready``
      - ``core_clk``
      - ``host_tready``
-     - 128.2 ps
-     - +20.5 ps
+     - 132.0 ps
+     - +26.2 ps
    * - ``up_tready``
      - ``mac_clk``
      - ``up_tready``
-     - 57.6 ps
-     - +24.9 ps
+     - 42.2 ps
+     - +40.3 ps
    * - ``scan_in``, chains on ``core_clk``
      - ``core_clk``
-     - ``scan_in[9]``
-     - 153.9 ps
-     - -5.2 ps
+     - ``scan_in[3]``
+     - 155.6 ps
+     - +2.6 ps
    * - ``scan_in[10]``
      - ``mac_clk``
      - ``scan_in[10]``
-     - 68.3 ps
-     - +14.2 ps
+     - 64.6 ps
+     - +17.8 ps
 
-Every input but ``scan_in[9]`` meets hold without a driver, by at least 12.5 ps at FF (``in_tuser[0]``) and 20.7 ps at SS (``scan_in[10]``). ``scan_in[9]`` needs at least 5.2 ps at FF and 10.4 ps at SS ahead of its pin, where release 1.3 needed none. The specification's ``BUFx4_ASAP7_75t_L`` and any wire give that: with it on every port the block meets hold at both corners, by +11.8 ps at FF and +24.3 ps at SS (route-24). The views carry the requirement in their hold arcs, and read hold on ``scan_in`` up to 1.7 ps better than the block, so the top must keep at least that much more delay ahead of ``scan_in``.
+Every input meets hold without a driver at FF, ``scan_in[3]`` by the least (+2.6 ps). At SS every input but ``scan_in[3]`` meets it by 27.4 ps or more (``scan_in[10]``), and ``scan_in[3]`` needs at least 2.5 ps ahead of its pin. In release 1.4 ``scan_in[9]`` needed 5.2 ps at FF and 10.4 ps at SS. The specification's ``BUFx4_ASAP7_75t_L`` and any wire give that: with it on every port the block meets hold at both corners, by +14.3 ps at FF and +27.5 ps at SS (route-27). The views carry the requirement in their hold arcs, and read hold on ``scan_in`` up to 3.0 ps better than the block, so the top must keep at least that much more delay ahead of ``scan_in``.
 
 Resets
 ------
@@ -344,7 +344,7 @@ The ingress source sets ``in_tuser[21]`` on the first beat of every frame and cl
 Scan
 ----
 
-The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds flops of one clock domain only. To shift, the tester holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz), with the 2.0 ns budget on every port. No path from ``scan_en`` is timed in either mode, so it must change only while the clocks are stopped. The chains are ordered again after the clock tree, and the delivered ``esw_scan_chains.txt`` gives each chain's clock, length, inversion and order. Each scan flop inverts, so a chain of an odd number of flops returns the complement of what was shifted in. In the release 1.4 layout (route-24) the chains are as below. The spare flops stand in the chains like any flop (section Spare cells and metal-only changes).
+The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds flops of one clock domain only. To shift, the tester holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz), with the 2.0 ns budget on every port. No path from ``scan_en`` is timed in either mode, so it must change only while the clocks are stopped. The chains are ordered again after the clock tree, and the delivered ``esw_scan_chains.txt`` gives each chain's clock, length, inversion and order. Whether a flop's link to the next inverts is marked flop by flop in the delivered file, and a chain whose inversions are odd in number (its inversion 1) returns the complement of what was shifted in. In the release 2.0 layout (route-27) the chains are as below. The spare flops stand in the chains like any flop (section Spare cells and metal-only changes).
 
 .. list-table::
    :header-rows: 1
@@ -356,9 +356,9 @@ The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and
      - ``scan_out`` returns
    * - 0
      - ``core_clk``
-     - 659
-     - 3
-     - its complement
+     - 661
+     - 0
+     - what was shifted in
    * - 1
      - ``core_clk``
      - 679
@@ -366,44 +366,44 @@ The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and
      - its complement
    * - 2
      - ``core_clk``
-     - 671
-     - 1
-     - its complement
+     - 658
+     - 2
+     - what was shifted in
    * - 3
      - ``core_clk``
-     - 663
-     - 0
+     - 675
+     - 2
      - its complement
    * - 4
      - ``core_clk``
-     - 663
-     - 2
+     - 683
+     - 1
      - its complement
    * - 5
      - ``core_clk``
-     - 684
+     - 644
      - 2
      - what was shifted in
    * - 6
      - ``core_clk``
-     - 652
-     - 0
+     - 678
+     - 4
      - what was shifted in
    * - 7
      - ``core_clk``
-     - 677
-     - 3
+     - 653
+     - 1
      - its complement
    * - 8
      - ``core_clk``
-     - 673
-     - 3
-     - its complement
+     - 688
+     - 0
+     - what was shifted in
    * - 9
      - ``core_clk``
-     - 670
+     - 657
      - 4
-     - what was shifted in
+     - its complement
    * - 10
      - ``mac_clk``
      - 619
@@ -411,31 +411,31 @@ The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and
      - its complement
    * - 11
      - ``core_clk``
-     - 668
-     - 1
-     - what was shifted in
+     - 679
+     - 9
+     - its complement
    * - 12
      - ``core_clk``
-     - 662
-     - 5
+     - 658
+     - 6
      - what was shifted in
    * - 13
      - ``core_clk``
-     - 663
-     - 7
+     - 685
+     - 0
      - its complement
    * - 14
      - ``core_clk``
-     - 656
-     - 1
+     - 652
+     - 2
      - what was shifted in
    * - 15
      - ``core_clk``
-     - 682
-     - 2
-     - what was shifted in
+     - 675
+     - 4
+     - its complement
 
-The longest chain shifts through in 682 cycles, 6.82 us at 100 MHz.
+The longest chain shifts through in 688 cycles, 6.88 us at 100 MHz.
 
 Power
 -----
@@ -468,11 +468,11 @@ The block's supply reaches it only over its M7 straps. There are 110 VDD and 110
 
 Each strap has an M7 supply pin at each end, on the north and south edges. The top must continue every strap with its own M7 at both ends and feed it there. The block's drop is measured from these pins and nowhere else. The LEF gives each strap as three ports of its supply pin: a 1 um port at the south end (y 0 to 1 um), the strap, and a 1 um port at the north end (y 158.84 to 159.84 um).
 
-The workload draws 73.56 mW at SS (route-24, as sign-off measured it), which is 116.8 mA a rail at 0.63 V, or 0.53 mA for each of a rail's 220 strap ends on average. The four 256x256 memories along the north edge draw 35.6 mW of it, their Liberty power plus the specification's 6 mW each, so the north ends carry more than the south ends. In route-24 a strap end carried at most 1.52 mA in sign-off's analysis and 1.22 mA with each memory strip a node of its own.
+The workload draws 73.24 mW at SS (route-27, as sign-off measured it), which is 116.3 mA a rail at 0.63 V, or 0.53 mA for each of a rail's 220 strap ends on average. The four 256x256 memories along the north edge draw 35.7 mW of it, their Liberty power plus the specification's 6 mW each, so the north ends carry more than the south ends. In route-27 a strap end carried at most 1.47 mA in the drop solve with the memories' strips joined, which agrees with sign-off's analysis, and 1.18 mA with each memory strip a node of its own.
 
 The specification's limit of 3% a rail, 18.9 mV at SS, covers the chip's network and the block together, because their drops add. The block takes 2.5% (15.75 mV) and the chip 0.5% (3.15 mV), from its feed to the strap ends (Eriskay-ESW specification, section Share of the limit). At this current 3.15 mV allows the chip about 8 um of M7 of the straps' own width between its feed and the strap ends at each edge, or a proportionally longer run on wider M7.
 
-Sign-off measured 10.9 mV on VDD and 11.2 mV on VSS at SS (route-24). That analysis joins each memory's M4 supply strips at one node, so the memories carry current along the north half of the die. The block's share is therefore judged by the specification's drop solve, which keeps each strip a node of its own. On route-24 it gives 15.1 mV with each memory's current spread evenly over its strips, and 19.2 mV with half of it on the quarter of strips nearest the die's middle row, the worst node in both cases lying on the south strips of the eastern flow-table memory. The chip team should request the real memories' current maps and supply views, give the block's drop again with them, and confirm that the memories' internal grids are not expected to carry any current but their own.
+Sign-off measured 9.85 mV on VDD and 10.1 mV on VSS at SS (route-27). That analysis joins each memory's M4 supply strips at one node, so the memories carry current along the north half of the die. The block's share is therefore judged by the specification's drop solve, which keeps each strip a node of its own. On route-27 it gives 13.55 mV with each memory's current spread evenly over its strips, the worst node lying among the delay line's slice buffers in the middle of the die, and 17.62 mV with half of it on the quarter of strips nearest the die's middle row, the worst node lying on the south strips of the eastern flow-table memory. Release 1.4 (route-24) gave 15.1 and 19.2 mV. The chip team should request the real memories' current maps and supply views, give the block's drop again with them, and confirm that the memories' internal grids are not expected to carry any current but their own.
 
 Routing over the block
 ----------------------
@@ -496,9 +496,9 @@ The block has M7 routing blockages over the bands and no shape, strap or pin in 
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers hold 40 clusters of spare cells, 560 cells in all, so that a later change can be made in metal only, from V1 upward. Each cluster holds one ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1``, ``BUFx2``, ``BUFx4`` and ``HB1xp67`` in LVT, one ``SDFHx1_ASAP7_75t_R`` scan flop, one ``ICGx1`` clock gate and its own ``TIEHIx1`` and ``TIELOx1``. The clusters stand on a lattice over the logic that keeps every cell within 30 um of each kind, a reach that every unit's setup slack allows, two stand in each memory channel at a third and two thirds of its depth, and one in the gap between the memory pairs. Only the recirculation channel's mouth has none. The instances are named ``spare_NN_KIND_0``. Their inputs are tied to their cluster's tie cells and their outputs are open, except the flops, which are clocked by ``core_clk``, enabled for shift by ``scan_en`` and stitched into the chains (Scan, above). The spares add 70 um2 of cell area and appear in the delivered netlist, the LEF's obstruction of M1 and the timing views like any cell. They carry no function, and nothing at the ports depends on them.
+The base layers hold 43 clusters of spare cells, 602 cells in all, so that a later change can be made in metal only, from V1 upward. Each cluster holds one ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1``, ``BUFx2``, ``BUFx4`` and ``HB1xp67`` in LVT, one ``SDFHx1_ASAP7_75t_R`` scan flop, one ``ICGx1`` clock gate and its own ``TIEHIx1`` and ``TIELOx1``. The clusters stand on a lattice over the logic that keeps every cell within 30 um of each kind, a reach that every unit's setup slack allows, two stand in each memory channel at a third and two thirds of its depth, and one in the gap between the memory pairs. Only the recirculation channel's mouth has none. The instances are named ``spare_NN_KIND_0``. Their inputs are tied to their cluster's tie cells and their outputs are open, except the flops, which are clocked by ``core_clk``, enabled for shift by ``scan_en`` and stitched into the chains (Scan, above). The spares add 75 um2 of cell area and appear in the delivered netlist, the LEF's obstruction of M1 and the timing views like any cell. They carry no function, and nothing at the ports depends on them.
 
-A metal-only change is requested as an RTL patch with the bench patch that tests it. The block's team turns it into a folder in ``eco/`` with the patches, a script of edits that maps the changed registers' fan-in cones, taken from the patched RTL's netlist, onto the nearest free spares, and its own sign-off configuration with a frozen table against the released layout. ``make signoff`` rebuilds the released base, applies the change, routes only the nets it touches while every other net is held as it was, and signs it off with the same limits: the function against the patched RTL and its netlist, timing in both modes, routing, DRC and LVS, and the frozen check, which shows that cells, places, fill, pins and the clock tree are unchanged. The delivered views of a change are built as for the base, in ``build/flow/results/asap7/esw/eco_NAME/views/``. Only the masks from V1 upward differ from the base's. A trial change of eight spares and 25 rerouted nets was taken through the stage before release 1.2, and left setup and hold within 1.4 ps of the base. On the release 1.4 base (trial-4) it left them within 1.7 ps.
+A metal-only change is requested as an RTL patch with the bench patch that tests it. The block's team turns it into a folder in ``eco/`` with the patches, a script of edits that maps the changed registers' fan-in cones, taken from the patched RTL's netlist, onto the nearest free spares, and its own sign-off configuration with a frozen table against the released layout. ``make signoff`` rebuilds the released base, applies the change, routes only the nets it touches while every other net is held as it was, and signs it off with the same limits: the function against the patched RTL and its netlist, timing in both modes, routing, DRC and LVS, and the frozen check, which shows that cells, places, fill, pins and the clock tree are unchanged. The delivered views of a change are built as for the base, in ``build/flow/results/asap7/esw/eco_NAME/views/``. Only the masks from V1 upward differ from the base's. A trial change of eight spares and 25 rerouted nets was taken through the stage before release 1.2, and left setup and hold within 1.4 ps of the base. On the release 1.4 base (trial-4) it left them within 1.7 ps, and on the release 2.0 base see run record Release 2.0 (trial-5).
 
 Release 1.3
 ~~~~~~~~~~~
@@ -512,12 +512,24 @@ Release 1.4
 
 Release 1.4 is an all-layer revision. The length rule of release 1.3's change is part of the RTL, and the base is laid out again from the same floorplan and spare plan, with the spares' reach derived again from the new layout's slack (Eriskay-ESW specification, sections Loopback length limits and Reach). Every mask changes, and no change stands in ``eco/``, so the hand-off views are the base's, in ``build/flow/results/asap7/esw/base/views/``. The function at the ports is release 1.3's. The interface now also states how recirculation space is freed and what the ports do when the core and MAC resets overlap, which release 1.3's RTL did in the same way.
 
-Its LEF equals release 1.3's pin for pin and shape for shape (``scripts/compare_lef.py``), so the chip's floorplan, pin connections and routing over the block stay as they are. The timing views change with the layout: the clock arrivals and the hold at the inputs above are those of release 1.4, and ``scan_in[9]`` now needs a driver or some wire ahead of its pin (Hold at the inputs, above). The scan chains keep their number and clocks, with 40 spare flops among their flops where release 1.3 had 72, so their lengths change.
+Its LEF equals release 1.3's pin for pin and shape for shape (``scripts/compare_lef.py``), so the chip's floorplan, pin connections and routing over the block stay as they are. The timing views changed with the layout: in release 1.4 the clock means were 266.1 and 160.8 ps for ``core_clk`` and 154.8 and 89.6 ps for ``mac_clk`` at SS and FF, and ``scan_in[9]`` needed a driver or some wire ahead of its pin (models-5). The scan chains kept their number and clocks, with 40 spare flops among their flops where release 1.3 had 72, so their lengths changed.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is an all-layer revision that reworks the clock trees and hold repair for power and cells. The function at the ports, the ports, the outline, the memories and the LEF are release 1.4's; ``scripts/compare_lef.py`` found the LEF equal to release 1.4's pin for pin and shape for shape (944 pins and 1,142 obstruction shapes), so the chip's floorplan, pin connections and routing over the block stay as they are. Inside, each delay-line stage is stored in nine slices behind gates of their own, which the RTL proves equal to release 1.4's register by register (runs/equivalence-release.rst), and the trees, the chain order and the spare plan changed (runs/clock-tree-rework.rst). Every mask changes and no change stands in ``eco/``, so the hand-off views are the base's, in ``build/flow/results/asap7/esw/base/views/``.
+
+What the chip must take again:
+
+- The clock means. ``core_clk`` arrives 12.6 ps later at SS and 10.5 ps later at FF than in release 1.4 (278.7 and 171.3 ps), which the release's goal of 5 ps missed; ``mac_clk`` moved by 0.7 ps or less. A chip still balanced to release 1.4's core mean clocks its own registers 10 to 13 ps before the block's: its launches into ``in_*`` and ``host_tready`` then change that much earlier than the budgets' minimum delay of 0 allows, and its captures of host egress and ``in_tready`` lose that much of their setup budget. The top's core clock tree should therefore be balanced again to the table above (Clocks and port timing).
+- The views: every input now meets hold without a driver at FF, and only ``scan_in[3]`` needs 2.5 ps ahead of its pin at SS (Hold at the inputs, above).
+- The scan chains: the same number, clocks and ports, with 43 spare flops among their flops, ordered by clock gate and arrival, so their lengths and order change (Scan, above).
+- Power: 73.24 mW at SS under the workload, against 73.56 mW, of which the clock trees 3.24 mW against 3.79 mW (run record Release 2.0).
 
 Estimates
 ---------
 
-The memories' timing and power come from the kit's abstract fakeram views, which have one typical corner only, and sign-off adds the specification's estimate of 6 mW for each 256x256 macro and 1.5 mW for each 1R1W macro to their Liberty power. The power, the current a rail and the drop are therefore estimates, and so is the block's own slack into and out of the memories. How a memory's current spreads over its supply strips is an estimate too, and it moves the block's drop between 15.1 and 19.2 mV (Power, above). The port timing, the mean arrival and the hold figures above do not rest on them, because every port path starts or ends at a flop and the mean arrival leaves the memories out. The views' earliest arrival is that of a memory's clock pin, so it rests on them too.
+The memories' timing and power come from the kit's abstract fakeram views, which have one typical corner only, and sign-off adds the specification's estimate of 6 mW for each 256x256 macro and 1.5 mW for each 1R1W macro to their Liberty power. The power, the current a rail and the drop are therefore estimates, and so is the block's own slack into and out of the memories. How a memory's current spreads over its supply strips is an estimate too, and it moves the block's drop between 13.6 and 17.6 mV (Power, above). The port timing, the mean arrival and the hold figures above do not rest on them, because every port path starts or ends at a flop and the mean arrival leaves the memories out. The views' earliest arrival is that of a memory's clock pin, so it rests on them too.
 
 Delivered views
 ---------------

@@ -422,6 +422,15 @@ The terms of a hold check at FF, measured on the route-12 layout (``make hold-cl
 
 The registers' clock arrivals at FF spread over 25 ps with a standard deviation of 4 ps, and the gated and ungated registers arrive within 1 ps of each other on average, so skew itself is small. The capture-minus-launch term is mostly the 5% derate, late on the capture clock and early on the launch clock, over the part of the tree that the two do not share. Reconvergence pessimism removal gives back only the shared part, about 8 ps where the two registers meet high in the tree. With 10 ps of uncertainty, a 6 ps hold time and 20 ps of margin, a scan link therefore needs 42 ps from the clock to the next register within one group and 56 ps across groups, where an LVT flop gives 29 to 39 ps. The fixes follow from these terms: leaves shared along the chains, a slower flop, and the early memory clock. Input ports have no such remedy inside the block. Their minimum delay outside is 0 from the mean clock arrival, so each input path pays the uncertainty, the hold time, the capture register's derate and the margin in hold cells, about two cells a port bit (634 in route-12). Run record Hold closure by class gives the counts before and after.
 
+Release 2.0 reworked the trees for power and hold cells (runs/clock-tree-rework.rst):
+
+- Leaves take up to 64 sinks within 70 um, in place of the tree builder's defaults. On the placement of the sliced delay line (f21) a slice's 32 flops spread 40 um on average, so a leaf holds a slice with room, and fewer, fuller leaves read less tree power on the estimate after the tree. At 60 um the core tree came out a level deeper and its mean arrival later; 40, 48 and 50 um and the defaults read more power or more hold cells on that estimate.
+- Each delay-line stage is gated by slice of 32 bits, nine gates a stage (section Scan and clock gating). Each gate drives its flops through one buffer at their middle, ``BUFx8`` up to 35 um of span, ``BUFx12`` up to 60 um and ``BUFx16f`` beyond, and a slice whose flops spread over more than 100 um keeps the tree built below its gate. The six gates of a slice, one a stage, hang from a ``BUFx12`` of their own at their middle, which takes the nearby net of the ungated tree (within 60 um) that brings the slice's flops closest to their arrival before the edit. A stage and the next part at that buffer, so the uncommon clock path of a pair is a gate, its buffer and their short nets, 35 to 40 ps with 3.8 ps of derate, where release 1.4's pairs parted at levels 2 and 3 with 80 to 120 ps and 8.9 ps.
+- The buffer list, the root buffer and the memories' early taps stay.
+- The chip is balanced to the block's mean clock arrival from the clock pin (Eriskay-ESW integration notes, section Clocks and port timing), so after the repairs the root buffer and the trunk buffers below it take the sizes, ``BUFx8`` to ``BUFx16f`` and ``BUFx4`` to ``BUFx16f``, that bring each clock's mean, counted from the clock pin without the port's driver and wire, closest to release 1.4's at SS and FF (core 270.4 and 163.9 ps, MAC 157.5 and 91.2 ps, read at that step on release 1.4's database). A smaller buffer only slows a tree, and it moves SS about twice as far as FF, so a tree that comes out later than release 1.4's keeps ``BUFx16f`` and its lateness; route-27's core tree came out so, 12.6 ps later at SS and 10.5 ps later at FF once routed.
+
+On route-27, the release 2.0 layout, the trees hold 735 buffers (911 in release 1.4) and 304 gates, and draw 3.24 mW of the 73.24 mW at SS under the workload (3.79 of 73.56 mW). The routed block has 2,177 hold cells (2,996): 331 between registers without logic, 537 on scan links, 585 behind input ports, 207 before memory inputs and 517 on paths through logic. Hold at sign-off is +14.3 ps at FF and +27.5 ps at SS in both modes.
+
 Power grid
 ----------
 
@@ -600,9 +609,9 @@ Scan and clock gating
 
 Flops are replaced by scan flops after the floorplan and stitched by location after global placement into sixteen chains, from ``scan_in[i]`` to ``scan_out[i]``. No chain mixes clock domains. Each domain gets at least one chain and otherwise a share in proportion to its flops. A domain's flops are cut into upright stripes of equal count, one for each chain, and each chain runs south and back north, so both its ends lie near the scan pins. No chain ends on the first stage of a synchronizer, because that output would reach ``scan_out`` unsynchronized. ``SDFHx1`` has only an inverted output, and the chains invert.
 
-Once the clock tree is built, the chains are ordered again (``flow/scan_order.tcl``). The flops of each domain are grouped by the leaf net that clocks them, which lies inside one clock-gating group. The groups are cut into upright stripes of whole leaves with equal flop counts, one for each chain, and each chain runs south through the west half of its stripe and back north through the east half, in position order inside each leaf. A link between two flops of one leaf shares the clock path down to the leaf buffer, so reconvergence pessimism removal takes back all of the derate but that of the leaf wire, and the link needs no more skew than the leaf's own spread of about 1 ps. About 6% of the links change leaf. Every chain keeps its ports, its domain and its scan-out buffers, and the order is written to ``scan_chains_cts.txt``, which the shift simulation of the final netlist reads.
+Once the clock tree is built, the chains are ordered again (``flow/scan_order.tcl``). The flops of each domain are grouped by the leaf net that clocks them, and the leaves by the clock gate above them. The groups are cut into upright stripes of whole leaves with equal flop counts, one for each chain, and each chain runs south through the west half of its stripe and back north through the east half, with each gate's leaves taken together in one half, so that a chain leaves a gate's group once (413 gate changes in route-27, the fewest that the stripes allow). Inside a group the leaves follow in order of clock arrival at FF, read on the built tree, and inside a leaf the flops whose clock to output is under 40 ps launch towards earlier clocks while the slower flops take the rises. Each chain starts at its flop nearest the ``scan_in`` pin whose clock arrives no later than the mean at FF, with its leaf and group, so that an input's hold does not rest on a late head and a long port net. A link between two flops of one leaf shares the clock path down to the leaf buffer, so reconvergence pessimism removal takes back all of the derate but that of the leaf wire, and the link needs no more skew than the leaf's own spread of about 1 ps. About 5% of the links change leaf. A link within a leaf still takes a hold cell where its launch flop's clock to output, about 37 ps for a lightly loaded ``SDFHx1`` on a short link, falls short of the hold time, the uncertainty and the repair margin; the order cannot slow a flop, so that cause stays (runs/clock-tree-rework.rst, section Scan links). Every chain keeps its ports, its domain and its scan-out buffers, and the order is written to ``scan_chains_cts.txt``, which the shift simulation of the final netlist reads.
 
-Every register bank with an enable is clocked through ``esw_clock_gate``, one gate for a bank of up to a few hundred flops, and ``scan_en`` drives the gate's test enable. A register loaded in every cycle has no gate.
+Every register bank with an enable is clocked through ``esw_clock_gate``, one gate for a bank of up to a few hundred flops, and ``scan_en`` drives the gate's test enable. The delay line is the exception: each stage's 288 bits are stored in nine slices of 32 bits, each behind a gate of its own with the stage's enable, so that a slice of one stage and the same slice of the next sit side by side under one tree buffer. The slices are groups of bits taken from where the bits lay on release 1.4's routed layout, by ``scripts/delay_line_groups.py``, which writes the bit order into ``rtl/esw_delay_line_order.v``. The RTL is proved equal to release 1.4's register by register through a map generated from the same order (``make equivalence-release``). A register loaded in every cycle has no gate.
 
 ``scan_en`` reaches about 10,600 pins over the whole die through a buffer tree that timing repair builds. After extraction its far pins came out at the slew limit of 320 ps at SS. The flow therefore ends with an ECO on the routed database (``flow/eco.tcl``): the buffers of that tree take the SLVT flavour of the same footprint, so no wire moves, and the worst pin is then 281 ps (route-11).
 
@@ -611,7 +620,7 @@ Every port whose net carries only buffers keeps that net as built after port buf
 Threshold voltages
 ------------------
 
-LVT is the main threshold voltage, and logic, clock gates and clock buffers use it. The scan flops are placed in the RVT flavour (``SDFHx1_ASAP7_75t_R``), whose clock to output is about 7 ps slower at FF and 20 ps slower at SS. That delay is what a scan link or a register-to-register path without logic needs for hold at FF, and the setup slack at SS has room for it. Repair may resize a flop into the LVT flavour where setup needs it, and keeps every other cell out of RVT, because its weak RVT buffers broke the slew limit at SS after extraction. SLVT is used only on failing paths and in the ``scan_en`` tree, and stays at or below 25% of cells.
+LVT is the main threshold voltage, and logic, clock gates and clock buffers use it. The scan flops are placed in the RVT flavour (``SDFHx1_ASAP7_75t_R``), whose clock to output is about 7 ps slower at FF and 20 ps slower at SS. That delay is what a scan link or a register-to-register path without logic needs for hold at FF, and the setup slack at SS has room for it. Repair may size a scan flop within RVT but no longer swaps it to LVT or SLVT (until release 2.0 it did where setup needed it, and those fast flops took hold cells on their scan links); it keeps every other cell out of RVT, because its weak RVT buffers broke the slew limit at SS after extraction. SLVT is used only on failing paths and in the ``scan_en`` tree, and stays at or below 25% of cells.
 
 Technology
 ----------
@@ -729,9 +738,9 @@ Placement
 
 Spares are placed after global placement, when the logic stands where it belongs, by ``flow/spares.tcl`` in the stage's own hook (``flow/global_place.tcl``), ahead of the scan stitch. The flow-table hash, compare and select logic and the recirculation controller reach into the memory channels, so each channel gets a cluster at a third and at two thirds of its depth, and a fifth one stands halfway down the 10 um gap between the pairs.
 
-Every standard cell takes the reach of its unit. Registers carry their unit's name, but synthesis and repair name gates and buffers freely, so such a cell takes the tightest unit among the named cells that share a net with it, over up to eight steps of logic and past no net of more than 32 pins (``spare_reach_map``). The logic is binned at 1 um, and each bin takes the tightest reach of its cells less 3 um: 1 um from a cell to its bin's centre, 1.5 um from a cluster's site to its farthest cell, and the legalizer's moves. A cell that global placement left over a macro is taken at the macro's nearest edge, and every free bin without a cell takes the loosest reach, for the buffers that repair adds later. Clusters then stand on a diamond lattice of the tightest reach, the Manhattan circles of which tile the core, and a lattice site in a keep-out moves to the nearest free point. A site that no bin needs is dropped, those that reach the fewest bins first, so the lattice stays dense where the tight units stand and thins out elsewhere. Bins left uncovered next to a keep-out get a cluster at the free site within their reach that covers most of them. The keep-outs are the macros with 2 um of halo, the placement blockages, and the recirculation channel's mouth, where the global route of release 1.1 was tightest (41 edges over the derated capacity in route-16): from 12 um inside the channel to 16 um below it and 6 um to either side. Sites keep another 1.5 um from the mouth, because legalization can move a cluster's cells about 1 um. The recirculation and arbiter cells there are served from the clusters around the mouth, within their own reach.
+Every standard cell takes the reach of its unit. Registers carry their unit's name, but synthesis and repair name gates and buffers freely, so such a cell takes the tightest unit among the named cells that share a net with it, over up to eight steps of logic and past no net of more than 32 pins (``spare_reach_map``). The logic is binned at 1 um, and each bin takes the tightest reach of its cells less 3 um: 1 um from a cell to its bin's centre, 1.5 um from a cluster's site to its farthest cell, and the legalizer's moves. A cell that global placement left over a macro is taken at the macro's nearest edge, and every other bin takes the loosest reach, for the buffers that repair adds later. Repair and legalization may put a cell anywhere outside the macros' 2 um halo, in the placement blockages and the recirculation mouth too, so only a bin whose centre lies within 1.5 um of a macro is left out; until release 2.0 the bins in the keep-outs below were left out as well, and on the first layout of release 2.0 a buffer that repair put 2.6 um beside a flow-table memory lay 30.51 um from the nearest ``xor2`` spare. Clusters then stand on a diamond lattice of the tightest reach, the Manhattan circles of which tile the core, and a lattice site in a keep-out moves to the nearest free point. A site that no bin needs is dropped, those that reach the fewest bins first, so the lattice stays dense where the tight units stand and thins out elsewhere. Bins left uncovered next to a keep-out get a cluster at the free site within their reach that covers most of them. The keep-outs are the macros with 2 um of halo, the placement blockages, and the recirculation channel's mouth, where the global route of release 1.1 was tightest (41 edges over the derated capacity in route-16): from 12 um inside the channel to 16 um below it and 6 um to either side. Sites keep another 1.5 um from the mouth, because legalization can move a cluster's cells about 1 um. The recirculation and arbiter cells there are served from the clusters around the mouth, within their own reach.
 
-The count follows from the reach, not from a share of the cells. The plan's starting point of a cluster every 20 to 25 um, about 1.5 to 2% of placed cells, assumed 52,000 placed cells, and the block has about 32,000. With a reach of 30 um everywhere the lattice holds 40 clusters, 2.1% of the cells at placement. The floorplan check holds the spares to at most 4% of the standard cells at placement, which bounds their area and leakage.
+The count follows from the reach, not from a share of the cells. The plan's starting point of a cluster every 20 to 25 um, about 1.5 to 2% of placed cells, assumed 52,000 placed cells, and the block has about 32,000. With a reach of 30 um everywhere the lattice holds 40 clusters on release 1.4's placement, and 43 on release 2.0's now that the bins beside the macros count (602 cells, 2.21% at placement). The floorplan check holds the spares to at most 4% of the standard cells at placement, which bounds their area and leakage.
 
 Detailed placement legalizes the spares, which are then set ``FIRM`` (``flow/spares_fixed.tcl``), so that no later legalization moves them. The gates, clock gates and tie cells are ``dont_touch`` from the start, so repair, resizing and hold buffering never use, move or size them. The floorplan check, run in CI on the placed design, counts the spares of each cluster, checks their masters, ties, open outputs and flops, keeps the recirculation mouth clear, and measures the distance from every cell to the nearest spare of each kind against its reach.
 
@@ -741,6 +750,8 @@ Spare flops
 The stitch, the chain order and the project's CI checks take every scan flop, a tied clock stops the stitch, and a ``dont_touch`` flop stops the tree builder. Each spare flop is therefore created with its clock on ``core_clk``, SE on ``scan_en`` and only D tied, before the stitch, which joins it to a chain like any flop. It becomes ``dont_touch`` after the repair of global routing (``flow/spare_flops.tcl``), when the tree, the chain order and hold repair are done. A change that uses one rewires its D, its clock when it takes the spare clock gate, and adds loads to QN, which also drives the next flop's SI.
 
 In route-18 the stitch put the 72 spare flops into the sixteen chains, the tree builder gave them leaves of the core tree, and the chain order kept them. The floorplan check counted as many chained flops as scan flops, the CI check of the placed design found every register clocked and every endpoint constrained, and the scan shift simulation passed through every chain with the spares in. Sign-off's ``structure`` check passed with the open outputs and the tie nets, ``clocks`` timed the spare flops with the rest, and ``equiv`` and ``rtl`` passed, since they compare with ``scan_en`` at 0, where a spare flop's output reaches only the next flop's SI. Sign-off traces no scan chain, so the shift simulation is the only check of the chains through them. Route-24 gave the same results with its 40 spare flops.
+
+Route-27, the release 2.0 layout, placed 43 clusters and 602 cells, 1.99% of the 30,202 routed standard cells that are not taps, fill or spares. The floorplan check found every cell within 30 um of every kind, with at least 1.68 um of margin at placement and 0.38 um on the routed block (``u_lookup``), and the 735 clock-tree buffers, left out of the measure, within reach by 2.43 um; at placement the spares were 2.21% of the 27,281 standard cells. Each unit's worst setup slack on route-27 is 142.5 ps or more (``make unit-slack``), which derives more than the 30 um ceiling everywhere. Setup at SS came out +137.7 ps and hold at FF +14.3 ps.
 
 Route-24, the release 1.4 layout, which the release run route-26 rebuilt byte for byte from commit 73f3ce2, placed 40 clusters, 560 cells and 70 um2, which are 2.1% of the 27,084 standard cells at placement and 1.8% of the 31,083 routed standard cells that are not taps, fill or spares. The floorplan check found every cell within 30 um of every kind, with at least 1.06 um of margin in ``u_recirc`` at placement and on the routed block, where the 911 clock-tree buffers, left out of the measure since a metal-only change keeps the clock tree, also lie within reach by 1.87 um. Route-23 had placed the same lattice, but legalization moved one spare flop 0.9 um into the recirculation mouth, so sites now keep another 1.5 um from the mouth. Setup at SS came out +148.3 ps and hold at FF +11.8 ps.
 

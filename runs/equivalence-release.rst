@@ -58,3 +58,18 @@ These are left out or assumed:
 - Timing, the bench, coverage and mutants on the new RTL are not part of this run.
 
 A register-by-register proof of the whole block was tried first. It gave no answer even between the new RTL and its own synthesis, with about 240 registers outside the delay line left without a partner, and the same held with the values that the RTL leaves open (x) fixed in both designs. The cause was not traced. The delay line alone pairs completely, so the strict proof is made on it and the block is proved as a whole under free registers.
+
+Repeated with release 2.0
+-------------------------
+
+In the session of the release 2.0 layout, on a new checkout of the same commits (the RTL, the map script, the job file and the checker's version unchanged since the run above), ``make equivalence-release`` failed:
+
+::
+
+   [info] [eqcheck] diagnosis: registers without partner (clock gates): candidate delay_stage[4].u_gate.u_cell, candidate delay_stage[4].u_gate.u_cell_copy1, candidate delay_stage[4].u_gate.u_cell_copy2, candidate delay_stage[4].u_gate.u_cell_copy3 and 44 more
+   [info] [eqcheck] Verdict: INCONCLUSIVE (exit 2): unmatched-registers s3_first differs, with registers that no name pairs
+   equivalence-release: delay line exit 2, not proved
+
+The delay line's proof now ends as the wrong map did above, with 8 of the 9 gates of every stage without a partner (1,800 registers in the candidate against 1,752 in the reference), at 1, 2, 4 and 8 synthesis threads alike and with the gates read as enables. The block's proof still passes (``make equivalence-release-block``, mode replace, registers free). Of the map, only the lines of stage 4, slice 3, bits 5 and 17 were read (release bits 63 and 187); it was not checked further. Why the same inputs were proved before and are not now was not found, so the register-by-register claim of the table above stands unrepeated, and the equivalence with release 1.4 rests on the block's proof under free registers.
+
+``make equivalence-release-bad`` still passes, but since it accepts exactly the message that the good map now gets, it no longer tells a wrong map from a right one. Both are listed in the README as open.

@@ -404,3 +404,41 @@ Run models-5 repeated ``make model-compare`` on route-24 with its own views, wri
      - -10.4 ps (``scan_in[9]``)
 
 ``scan_in[9]`` is the only input that misses hold without a driver. Hold repair runs with the specification's driver on every port, and with it the block meets hold by +11.8 ps at FF (route-24), so the repair saw no miss there. The next input without a driver is ``in_tuser[0]``, with +12.5 ps at FF. The views carry the requirement in their hold arcs and read it up to 1.7 ps better than the block. The other limits of the comparison, above, apply unchanged.
+
+Models-6 on the release 2.0 layout
+----------------------------------
+
+Run models-6 repeated ``make model-compare`` on route-27 with its own views, written as before, each corner in a session of its own. Release 1.4, rebuilt from 73f3ce2 in the same session, gave models-5's clock means again (266.06, 160.78, 154.80 and 89.63 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - models-5 (route-24)
+     - models-6 (route-27)
+   * - inputs ``in_*``, ``up_tready``, largest difference
+     - -1.5 ps
+     - -0.3 ps
+   * - ``host_tready``, largest difference
+     - -0.1 ps
+     - -0.1 ps
+   * - ``scan_in``, largest difference
+     - +1.7 ps for hold at FF, -9.5 ps for setup in ``shift`` mode
+     - +3.0 ps for hold at SS, -4.1 ps for setup in ``shift`` mode
+   * - outputs, differences
+     - -4.2 to -20.9 ps
+     - -4.2 to -15.3 ps
+   * - ``core_clk`` mean arrival at the registers, SS and FF
+     - 266.1 and 160.8 ps
+     - 278.7 and 171.3 ps
+   * - ``mac_clk`` mean arrival at the registers, SS and FF
+     - 154.8 and 89.6 ps
+     - 154.5 and 88.9 ps
+   * - smallest input hold slack without a driver, FF
+     - -5.2 ps (``scan_in[9]``)
+     - +2.6 ps (``scan_in[3]``)
+   * - smallest input hold slack without a driver, SS
+     - -10.4 ps (``scan_in[9]``)
+     - -2.5 ps (``scan_in[3]``)
+
+The core clock's mean moved 12.6 ps later at SS and 10.5 ps later at FF, which the release's goal of 5 ps missed (runs/clock-tree-rework.rst); the MAC clock's moved by under 1 ps. ``scan_in[3]`` is the only input that misses hold without a driver, at SS only. With the specification's driver on every port the block meets hold by +14.3 ps at FF and +27.5 ps at SS (route-27). The views carry the requirement in their hold arcs and read it up to 3.0 ps better than the block. The other limits of the comparison, above, apply unchanged.

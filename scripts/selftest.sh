@@ -129,6 +129,16 @@ expect vcd_port_missing fail "scope bench.dut lacks 1 ports, first data_out" vcd
 expect vcd_unparsed fail "not understood: b01" vcd vcd_unparsed
 expect vcd_no_file fail "cannot read" vcd vcd_absent
 
+# folding of clock gate copies before the release equivalence proof
+fold() {
+  "$python" "$root/scripts/fold_gate_copies.py" "$cases/$1.v" "$logs/$1.folded.v"
+}
+expect fold_good pass "" fold fold_good
+expect fold_enable_differs fail "copy1/ENA is on en2" fold fold_enable_differs
+expect fold_no_original fail "which is not in the netlist" fold fold_no_original
+expect fold_output_assigned fail "also used outside a pin" fold fold_output_assigned
+expect fold_no_file fail "cannot read" fold fold_absent
+
 if [ $misses -ne 0 ]; then
   echo "selftest: FAIL ($misses of $count cases missed, logs in $logs)"
   exit 1

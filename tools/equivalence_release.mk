@@ -35,7 +35,8 @@ equivalence-release-delay-line: | $(PLATFORM_STAMP)
 		--threads $(NUM_CORES) -o $(EQR_UNIT)/synth.v \
 		rtl/esw_clock_gate.v rtl/esw_delay_line_order.v rtl/esw_delay_line.v \
 		> $(EQR_UNIT)/synth.log 2>&1 || (tail -20 $(EQR_UNIT)/synth.log; exit 1)
-	awk -f tools/rename_registers.awk $(EQR_UNIT)/map.txt $(EQR_UNIT)/synth.v > $(EQR_UNIT)/in/net.v
+	awk -f tools/rename_registers.awk $(EQR_UNIT)/map.txt $(EQR_UNIT)/synth.v > $(EQR_UNIT)/renamed.v
+	$(PYTHON) scripts/fold_gate_copies.py $(EQR_UNIT)/renamed.v $(EQR_UNIT)/in/net.v
 	sed -e "s|@LIBERTY_FILES@|$(EQR_LIB_LIST)|" tools/release_eqcheck.yaml > $(EQR_UNIT)/job.yaml
 	$(call run_eqcheck,$(EQR_UNIT),delay line)
 	@echo "equivalence-release: delay line proved equal to release $(EQR_RELEASE)'s, registers paired by the map"
@@ -65,13 +66,14 @@ equivalence-release-block: $(RESULTS)/1_2_yosys.v
 	@echo "equivalence-release: block proved equal to release $(EQR_RELEASE)'s RTL, scan held off"
 
 # Two bits of one slice swapped in the map: the paired proof must refuse it. The
-# candidate itself is unchanged, so the checker finds no difference at the ports and
-# answers that the registers do not pair (exit 2), never EQUIVALENT.
+# candidate itself is unchanged, so the checker answers that the registers do not pair
+# (exit 2) and names the points that differ under the pairing; a refusal for any other
+# reason, such as clock gate copies without partner, does not count.
 EQR_BAD_SWAP ?= 4 3 5 17
 equivalence-release-bad: | $(PLATFORM_STAMP)
 	if $(MAKE) --no-print-directory equivalence-release-delay-line EQR_SWAP='$(EQR_BAD_SWAP)' \
 			> build/equivalence-release-bad.log 2>&1; then \
 		echo "equivalence-release passed a wrong map"; exit 1; fi
 	grep -m 1 "Verdict" $(EQR_UNIT)/run.log
-	grep -q "Verdict: NOT EQUIVALENT\|Verdict: INCONCLUSIVE (exit 2): unmatched-registers" $(EQR_UNIT)/run.log
+	grep -q "Verdict: NOT EQUIVALENT\|diagnosis: points that differ" $(EQR_UNIT)/run.log
 	@echo "equivalence-release-bad: the wrong map is refused"

@@ -517,7 +517,7 @@ Its LEF equals release 1.3's pin for pin and shape for shape (``scripts/compare_
 Release 2.0
 ~~~~~~~~~~~
 
-Release 2.0 is an all-layer revision that reworks the clock trees and hold repair for power and cells. The function at the ports, the ports, the outline, the memories and the LEF are release 1.4's; ``scripts/compare_lef.py`` found the LEF equal to release 1.4's pin for pin and shape for shape (944 pins and 1,142 obstruction shapes), so the chip's floorplan, pin connections and routing over the block stay as they are. Inside, each delay-line stage is stored in nine slices behind gates of their own, which the RTL proves equal to release 1.4's register by register (runs/equivalence-release.rst), and the trees, the chain order and the spare plan changed (runs/clock-tree-rework.rst). Every mask changes and no change stands in ``eco/``, so the hand-off views are the base's, in ``build/flow/results/asap7/esw/base/views/``.
+Release 2.0 is an all-layer revision that reworks the clock trees and hold repair for power and cells. The function at the ports, the ports, the outline, the memories and the LEF are release 1.4's; ``scripts/compare_lef.py`` found the LEF equal to release 1.4's pin for pin and shape for shape (944 pins and 1,142 obstruction shapes), so the chip's floorplan, pin connections and routing over the block stay as they are. Inside, each delay-line stage is stored in nine slices behind gates of their own, which is proved equal to release 1.4's RTL as a whole, and register by register in a search that passed in 20 of 30 runs (runs/equivalence-release.rst), and the trees, the chain order and the spare plan changed (runs/clock-tree-rework.rst). Every mask changes and no change stands in ``eco/``, so the hand-off views are the base's, in ``build/flow/results/asap7/esw/base/views/``.
 
 What the chip must take again:
 

@@ -611,7 +611,7 @@ Flops are replaced by scan flops after the floorplan and stitched by location af
 
 Once the clock tree is built, the chains are ordered again (``flow/scan_order.tcl``). The flops of each domain are grouped by the leaf net that clocks them, and the leaves by the clock gate above them. The groups are cut into upright stripes of whole leaves with equal flop counts, one for each chain, and each chain runs south through the west half of its stripe and back north through the east half, with each gate's leaves taken together in one half, so that a chain leaves a gate's group once (413 gate changes in route-27, the fewest that the stripes allow). Inside a group the leaves follow in order of clock arrival at FF, read on the built tree, and inside a leaf the flops whose clock to output is under 40 ps launch towards earlier clocks while the slower flops take the rises. Each chain starts at its flop nearest the ``scan_in`` pin whose clock arrives no later than the mean at FF, with its leaf and group, so that an input's hold does not rest on a late head and a long port net. A link between two flops of one leaf shares the clock path down to the leaf buffer, so reconvergence pessimism removal takes back all of the derate but that of the leaf wire, and the link needs no more skew than the leaf's own spread of about 1 ps. About 5% of the links change leaf. A link within a leaf still takes a hold cell where its launch flop's clock to output, about 37 ps for a lightly loaded ``SDFHx1`` on a short link, falls short of the hold time, the uncertainty and the repair margin; the order cannot slow a flop, so that cause stays (runs/clock-tree-rework.rst, section Scan links). Every chain keeps its ports, its domain and its scan-out buffers, and the order is written to ``scan_chains_cts.txt``, which the shift simulation of the final netlist reads.
 
-Every register bank with an enable is clocked through ``esw_clock_gate``, one gate for a bank of up to a few hundred flops, and ``scan_en`` drives the gate's test enable. The delay line is the exception: each stage's 288 bits are stored in nine slices of 32 bits, each behind a gate of its own with the stage's enable, so that a slice of one stage and the same slice of the next sit side by side under one tree buffer. The slices are groups of bits taken from where the bits lay on release 1.4's routed layout, by ``scripts/delay_line_groups.py``, which writes the bit order into ``rtl/esw_delay_line_order.v``. The RTL is proved equal to release 1.4's register by register through a map generated from the same order (``make equivalence-release``). A register loaded in every cycle has no gate.
+Every register bank with an enable is clocked through ``esw_clock_gate``, one gate for a bank of up to a few hundred flops, and ``scan_en`` drives the gate's test enable. The delay line is the exception: each stage's 288 bits are stored in nine slices of 32 bits, each behind a gate of its own with the stage's enable, so that a slice of one stage and the same slice of the next sit side by side under one tree buffer. The slices are groups of bits taken from where the bits lay on release 1.4's routed layout, by ``scripts/delay_line_groups.py``, which writes the bit order into ``rtl/esw_delay_line_order.v``. The RTL is proved equal to release 1.4's as a whole under free registers, and register by register with a map generated from the same order and the gate copies folded, a proof whose search passed in 20 of 30 runs on the same inputs (``make equivalence-release``, runs/equivalence-release.rst). A register loaded in every cycle has no gate.
 
 ``scan_en`` reaches about 10,600 pins over the whole die through a buffer tree that timing repair builds. After extraction its far pins came out at the slew limit of 320 ps at SS. The flow therefore ends with an ECO on the routed database (``flow/eco.tcl``): the buffers of that tree take the SLVT flavour of the same footprint, so no wire moves, and the worst pin is then 281 ps (route-11).
 

@@ -11,6 +11,10 @@ set not_duplicate [eco_take oai22 "u_lookup.way_hit\\\[0\\\]\$_DFF_P_"]
 set next_flag [eco_take aoi22 "u_lookup.way_hit\\\[0\\\]\$_DFF_P_"]
 set exception [eco_take ao22 "u_lookup.f_exception\$_SDFF_PP0_"]
 set enable_buffer [eco_take buf4 u_lookup.u_e7_gate.u_cell]
+# On the release 2.0 base f_exception lies about 120 um from the flag's cluster, too far
+# for the AOI22 of the next flag to drive at SS (0.39 ns of slew against 0.32), so a
+# buffer beside it takes the far branch.
+set far_buffer [eco_take buf4 "u_lookup.way_hit\\\[0\\\]\$_DFF_P_"]
 
 # existing nets, found through the registers and gates that drive or read them
 set hit_n {}
@@ -58,7 +62,9 @@ eco_connect $flop CLK eco_trial_flag_clock
 # f_exception = (rst_n & lookup_exception) | next flag
 eco_connect $exception A1 $exception_d
 eco_connect $exception A2 [eco_tie $exception high]
-eco_connect $exception B1 eco_trial_next_flag
+eco_connect $far_buffer A eco_trial_next_flag
+eco_connect $far_buffer Y eco_trial_next_flag_far
+eco_connect $exception B1 eco_trial_next_flag_far
 eco_connect $exception B2 [eco_tie $exception high]
 eco_connect $exception Y eco_trial_exception_d
 eco_connect "u_lookup.f_exception\$_SDFF_PP0_" D eco_trial_exception_d

@@ -498,7 +498,7 @@ Spare cells and metal-only changes
 
 The base layers hold 43 clusters of spare cells, 602 cells in all, so that a later change can be made in metal only, from V1 upward. Each cluster holds one ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1``, ``BUFx2``, ``BUFx4`` and ``HB1xp67`` in LVT, one ``SDFHx1_ASAP7_75t_R`` scan flop, one ``ICGx1`` clock gate and its own ``TIEHIx1`` and ``TIELOx1``. The clusters stand on a lattice over the logic that keeps every cell within 30 um of each kind, a reach that every unit's setup slack allows, two stand in each memory channel at a third and two thirds of its depth, and one in the gap between the memory pairs. Only the recirculation channel's mouth has none. The instances are named ``spare_NN_KIND_0``. Their inputs are tied to their cluster's tie cells and their outputs are open, except the flops, which are clocked by ``core_clk``, enabled for shift by ``scan_en`` and stitched into the chains (Scan, above). The spares add 75 um2 of cell area and appear in the delivered netlist, the LEF's obstruction of M1 and the timing views like any cell. They carry no function, and nothing at the ports depends on them.
 
-A metal-only change is requested as an RTL patch with the bench patch that tests it. The block's team turns it into a folder in ``eco/`` with the patches, a script of edits that maps the changed registers' fan-in cones, taken from the patched RTL's netlist, onto the nearest free spares, and its own sign-off configuration with a frozen table against the released layout. ``make signoff`` rebuilds the released base, applies the change, routes only the nets it touches while every other net is held as it was, and signs it off with the same limits: the function against the patched RTL and its netlist, timing in both modes, routing, DRC and LVS, and the frozen check, which shows that cells, places, fill, pins and the clock tree are unchanged. The delivered views of a change are built as for the base, in ``build/flow/results/asap7/esw/eco_NAME/views/``. Only the masks from V1 upward differ from the base's. A trial change of eight spares and 25 rerouted nets was taken through the stage before release 1.2, and left setup and hold within 1.4 ps of the base. On the release 1.4 base (trial-4) it left them within 1.7 ps, and on the release 2.0 base see run record Release 2.0 (trial-5).
+A metal-only change is requested as an RTL patch with the bench patch that tests it. The block's team turns it into a folder in ``eco/`` with the patches, a script of edits that maps the changed registers' fan-in cones, taken from the patched RTL's netlist, onto the nearest free spares, and its own sign-off configuration with a frozen table against the released layout. ``make signoff`` rebuilds the released base, applies the change, routes only the nets it touches while every other net is held as it was, and signs it off with the same limits: the function against the patched RTL and its netlist, timing in both modes, routing, DRC and LVS, and the frozen check, which shows that cells, places, fill, pins and the clock tree are unchanged. The delivered views of a change are built as for the base, in ``build/flow/results/asap7/esw/eco_NAME/views/``. Only the masks from V1 upward differ from the base's. A trial change of eight spares and 25 rerouted nets was taken through the stage before release 1.2, and left setup and hold within 1.4 ps of the base. On the release 1.4 base (trial-4) it left them within 1.7 ps. On the release 2.0 base it takes nine spares and 26 nets, one buffer more for a longer branch, and left setup and hold within 0.2 ps of the base (trial-5).
 
 Release 1.3
 ~~~~~~~~~~~

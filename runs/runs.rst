@@ -566,7 +566,6 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 31,643
      - :doc:`estimate-start`
-
    * - scan-order-1
      - routed: chains ordered by clock gate, then leaf, after the tree; 964 hold cells on scan links of the two scan classes (1,068 in route-24), shift simulation of the 16 chains passed; sign-off not run
      - +138.7
@@ -607,6 +606,75 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      -
      - :doc:`scan-links`
+   * - f21
+     - delay line gated by slice, each slice's six gates on a buffer of their own, leaves of up to 64 sinks within 60 um; sign-off: clock trees 3.200 mW, power 73.148 mW, 1,902 hold cells; core mean arrival 7.5 ps late at SS (earlier session, build folder gone)
+     -
+     -
+     - +14.3
+     -
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`clock-tree-rework`
+   * - f32
+     - f21 with leaves within 70 um and the root and trunk sized (8fcb441); sign-off passed but the record, clock trees 3.188 mW, power 73.03 mW, 1,943 hold cells; rebuilt in the next session with the same figures, where the own check of the spares' reach failed (``rebuffer5723`` 30.51 um from an ``xor2``)
+     - +136.7
+     - 0
+     - +14.6
+     -
+     - 0
+     - 223.8 x 159.8
+     - 30,441
+     - :doc:`clock-tree-rework`
+   * - route-27
+     - release 2.0 layout: f32 with the spare plan covering the bins beside the macros (43 clusters, 602 cells); ``make signoff --record`` in the working checkout: SIGNOFF PASS (28 checks, record written), own checks 9 of 9, 32 min 20 s; clock trees 3.241 mW, power 73.243 mW, 2,177 hold cells; core mean 12.6 and 10.5 ps later than release 1.4's
+     - +137.7
+     - 0
+     - +14.3
+     - 131
+     - 0
+     - 223.8 x 159.8
+     - 30,804
+     - :doc:`clock-tree-rework`
+   * - root-1
+     - route-27 with each root buffer moved to its clock pin (not committed); core mean 1.3 ps earlier, MAC 3.9 ps later; 2,160 hold cells; not signed off
+     - +131.9
+     -
+     - +11.0
+     -
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`clock-tree-rework`
+   * - trunk-1
+     - route-27 with the core root driving the level-3 buffers itself (not committed); core mean within 4 ps of the aims, but port registers 60.8 ps before the mean at SS, over the 50 ps limit; not routed further
+     -
+     -
+     -
+     -
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`clock-tree-rework`
+   * - route-28
+     - release 2.0: make signoff with ``--release`` from a clean checkout of 460de73; SIGNOFF PASS (29 checks, goals 6 of 6, record 17 of 17), own checks 9 of 9; DEF, netlist, chains and LEF byte for byte route-27's; 37 min 11 s beside trial-5
+     - +137.7
+     - 0
+     - +14.3
+     - 131
+     - 0
+     - 223.8 x 159.8
+     - 30,804
+     - :doc:`release-2.0`
+   * - trial-5
+     - trial change on the route-27 base through ``make eco-trial`` with ``--record``, with a buffer for the next flag's far branch (the unchanged edits failed slew at SS, 0.391 ns); SIGNOFF OPEN (28 passed, frozen's M1 item open on a 'tool:' row, 24 V1 vias), own checks 8 of 8, LEF and merged M1 equal to the base's; 26 nets rerouted, no cell added, removed, resized or moved
+     - +137.5
+     - 0
+     - +14.3
+     -
+     - 0
+     - 223.8 x 159.8
+     - 30,804
+     - :doc:`release-2.0`
 
-Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, and est-1, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.
-Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, and scan-order-1 to scan-order-4, whose timing is the flow's extraction read by ``report_worst_slack``. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.
+Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

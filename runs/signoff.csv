@@ -31,16 +31,16 @@ esw-loop-length,timed_endpoints,47018
 esw-loop-length,wire_length_um,436379
 esw-trial,bench_latency_cycles,19
 esw-trial,bench_parser_beats_per_kcycle,1000
-esw-trial,cell_area_um2,5853.8
+esw-trial,cell_area_um2,5803.74
 esw-trial,core_area_um2,34129.8
 esw-trial,die_area_um2,35768.4
 esw-trial,excepted_endpoints,480
 esw-trial,exceptions,18
-esw-trial,hold_slack_ns,0.013522
+esw-trial,hold_slack_ns,0.014327
 esw-trial,max_delays_ns,13.56
 esw-trial,period_ns,1
-esw-trial,power_mw,73.5432
-esw-trial,setup_slack_ns,0.147919
-esw-trial,synth_cells,23363
-esw-trial,timed_endpoints,46958
-esw-trial,wire_length_um,428877
+esw-trial,power_mw,73.2532
+esw-trial,setup_slack_ns,0.137466
+esw-trial,synth_cells,23504
+esw-trial,timed_endpoints,47060
+esw-trial,wire_length_um,465934

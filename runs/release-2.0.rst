@@ -1,7 +1,7 @@
 Release 2.0
 ===========
 
-Release 2.0 is commit 460de73: release 1.4 with the clock trees and hold repair reworked for power and cells (runs/clock-tree-rework.rst), the delay line gated by slice in the RTL, and the spare plan covering the bins beside the macros. The commits after it, up to the one that adds this record, change only ``doc/``, ``runs/`` and the README. Run route-28 signed it off from a clean clone, with no build folder, an empty HOME and no environment beyond the PATH::
+Release 2.0 is commit 460de73: release 1.4 with the clock trees and hold repair reworked for power and cells (runs/clock-tree-rework.rst), the delay line gated by slice in the RTL, and the spare plan covering the bins beside the macros. The commits after it, up to the one that adds this record, change no file that ``make signoff`` reads for the base: they fold the clock gate copies in the release equivalence (``scripts/fold_gate_copies.py``, its selftest cases, ``tools/``), retarget the trial change (``tests/cases/eco_trial``, which only ``make eco-trial`` runs), and change ``doc/``, ``runs/`` and the README. Run route-28 signed it off from a clean clone, with no build folder, an empty HOME and no environment beyond the PATH::
 
    env -i HOME=<empty folder> PATH=$PATH TERM=dumb make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
 

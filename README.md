@@ -106,7 +106,7 @@ Closed since release 1.4:
 make ci
 ```
 
-This runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit 764a8f4 with an empty HOME it gave 12 passed, 0 failed, in 13 minutes 59 seconds, with the selftest's 58 cases (3 minutes 36 seconds on 73f3ce2, whose bench and mutant runs took less). `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off, the views, the project's own checks on the routed layout, and every metal-only change in `eco/` with its own sign-off and own checks. Route-28 took 37 minutes 11 seconds at 8 threads with the trial change's sign-off beside it (route-27, alone, 32 minutes 20 seconds).
+This runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit 764a8f4 with an empty HOME it gave 12 passed, 0 failed, in 13 minutes 59 seconds, with the selftest's 58 cases; on 73f3ce2 it took 3 minutes 36 seconds, and the difference was not traced. `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off, the views, the project's own checks on the routed layout, and every metal-only change in `eco/` with its own sign-off and own checks. Route-28 took 37 minutes 11 seconds at 8 threads with the trial change's sign-off beside it (route-27, alone, 32 minutes 20 seconds).
 
 ## Tools
 

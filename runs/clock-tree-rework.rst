@@ -392,7 +392,7 @@ Goals
      - 154.5, 88.9 ps
      - within 5 ps: met
 
-Sign-off judges the power and hold goals itself (``signoff/esw.toml``). The three missed goals stay open with the figures above; for the hold cells the attempts are the delay line's slices and group buffers, the arbiter split and the slice buffers' sizes and clustering (earlier session), and for the arrival the three above.
+Sign-off judges the power and hold goals itself (``signoff/esw.toml``). The three missed goals stay open with the figures above; for the hold cells the attempts are the delay line's slices and group buffers, the arbiter split and the slice buffers' sizes and clustering (earlier session), and for the arrival the four above.
 
 Not run
 -------

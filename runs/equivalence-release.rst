@@ -62,16 +62,10 @@ A register-by-register proof of the whole block was tried first. It gave no answ
 Repeated with release 2.0
 -------------------------
 
-In the session of the release 2.0 layout, on a new checkout of the same commits (the RTL, the map script, the job file and the checker's version unchanged since the run above), ``make equivalence-release`` failed in 6 of 6 runs:
-
-::
-
-   [info] [eqcheck] diagnosis: registers without partner (clock gates): candidate delay_stage[4].u_gate.u_cell, candidate delay_stage[4].u_gate.u_cell_copy1, candidate delay_stage[4].u_gate.u_cell_copy2, candidate delay_stage[4].u_gate.u_cell_copy3 and 44 more
-   [info] [eqcheck] Verdict: INCONCLUSIVE (exit 2): unmatched-registers s3_first differs, with registers that no name pairs
-   equivalence-release: delay line exit 2, not proved
+In the session of the release 2.0 layout, on a new checkout of the same commits (the RTL, the map script, the job file and the checker's version unchanged since the run above), ``make equivalence-release`` failed in 6 of 6 runs: the checker gave no verdict (exit 2), with the clock gates of the delay line's stages (48 gate copies) named as registers without a partner. The checker's own lines from these runs are kept in the tools folder, in the file of verdict lines of the release equivalence runs.
 
 The delay line's proof ended as the wrong map had above, with the gates of every stage without a partner (1,800 registers in the candidate against 1,752 in the reference), at 1, 2, 4 and 8 synthesis threads alike and with the gates read as enables. The block's proof passed.
 
-With each stage's eight gate copies folded onto its first gate before the proof, the same strict proof passed. ``scripts/fold_gate_copies.py`` removes a copy only where each of its input pins is on the same net as the original's, and moves the copy's flops to the original's gated clock; the nine gates of a stage share clock, enable and test enable, so the fold changes no function, and the selftest sees it stop on a copy with another enable, a copy without its original and a copy whose gated clock is used elsewhere. On identical inputs (the same synthesis, map and folded netlist, byte for byte) the checker's search then passed in 20 of 30 runs, through ``make`` and by hand, at 1, 2 and 4 checker threads, and ended as above in the other 10: the search is not repeatable, though each pass is a certificate that the Lean checker accepted. ``make equivalence-release`` therefore fails when the search does, and it is not part of CI.
+With each stage's eight gate copies folded onto its first gate before the proof, the same strict proof passed. ``scripts/fold_gate_copies.py`` removes a copy only where each of its input pins is on the same net as the original's, and moves the copy's flops to the original's gated clock; the nine gates of a stage share clock, enable and test enable, so the fold changes no function, and the selftest sees it stop on a copy with another enable, a copy without its original and a copy whose gated clock is used elsewhere. On identical inputs (the same synthesis, map and folded netlist, byte for byte) the checker's search then passed in 20 of 30 runs, through ``make`` and by hand, at 1, 2 and 4 checker threads, and ended as above in the other 10: the search is not repeatable, though each pass is a certificate that the checker's proof kernel accepted. ``make equivalence-release`` therefore fails when the search does, and it is not part of CI.
 
-The checker pairs registers by name or by behaviour, so the map guides the pairing and the proof shows a one-to-one pairing with equal next-state functions, not that the map's own pairing is the one found. A certificate kept from a pass (``--keep``) and checked without search (``--check``) passed on the right netlist and also on the netlist of the wrong map, so a kept certificate would not test the map and was not adopted. ``make equivalence-release-bad`` now counts only a refusal that names the points that differ (928 in the wrong map's runs, 5 of 5), not one for gates without partner, which the right map also got before the fold.
+The checker pairs registers by name or by behaviour, so the map guides the pairing and the proof shows a one-to-one pairing with equal next-state functions, not that the map's own pairing is the one found. A certificate kept from a pass and checked again without search passed on the right netlist and also on the netlist of the wrong map, so a kept certificate would not test the map and was not adopted. ``make equivalence-release-bad`` now counts only a refusal that names the points that differ (928 in the wrong map's runs, 5 of 5), not one for gates without partner, which the right map also got before the fold.

@@ -139,6 +139,27 @@ expect fold_no_original fail "which is not in the netlist" fold fold_no_original
 expect fold_output_assigned fail "also used outside a pin" fold fold_output_assigned
 expect fold_no_file fail "cannot read" fold fold_absent
 
+echo "routed wire by layer"
+wire() {
+  "$python" "$root/scripts/wire_by_layer.py" "$cases/$1.def" --lef "$cases/wire_views.lef"
+}
+expect wire_good pass "" wire wire_good
+expect wire_no_nets fail "no NETS section" wire wire_no_nets
+expect wire_no_macros fail "no macros of small_ram" wire wire_no_macros
+expect wire_not_routed fail "no routed wire in the NETS section" wire wire_not_routed
+expect wire_unparsed fail "line 41: point not understood" wire wire_unparsed
+expect wire_no_file fail "cannot read" wire wire_absent
+
+echo "global route against the compact's pass line"
+overflow() {
+  "$python" "$root/scripts/overflow_by_layer.py" "$cases/$1.log" --line "$root/flow/route_budget_compact.txt"
+}
+expect overflow_good pass "" overflow overflow_good
+expect overflow_over_line fail "M3 overflow 120 over its line of 89" overflow overflow_over_line
+expect overflow_short fail "M5 short of tracks: 3 tracks over on one gcell edge" overflow overflow_short
+expect overflow_missing_table fail "no final congestion report" overflow overflow_missing_table
+expect overflow_unparsed fail "line 30: row not understood" overflow overflow_unparsed
+
 if [ $misses -ne 0 ]; then
   echo "selftest: FAIL ($misses of $count cases missed, logs in $logs)"
   exit 1

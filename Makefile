@@ -1,6 +1,22 @@
 DESIGN_NAME := esw
 NUM_CORES ?= 4
-FLOW_VARIANT ?= base
+
+# levels: the block and its compact derivative, each with its own configuration, build
+# variant and sign-off folder
+LEVEL ?= esw
+LEVELS := esw esw-compact
+LEVEL_VARIANT_esw := base
+LEVEL_VARIANT_esw-compact := compact
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+BASE_VARIANT := $(LEVEL_VARIANT_$(LEVEL))
+FLOW_VARIANT ?= $(BASE_VARIANT)
+LEVEL_LIMITS := signoff/$(LEVEL).limits.toml
+
+# the block keeps its output folders; every other level has folders of its own
+SCAN_SHIFT_DIR ?= build/scan$(if $(filter-out esw,$(LEVEL)),/$(LEVEL))/shift
+RESET_X_DIR ?= build/reset_x$(if $(filter-out esw,$(LEVEL)),/$(LEVEL))
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
@@ -30,12 +46,18 @@ SYNTH_LEF_FILES = \
 	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 include flow/dont_use.mk
+
+# the macro placement of each level
+MACRO_SCRIPT_esw := flow/macros.tcl
+MACRO_SCRIPT_esw-compact := flow/macros_compact.tcl
+MACRO_SCRIPT = $(MACRO_SCRIPT_$(LEVEL))
 include tools/tools.mk
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
+	LEVEL=$(LEVEL) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	NUM_CORES=$(NUM_CORES) \
 	OPENROAD_EXE=$(OPENROAD_EXE) \
@@ -68,7 +90,7 @@ endef
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/dont_use.mk))
 $(eval $(call content_stamp,config,flow/config.mk flow/dont_use.mk))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/bands.tcl flow/pins.tcl flow/scan_replace.tcl))
-$(eval $(call content_stamp,macros,flow/macros.tcl flow/bands.tcl))
+$(eval $(call content_stamp,macros,$(MACRO_SCRIPT) flow/bands.tcl))
 $(eval $(call content_stamp,pdn,flow/pdn.tcl flow/supply_pins.tcl flow/bands.tcl))
 $(eval $(call content_stamp,stitch,flow/global_place.tcl flow/spares.tcl flow/spare_plan.tcl flow/scan_stitch.tcl flow/port_nets.tcl))
 $(eval $(call content_stamp,detail_place,flow/spares_fixed.tcl))
@@ -280,7 +302,7 @@ clock-branches: $(RESULTS)/6_final.odb
 # hold repair, before routing: placement parasitics, and the bench's workload run on the RTL
 # replayed at the ports with each gated clock at its gate's measured rate
 ESTIMATE = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/estimate.tcl \
-	ESTIMATE_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc ESTIMATE_LIMITS=$(CURDIR)/signoff/esw.limits.toml \
+	ESTIMATE_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc ESTIMATE_LIMITS=$(CURDIR)/$(LEVEL_LIMITS) \
 	ESTIMATE_ACTIVITY_TCL=$(CURDIR)/$(WORKLOAD_ACTIVITY_TCL) WORKLOAD_VCD=$(abspath $(WORKLOAD_VCD))
 
 .PHONY: estimate estimate-bad
@@ -348,7 +370,7 @@ POWER_DEF ?= $(RESULTS)/6_final.def
 power-groups:
 	$(PYTHON) scripts/power_groups.py --def $(POWER_DEF) --platform $(PLATFORM_DIR) \
 		--power $(POWER_SIGNOFF)/power/instances.tsv --report $(POWER_SIGNOFF)/report.json \
-		--limits signoff/esw.limits.toml --out $(REPORTS)/power_groups.txt
+		--limits $(LEVEL_LIMITS) --out $(REPORTS)/power_groups.txt
 
 # worst setup slack of each unit at SS, from which the spares' reach is derived
 .PHONY: unit-slack

@@ -2,7 +2,7 @@
 # sign-off, floorplan and scan targets, and the own checks on bad inputs
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-CI_STEPS = ci-function bench-bad ci-flow equivalence equivalence-bad ci-early ci-floorplan scan-shift scan-shift-bad four-state-reset four-state-reset-bad ci-selftest
+CI_STEPS = ci-function bench-bad ci-flow equivalence equivalence-bad ci-early ci-floorplan ci-flow-compact ci-early-compact ci-floorplan-compact scan-shift scan-shift-bad four-state-reset four-state-reset-bad ci-selftest
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 
@@ -23,11 +23,16 @@ ci-function:
 	$(SIGNOFF) run signoff/esw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 ci-early: ci-flow
-	$(SIGNOFF) run signoff/esw.toml --early $(RESULTS)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+	$(SIGNOFF) run signoff/$(LEVEL).toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/placed.def -j $(SIGNOFF_JOBS) \
+		--out build/signoff/ci-early$(if $(filter-out esw,$(LEVEL)),-$(LEVEL))
 
 ci-floorplan: ci-flow
-	CHECK_DEF=$(RESULTS)/placed.def CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
+	CHECK_DEF=$(RESULTS)/placed.def CHECK_CHAINS=$(RESULTS)/scan_chains.txt CHECK_LEVEL=$(LEVEL) \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 ci-selftest:
 	FLOW_HOME=$(FLOW_HOME) bash scripts/selftest.sh
+
+# the compact derivative's flow to placement, early sign-off and floorplan check
+ci-flow-compact ci-early-compact ci-floorplan-compact:
+	$(MAKE) --no-print-directory $(@:-compact=) LEVEL=esw-compact

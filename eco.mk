@@ -1,11 +1,15 @@
 # metal-only changes on the routed base, each a folder with its edits (edits.tcl), its RTL
 # and bench patches (rtl.patch, bench.patch) and its sign-off configuration (signoff.toml)
+# The base is the routed layout of LEVEL. A change on a base other than the block's gets
+# the base's variant in its own variant, build and sign-off folders, unless its name ends
+# with it.
 ECO ?=
 ECO_NAME = $(notdir $(patsubst %/,%,$(ECO)))
-ECO_VARIANT = $(if $(filter eco_%,$(ECO_NAME)),$(ECO_NAME),eco_$(ECO_NAME))
-ECO_BUILD = build/eco/$(ECO_NAME)
+ECO_STEM = $(patsubst eco_%,%,$(ECO_NAME))
+ECO_VARIANT = eco_$(ECO_STEM)$(if $(filter esw,$(LEVEL))$(filter %_$(BASE_VARIANT),$(ECO_STEM)),,_$(BASE_VARIANT))
+ECO_BUILD = build/eco/$(ECO_VARIANT)
 ECO_DESIGN = $(ECO_BUILD)/design.json
-BASE_RESULTS = $(WORK)/results/asap7/$(DESIGN_NAME)/base
+BASE_RESULTS = $(WORK)/results/asap7/$(DESIGN_NAME)/$(BASE_VARIANT)
 ECO_FOLDERS = $(patsubst %/edits.tcl,%,$(wildcard eco/*/edits.tcl))
 
 .PHONY: eco eco-source eco-layout eco-signoff eco-all
@@ -64,17 +68,29 @@ eco-signoff: eco
 own-lef-base:
 	$${PYTHON_EXE:-python3} scripts/compare_lef.py $(BASE_RESULTS)/views/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).lef
 
-# picture of the change's rerouted nets alone, in an area in um (x0 y0 x1 y1)
-PICTURE_AREA ?= 0 0 223.776 159.84
+# picture of the change's rerouted nets alone, in an area in um (x0 y0 x1 y1), the whole
+# die of the base by default
+LEVEL_DIE_esw := 223.776 159.84
+LEVEL_DIE_esw-compact := 196.56 140.4
+PICTURE_AREA ?= 0 0 $(LEVEL_DIE_$(LEVEL))
 .PHONY: eco-picture
 eco-picture:
 	$(MAKE) --no-print-directory picture FLOW_VARIANT=$(ECO_VARIANT) STAGE=6_final \
 		PICTURE_NETS=$(ECO_RESULTS)/eco_touched.txt PICTURE_AREA="$(PICTURE_AREA)"
 
-# the trial change, a test input of the stage
-.PHONY: eco-trial
+# the trial change of each base, a test input of the stage: every level's side by side,
+# or LEVEL's alone
+ECO_TRIAL_esw := tests/cases/eco_trial
+ECO_TRIAL_esw-compact := tests/cases/eco_trial_compact
+.PHONY: eco-trial eco-trial-level
 eco-trial:
-	$(MAKE) --no-print-directory eco-signoff ECO=tests/cases/eco_trial
+	$(MAKE) --no-print-directory -j $(words $(LEVELS)) --output-sync=recurse $(addprefix eco-trial-level-,$(LEVELS))
+
+eco-trial-level-%:
+	$(MAKE) --no-print-directory eco-trial-level LEVEL=$*
+
+eco-trial-level:
+	$(MAKE) --no-print-directory eco-signoff ECO=$(ECO_TRIAL_$(LEVEL))
 
 # every change in eco/, in name order
 eco-all:

@@ -1,19 +1,29 @@
-# whole sign-off from a clean checkout: layout to GDS and views, the sign-off
-# command on every check, then the project's own scripts
-SIGNOFF_OUT ?= build/signoff/esw
+# whole sign-off from a clean checkout: every level side by side, each with its layout to
+# GDS and views, the sign-off command on every check, the project's own scripts, its
+# trial change and every change in eco/ on it
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = own-floorplan own-spare-reach own-m7-share own-slvt own-gds-layers own-lef handoff-sdc-bad scan-shift four-state-reset
+OWN_CHECKS_esw = own-block-held
+OWN_CHECKS_esw-compact = own-lef-block
 
-.PHONY: signoff signoff-run own-checks $(filter own-%,$(OWN_CHECKS))
+.PHONY: signoff signoff-level signoff-run own-checks $(filter own-%,$(OWN_CHECKS)) own-lef-block own-block-held
 
-signoff: gds views
+signoff:
+	$(MAKE) --no-print-directory -j $(words $(LEVELS)) --output-sync=recurse $(addprefix signoff-level-,$(LEVELS))
+
+signoff-level-%:
+	$(MAKE) --no-print-directory signoff-level LEVEL=$*
+
+signoff-level: gds views
 	$(MAKE) --no-print-directory signoff-run; status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS) $(OWN_CHECKS_$(LEVEL))" || status=1; \
+	$(MAKE) --no-print-directory eco-trial-level || status=1; \
 	$(MAKE) --no-print-directory eco-all || status=1; \
 	exit $$status
 
 signoff-run:
-	$(SIGNOFF) run signoff/esw.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(LEVEL).toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -29,12 +39,12 @@ own-checks:
 	test $$failed -eq 0
 
 own-floorplan: ci-flow
-	CHECK_DEF=$(RESULTS)/placed.def CHECK_CHAINS=$(RESULTS)/scan_chains.txt \
+	CHECK_DEF=$(RESULTS)/placed.def CHECK_CHAINS=$(RESULTS)/scan_chains.txt CHECK_LEVEL=$(LEVEL) \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # the spares' reach again on the routed block, after the tree and hold repair
 own-spare-reach:
-	CHECK_DEF=$(RESULTS)/6_final.def CHECK_CHAINS=$(RESULTS)/scan_chains_cts.txt CHECK_STAGE=routed \
+	CHECK_DEF=$(RESULTS)/6_final.def CHECK_CHAINS=$(RESULTS)/scan_chains_cts.txt CHECK_STAGE=routed CHECK_LEVEL=$(LEVEL) \
 		openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 own-m7-share:
@@ -48,3 +58,12 @@ own-gds-layers:
 
 own-lef:
 	$${PYTHON_EXE:-python3} scripts/check_lef.py $(VIEWS)/$(DESIGN_NAME).lef
+
+# the compact's abstract against the block's: pins on the same edges in the same order,
+# and every other difference listed
+own-lef-block:
+	$${PYTHON_EXE:-python3} scripts/compare_lef.py --levels $(WORK)/results/asap7/$(DESIGN_NAME)/$(LEVEL_VARIANT_esw)/views/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).lef
+
+# the block rebuilt byte for byte as release 2.0 laid it out (route-27)
+own-block-held:
+	cd $(RESULTS) && sed '/^#/d' $(CURDIR)/runs/route-27.sha256 | sha256sum --check --strict

@@ -1,5 +1,8 @@
 FLOW_SCRIPTS := $(dir $(DESIGN_CONFIG))
 
+# the block (esw) or its compact derivative (esw-compact)
+export LEVEL ?= esw
+
 export DESIGN_NAME = esw
 export DESIGN_NICKNAME = esw
 export PLATFORM = asap7
@@ -20,10 +23,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
+# The block starts at 50% utilization. The compact derivative starts at 65%, with its own
+# macro arrangement.
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)floorplan.tcl
+export FLOOR_UTILIZATION = 0.50
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)pins.tcl
 export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_SCRIPTS)scan_replace.tcl)
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
+ifeq ($(LEVEL),esw-compact)
+export FLOOR_UTILIZATION = 0.65
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros_compact.tcl
+export COMPACT_ARRANGEMENT ?= north
+endif
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -46,6 +57,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)spare_flops.tcl
 # spreads them over the core. At 0.60 they crowded the middle, under the middle band,
 # where the static drop peaked.
 export PLACE_DENSITY = 0.40
+# The compact's memories leave 14,052 um2 in place of 22,022, so the same cells fill
+# about 47% of it, and the target keeps the block's ratio to the fill.
+ifeq ($(LEVEL),esw-compact)
+export PLACE_DENSITY = 0.62
+endif
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)global_place.tcl

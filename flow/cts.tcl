@@ -449,6 +449,10 @@ proc arrival_miss {clock root aims} {
 proc worst_miss {misses} {
   tcl::mathfunc::max {*}[lmap miss $misses {expr {abs($miss)}}]
 }
+# The compact derivative serves another chip, so its tree keeps the sizes it was built with.
+if {$::env(LEVEL) ne "esw"} {
+  set release_arrival {}
+}
 dict for {clock aims} $release_arrival {
   set root [[lindex [lsearch -all -inline -not [[$block findNet $clock] getITerms] NULL] 0] getInst]
   set trunk {}

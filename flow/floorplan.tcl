@@ -24,10 +24,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at 50% utilization, die of 1.4:1. The margin and the core height are whole multiples
+# core at the level's utilization, die of 1.4:1. The margin and the core height are whole multiples
 # of eight rows (2.16 um), so that both core edges also lie on the 0.048 um M4 tracks on which
 # the memories' pins must stand: the memories are then flush with the core edges.
-set utilization 0.50
+set utilization $::env(FLOOR_UTILIZATION)
 set aspect 1.4
 set row_step [expr {8 * $row_height}]
 set margin $row_step

@@ -26,7 +26,12 @@ foreach inst [$block getInsts] {
 }
 set north [lsort -real -index 0 $north]
 if {[llength $north] != 4} {
-  utl::error FLW 920 "spares: expected four memories on the north edge, found [llength $north]"
+  utl::error FLW 920 "spares: expected four memories, found [llength $north]"
+}
+
+# a pair on the south edge has its channel's mouth at its top
+proc spare_on_north {outline core_top} {
+  expr {abs([lindex $outline 3] - $core_top) < 0.01}
 }
 
 # keep-outs: the macros with their halo, and every placement blockage
@@ -44,9 +49,13 @@ foreach blockage [$block getBlockages] {
 # The recirculation channel's mouth, where global routing is tightest, stays clear from
 # 12 um inside the channel to 16 um below it, and 6 um to either side. Sites keep another
 # 1.5 um from it, since legalization moved a cluster's cells up to 1 um towards it.
-lassign [lindex $north 0] - mouth_y channel_left
+lassign [lindex $north 0] - mouth_y channel_left top
 set channel_right [lindex $north 1 0]
-lappend keep_out [list [expr {$channel_left - 7.5}] [expr {$mouth_y - 17.5}] [expr {$channel_right + 7.5}] [expr {$mouth_y + 13.5}]]
+if {[spare_on_north [lindex $north 0] $core_top]} {
+  lappend keep_out [list [expr {$channel_left - 7.5}] [expr {$mouth_y - 17.5}] [expr {$channel_right + 7.5}] [expr {$mouth_y + 13.5}]]
+} else {
+  lappend keep_out [list [expr {$channel_left - 7.5}] [expr {$top - 13.5}] [expr {$channel_right + 7.5}] [expr {$top + 17.5}]]
+}
 
 proc spare_kept_out {x y keep_out} {
   foreach box $keep_out {
@@ -58,7 +67,7 @@ proc spare_kept_out {x y keep_out} {
   return 0
 }
 
-# clusters in the memory channels and in the gap between the pairs
+# clusters in the memory channels and in the gap between two pairs on the north edge
 # Each channel holds one at a third and one at two thirds of its depth. The gap gets one
 # halfway down.
 set sites {}
@@ -69,9 +78,11 @@ foreach {west east} {0 1 2 3} {
   lappend sites [list $x [expr {$y1 - ($y1 - $y0) / 3}] channel]
   lappend sites [list $x [expr {$y1 - 2 * ($y1 - $y0) / 3}] channel]
 }
-lassign [lindex $north 1] - y0 x0 y1
-set x1 [lindex $north 2 0]
-lappend sites [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] channel]
+if {[spare_on_north [lindex $north 1] $core_top] && [spare_on_north [lindex $north 2] $core_top]} {
+  lassign [lindex $north 1] - y0 x0 y1
+  set x1 [lindex $north 2 0]
+  lappend sites [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] channel]
+}
 
 proc spare_inside {x y boxes} {
   foreach box $boxes {

@@ -115,6 +115,14 @@ if { [catch {
   }
   set windows [band_windows $block]
 
+  # The compact derivative starts at 65% utilization, its memory pairs need not share the
+  # north edge, and a memory channel may lie under a band, where only M7 is reserved.
+  set level [setting CHECK_LEVEL esw]
+  if { $level ni {esw esw-compact} } {
+    error "CHECK_LEVEL is $level, not esw or esw-compact"
+  }
+  set compact [expr { $level eq "esw-compact" }]
+
   if { $stage eq "routed" } {
     note "only the spare cells are checked on the routed block, the outline, utilization, macros, bands, pins, chains and routing layers at placement"
     set recirculation [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] && [string match *recirc* [$inst getName]] ? $inst : [continue] } }]
@@ -145,7 +153,11 @@ if { [catch {
     }
     set core_area [expr { double([$core dx]) * [$core dy] / $units / $units }]
     set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-    set limits [expr { $stage eq "floorplan" ? {47.0 53.0} : {47.0 60.0} }]
+    if { $compact } {
+      set limits [expr { $stage eq "floorplan" ? {62.0 68.0} : {62.0 75.0} }]
+    } else {
+      set limits [expr { $stage eq "floorplan" ? {47.0 53.0} : {47.0 60.0} }]
+    }
     check [expr { $utilization >= [lindex $limits 0] && $utilization <= [lindex $limits 1] }] \
       [format "%s utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; window %s%%)" \
          $stage $utilization $cell_area $macro_area $core_area [join $limits " to "]]
@@ -167,7 +179,10 @@ if { [catch {
       set name [$inst getName]
       set box [$inst getBBox]
       check [expr { [$inst getOrient] in {R0 MY} }] "$name orientation [$inst getOrient] (R0 or MY)"
-      if { [[$inst getMaster] getName] eq "fakeram7_256x256" } {
+      if { [[$inst getMaster] getName] eq "fakeram7_256x256" && $compact && ![string match *lookup* $name] } {
+        check [expr { abs([$box yMax] - [$core yMax]) <= $tolerance || abs([$box yMin] - [$core yMin]) <= $tolerance }] \
+          "$name flush with the north or the south core edge"
+      } elseif { [[$inst getMaster] getName] eq "fakeram7_256x256" } {
         check [expr { abs([$box yMax] - [$core yMax]) <= $tolerance }] "$name flush with the north core edge"
       } else {
         check [expr { abs([$box yMin] - [$core yMin]) <= $tolerance }] "$name flush with the south core edge"
@@ -196,7 +211,11 @@ if { [catch {
       set high [[$east getBBox] xMin]
       check [expr { [placed_pin_side $west] eq "east" && [placed_pin_side $east] eq "west" }] "$label pair faces its channel"
       check [expr { $high - $low >= 10.0 * $units }] [format "%s channel %.2f um wide" $label [microns $block [expr { $high - $low }]]]
-      check [expr { ![in_band $windows $low $high] }] [format "%s channel %.2f to %.2f um clear of the M7 bands" $label [microns $block $low] [microns $block $high]]
+      if { $compact && [in_band $windows $low $high] } {
+        note [format "%s channel %.2f to %.2f um under an M7 band" $label [microns $block $low] [microns $block $high]]
+      } else {
+        check [expr { ![in_band $windows $low $high] }] [format "%s channel %.2f to %.2f um clear of the M7 bands" $label [microns $block $low] [microns $block $high]]
+      }
     }
     if { [llength $recirculation] == 2 && [llength $lookup] > 0 } {
       set recirculation_east [tcl::mathfunc::max {*}[lmap inst $recirculation { [$inst getBBox] xMax }]]
@@ -211,7 +230,13 @@ if { [catch {
         lappend soft [$blockage getBBox]
       }
     }
-    foreach {edge group} [list north $rams south $regfiles] {
+    set north_group $rams
+    set south_group $regfiles
+    if { $compact } {
+      set north_group [lmap inst $macros { expr { abs([[$inst getBBox] yMax] - [$core yMax]) <= $tolerance ? $inst : [continue] } }]
+      set south_group [lmap inst $macros { expr { abs([[$inst getBBox] yMin] - [$core yMin]) <= $tolerance ? $inst : [continue] } }]
+    }
+    foreach {edge group} [list north $north_group south $south_group] {
       set sorted [lsort -command {apply {{a b} {expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }}}} $group]
       if { [llength $sorted] > 0 } {
         set gap [expr { [[[lindex $sorted 0] getBBox] xMin] - [$core xMin] }]
@@ -220,6 +245,10 @@ if { [catch {
         check [expr { $gap <= $tolerance || $gap >= 10.0 * $units }] [format "%s macros %.2f um from the east core edge (flush or 10 um)" $edge [microns $block $gap]]
       }
       foreach left [lrange $sorted 0 end-1] right [lrange $sorted 1 end] {
+        if { [[$left getMaster] getName] ne [[$right getMaster] getName] } {
+          note "[$left getName] and [$right getName] are macros of two kinds, so the gap between them is no channel"
+          continue
+        }
         set low [[$left getBBox] xMax]
         set high [[$right getBBox] xMin]
         set label "channel [$left getName] to [$right getName]"

@@ -116,7 +116,113 @@ def differences(base, change):
     return found
 
 
+def rectangles(port):
+    layer = None
+    found = []
+    for line in port:
+        words = line.rstrip(";").split()
+        if words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            if layer is None or len(words) != 5:
+                raise Unparsed(f"port shape not understood: {line}")
+            found.append((layer, *map(float, words[1:])))
+        else:
+            raise Unparsed(f"port statement not understood: {line}")
+    return found
+
+
+# edge, layer, shape and place along the edge of a signal pin
+def pin_place(pin, width, height):
+    shapes = [shape for port in pin["ports"] for shape in rectangles(port)]
+    if len(shapes) != 1:
+        raise Unparsed(f"pin {pin['name']} has {len(shapes)} shapes, not one")
+    layer, x0, y0, x1, y1 = shapes[0]
+    edges = {"west": x0 <= 1e-6, "east": abs(x1 - width) <= 1e-6, "south": y0 <= 1e-6, "north": abs(y1 - height) <= 1e-6}
+    touching = [edge for edge, touches in edges.items() if touches]
+    if len(touching) != 1:
+        raise Unparsed(f"pin {pin['name']} touches {touching or 'no edge'}")
+    edge = touching[0]
+    along = (y0 + y1) / 2 if edge in ("west", "east") else (x0 + x1) / 2
+    return edge, layer, (round(x1 - x0, 4), round(y1 - y0, 4)), along
+
+
+def macro_size(macro):
+    for line in macro["statements"]:
+        words = line.rstrip(";").split()
+        if words[0] == "SIZE" and len(words) == 4:
+            return float(words[1]), float(words[3])
+    raise Unparsed("no SIZE")
+
+
+# Two levels of one block: the outline, the pins' places along their edges, the supply
+# straps and the obstructions follow each level's layout. Every signal pin must stand on
+# the same edge and layer with the same shape, and the pins of each edge in the same order.
+def level_differences(block, derivative):
+    found, explained = [], []
+    if block[0] != derivative[0]:
+        found.append("header statements differ")
+    if sorted(block[1]) != sorted(derivative[1]) or len(block[1]) != 1:
+        return found + ["the two files do not hold the same single macro"]
+    name = next(iter(block[1]))
+    old, new = block[1][name], derivative[1][name]
+    old_size, new_size = macro_size(old), macro_size(new)
+    if [line for line in old["statements"] if not line.startswith("SIZE")] != \
+            [line for line in new["statements"] if not line.startswith("SIZE")]:
+        found.append(f"macro {name}: CLASS, FOREIGN, ORIGIN or SYMMETRY differ")
+    explained.append(f"outline {old_size[0]:g} x {old_size[1]:g} um in the block, {new_size[0]:g} x {new_size[1]:g} um in the derivative")
+    orders = {}
+    moved = 0
+    for pin in sorted(set(old["pins"]) | set(new["pins"])):
+        if pin not in new["pins"] or pin not in old["pins"]:
+            found.append(f"pin {pin} only in the {'block' if pin in old['pins'] else 'derivative'}")
+            continue
+        if old["pins"][pin]["statements"] != new["pins"][pin]["statements"]:
+            found.append(f"pin {pin}: DIRECTION, USE or other statements differ")
+        if any("USE POWER" in line or "USE GROUND" in line for line in old["pins"][pin]["statements"]):
+            counts = [sum(len(rectangles(port)) for port in level["pins"][pin]["ports"]) for level in (old, new)]
+            explained.append(f"supply pin {pin}: {counts[0]} shapes in the block, {counts[1]} in the derivative, each level's own straps")
+            continue
+        before = pin_place(old["pins"][pin], *old_size)
+        after = pin_place(new["pins"][pin], *new_size)
+        if before[:3] != after[:3]:
+            found.append(f"pin {pin}: {before[0]} {before[1]} {before[2]} in the block, {after[0]} {after[1]} {after[2]} in the derivative")
+            continue
+        moved += before[3] != after[3]
+        for level, place in (("block", before), ("derivative", after)):
+            orders.setdefault((before[0], level), []).append((place[3], pin))
+    for edge in ("west", "east", "south", "north"):
+        sequences = [[pin for _, pin in sorted(orders.get((edge, level), []))] for level in ("block", "derivative")]
+        if sequences[0] != sequences[1]:
+            first = next(k for k, (a, b) in enumerate(zip(sequences[0], sequences[1])) if a != b)
+            found.append(f"{edge} edge: pin order differs from position {first} ({sequences[0][first]} in the block, {sequences[1][first]} in the derivative)")
+        else:
+            explained.append(f"{edge} edge: {len(sequences[0])} pins in the same order")
+    explained.append(f"{moved} signal pins at other places along their edges, as the outline differs")
+    for level, macro in (("block", old), ("derivative", new)):
+        layers = {}
+        for layer, _ in macro["obstructions"]:
+            layers[layer] = layers.get(layer, 0) + 1
+        explained.append(f"obstructions of the {level}: " + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items())))
+    return found, explained
+
+
 def main(arguments):
+    if arguments[:1] == ["--levels"]:
+        if len(arguments) != 3:
+            return fail("usage: compare_lef.py --levels BLOCK.lef DERIVATIVE.lef")
+        try:
+            found, explained = level_differences(canonical(arguments[1]), canonical(arguments[2]))
+        except Unparsed as error:
+            return fail(str(error))
+        for message in explained:
+            print(f"  note  {message}")
+        for message in found[:20]:
+            print(f"  FAIL  {message}")
+        if found:
+            return fail(f"{len(found)} differences beyond outline, pin places, straps and obstructions, first: {found[0]}")
+        print(f"lef_levels: PASS (signal pins on the same edges, layers and shapes, in the same order, in {arguments[2]} and {arguments[1]})")
+        return 0
     if len(arguments) != 2:
         return fail("usage: compare_lef.py BASE.lef CHANGE.lef")
     try:

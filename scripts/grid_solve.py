@@ -142,7 +142,7 @@ def quarter_ends(placements, die_y, sizes, dbu=1000):
         flipped = orient in ("S", "FS")
         end = "low" if south_faces_middle != flipped else "high"
         if ends.setdefault(master, end) != end:
-            raise SystemExit("memories of %s face the middle with different ends" % master)
+            ends[master] = None
     return ends
 
 
@@ -358,9 +358,13 @@ def main():
         raise SystemExit("no memory in %s" % args.def_file)
     sizes = {master: view_size(args.platform, master) for master in MEMORY_MASTERS}
     ends = quarter_ends(placements, die_y, sizes)
+    mixed = sorted(master for master, end in ends.items() if end is None)
+    if "worst" in cases and mixed:
+        raise SystemExit("memories of %s face the middle with different ends, so the worst case has no one view for them"
+                         % " and ".join(mixed))
     power_path, total_w, memory_w = write_power(args.power, args.def_file, args.out, args.sram_mw, args.regfile_mw, args.fill_missing)
     print("power %.2f mW, of which memories %.2f mW; worst-case quarter of strips: %s"
-          % (total_w * 1e3, memory_w * 1e3, ", ".join("%s %s y" % (m, e) for m, e in sorted(ends.items()))))
+          % (total_w * 1e3, memory_w * 1e3, ", ".join("%s %s y" % (m, e or "mixed") for m, e in sorted(ends.items()))))
 
     jobs = []
     for case in cases:

@@ -96,7 +96,7 @@ $(eval $(call content_stamp,stitch,flow/global_place.tcl flow/spares.tcl flow/sp
 $(eval $(call content_stamp,detail_place,flow/spares_fixed.tcl))
 $(eval $(call content_stamp,grt,flow/spare_flops.tcl))
 $(eval $(call content_stamp,place_repair,flow/place_repair.tcl))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/scan_order.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/scan_order.tcl flow/port_registers.tcl $(FUNC_SDC)))
 $(eval $(call content_stamp,eco,flow/eco.tcl))
 $(eval $(call content_stamp,views,flow/views.tcl))
 $(eval $(call content_stamp,abstract,flow/abstract.tcl flow/bands.tcl))

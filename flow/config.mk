@@ -33,7 +33,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros.tcl
 ifeq ($(LEVEL),esw-compact)
 export FLOOR_UTILIZATION = 0.65
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros_compact.tcl
-export COMPACT_ARRANGEMENT ?= north
+export COMPACT_ARRANGEMENT ?= centred
 endif
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2

@@ -372,6 +372,11 @@ detailed_placement
 # scan chains by leaf
 source [file join [file dirname [info script]] scan_order.tcl]
 
+# the compact's port registers near the mean arrival; the block keeps release 2.0's tree
+if {$::env(LEVEL) ne "esw"} {
+  source [file join [file dirname [info script]] port_registers.tcl]
+}
+
 # Hold buffers from the repair after placement were sized against ideal clocks,
 # without the early memory clocks, so they come out and hold is repaired on the
 # built tree.

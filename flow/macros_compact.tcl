@@ -63,7 +63,7 @@ proc report_channel {name left width} {
 set arrangement $::env(COMPACT_ARRANGEMENT)
 set sram_width [expr {double([[[lindex $recirc 0] getMaster] getWidth]) / $dbu}]
 set sram_height [expr {double([[[lindex $recirc 0] getMaster] getHeight]) / $dbu}]
-set sram_channel 12.0
+set sram_channel 14.0
 set pair_gap 10.0
 set lookup_channel [expr {$core_right - $sram_width - $sram_channel}]
 if {$arrangement eq "centred"} {
@@ -88,14 +88,13 @@ report_channel flow-table $lookup_channel $sram_channel
 place_pair $recirc $recirc_channel $sram_channel $recirc_y
 place_pair $lookup $lookup_channel $sram_channel [expr {$core_top - $sram_height}]
 
-# register files on the south edge beside the uplink pins: one facing pair flush with the
-# east core edge, the other with its channel at the east end of the free span east of the
-# middle band
+# register files on the south edge beside the uplink pins: one facing pair in the middle of
+# the free span east of the middle band, the other flush with the east core edge
 set regfile_width [expr {double([[[lindex $uplink 0] getMaster] getWidth]) / $dbu}]
 set regfile_height [expr {double([[[lindex $uplink 0] getMaster] getHeight]) / $dbu}]
 set regfile_channel 10.0
 set lower_span [lindex $::free_spans 2]
-set lower_channel [expr {[lindex $lower_span 1] - 1.0 - $regfile_channel}]
+set lower_channel [expr {([lindex $lower_span 0] + [lindex $lower_span 1] - $regfile_channel) / 2}]
 set upper_channel [expr {$core_right - $regfile_width - $regfile_channel}]
 report_channel uplink $lower_channel $regfile_channel
 report_channel uplink $upper_channel $regfile_channel

@@ -1,9 +1,17 @@
-# Port registers of the compact derivative, chain heads among them, are held within 20 ps
-# of their clock's mean arrival at both corners. A register more than 14 ps off at either
-# corner moves to the tree net of its own clock domain, within 40 um, whose registers
-# arrive closest to the mean at its worse corner.
-set port_register_limit 14.0
-set port_register_reach [expr {40 * $dbu}]
+# Port registers of the compact derivative, chain heads and tails among them, are held
+# within 20 ps of their clock's mean arrival at both corners. A register more than 10 ps
+# off at either corner is tried on the four tree nets of its own clock domain, within
+# 60 um, that read closest to the mean, and stays on the one where it arrives closest at
+# its worse corner. Only buffers' nets are tried: a gate drives its own buffers, and a
+# register on a gate's net was 84.6 ps slow in edge at TT (route-31). An early register
+# that no net serves better gets a clock buffer of its own. At a limit of 14 ps and a reach of 40 um,
+# route-29 signed off with a chain head 21.7 ps early at SS, and a tail on a slice buffer
+# was left late because the slice's gate net carries no register to read.
+set port_register_limit 10.0
+set port_register_reach [expr {60 * $dbu}]
+# a leaf takes at most four moved registers, so that its load and arrival stay as read
+set port_register_per_net 4
+set moved_to [dict create]
 
 proc port_register_cells {} {
   set cells {}
@@ -33,7 +41,8 @@ proc clock_domain_net {net} {
   }
 }
 
-# mean arrival of a net's register clock pins at both corners, at most four pins read
+# arrival on a net at both corners: the mean of up to four of its register clock pins, or
+# its driver's output where it drives no register
 proc net_arrivals {net} {
   if {[info exists ::net_arrival_cache($net)]} {
     return $::net_arrival_cache($net)
@@ -45,23 +54,32 @@ proc net_arrivals {net} {
       lappend pins [string cat [[$iterm getInst] getName] /CLK]
     }
   }
-  set result {}
-  if {[llength $pins] > 0} {
-    set pins [lrange $pins 0 3]
-    set slow 0.0
-    set fast 0.0
-    foreach pin $pins {
-      set slow [expr {$slow + [lindex [clock_arrival $pin slow] 1]}]
-      set fast [expr {$fast + [lindex [clock_arrival $pin fast] 1]}]
-    }
-    set result [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
+  if {[llength $pins] == 0} {
+    set driver [$net getFirstOutput]
+    set pins [list [string cat [[$driver getInst] getName] / [[$driver getMTerm] getName]]]
   }
+  set pins [lrange $pins 0 3]
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    set slow [expr {$slow + [lindex [clock_arrival $pin slow] 1]}]
+    set fast [expr {$fast + [lindex [clock_arrival $pin fast] 1]}]
+  }
+  set result [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
   set ::net_arrival_cache($net) $result
   return $result
 }
 
+proc port_register_miss {pin_name clock} {
+  set slow [lindex [clock_arrival $pin_name slow] 1]
+  set fast [lindex [clock_arrival $pin_name fast] 1]
+  list [expr {max(abs($slow - $::port_mean($clock,slow)), abs($fast - $::port_mean($clock,fast)))}] \
+    [expr {$slow - $::port_mean($clock,slow)}]
+}
+
 estimate_parasitics -placement
 set moves {}
+set early {}
 foreach name [port_register_cells] {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
@@ -72,48 +90,101 @@ foreach name [port_register_cells] {
     continue
   }
   set pin_name [string cat $name /CLK]
-  lassign [clock_arrival $pin_name slow] clock slow
-  lassign [clock_arrival $pin_name fast] - fast
+  set clock [lindex [clock_arrival $pin_name slow] 0]
   foreach corner {slow fast} {
-    if {![info exists port_mean($clock,$corner)]} {
-      set port_mean($clock,$corner) [mean_clock_arrival $clock $corner]
+    if {![info exists ::port_mean($clock,$corner)]} {
+      set ::port_mean($clock,$corner) [mean_clock_arrival $clock $corner]
     }
   }
-  set miss [expr {max(abs($slow - $port_mean($clock,slow)), abs($fast - $port_mean($clock,fast)))}]
+  lassign [port_register_miss $pin_name $clock] miss offset
   if {$miss <= $port_register_limit} {
     continue
   }
 
   lassign [center [$inst getBBox]] x y
   set domain [clock_domain_net [$clock_pin getNet]]
-  set best [list $miss [$clock_pin getNet]]
+  set own_net [$clock_pin getNet]
+  set ranked {}
   foreach net [concat [list $domain] [tree_nets $domain]] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $net eq [$clock_pin getNet]} {
+    if {$driver eq "NULL" || $net eq $own_net || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[dict exists $moved_to $net] && [dict get $moved_to $net] >= $port_register_per_net} {
       continue
     }
     lassign [center [[$driver getInst] getBBox]] driver_x driver_y
     if {abs($driver_x - $x) + abs($driver_y - $y) > $port_register_reach} {
       continue
     }
-    set arrivals [net_arrivals $net]
-    if {$arrivals eq ""} {
-      continue
-    }
-    lassign $arrivals net_slow net_fast
-    set expected [expr {max(abs($net_slow - $port_mean($clock,slow)), abs($net_fast - $port_mean($clock,fast)))}]
-    if {$expected < [lindex $best 0] - 2.0} {
-      set best [list $expected $net]
+    lassign [net_arrivals $net] net_slow net_fast
+    lappend ranked [list [expr {max(abs($net_slow - $::port_mean($clock,slow)), abs($net_fast - $::port_mean($clock,fast)))}] $net]
+  }
+
+  # the four nets that read closest are tried with the register on them
+  set best [list $miss $own_net]
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
+    set net [lindex $candidate 1]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set result [lindex [port_register_miss $pin_name $clock] 0]
+    if {$result < [lindex $best 0] - 2.0} {
+      set best [list $result $net]
     }
   }
-  if {[lindex $best 1] ne [$clock_pin getNet]} {
-    lappend moves [list $clock_pin [lindex $best 1] $name $miss [lindex $best 0]]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 1]
+  estimate_parasitics -placement
+  if {[lindex $best 1] ne $own_net} {
+    lappend moves [list $name $miss [lindex $best 1] [lindex $best 0]]
+    dict incr moved_to [lindex $best 1]
+  } elseif {$offset < 0} {
+    lappend early [list $inst $clock_pin $name $clock $miss]
   }
 }
 foreach move $moves {
-  lassign $move clock_pin net name miss expected
-  $clock_pin disconnect
-  $clock_pin connect $net
-  puts [format "port register %s: %.1f ps off the mean, moved to %s (%.1f ps expected)" $name $miss [$net getName] $expected]
+  lassign $move name miss net result
+  puts [format "port register %s: %.1f ps off the mean, moved to %s (%.1f ps)" $name $miss [$net getName] $result]
 }
-puts "port registers moved to other tree nets: [llength $moves]"
+
+# early registers with nothing better in reach: a buffer of the size that brings the
+# worse corner closest, beside the register
+set index 0
+foreach entry $early {
+  lassign $entry inst clock_pin name clock miss
+  set net [$clock_pin getNet]
+  lassign [center [$inst getBBox]] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "port_clock_buffer_$index"]
+  set buffer_net [odb::dbNet_create $block "port_clock_$index"]
+  $buffer_net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $clock_pin disconnect
+  $clock_pin connect $buffer_net
+  set best [list $miss ""]
+  foreach master {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set result [lindex [port_register_miss [string cat $name /CLK] $clock] 0]
+    if {$result < [lindex $best 0] - 1.0} {
+      set best [list $result $master]
+    }
+  }
+  if {[lindex $best 1] eq ""} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    puts [format "port register %s: %.1f ps early, no buffer brings it closer" $name $miss]
+    continue
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  puts [format "port register %s: %.1f ps early, on %s of its own (%.1f ps)" $name $miss [lindex $best 1] [lindex $best 0]]
+  incr index
+}
+global_connect
+estimate_parasitics -placement
+puts "port registers moved to other tree nets: [llength $moves], given a clock buffer: $index"

@@ -23,9 +23,20 @@ set ::spare_cluster {tiehi 1 tielo 1 nand2 1 nor2 1 inv 1 aoi22 1 oai22 1 xor2 1
 
 # reach from a cell to the nearest spare of each kind, by unit, in um
 # Derived in the specification (section Spare cells and metal-only changes) from each
-# unit's worst setup slack at SS on route-22, and never above 30 um. Every unit there
-# derives more than 30 um.
-set ::spare_reach [dict create other 30.0]
+# unit's worst setup slack at SS, and never above 30 um: on route-22 for the block, where
+# every unit derives more than 30 um, and on route-29 for the compact.
+set spare_level esw
+foreach name {CHECK_LEVEL LEVEL} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set spare_level $::env($name)
+    break
+  }
+}
+if {$spare_level eq "esw-compact"} {
+  set ::spare_reach [dict create u_recirc 24.5 u_host_egress 28.0 other 30.0]
+} else {
+  set ::spare_reach [dict create other 30.0]
+}
 
 proc spare_reach_of {name} {
   set unit [lindex [split $name .] 0]

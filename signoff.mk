@@ -5,12 +5,14 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = own-floorplan own-spare-reach own-m7-share own-slvt own-gds-layers own-lef handoff-sdc-bad scan-shift four-state-reset
 OWN_CHECKS_esw = own-block-held
-OWN_CHECKS_esw-compact = own-lef-block
 
 .PHONY: signoff signoff-level signoff-run own-checks $(filter own-%,$(OWN_CHECKS)) own-lef-block own-block-held
 
 signoff:
-	$(MAKE) --no-print-directory -j $(words $(LEVELS)) --output-sync=recurse $(addprefix signoff-level-,$(LEVELS))
+	$(MAKE) --no-print-directory -j $(words $(LEVELS)) --output-sync=recurse $(addprefix signoff-level-,$(LEVELS)); status=$$?; \
+	echo "== own-lef-block"; \
+	$(MAKE) --no-print-directory own-lef-block LEVEL=esw-compact || status=1; \
+	exit $$status
 
 signoff-level-%:
 	$(MAKE) --no-print-directory signoff-level LEVEL=$*

@@ -8,8 +8,8 @@ class Unparsed(Exception):
     pass
 
 
-def fail(message):
-    print(f"lef_equal: FAIL ({message})")
+def fail(message, check="lef_equal"):
+    print(f"{check}: FAIL ({message})")
     return 1
 
 
@@ -210,17 +210,17 @@ def level_differences(block, derivative):
 def main(arguments):
     if arguments[:1] == ["--levels"]:
         if len(arguments) != 3:
-            return fail("usage: compare_lef.py --levels BLOCK.lef DERIVATIVE.lef")
+            return fail("usage: compare_lef.py --levels BLOCK.lef DERIVATIVE.lef", "lef_levels")
         try:
             found, explained = level_differences(canonical(arguments[1]), canonical(arguments[2]))
         except Unparsed as error:
-            return fail(str(error))
+            return fail(str(error), "lef_levels")
         for message in explained:
             print(f"  note  {message}")
         for message in found[:20]:
             print(f"  FAIL  {message}")
         if found:
-            return fail(f"{len(found)} differences beyond outline, pin places, straps and obstructions, first: {found[0]}")
+            return fail(f"{len(found)} differences beyond outline, pin places, straps and obstructions, first: {found[0]}", "lef_levels")
         print(f"lef_levels: PASS (signal pins on the same edges, layers and shapes, in the same order, in {arguments[2]} and {arguments[1]})")
         return 0
     if len(arguments) != 2:

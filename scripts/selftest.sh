@@ -108,6 +108,9 @@ expect lef_equal_reordered pass "" "$python" "$root/scripts/compare_lef.py" "$ca
 expect lef_equal_obs_added fail "OBS M7 RECT  17 0 17.5 20 ; only in the change" "$python" "$root/scripts/compare_lef.py" "$cases/lef_good.lef" "$cases/lef_obs_in_band.lef"
 expect lef_equal_port_moved fail "pin VSS: ports differ" "$python" "$root/scripts/compare_lef.py" "$cases/lef_good.lef" "$cases/lef_strap_in_band.lef"
 expect lef_equal_not_lef fail "no MACRO" "$python" "$root/scripts/compare_lef.py" "$cases/lef_good.lef" "$cases/chains_good.txt"
+expect lef_levels_good pass "" "$python" "$root/scripts/compare_lef.py" --levels "$cases/lef_levels_block.lef" "$cases/lef_levels_compact.lef"
+expect lef_levels_swapped fail "west edge: pin order differs from position 1" "$python" "$root/scripts/compare_lef.py" --levels "$cases/lef_levels_block.lef" "$cases/lef_levels_swapped.lef"
+expect lef_levels_layer fail "pin in_b: west M6" "$python" "$root/scripts/compare_lef.py" --levels "$cases/lef_levels_block.lef" "$cases/lef_levels_layer.lef"
 
 echo "SLVT share"
 expect slvt_good pass "" tclsh "$root/scripts/slvt_share.tcl" "$cases/slvt_good.v"

@@ -65,6 +65,27 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 detailed_route {*}$arguments -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
+# A call that ends with violations goes on from its own wires in the next one. On the
+# compact's trial the first call left 5, and sign-off found one of them in the spliced
+# block. At most three calls; any violation left stops the stage.
+proc eco_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+for {set call 2} {$call <= 3 && [eco_violations $report] > 0} {incr call} {
+  utl::info FLW 942 "eco: [eco_violations $report] routing violations left, detailed routing again (call $call)"
+  detailed_route {*}$arguments -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
+if {[eco_violations $report] > 0} {
+  utl::error FLW 943 "eco: [eco_violations $report] routing violations left after three calls, see $report"
+}
+
 # every touched net with a driver and a load is routed
 set open {}
 foreach name [dict keys $touched] {

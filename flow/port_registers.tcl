@@ -1,12 +1,10 @@
-# Port registers of the compact derivative, chain heads and tails among them, are held
+# Port registers of the compact derivative, chain heads and tails among them, are to stay
 # within 20 ps of their clock's mean arrival at both corners. A register more than 10 ps
-# off at either corner is tried on the four tree nets of its own clock domain, within
-# 60 um, that read closest to the mean, and stays on the one where it arrives closest at
-# its worse corner. Only buffers' nets are tried: a gate drives its own buffers, and a
-# register on a gate's net was 84.6 ps slow in edge at TT (route-31). An early register
-# that no net serves better gets a clock buffer of its own. At a limit of 14 ps and a reach of 40 um,
-# route-29 signed off with a chain head 21.7 ps early at SS, and a tail on a slice buffer
-# was left late because the slice's gate net carries no register to read.
+# off at either corner is tried on the four buffer nets of its own clock domain, within
+# 60 um, that read closest to the mean, and stays where it arrives closest at its worse
+# corner. An early register that no net serves better gets a clock buffer of its own.
+# A register hung on a gate's own net was 84.6 ps slow in edge at TT (route-31), so gate
+# nets are not tried.
 set port_register_limit 10.0
 set port_register_reach [expr {60 * $dbu}]
 # a leaf takes at most four moved registers, so that its load and arrival stay as read
@@ -184,6 +182,26 @@ foreach entry $early {
   $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
   puts [format "port register %s: %.1f ps early, on %s of its own (%.1f ps)" $name $miss [lindex $best 1] [lindex $best 0]]
   incr index
+}
+# buffers whose last register moved away; route-32 kept one that drove nothing
+set emptied 1
+while {$emptied} {
+  set emptied 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      puts "port registers: clock buffer [$inst getName] drives nothing now and is removed"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set emptied 1
+    }
+  }
 }
 global_connect
 estimate_parasitics -placement

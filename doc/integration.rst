@@ -1,7 +1,7 @@
 Eriskay-ESW integration notes
 =============================
 
-Eriskay-ESW goes to the chip as one hardened macro, ``esw``, of 223.776 x 159.840 um on ASAP7 with the metal stack cut to M1 to M7. M7 is its top layer and carries only its supply straps, and its signals end on M6. Its ports and behaviour are specified in Eriskay-ESW interface, and its budgets, floorplan and power grid in Eriskay-ESW specification. Each figure here names the run that made it: route-16, the signed-off layout, built by ``make signoff`` from a clean checkout of commit df520b9, or models-3, which compared that layout with its timing views (run record Timing models against the routed block).
+Eriskay-ESW goes to the chip as one hardened macro, ``esw``, of 223.776 x 159.840 um, or as its compact derivative ``esw-compact`` of 196.56 x 140.40 um (section Compact derivative), on ASAP7 with the metal stack cut to M1 to M7. M7 is its top layer and carries only its supply straps, and its signals end on M6. Its ports and behaviour are specified in Eriskay-ESW interface, and its budgets, floorplan and power grid in Eriskay-ESW specification. Each figure here names the run that made it: route-16, the signed-off layout, built by ``make signoff`` from a clean checkout of commit df520b9, or models-3, which compared that layout with its timing views (run record Timing models against the routed block).
 
 Pins
 ----
@@ -525,6 +525,256 @@ What the chip must take again:
 - The views: every input now meets hold without a driver at FF, and only ``scan_in[3]`` needs 2.5 ps ahead of its pin at SS (Hold at the inputs, above).
 - The scan chains: the same number, clocks and ports, with 43 spare flops among their flops, ordered by clock gate and arrival, so their lengths and order change (Scan, above).
 - Power: 73.24 mW at SS under the workload, against 73.56 mW, of which the clock trees 3.24 mW against 3.79 mW (run record Release 2.0).
+
+Compact derivative
+------------------
+
+``esw-compact`` is the same block for a chip with a smaller slot: the same RTL, function, ports, pin order, pin edges and layers, clocks, modes, memories and budgets, in a die of 196.56 x 140.40 um (27,597 um2). Its figures here are from route-33, its release 3.0 layout, and models-7, which compared route-33 with its views. Its views are built into ``build/flow/results/asap7/esw/compact/views/`` by ``make views LEVEL=esw-compact``, with the same file names as the block's.
+
+Pins and bands
+~~~~~~~~~~~~~~
+
+Every signal pin stands on the same edge and layer as in the block, with the same shape, and the pins of each edge come in the same order (``scripts/compare_lef.py --levels`` on route-27's and route-33's LEFs). Their places along the edges scale with the die: the pins are spread evenly over the same stretches of each edge as in the block, 4 um from the corners, and the uplink and scan pins over the same free spans. The LEF holds the exact shapes. The reserved M7 bands keep their eighteenths of the die width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - x (um)
+   * - 1
+     - 32.760 to 54.600
+   * - 2
+     - 87.360 to 109.200
+   * - 3
+     - 141.960 to 163.800
+
+As on the block, the top may route its own vertical M7 through the bands, and nothing else over the block.
+
+Clocks and hold at the inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact's tree is its own and is not balanced to the block's. Times are from the clock edge at the block's pin, without the constraints' driving cell (models-7, route-33):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - block mean
+     - view earliest
+     - view latest
+   * - ``core_clk``
+     - SS
+     - 273.7 ps
+     - 176.6 ps
+     - 299.8 ps
+   * - ``core_clk``
+     - FF
+     - 165.9 ps
+     - 120.0 ps
+     - 186.9 ps
+   * - ``mac_clk``
+     - SS
+     - 139.7 ps
+     - 66.3 ps
+     - 139.3 ps
+   * - ``mac_clk``
+     - FF
+     - 79.8 ps
+     - 42.5 ps
+     - 85.5 ps
+
+A chip that takes the compact balances its own registers on the port paths to these means. At FF, with nothing driving them, the inputs need the data stable until the time below after the clock edge at the pin, with the 10 ps hold uncertainty; the slack is that of a minimum outside delay of 0, counted from the early arrival of the register that the budgets count from (154.0 ps after the ``core_clk`` edge and 74.5 ps after the ``mac_clk`` edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - worst pin
+     - stable until
+     - slack at 0 ps
+   * - ``in_tdata``
+     - ``core_clk``
+     - ``in_tdata[14]``
+     - 141.1 ps
+     - +12.9 ps
+   * - ``in_tkeep``
+     - ``core_clk``
+     - ``in_tkeep[8]``
+     - 137.3 ps
+     - +16.7 ps
+   * - ``in_tuser``
+     - ``core_clk``
+     - ``in_tuser[9]``
+     - 146.1 ps
+     - +7.8 ps
+   * - ``in_tlast``
+     - ``core_clk``
+     - ``in_tlast``
+     - 132.9 ps
+     - +21.0 ps
+   * - ``in_tvalid``
+     - ``core_clk``
+     - ``in_tvalid``
+     - 134.1 ps
+     - +19.9 ps
+   * - ``host_tready``
+     - ``core_clk``
+     - ``host_tready``
+     - 133.2 ps
+     - +20.8 ps
+   * - ``up_tready``
+     - ``mac_clk``
+     - ``up_tready``
+     - 58.3 ps
+     - +16.2 ps
+   * - ``scan_in``, chains on ``core_clk``
+     - ``core_clk``
+     - ``scan_in[9]``
+     - 150.6 ps
+     - +3.4 ps
+   * - ``scan_in[12]``
+     - ``mac_clk``
+     - ``scan_in[12]``
+     - 45.0 ps
+     - +29.5 ps
+
+Every input meets hold without a driver at FF, ``scan_in[9]`` by the least (+3.4 ps), and at SS every input meets it by 12.5 ps or more (``scan_in[15]``). With the specification's ``BUFx4_ASAP7_75t_L`` on every port the compact meets hold by +17.2 ps at FF and +28.8 ps at SS in both modes (route-33). In models-7 the views read the inputs within 0.2 ps of the block, ``scan_in`` within 1.5 ps, and the outputs 4.0 to 17.3 ps worse, for the reason given for the block (section Clocks and port timing). The compact's port registers lie up to 23.0 ps from the mean at SS and 18.0 ps at FF (route-33), within sign-off's 50 ps, though the compact's own goal of 20 ps is missed at SS.
+
+Scan
+~~~~
+
+Sixteen chains with the block's ports and clocks, ordered by clock gate and arrival after the compact's tree, with 38 spare flops among their flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - of them spare
+     - ``scan_out`` returns
+   * - 0
+     - ``core_clk``
+     - 664
+     - 2
+     - as shifted in
+   * - 1
+     - ``core_clk``
+     - 679
+     - 4
+     - complement
+   * - 2
+     - ``core_clk``
+     - 660
+     - 1
+     - as shifted in
+   * - 3
+     - ``core_clk``
+     - 680
+     - 4
+     - as shifted in
+   * - 4
+     - ``core_clk``
+     - 644
+     - 3
+     - as shifted in
+   * - 5
+     - ``core_clk``
+     - 686
+     - 0
+     - as shifted in
+   * - 6
+     - ``core_clk``
+     - 655
+     - 0
+     - as shifted in
+   * - 7
+     - ``core_clk``
+     - 675
+     - 2
+     - as shifted in
+   * - 8
+     - ``core_clk``
+     - 661
+     - 1
+     - complement
+   * - 9
+     - ``core_clk``
+     - 677
+     - 0
+     - complement
+   * - 10
+     - ``core_clk``
+     - 656
+     - 6
+     - as shifted in
+   * - 11
+     - ``core_clk``
+     - 667
+     - 2
+     - complement
+   * - 12
+     - ``mac_clk``
+     - 619
+     - 0
+     - complement
+   * - 13
+     - ``core_clk``
+     - 678
+     - 5
+     - as shifted in
+   * - 14
+     - ``core_clk``
+     - 670
+     - 4
+     - as shifted in
+   * - 15
+     - ``core_clk``
+     - 668
+     - 4
+     - as shifted in
+
+The delivered ``esw_scan_chains.txt`` of the compact gives each flop's order and inversion.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The compact has 94 VDD and 94 VSS straps of 0.544 um, the full die height, in pairs at a pitch of 1.28 um with VSS to the west of VDD, 51.1 um a rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - free span
+     - span x (um)
+     - pairs
+     - straps x (um)
+   * - 1
+     - 0 to 32.760
+     - 23
+     - 2.538 to 31.882
+   * - 2
+     - 54.600 to 87.360
+     - 24
+     - 55.668 to 86.292
+   * - 3
+     - 109.200 to 141.960
+     - 24
+     - 110.268 to 140.892
+   * - 4
+     - 163.800 to 196.560
+     - 23
+     - 164.678 to 194.022
+
+Each strap has a supply pin at each end, as on the block, with the end ports at y 0 to 1 um and 139.40 to 140.40 um. The workload draws 73.07 mW at SS (route-33), 116.0 mA a rail at 0.63 V, of which the clock trees 3.41 mW. Sign-off measured 10.4 mV on VDD and 8.3 mV on VSS at SS. The drop solve with each memory strip a node of its own gives 13.89 mV with each memory's current spread evenly, within the block's share of 15.75 mV, and 15.94 mV with half of it on the quarter of strips nearest the die's middle row, within the 18.9 mV limit; that worst node lies on the south strips of the western flow-table memory. The even case's worst node lies in the flow-table channel, which lies partly under the east band.
+
+The chip's 0.5% (3.15 mV) covers its run of M7 from its feed to the strap ends. At 116.0 mA a rail, about half through each edge, and 0.401 ohm/sq, a continuation of the straps at their own width of 51.1 um a rail drops 0.455 mV for each micrometre, so the chip may take about 6.9 um of such a run at each edge, or a proportionally longer one on wider M7 (the block allows about 8 um, on 59.8 um a rail).
+
+Spares and changes
+~~~~~~~~~~~~~~~~~~
+
+The base layers hold 38 clusters of the block's spare cells, 532 cells, placed from the compact's own reach (30 um, but 24.5 um for the recirculation unit and 28.0 um for host egress). A metal-only change on the compact is made as on the block, on its own base (``make eco-signoff ECO=FOLDER LEVEL=esw-compact``), with its own variant, build and sign-off folders. The compact's trial change takes nine spares and reroutes 26 nets (trial-6).
 
 Estimates
 ---------

@@ -294,12 +294,12 @@ Floorplan
 Outline
 ~~~~~~~
 
-The die is a 1.4:1 rectangle, wider than tall, around a core margin of four rows (1.08 um). The core is sized so that standard cells after scan replacement and the macros fill 50% of it::
+The die is a 1.4:1 rectangle, wider than tall, around a core margin of eight rows (2.16 um). The core is sized so that standard cells after scan replacement and the macros fill the level's starting utilization ``u`` of it, 50% for the block::
 
-   A_core = (A_cells + A_macros) / 0.5
+   A_core = (A_cells + A_macros) / u
    (1.4 x H - 2 x m) x (H - 2 x m) = A_core,  W = 1.4 x H
 
-``H`` and ``W`` are the die height and width and ``m`` is the margin. The plan's estimate of 7,400 um2 of cells gave a core of about 234 x 167 um. The floorplan script takes ``A_cells`` from the synthesized netlist instead, 4,280 um2 of cells and 772 um2 that scan replacement adds, with 12,108 um2 of macros (four ``fakeram7_256x256`` of 33.25 x 84 um and four ``fakeregfile_64x64`` of 8.36 x 28 um). ``A_core`` is then 34,321 um2. The core height is rounded to eight rows, which puts the core edges on the M4 pin track grid, so the frozen floorplan has a core of 219.456 x 155.520 um (50.3%) and a die of 223.776 x 159.840 um, with a margin of 2.16 um. The positions below are given for the plan's estimate of 236 um of die width, and the flow derives them afresh from the die.
+``H`` and ``W`` are the die height and width and ``m`` is the margin. The plan's estimate of 7,400 um2 of cells gave a core of about 234 x 167 um. The floorplan script takes ``A_cells`` from the synthesized netlist instead, 4,280 um2 of cells and 772 um2 that scan replacement adds, with 12,108 um2 of macros (four ``fakeram7_256x256`` of 33.25 x 84 um and four ``fakeregfile_64x64`` of 8.36 x 28 um). ``A_core`` is then 34,321 um2. The core height is rounded to eight rows, which puts the core edges on the M4 pin track grid, so the frozen floorplan has a core of 219.456 x 155.520 um (50.3%) and a die of 223.776 x 159.840 um. The margin is eight rows for the same reason. The positions below are given for the plan's estimate of 236 um of die width, and the flow derives them afresh from the die.
 
 Reserved M7 bands
 ~~~~~~~~~~~~~~~~~
@@ -327,7 +327,7 @@ Macros
 
 Macros sit flush with the core edge, and every macro stands in a facing pair whose pin edges meet across a channel. Both macro types have their pins on one long edge on M4. The west macro of a pair is mirrored about the y axis and the east one is unrotated. Neither is rotated, because M4 must keep its direction. Soft placement blockages 10 um deep keep the channel mouths free.
 
-The four ``fakeram7_256x256`` stand along the north edge. The recirculation pair stands to the west, above the arbiter, with its controller in its channel. The flow-table pair stands east of it, above the parser, with hash, compare and select in its channel. Each channel is 12 um wide and must lie in a free span, because its signals leave vertically on M3 and M5 and the bands must stay clear. The macro bodies use no metal above M4 and may lie under a band. The two channels stand symmetrically about the middle of the die, 88.5 um apart (two macro widths, one channel and a 10 um gap between the pairs). Both then lie in their free spans when the die is at least 226 um wide. The four ``fakeregfile_64x64`` form two pairs on the south edge, with a 10 um channel centred in each of the two eastern free spans, beside the ``up_*`` pins.
+The four ``fakeram7_256x256`` stand along the north edge. The recirculation pair stands to the west, above the arbiter, with its controller in its channel. The flow-table pair stands east of it, above the parser, with hash, compare and select in its channel. Each channel is as wide as the two inner free spans allow, up to 14 um, and must lie in a free span. On the frozen die that is 11.23 um (the recirculation channel at 62.42 to 73.64 um and the flow-table channel at 150.14 to 161.36 um in route-27), and the table below takes 12 um at the plan's die. The macro bodies use no metal above M4 and may lie under a band. The two channels stand symmetrically about the middle of the die, two macro widths, one channel and a 10 um gap between the pairs apart (88.5 um with 12 um channels). Both then lie in their free spans when the die is at least 226 um wide. The four ``fakeregfile_64x64`` form two pairs on the south edge, with a 10 um channel centred in each of the two eastern free spans, beside the ``up_*`` pins.
 
 .. list-table::
    :header-rows: 1
@@ -787,6 +787,38 @@ The lookup ANDs a length term into ``f_desc_free``, the free-descriptor bit that
 Without the rule, release 1.2 lost a loopback that reserved no beat (a length of 0, or up to 4 with a pop), cut one of 32 bytes or less to one or two beats and sent it back with the overrun flag and its VLAN edit applied, and after a push of 16,380 bytes or more, whose stored 14-bit length wraps, held the recirculation buffer until a core reset. The recirc run drives loopbacks of two and more beats with lengths of 0, 2, 4, 31, 32, 33, 9,600, 16,348, 16,349 and 16,380 bytes, unchanged, pushed and popped, on first and later passes, each followed by a loopback that fits.
 
 The rule came first as a metal-only change on the routed release 1.2 base, which was release 1.3: ten spares and 26 rerouted nets, signed off with its own configuration but for ``frozen``'s M1 item (runs/loop-length.rst, runs/release-1.3.rst). Those edits fit only that base. Release 1.4 (commit 73f3ce2) has the term in ``rtl/esw_lookup.v``, its cases in the bench and model, a base laid out again from the same floorplan and spare plan, and no change in ``eco/``. Route-26, ``make signoff --release`` on a clean checkout of that commit, gave SIGNOFF PASS with the release bars and passed the project's own checks (runs/release-1.4.rst).
+
+Compact derivative
+------------------
+
+The level ``esw-compact`` is the same block, with the same RTL, function, ports and pin order, pin edges and layers, clocks, modes, memories, port budgets and targets, for a chip with a smaller slot. Its limits are the block's with the die at most 28,000 um2 (``signoff/esw-compact.limits.toml``), and its own goals stand in ``signoff/esw-compact.toml``: sign-off hold at least +10 ps at FF and SS, power at SS under the workload at most the block's 73.24 mW, and port registers within 20 ps of their clock's mean arrival. ``LEVEL=esw-compact`` selects its configuration, build variant ``compact``, sign-off folder and floorplan values in every make target. The block's own results stay byte for byte those of release 2.0, which ``make own-block-held`` checks against ``runs/route-27.sha256``.
+
+Outline
+~~~~~~~
+
+The block's formula at a starting utilization of 65%, with its cell and macro areas and its margin of eight rows, gives ``A_core`` = 26,445 um2, a core of 192.24 x 136.08 um (65.7%) after the height is rounded to eight rows, and a die of 196.56 x 140.40 um (27,597 um2, 22.8% less than the block's). The next row step gives 28,453 um2, above the limit, so the outline is fixed and only the floorplan inside it can change. The bands keep their eighteenths of the die width: 32.76 to 54.60, 87.36 to 109.20 and 141.96 to 163.80 um, with free spans of 32.76 um.
+
+Routing budget
+~~~~~~~~~~~~~~
+
+The memories block M1 to M4 and take 46% of the compact core against 35% of the block's, so the logic's share of M2 to M4 falls from 22,021 to 14,052 um2 while the wire falls only with the die width (about 12%). Each logic track therefore carries about 38% more wire than in route-27, and only M5 and M6 can move some of it over the memories. A global route of a compact layout passes when each layer's overflow is at most route-27's (M2 0, M3 89, M4 0, M5 40, M6 2 tracks, 131 in all) and no gcell edge is more than 2 tracks over, the tracks that the router's layer adjustment holds back (``flow/route_budget_compact.txt``, judged by ``scripts/overflow_by_layer.py``; runs/compact-budget.rst).
+
+Floorplan
+~~~~~~~~~
+
+The core is less than two memory heights tall, so the two ``fakeram7_256x256`` pairs cannot share an x range. Both stand on the north edge, 10 um apart and centred on the die, so that about 10.6 um of logic stands beside them at the west and east edges, where the upper halves of the ``in_*`` and ``host_*`` pins arrive. Their channels are 14 um wide, at 48.03 to 62.03 um and 136.53 to 150.53 um, so each lies partly under a band. Signals end on M6 and a band reserves only M7, so a channel under a band routes as one in a free span, and only its supply differs: its current comes sideways on M6 and M5 from the straps beside the band. The register files form two pairs on the south edge, one in the middle of the free span east of the middle band and one flush with the east core edge, beside the ``up_*`` pins. Three other arrangements were judged at global route before this one (runs/compact-floorplan.rst). The floorplan check holds the compact to a utilization of 62 to 68% at the floorplan and up to 75% once placed, lets a memory channel lie under a band, and takes the macros on the north or south edge.
+
+The cells fill about 47% of the area that the memories leave, against 30% in the block, so the placement density is 0.62, the block's ratio of density to fill.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The grid is the block's. The free spans hold 94 pairs of M7 straps (51.1 um a rail) against 110, so the strap length over width per rail rises from 2.67 to 2.75 and the drop does not fall with the die. M7 stays all grid. The block's share stays 15.75 mV, judged on the drop solve's even case, and the worst-quarter case is reported against the 18.9 mV limit. At the compact's current the chip's 3.15 mV allows a run of M7 at the straps' width at each edge of 3.15 mV x 51.1 um / (I / 2 x 0.401 ohm/sq), with ``I`` the current a rail.
+
+Clock, hold and spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trees, the delay line's slice gates, the chain order and the estimate step are the block's. The root and trunk sizes of release 2.0 bring the block's mean arrivals back to release 1.4's; the compact serves another chip, so its tree keeps the sizes it was built with and its own means go into its integration notes. After the chains are ordered, a port register (chain heads and tails included, the scan enable's fan-out left out) that lies more than 10 ps from its clock's mean arrival at SS or FF is tried on the four buffer nets of its own clock domain, within 60 um, that read closest to the mean, and stays on the one where it arrives closest; an early one that no net serves better gets a clock buffer of its own, and a buffer left without a load is removed (``flow/port_registers.tcl``). The estimate with placement parasitics that guides this step differed by up to 12 ps from the routed arrival, so the goal of 20 ps is not met (runs/release-3.0.rst). The spares' reach is derived as in section Reach from the compact's own unit slack on its first routed layout (route-29): ``u_recirc`` 118.8 ps gives 24.5 um, ``u_host_egress`` 130.2 ps gives 28.0 um, and every other unit 143.7 ps or more, which gives 30 um.
 
 Verification
 ------------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the slow corner for setup and the fast corner for hold, with the specification's uncertainty and 5% derates. Clocks are ideal until the clock tree is built. Overflow is that of a trial global route of the placed design.
+Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact`` at full size (``SUBTABLES`` = 2), at the slow corner for setup and the fast corner for hold, with the specification's uncertainty and 5% derates. Clocks are ideal until the clock tree is built. Overflow is that of a trial global route of the placed design.
 
 .. list-table::
    :header-rows: 1
@@ -676,5 +676,95 @@ Each row is one layout run of ``esw`` at full size (``SUBTABLES`` = 2), at the s
      - 223.8 x 159.8
      - 30,804
      - :doc:`release-2.0`
+   * - r27-ref
+     - clean clone of 460de73 (release 2.0) built again by ``make gds`` and the LEF target at 8 threads; its routed DEF, netlist, chain order and LEF hashed into ``runs/route-27.sha256``, equal to the working build's
+     -
+     -
+     -
+     -
+     -
+     - 223.8 x 159.8
+     -
+     - :doc:`release-3.0`
+   * - north
+     - compact, both memory pairs on the north edge, the flow-table pair flush east, 12 um channels; global route (4 threads): 600 tracks of overflow (M3 355, M5 221), over the pass line
+     - +108.2
+     -
+     - +15.5
+     - 600
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`compact-floorplan`
+   * - split
+     - compact, the recirculation pair on the south edge; global route (4 threads): 240 tracks (M6 84, M3 49, M2 42, M4 39), over the pass line
+     - +115.5
+     -
+     - +19.2
+     - 240
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`compact-floorplan`
+   * - centred
+     - compact, both pairs centred on the north edge, 12 um channels; global route (8 threads): 251 tracks (M3 164, M5 80), 184 of them at the recirculation channel's mouth
+     - +103.7
+     -
+     - +20.0
+     - 251
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`compact-floorplan`
+   * - centred2
+     - centred with 14 um channels and the lower register files in the middle of their span; global route (8 threads): 25 tracks (M3 20, M5 5), within the pass line; drop solve on the global route 13.70 mV even, 15.87 mV worst quarter
+     - +104.7
+     -
+     - +20.0
+     - 25
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`compact-floorplan`
+   * - route-29
+     - the compact (centred2) to GDS, ``make signoff-run LEVEL=esw-compact --record``: SIGNOFF FAIL on its port skew goal alone (21.7 ps against 20); power 73.238 mW, sign-off drop 10.5 mV; unit slack from which the compact's spare reach is taken
+     - +126.9
+     - 0
+     - +12.5
+     - 25
+     - 0
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.0`
+   * - route-30
+     - route-29 with the compact's spare reach (38 clusters) and chain heads within 7 ps of the mean at FF; sign-off's slack and clock checks only: port skew 32.9 ps, hold +8.0 ps (``scan_in[10]`` into a later head)
+     - +136.5
+     -
+     - +8.0
+     -
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.0`
+   * - route-31
+     - route-30's heads as in the block, port registers tried on their nets with placement parasitics and early ones buffered; slack and clock checks only: port skew 23.0 ps, a register on a gate's net 84.6 ps slow in edge at TT
+     - +137.6
+     -
+     - +11.3
+     -
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.0`
+   * - route-32
+     - route-31 with buffer nets only, ``--record``: SIGNOFF FAIL on its port skew goal alone (25.4 ps); a leaf buffer left driving nothing; its trial change left one M2 spacing violation (trial routing then retried and retargeted)
+     - +136.9
+     - 0
+     - +12.7
+     - 72
+     - 0
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.0`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

@@ -87,7 +87,7 @@ eco-trial:
 	$(MAKE) --no-print-directory -j $(words $(LEVELS)) --output-sync=recurse $(addprefix eco-trial-level-,$(LEVELS))
 
 eco-trial-level-%:
-	$(MAKE) --no-print-directory eco-trial-level LEVEL=$*
+	$(MAKE) --no-print-directory -j 1 eco-trial-level LEVEL=$*
 
 eco-trial-level:
 	$(MAKE) --no-print-directory eco-signoff ECO=$(ECO_TRIAL_$(LEVEL))

@@ -14,8 +14,11 @@ signoff:
 	$(MAKE) --no-print-directory own-lef-block LEVEL=esw-compact || status=1; \
 	exit $$status
 
+# Each level's own make runs serially: under the parallel make above, the flow's final
+# report and GDS merge of the compact's trial change ran side by side in the first
+# release run, and the merge found no routed DEF yet.
 signoff-level-%:
-	$(MAKE) --no-print-directory signoff-level LEVEL=$*
+	$(MAKE) --no-print-directory -j 1 signoff-level LEVEL=$*
 
 signoff-level: gds views
 	$(MAKE) --no-print-directory signoff-run; status=$$?; \

@@ -311,3 +311,45 @@ The findings below were raised on the plan for release 2.0, read against the req
      - The estimate of route-27 beside its routed and signed-off figures: hold cells 27% fewer, hold 6 ps better, tree power 3.5% higher than signed off (runs/clock-tree-rework.rst), and est-1 on release 1.4 (runs/estimate-start.rst).
 
 Minor points, each taken into the plan: the buffer list and the root buffer were already chosen in the tree script, so only sink clustering was at its defaults; the 911 buffers include the MAC tree and the memories' early taps; release 1.4's hold at SS is +24.3 ps; comparing two RTL versions needs an equivalence run of its own with a register map (``make equivalence-release``); and the locked bench holds only the model of ``ICGx1``, so the new gates stay ``ICGx1``.
+
+Review of the compact derivative before it starts, after release 2.0
+---------------------------------------------------------------------
+
+The findings below were raised on the plan for release 3.0, read against the requirements, the locked limits of both levels, the specification's floorplan, pin, clock and grid sections, the release 2.0 record, the sign-off configuration, the flow's floorplan, band, macro, pin, grid, spare and tree scripts, the make files and the metal-only change stage with its trial. Each finding has the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 42
+     - At a fixed 1.4:1 shape the free spans of the compact hold 94 strap pairs (51.1 um a rail) against 110, and strap length over width per rail rises from 2.67 to 2.75, so the drop stays or rises by about 3%, where route-27's worst-quarter solve already misses the block's share (17.62 against 15.75 mV). The plan expected the drop to fall and offered M7 tracks to signals.
+     - serious
+     - M7 stays all grid. Each arrangement is judged on the drop solve's even and worst-quarter cases, and the chip's allowance of M7 run at each edge is derived again for the compact's current and strap width.
+     - The drop solve of each floorplan trial at global route (runs/compact-floorplan.rst) and of the compact's release layout beside route-27's, with the allowance, in runs/release-3.0.rst.
+   * - 43
+     - The plan's 23% fewer tracks held only over the whole core. The memories block M1 to M4 and take 46% of the compact core, so the logic's M2 to M4 area falls 36% while the wire falls about 12%: about 38% more demand per track on M2 to M4, on a layout with 131 tracks of overflow already.
+     - serious
+     - Route-27's wire is split by layer over logic and memories, and a budget by layer and a pass line at global route are written down before the trials.
+     - ``scripts/wire_by_layer.py`` on route-27 and the pass line of route-27's own overflow by layer (runs/compact-budget.rst); each trial's overflow by layer against it (runs/compact-floorplan.rst).
+   * - 44
+     - No two pairs of ``fakeram7_256x256`` fit the block's arrangement in the compact: the core is 136.08 um tall, two north pairs need 88.5 um between channels where the inner free spans allow 75.4 um, and the macro script and the floorplan check enforce channels in free spans for both levels.
+     - serious
+     - The band question is settled first by a report. The checks and scripts that hold the block's rules take the compact's own values, and the block's stay.
+     - The band report on route-27 (runs/compact-budget.rst): a channel under a band routes as any other, and its drop is judged on the trials. Four arrangements at global route with pictures (runs/compact-floorplan.rst); ``flow/macros_compact.tcl`` and the floorplan check's rules for ``CHECK_LEVEL=esw-compact``.
+   * - 45
+     - The metal-only change stage is wired to the block: its base folder, variant and configuration are fixed, so a trial "on the compact" would sign off the block's base again, and a copied folder would share build, sign-off folder and record name with the block's.
+     - serious
+     - The stage takes its base from ``LEVEL``, with a variant, build and sign-off folder for each base. The compact's trial (``tests/cases/eco_trial_compact``, configuration ``esw-compact-trial``) freezes the compact's DEF, takes the compact's clusters and has its own goal of rerouted nets and its own 'tool:' row.
+     - ``make eco-trial``, which runs each level's trial on its own base with its own folders and record rows (runs/release-3.0.rst).
+   * - 46
+     - The plan allowed an RTL change that serves both levels while holding the block byte for byte to route-27, which any RTL change breaks.
+     - serious
+     - No RTL change in release 3.0. One that a report shows the compact needs would reopen the block as an all-layer revision with its own sign-off and LEF comparison.
+     - No RTL change was needed. ``make own-block-held`` compares the block's rebuilt DEF, netlist, chain order and LEF with route-27's hashes in every ``make signoff``; the release run route-34's build matched them (runs/release-3.0.rst).
+
+Minor points, each taken into the plan: the compact die is 196.56 x 140.40 um (27,597 um2, 65.6% at the formula's core); the shared placement density of 0.40 came from a 30% fill, below the compact's fill; the tree script sized the root and trunk towards release 1.4's means, which would only slow the compact's tree; the floorplan check held a 47 to 53% utilization window for every level; and the sign-off, early-run and drop-solve targets took the block's configuration and folder by default, so a compact run would have been judged on the block's.

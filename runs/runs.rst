@@ -766,5 +766,35 @@ Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact
      - 196.6 x 140.4
      -
      - :doc:`release-3.0`
+   * - route-33
+     - the compact's release layout: route-32 with the emptied leaf buffer removed; ``make signoff-run LEVEL=esw-compact --record``: SIGNOFF OPEN, 27 passed, the port skew goal open (23.0 ps at SS); power 73.07 mW, drop 10.4 mV, solve 13.89 and 15.94 mV; own checks 8 of 9 (the routed reach: one clock gate 1.61 um beyond 24.5 um); LEF pins as the block's
+     - +131.8
+     - 0
+     - +17.2
+     - 34
+     - 0
+     - 196.6 x 140.4
+     - 30,942
+     - :doc:`release-3.0`
+   * - trial-6
+     - the compact's trial change on route-33 through ``make eco-trial-level LEVEL=esw-compact`` with ``--record``: nine spares, 26 nets rerouted, no cell changed; SIGNOFF FAIL on the port skew goal of its base (23.1 ps, now a pending row), frozen's M1 item open on a 'tool:' row (25 V1 vias), merged M1 equal to the base's
+     - +135.0
+     - 0
+     - +10.6
+     -
+     - 0
+     - 196.6 x 140.4
+     - 30,942
+     - :doc:`release-3.0`
+   * - route-34
+     - release run, ``make signoff --release`` on a clean clone of 6906412 with an empty HOME, both levels side by side: the block SIGNOFF PASS (29 checks, record), byte for byte route-27 (``make own-block-held``); the compact SIGNOFF FAIL on its port skew goal alone (23.0 ps), byte for byte route-33, own checks 8 of 9 (routed reach); the compact's trial stopped at its GDS merge (parallel make), repeated after the fix as trial-7
+     - +137.7
+     - 0
+     - +14.3
+     - 131
+     - 0
+     - 223.8 x 159.8
+     - 30,804
+     - :doc:`release-3.0`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

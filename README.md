@@ -1,14 +1,63 @@
 # Eriskay-ESW
 
-Eriskay-ESW is the embedded function switch of a four-host 100 GbE SmartNIC. It takes wire receive and host transmit traffic on one 256-bit AXI4-Stream, looks each frame up in a hashed flow table of 1,024 entries, applies a VLAN push, pop or rewrite, and sends the frame to the uplink, to one of 64 host functions, or back through a 16 KB recirculation buffer (hairpin loopback). Configuration arrives in-band. The block is one flat hardened level, top module `esw`, on ASAP7 with M8 and M9 removed, at 1.0 GHz core clock and 390.625 MHz MAC clock, with eight SRAM macros.
+Eriskay-ESW is the embedded function switch of a four-host 100 GbE SmartNIC. It takes wire receive and host transmit traffic on one 256-bit AXI4-Stream, looks each frame up in a hashed flow table of 1,024 entries, applies a VLAN push, pop or rewrite, and sends the frame to the uplink, to one of 64 host functions, or back through a 16 KB recirculation buffer (hairpin loopback). Configuration arrives in-band. It is one flat hardened block, top module `esw`, on ASAP7 with M8 and M9 removed, at 1.0 GHz core clock and 390.625 MHz MAC clock, with eight SRAM macros, delivered at two levels of one RTL.
 
 ![routed esw](runs/route-27.png)
 
-The picture is the routed block of run route-27, the release 2.0 layout, which the release run route-28 rebuilt: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands. The 43 spare clusters are too small to show.
+The picture is the routed block `esw` of run route-27, the release 2.0 layout: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands. The spare clusters are too small to show.
+
+![routed esw-compact](runs/route-33.png)
+
+The picture is the compact derivative `esw-compact` of run route-33, the release 3.0 layout: both memory pairs on the north edge, centred, with 14 um channels that lie partly under the bands, and the register files on the south edge beside the uplink pins.
+
+## Levels
+
+| level | configuration | build variant | die | starting utilization | release | layout |
+|---|---|---|---|---|---|---|
+| `esw` | `signoff/esw.toml` | `base` | 223.776 x 159.840 um (35,768 um2) | 50% | 2.0, commit 460de73 | route-27 |
+| `esw-compact` | `signoff/esw-compact.toml` | `compact` | 196.56 x 140.40 um (27,597 um2) | 65% | 3.0 | route-33 |
+
+Both levels have the same RTL, function, ports and pin order, pin edges and layers, clocks, modes, memories, port budgets and targets, and each has its own limits file from the specification. `LEVEL` selects the level in every make target and defaults to `esw`; the two never share a build or sign-off folder. Each level is built and signed off on its own:
+
+```
+make gds views NUM_CORES=8                          # esw, in build/flow/results/asap7/esw/base
+make gds views LEVEL=esw-compact NUM_CORES=8        # esw-compact, in build/flow/results/asap7/esw/compact
+make signoff-level LEVEL=esw-compact NUM_CORES=8    # one level: layout, views, sign-off, own checks, trial change
+make signoff NUM_CORES=8                            # both levels side by side, then the LEF comparison
+```
+
+The block's results on this commit are those of release 2.0 byte for byte: `make own-block-held`, one of the block's own checks, compares its routed DEF, netlist, chain order and LEF with route-27's hashes (`runs/route-27.sha256`), and the release run's comparison passed. A clean checkout of 460de73 rebuilds the same layout with `make gds views NUM_CORES=8` (run r27-ref). Its own `make signoff` now fails the lock check alone, because the specification's lock has since gained the compact's limits file, which 460de73 lacks.
+
+## Release 3.0
+
+Release 3.0 adds the level `esw-compact` for a chip with a smaller slot, in a 1.4:1 outline at 65% starting utilization (runs/release-3.0.rst). The RTL and the block are not changed.
+
+- The outline comes from the block's formula at 65%: a core of 192.24 x 136.08 um and a die of 196.56 x 140.40 um, 22.8% smaller.
+- Route-27's wire was split by layer over the logic and the memories: each logic track of the compact carries about 38% more wire, and a global route passes when each layer's overflow is at most route-27's (runs/compact-budget.rst). A report on route-27 settled that a memory channel may lie under a reserved band, which takes only M7.
+- Four arrangements were judged at global route on overflow, wire, setup, hold cells and the drop solve; the chosen one has both memory pairs centred on the north edge with 14 um channels (runs/compact-floorplan.rst).
+- The tree is the block's without the root and trunk sizing towards release 1.4's means, and port registers far from the mean arrival move to another tree net of their clock domain or get a clock buffer of their own. The spare plan is derived again from the compact's unit slack.
+- The metal-only change stage takes its base from `LEVEL`, and the compact has its own trial change (`tests/cases/eco_trial_compact`).
+
+Goals of the release, each beside the block's figure (runs/release-3.0.rst):
+
+| figure | block, release 2.0 (route-27) | compact, release 3.0 (route-33) | goal of the compact |
+|---|---|---|---|
+| die | 35,768 um2 | 27,597 um2, 1.400:1 | at most 28,000 um2: met |
+| starting utilization | 50.3% | 65.7% | 65% or more: met |
+| setup at SS, `func` | +137.7 ps | +131.8 ps | met with the flow's margins: met |
+| sign-off hold, both modes | +14.3 ps FF, +27.5 ps SS | +17.2 ps FF, +28.8 ps SS | at least +10 ps: met |
+| power at SS, workload | 73.24 mW | 73.07 mW | at most 73.24 mW: met |
+| drop: sign-off, solve even, solve worst quarter | 10.1, 13.55, 17.62 mV | 10.4, 13.89, 15.94 mV | 18.9 mV at sign-off, 15.75 mV even: met |
+| global-route overflow | 131 tracks, none short | 34 tracks (M3 25, M4 1, M5 8), none short | within the pass line: missed by 1 track on M4 |
+| port registers from the mean arrival, SS and FF | 38.2, 19.2 ps | 23.0, 18.0 ps | at most 20 ps: missed at SS (best 21.7 ps, route-29) |
+| SLVT share | 4.6% | 5.2% | at most 25%: met |
+| spares | 602 cells, 2.21% at placement | 532 cells, 1.97% at placement | at most 4%, every cell within reach: within reach at placement, one clock gate 1.61 um beyond on the routed block |
+| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 0, pass, 0: met |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF OPEN, the port skew goal open | SIGNOFF PASS with the release bars: missed |
 
 ## Release 2.0
 
-Release 2.0 is an all-layer revision of release 1.4 (commit 73f3ce2) that reworks the clock trees and hold repair for power and cells. The function at the ports, the ports, the outline, the memories, the LEF and every target of release 1.4 stay, and so do the flow's margins (hold repair 20 ps, 80 ps of setup kept by it). Release 1.4 is rebuilt from its commit by `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a clean checkout of it.
+Release 2.0 is an all-layer revision of release 1.4 (commit 73f3ce2) that reworks the clock trees and hold repair for power and cells. The function at the ports, the ports, the outline, the memories, the LEF and every target of release 1.4 stay, and so do the flow's margins (hold repair 20 ps, 80 ps of setup kept by it). Release 1.4 was rebuilt from its commit by `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a clean checkout of it; since the specification's lock gained the compact's limits file, that run fails the lock check alone there too.
 
 - Each delay-line stage stores its 288 bits in nine slices of 32, each behind a clock gate of its own with the stage's enable; the slices are groups of bits taken from where the bits lay on release 1.4's routed layout (`scripts/delay_line_groups.py`). The gates stay `ICGx1`. The whole block is proved equal to release 1.4's RTL under free registers, and the delay line register by register (`make equivalence-release`), a proof whose search passed in 20 of 30 runs on the same inputs (Known weaknesses).
 - The six gates of a slice hang from one tree buffer, and each gate drives its flops through one buffer, so a stage and the next part at that buffer. Leaves take up to 64 sinks within 70 um. After the repairs, the root and trunk buffer sizes are chosen to bring each clock's mean arrival, counted from the clock pin, back to release 1.4's.
@@ -34,52 +83,60 @@ Goals of the release, each beside release 1.4's figure (runs/clock-tree-rework.r
 
 ## Targets
 
-Figures are sign-off's, from route-27 (`make signoff --record`), whose layout the release run route-28 rebuilt, unless the row says otherwise.
+Figures are sign-off's: for the block from route-27 (`make signoff --record`), whose layout the release runs route-28 and route-34 rebuilt byte for byte, and for the compact from route-33 (`make signoff-run LEVEL=esw-compact SIGNOFF_FLAGS=--record`), unless the row says otherwise.
 
-| target | specification | measured |
-|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +137.7 ps at SS, +278.0 ps at FF |
-| MAC clock, setup | 390.625 MHz, 75 ps uncertainty | met (the setup slack above is the worst over both clocks) |
-| hold | 10 ps uncertainty, SS and FF | +14.3 ps at FF and +27.5 ps at SS, in both modes |
-| scan shift mode | 100 MHz | setup +7.54 ns at SS, hold +14.3 ps at FF; shift simulation of all 16 chains, 43 spare flops among them, passes |
-| port budgets | ingress 0.4 ns, host egress 0.5 ns, uplink 0.9 ns | met; port registers within 38.2 ps of the mean clock arrival at SS (sign-off's limit 50 ps), 19.2 ps at FF |
-| parser throughput | 1000 beats per 1000 cycles | 1000 (bench `test=workload`) |
-| latency, first ingress beat to first egress beat | at most 20 core cycles | 19 (bench `test=latency`; host egress 10) |
-| placed cells | about 52,000 | 30,804, of which 2,177 hold cells and 602 spares (`make hold-classes` on route-27) |
-| SLVT share | at most 25% | 4.6% of 30,804 cells; the scan flops are RVT |
-| outline | 1.4:1 at 50% starting utilization; die at most 35,769 um2 | die 223.776 x 159.840 um (35,768 um2), 1.400:1 |
-| static IR drop | 3% per rail at SS (18.9 mV), memories at 6 and 1.5 mW; the block's share 2.5% (15.75 mV) | sign-off 1.60% (10.1 mV) on VSS, 1.56% on VDD, at 73.2 mW; drop solve of route-27 with each memory supply strip a node of its own 13.55 mV (2.15%), 17.62 mV with half of each memory's current on a quarter of its strips (estimates, see below) |
-| layers | M1 to M7, reserved M7 bands empty | no M7 shape in a band; grid 63.0%, signals 0% of M7 track length; signals on M2 to M6; the LEF leaves the bands open and equals release 1.4's |
-| DRC, LVS, routing | no marker beyond a stock block's | 0, LVS pass, 0 router violations |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30 and 20 of 20 |
-| spare cells | each cell within its unit's reach (20 to 30 um) of every kind; at most 4% of the cells at placement | 43 clusters, 602 cells, 2.21% at placement; reach 30 um in every unit (route-27's unit slack 142.5 ps or more); every cell within reach by 1.68 um or more at placement and 0.38 um on the routed block, the clock-tree buffers by 2.43 um (floorplan check) |
-| metal-only change | frozen base layers, same limits, its own targets | none in release 2.0; the trial change on the release base (trial-5, nine spares, 26 nets) passes every check but frozen's M1 item, which is open on a 'tool:' row, with the merged M1 and the LEF equal to the base's |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record and the release bars, and the nine own checks (route-28) |
+| target | specification | `esw`, route-27 | `esw-compact`, route-33 |
+|---|---|---|---|
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +137.7 ps at SS | +131.8 ps at SS |
+| MAC clock, setup | 390.625 MHz, 75 ps uncertainty | met (in the worst setup slack above) | met (in the worst setup slack above) |
+| hold | 10 ps uncertainty, SS and FF; the compact's goal at least +10 ps | +14.3 ps at FF, +27.5 ps at SS, both modes | +17.2 ps at FF, +28.8 ps at SS, both modes |
+| scan shift mode | 100 MHz | setup +7.54 ns; shift simulation of all 16 chains passes | shift simulation of all 16 chains passes (10,639 flops) |
+| port budgets | ingress 0.4 ns, host egress 0.5 ns, uplink 0.9 ns; port registers within sign-off's 50 ps of the mean, the compact's goal 20 ps | met; port registers within 38.2 ps at SS, 19.2 ps at FF | met; port registers within 23.0 ps at SS, 18.0 ps at FF: the compact's goal missed |
+| parser throughput | 1000 beats per 1000 cycles | 1000 (bench `test=workload`) | 1000 |
+| latency, first ingress beat to first egress beat | at most 20 core cycles | 19 | 19 |
+| placed cells | about 52,000 | 30,804, of which 2,177 hold cells and 602 spares | 30,942, of which 2,545 hold cells and 532 spares |
+| SLVT share | at most 25% | 4.6% | 5.2% |
+| outline | 1.4:1; die at most 35,769 um2 (block), 28,000 um2 (compact) | 223.776 x 159.840 um, 50.3% at the floorplan | 196.56 x 140.40 um (27,597 um2), 65.7% at the floorplan |
+| power at SS, workload | the compact's goal at most 73.24 mW | 73.24 mW, clock trees 3.24 mW | 73.07 mW, clock trees 3.41 mW |
+| static IR drop | 3% per rail at SS (18.9 mV); the block's share 2.5% (15.75 mV) on the drop solve's even case | sign-off 10.1 mV; solve 13.55 mV even, 17.62 mV worst quarter | sign-off 10.4 mV on VDD (1.64%), 8.3 mV on VSS; solve 13.89 mV even, 15.94 mV worst quarter |
+| global route | the compact's pass line: route-27's overflow by layer, no edge more than 2 tracks over | 131 tracks (M3 89, M5 40, M6 2) | 34 tracks (M3 25, M4 1, M5 8): over the line by 1 track on M4 |
+| layers | M1 to M7, reserved M7 bands empty | bands empty; signals on M2 to M6; LEF equal to release 1.4's | bands empty; signals on M2 to M6; signal pins on the block's edges, layers and order (`make own-lef-block`) |
+| DRC, LVS, routing | no marker beyond a stock block's | 0, LVS pass, 0 router violations | 0, LVS pass, 0 router violations |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30 and 20 of 20 | the same RTL and bench, the same figures |
+| spare cells | each cell within its unit's reach of every kind; at most 4% of the cells at placement | 43 clusters, 602 cells, 2.21%; reach 30 um; every cell within reach on the placed and routed block | 38 clusters, 532 cells, 1.97%; reach 24.5 um (`u_recirc`), 28.0 um (`u_host_egress`), 30 um elsewhere; every cell within reach at placement; on the routed block one clock gate, `u_recirc.u_head_gate.u_cell`, lies 26.11 um from a `tielo`, 1.61 um beyond its 24.5 um |
+| metal-only change | frozen base layers, same limits, its own targets | trial-5: every check but frozen's M1 item, open on a 'tool:' row | trial-6: nine spares, 26 nets rerouted, no cell changed; every check but frozen's M1 item (open on a 'tool:' row) and the port skew goal that it takes from its base; hold +10.6 ps at FF; merged M1 equal to the base's |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (route-34) | SIGNOFF OPEN, 27 checks passed and its port skew goal open (route-33); the own checks but the routed reach pass |
 
 The memories' timing and power rest on the kit's abstract fakeram views, so the slack into and out of them, the power and the drop are estimates.
 
 ## Status
 
-The block is signed off at one level with the release bars. One row stands in signoff/pending, the `tool:` row of the trial change `esw-trial`, and none for the base: sign-off's `frozen` check counts every V1 via that a metal-only change puts on a cell's M1 pin as an M1 change, though the via's M1 enclosure lies inside the pin and the M1 drawing stays as it was. `make eco-signoff` therefore also compares the change's merged M1 drawing with the base's over the whole GDS (`scripts/check_m1_held.py`), and that comparison stands in for the item until the check can tell a V1 via from an M1 wire. Until then no metal-only change can end SIGNOFF PASS. Spares get no V1 stubs ahead of a change, because `frozen` would count a kept via under the live net that it joins (specification, section Metal-only change stage).
+The block `esw` is signed off with the release bars (release 2.0, and again in the release run route-34 on this release's scripts, byte for byte route-27). The compact `esw-compact` is not: its sign-off ends with everything passed but its own goal for the port registers, which stands in `signoff/pending` with its figure, so `make signoff --release` fails on the compact. Its own checks pass but the routed reach check, which finds one clock gate 1.61 um beyond its unit's reach (Known weaknesses).
 
-Open goals of release 2.0, each with its best figure and what limits it (runs/clock-tree-rework.rst):
+Four rows stand in `signoff/pending`:
 
-- Hold cells between registers without logic: 331 against at most 250. The delay line's 675 pairs fell to 90; the 108 arbiter-to-delay-line and 69 parser pairs still part at level 3 of the tree, and their gates take other enables, so the delay line's remedy does not reach them. An arbiter split by the same groups was tried and added 545 cells on the ingress paths.
-- Hold cells in all classes: 2,177 against at most 1,800. The classes left as they come rose from 953 to 1,309: paths through logic from 169 to 517, which the repair on global routes adds, and the input ports at 585.
-- The core clock's mean arrival: 12.6 ps later at SS and 10.5 ps later at FF than release 1.4's, against 5 ps. The top of the core tree on this placement is late in wire as much as in cells, and the root and trunk sizes can only slow a tree. Four attempts are recorded (clustering, sizing, the root at the pin, a level less at the top), the last of which broke the port skew limit. The integration notes give the new means, to which the chip must balance.
+- `esw-trial:frozen:layer/M1` and `esw-compact-trial:frozen:layer/M1`, the `tool:` rows of the two trial changes: sign-off's `frozen` check counts every V1 via that a metal-only change puts on a cell's M1 pin as an M1 change, though the via's M1 enclosure lies inside the pin and the M1 drawing stays as it was. `make eco-signoff` therefore also compares the change's merged M1 drawing with the base's over the whole GDS (`scripts/check_m1_held.py`), and that comparison stands in for the item. Until the check can tell a V1 via from an M1 wire no metal-only change can end SIGNOFF PASS.
+- `esw-compact:goals:port_skew_ns`, the compact's goal of 20 ps from the mean arrival at the port registers, missed after four attempts (23.0 ps at SS in route-33, best 21.7 ps in route-29; runs/release-3.0.rst), and `esw-compact-trial:goals:port_skew_ns`, the same goal on the trial change, which takes it with the compact's configuration (23.1 ps).
 
-Closed since release 1.4:
+Open goals of release 3.0, each with its best figure and what limits it:
 
-- Each delay-line stage is gated by slice, and the class between registers without logic went from 975 to 331 hold cells (finding 39).
-- The scan link classes went from 1,068 to 537 hold cells, and the order's remaining cause, a fast flop on a short link within one leaf, was counted (item Scan links of the rework record).
-- Hold at FF is +14.3 ps, where release 1.4 had +11.8 ps; release 1.4's worst path, `scan_in[9]` into chain 9's head, was traced and no longer sets it, and every input now meets hold without a driver at FF.
-- The clock trees draw 3.24 mW (3.79 mW) with 735 buffers (911), and sign-off's power is 73.24 mW (73.56 mW).
-- `make estimate` judges a layout before routing; its gap to sign-off was measured on release 1.4 and on the release layout (finding 41).
-- The spare plan no longer leaves out the bins beside the macros, in the soft blockages and in the recirculation mouth.
-- The trial change is retargeted to the release 2.0 base, with a buffer for a branch that grew longer (trial-5).
+- Port registers within 20 ps of the mean arrival: above.
+- Global-route overflow within the pass line: route-33 has 34 tracks, 1 track on M4 over the line of 0, after the compact's spare plan moved the placement; the chosen floorplan was within the line before it (25 tracks). The detailed route ended without violations.
+- Every cell within reach of the spares on the routed block: one clock gate of the recirculation unit lies 1.61 um beyond the unit's 24.5 um; at placement every cell was within reach.
+
+Open goals of release 2.0, unchanged on the block (runs/clock-tree-rework.rst):
+
+- Hold cells between registers without logic: 331 against at most 250. The 108 arbiter-to-delay-line and 69 parser pairs part at level 3 of the tree, and their gates take other enables.
+- Hold cells in all classes: 2,177 against at most 1,800, with paths through logic at 517.
+- The core clock's mean arrival: 12.6 ps later at SS and 10.5 ps later at FF than release 1.4's, against 5 ps. The integration notes give the means to which the chip must balance.
 
 ## Known weaknesses
 
+- The compact's port registers: sign-off puts one 23.0 ps from the mean at SS, against the compact's goal of 20 ps and within sign-off's limit of 50 ps. The moves and buffers of `flow/port_registers.tcl` are judged with placement parasitics after the tree, and a register's arrival on the routed block came out up to 12 ps from that estimate. Delay-line flops that head or end a chain hang on their slice's buffer and can only move with the whole slice (runs/release-3.0.rst).
+- The compact's global route left 34 tracks (M3 25, M4 1, M5 8) of overflow, 1 track on M4 over the pass line, whose M4 line is route-27's 0. Its detailed route ended without violations. Centred2 and route-29, before the compact's own spare plan, were within the line (25 tracks).
+- The compact's routed reach check: one clock gate of the recirculation unit, `u_recirc.u_head_gate.u_cell`, lies 26.11 um from the nearest `tielo` spare on the routed block, 1.61 um beyond the 24.5 um reach that route-29 gave the unit, so `make own-spare-reach` fails on the compact. At placement every cell was within reach, by 1.17 um or more in the unit, and repair and legalization after the tree moved the gate. Route-33 gives the unit 156.0 ps of slack, a reach of 30 um, within which the gate lies; the plan was not derived again from it, because that would lay the compact out once more.
+- The compact's clock trees draw 3.41 mW against the block's 3.24 mW, with more buffers at the leaves, and its hold cells are 2,545 against 2,177; no goal asks for either, and the causes were not traced.
+- The compact's trial change is anchored on named clusters of route-33 (`spare_03`, `spare_29`), so a compact laid out again needs its edits checked again, as the block's do.
 - The drop rests on estimates. With half of each memory's current on its quarter of strips nearest the die's middle the solve gives 17.62 mV, within the whole limit of 18.9 mV but over the block's share of 15.75 mV, so the grid meets the block's share only if the real memories spread their current about as evenly as the solve assumes. That worst node lies on the eastern flow-table memory. The chip team must confirm the drop with the real memories' views.
 - Without a driver, `scan_in[3]` misses hold by 2.5 ps at SS; every input meets it at FF, the least by 2.6 ps. With the specification's driver the block meets hold by +14.3 ps at FF and +27.5 ps at SS, and the views carry the requirement (integration notes, section Hold at the inputs). Hold repair is not run without the drivers.
 - The core clock arrives 12.6 ps later at SS and 10.5 ps later at FF than in release 1.4 (goal 5 ps, open), so a chip balanced to release 1.4 must be balanced again to the integration notes' figures. Release 2.0's core tree has 59.6 ps of skew at SS (33.3 ps in release 1.4), and chain 11's head, `spare_04_flop_0`, arrives 38.2 ps before the mean at SS, against sign-off's port skew limit of 50 ps (20 ps or less in release 1.4).
@@ -106,11 +163,11 @@ Closed since release 1.4:
 make ci
 ```
 
-This runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit 764a8f4 with an empty HOME it gave 12 passed, 0 failed, in 13 minutes 59 seconds, with the selftest's 58 cases; on 73f3ce2 it took 3 minutes 36 seconds, and the difference was not traced. `make signoff` rebuilds the block from a clean checkout and runs the whole sign-off, the views, the project's own checks on the routed layout, and every metal-only change in `eco/` with its own sign-off and own checks. Route-28 took 37 minutes 11 seconds at 8 threads with the trial change's sign-off beside it (route-27, alone, 32 minutes 20 seconds).
+This runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the block's flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the same flow, early sign-off and floorplan check for the compact (`ci-flow-compact`, `ci-early-compact`, `ci-floorplan-compact`), the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit c286c1b with an empty HOME (run ci-3) it gave 15 passed, 0 failed, in 22 minutes 33 seconds, with the selftest's 72 cases, while two sign-off runs of the compact shared the machine; Of the files that CI reads, the commits since then change only the pending list, whose lock check passes (`signoff lock`), and `signoff.mk` and `eco.mk` outside the CI targets. Release 2.0's CI took 13 minutes 59 seconds and release 1.4's 3 minutes 36 seconds; run ci-trace-1 repeated release 1.4's on this machine in 15 minutes 15 seconds, step by step, so the growth came from the machine, not the commits (runs/ci-time.rst). `make signoff` rebuilds both levels from a clean checkout side by side and runs, for each, the whole sign-off, the views, the project's own checks on the routed layout, its trial change and every metal-only change in `eco/`, and then compares the compact's LEF with the block's. Run route-34, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of 6906412 with an empty HOME, took about 40 minutes to the end of both levels' sign-off runs side by side; it gave SIGNOFF PASS with the release bars for the block, byte for byte route-27, and SIGNOFF FAIL for the compact on its open goal alone, and it found a fault of the parallel make in the compact's trial change, which is now mended (runs/release-3.0.rst).
 
 ## Tools
 
-The project needs the `signoff` command, which is the project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst) with their versions and the step that each one runs, OpenROAD-flow-scripts in `$FLOW_HOME`, the installed ASAP7 kit, OpenROAD, KLayout, Verilator, and Tcl with tcllib's JSON package for the change stage. `build/` holds every result. `make place` runs the flow to placement, `make gds` to the routed GDS, `make views` builds the hand-off views, `make hold-classes` counts the hold cells of the routed block by class, `make clock-branches` shows where the launch and capture clocks of the largest class part in the tree and the derate they pay, `make power-groups` splits a sign-off run's power by group of cells, `make estimate` gives the hold cells by class, the worst slack of both modes and the power by group on the database after the clock trees, before routing, with the bench's workload as activity (`make estimate-bad` sees it stop on bad inputs), `make clock-tree-report STAGE=4_cts` (or `6_final`) reports each clock tree's insertion delay, skew, levels, buffers, gates and wire, `make model-compare` compares the timing models with the block, and `make grid-solve` solves the routed grid's drop with the memories' supply strips joined and apart, from the power of a sign-off run in `build/signoff/esw` (`GRID_SIGNOFF` names another). The solve needs Python with NumPy and pandas. `make unit-slack` reports each unit's worst setup slack, from which the spares' reach is derived. `make equivalence-release` proves the RTL equal to release 1.4's, the delay line register by register with its sliced registers renamed by a map generated from the bit order and the gate copies folded (a search that is not repeatable, see Known weaknesses), and the block as a whole, and `make equivalence-release-bad` sees the delay line proof refuse a map with two bits swapped (runs/equivalence-release.rst). `make eco ECO=FOLDER` builds a metal-only change on the routed base, `make eco-signoff ECO=FOLDER` signs it off and runs the own checks on it, `make eco-bench-base ECO=FOLDER` runs its bench patch on the released RTL, `make eco-picture ECO=FOLDER PICTURE_AREA="X0 Y0 X1 Y1"` draws its rerouted nets, and `make eco-trial` signs off the trial change.
+The project needs the `signoff` command, which is the project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst) with their versions and the step that each one runs, OpenROAD-flow-scripts in `$FLOW_HOME`, the installed ASAP7 kit, OpenROAD, KLayout, Verilator, and Tcl with tcllib's JSON package for the change stage. `build/` holds every result. `make place` runs the flow to placement, `make gds` to the routed GDS, `make views` builds the hand-off views, `make hold-classes` counts the hold cells of the routed block by class, `make clock-branches` shows where the launch and capture clocks of the largest class part in the tree and the derate they pay, `make power-groups` splits a sign-off run's power by group of cells, `make estimate` gives the hold cells by class, the worst slack of both modes and the power by group on the database after the clock trees, before routing, with the bench's workload as activity (`make estimate-bad` sees it stop on bad inputs), `make clock-tree-report STAGE=4_cts` (or `6_final`) reports each clock tree's insertion delay, skew, levels, buffers, gates and wire, `make model-compare` compares the timing models with the block, and `make grid-solve` solves the routed grid's drop with the memories' supply strips joined and apart, from the power of a sign-off run in `build/signoff/esw` (`GRID_SIGNOFF` names another). The solve needs Python with NumPy and pandas. `make unit-slack` reports each unit's worst setup slack, from which the spares' reach is derived. `make equivalence-release` proves the RTL equal to release 1.4's, the delay line register by register with its sliced registers renamed by a map generated from the bit order and the gate copies folded (a search that is not repeatable, see Known weaknesses), and the block as a whole, and `make equivalence-release-bad` sees the delay line proof refuse a map with two bits swapped (runs/equivalence-release.rst). `make eco ECO=FOLDER` builds a metal-only change on the routed base, `make eco-signoff ECO=FOLDER` signs it off and runs the own checks on it, `make eco-bench-base ECO=FOLDER` runs its bench patch on the released RTL, `make eco-picture ECO=FOLDER PICTURE_AREA="X0 Y0 X1 Y1"` draws its rerouted nets, and `make eco-trial` signs off each level's trial change on its own base. Every target that builds, checks or signs off a layout takes `LEVEL=esw-compact` for the compact. `make own-block-held` compares the block's build with route-27's hashes, `make own-lef-block LEVEL=esw-compact` compares the compact's LEF with the block's, `scripts/wire_by_layer.py` splits a routed DEF's wire by layer over the logic and the memories, and `scripts/overflow_by_layer.py` judges a global route's overflow by layer against a pass line (`flow/route_budget_compact.txt`).
 
 ## Contents
 
@@ -119,12 +176,12 @@ The project needs the `signoff` command, which is the project's sign-off, and th
 | `rtl/` | Verilog of every unit, one module per file |
 | `tb/`, `model/` | self-checking top-level testbench, reference model, macro and clock-gate simulation models |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | technology derivation, layout hooks for OpenROAD-flow-scripts, spare cells, the metal-only change stage, views |
+| `flow/` | technology derivation, layout hooks for OpenROAD-flow-scripts with the settings of each level, the compact's macro placement and routing pass line, spare cells, the metal-only change stage, views |
 | `scripts/` | the project's own checks, and the drop solve of the routed grid |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configuration of each level (`esw.toml`, `esw-compact.toml`, their common part `esw-design.toml`), the specification's limits and the pending list |
 | `eco.mk` | make rules of the metal-only change stage |
 | `eco/` | metal-only changes on the routed base, a folder each; release 2.0 has none, so the folder is absent |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | table of runs and their records |
-| `tests/cases/` | bad inputs for the own checks and the bench, their generator, and the trial metal-only change |
+| `runs/` | table of runs and their records, pictures, and route-27's hashes (`route-27.sha256`) |
+| `tests/cases/` | bad inputs for the own checks and the bench, their generator, and the trial metal-only change of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |

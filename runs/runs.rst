@@ -796,5 +796,15 @@ Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact
      - 223.8 x 159.8
      - 30,804
      - :doc:`release-3.0`
+   * - trial-7
+     - the compact's trial change repeated in route-34's clone at commit 3332989, after the fix of the parallel make: SIGNOFF OPEN, 28 passed with the record, frozen's M1 item and the port skew goal open on their pending rows; merged M1 and LEF equal to the base's, own checks 8 of 8; DEF byte for byte trial-6's
+     - +135.0
+     - 0
+     - +10.6
+     -
+     - 0
+     - 196.6 x 140.4
+     - 30,942
+     - :doc:`release-3.0`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

@@ -163,7 +163,7 @@ Open goals of release 2.0, unchanged on the block (runs/clock-tree-rework.rst):
 make ci
 ```
 
-This runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the block's flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the same flow, early sign-off and floorplan check for the compact (`ci-flow-compact`, `ci-early-compact`, `ci-floorplan-compact`), the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit c286c1b with an empty HOME (run ci-3) it gave 15 passed, 0 failed, in 22 minutes 33 seconds, with the selftest's 72 cases, while two sign-off runs of the compact shared the machine; Of the files that CI reads, the commits since then change only the pending list, whose lock check passes (`signoff lock`), and `signoff.mk` and `eco.mk` outside the CI targets. Release 2.0's CI took 13 minutes 59 seconds and release 1.4's 3 minutes 36 seconds; run ci-trace-1 repeated release 1.4's on this machine in 15 minutes 15 seconds, step by step, so the growth came from the machine, not the commits (runs/ci-time.rst). `make signoff` rebuilds both levels from a clean checkout side by side and runs, for each, the whole sign-off, the views, the project's own checks on the routed layout, its trial change and every metal-only change in `eco/`, and then compares the compact's LEF with the block's. Run route-34, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of 6906412 with an empty HOME, took 89 minutes 21 seconds with both levels side by side; it gave SIGNOFF PASS with the release bars for the block, byte for byte route-27, SIGNOFF OPEN for the block's trial change on its 'tool:' row, SIGNOFF FAIL for the compact on its open goal alone, and the compact's LEF check passed; it found a fault of the parallel make in the compact's trial change, which is now mended and was repeated in the same clone (trial-7, runs/release-3.0.rst).
+This runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the block's flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the same flow, early sign-off and floorplan check for the compact (`ci-flow-compact`, `ci-early-compact`, `ci-floorplan-compact`), the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit 2060dd2 with an empty HOME (run ci-4), alone on the machine, it gave 15 passed, 0 failed, in 21 minutes 28 seconds, with the selftest's 72 cases, over the 20 minutes aimed at; the compact's three steps were added to release 2.0's twelve, and their share of the time was not measured step by step. Run ci-3 on c286c1b gave the same result in 22 minutes 33 seconds beside two sign-off runs. Release 2.0's CI took 13 minutes 59 seconds and release 1.4's 3 minutes 36 seconds; run ci-trace-1 repeated release 1.4's on this machine in 15 minutes 15 seconds, step by step, so the growth came from the machine, not the commits (runs/ci-time.rst). `make signoff` rebuilds both levels from a clean checkout side by side and runs, for each, the whole sign-off, the views, the project's own checks on the routed layout, its trial change and every metal-only change in `eco/`, and then compares the compact's LEF with the block's. Run route-34, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of 6906412 with an empty HOME, took 89 minutes 21 seconds with both levels side by side; it gave SIGNOFF PASS with the release bars for the block, byte for byte route-27, SIGNOFF OPEN for the block's trial change on its 'tool:' row, SIGNOFF FAIL for the compact on its open goal alone, and the compact's LEF check passed; it found a fault of the parallel make in the compact's trial change, which is now mended and was repeated in the same clone (trial-7, runs/release-3.0.rst).
 
 ## Tools
 

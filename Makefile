@@ -340,6 +340,57 @@ clock-tree-report: $(RESULTS)/$(STAGE).odb
 		STAGE=$(STAGE) CLOCK_TREE_REPORT=$(REPORTS)/clock_tree_$(STAGE).txt
 	cat $(REPORTS)/clock_tree_$(STAGE).txt
 
+# clock arrival of every port register against its clock's mean, at each stage from the tree
+# to sign-off and at each corner, one corner a session, with the parasitics that each stage
+# judged by: placement, global routes, the router's extraction and sign-off's SPEF. The
+# layouts are read as they stand and never rebuilt here, so a missing stage file fails.
+ARRIVAL_DIR = $(REPORTS)/arrival
+ARRIVAL_STAGES ?= 3_6_place_repair_timing 4_cts 5_1_grt 5_route 6_final
+ARRIVAL_CORNERS ?= slow typ fast
+ARRIVAL_REGISTERS ?=
+ARRIVAL_LOG ?= arrival
+ARRIVAL = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/arrival_trace.tcl \
+	TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ARRIVAL_DIR=$(ARRIVAL_DIR) \
+	ARRIVAL_REGISTERS='$(ARRIVAL_REGISTERS)'
+
+.PHONY: arrival-trace
+arrival-trace:
+	mkdir -p $(ARRIVAL_DIR)
+	rm -f $(ARRIVAL_DIR)/*.tsv
+	for stage in $(ARRIVAL_STAGES); do \
+		for corner in $(ARRIVAL_CORNERS); do \
+			case $$corner in slow) name=SS;; typ) name=TT;; fast) name=FF;; esac; \
+			$(ARRIVAL) RUN_LOG_NAME_STEM=$(ARRIVAL_LOG)_$${stage}_$$corner CORNERS=$$corner \
+				ARRIVAL_STAGE=$$stage ARRIVAL_CORNER=$$corner ARRIVAL_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$$name.spef \
+				ARRIVAL_REPORT=$(ARRIVAL_DIR)/$${stage}_$$corner.tsv > /dev/null \
+				|| { tail -3 $(LOGS)/$(ARRIVAL_LOG)_$${stage}_$$corner.log; exit 1; }; \
+		done; \
+	done
+	$(PYTHON) scripts/arrival_table.py --dir $(ARRIVAL_DIR) --log $(LOGS)/4_1_cts.log \
+		--signoff $(SIGNOFF_OUT)/report.json --registers '$(ARRIVAL_REGISTERS)' --out $(ARRIVAL_DIR)/trace.txt
+	cat $(ARRIVAL_DIR)/trace.txt
+
+# the trace must stop on a register that the layout lacks, and on a variant with no layout
+ARRIVAL_BAD = register:FLW-0984 unbuilt:FLW-0982
+
+.PHONY: arrival-trace-bad
+arrival-trace-bad:
+	@for case in $(ARRIVAL_BAD); do \
+		name=$${case%%:*}; out=$(LOGS)/arrival_bad_$$name.out; \
+		if [ $$name = register ]; then \
+			set -- ARRIVAL_REGISTERS=u_ingress.no_such_register; \
+		else \
+			set -- FLOW_VARIANT=$(FLOW_VARIANT)_unbuilt; \
+		fi; \
+		if $(MAKE) --no-print-directory arrival-trace ARRIVAL_STAGES=6_final ARRIVAL_CORNERS=slow \
+			ARRIVAL_DIR=$(REPORTS)/arrival_bad ARRIVAL_LOG=arrival_bad_$$name "$$@" > $$out 2>&1; then \
+			echo "arrival_bad_$$name: the trace passed"; exit 1; \
+		fi; \
+		grep -q "$${case#*:}" $$out || { echo "arrival_bad_$$name failed for another reason, see $$out"; exit 1; }; \
+		echo "arrival_bad_$$name refused: $$(grep -m 1 "$${case#*:}" $$out)"; \
+	done
+	rm -rf $(REPORTS)/arrival_bad $(WORK)/*/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)_unbuilt
+
 # scan links by cause, with the hold cells on them: on the routed block with its extraction,
 # or with STAGE=4_cts on the tree's database with placement parasitics
 SCAN_LINK_STAGE = $(if $(filter 4_cts,$(STAGE)),4_cts,6_final)

@@ -1,0 +1,377 @@
+Compact trace: port register arrivals and hold cells
+====================================================
+
+Route-33 is the compact derivative's release layout. Its port registers (the first flop after an input port and the last before an output port, chain heads and tails among them) must lie within 20 ps of their clock's mean register arrival at SS, TT and FF, and sign-off puts the worst 23.0 ps from the mean at SS (19.6 ps at TT, 18.0 ps at FF). This record traces where their arrival moved between the port register step and sign-off, and why the compact has more hold cells and tree buffers than the block.
+
+Port register arrivals
+----------------------
+
+``make arrival-trace LEVEL=esw-compact`` reads route-33 as it stands at each stage, one corner a session, and times every port register's clock pin (``flow/arrival_trace.tcl``); ``scripts/arrival_table.py`` then sets the traced registers side by side with the port register step's own log lines. The arrival is the rising edge midway between early and late, as the tree stage reads it, and the mean is ``mean_clock_arrival`` of the sign-off helper at the same corner. Each stage is timed with the parasitics that judged it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - point
+     - database
+     - parasitics
+   * - step
+     - none saved
+     - the step's log line in ``4_1_cts.log``: its placement estimate, the worse of SS and FF, before and after its edit
+   * - 4_cts
+     - ``4_cts.odb``, after the tree stage's hold buffer removal, repair and last legalization
+     - placement estimate, clock wires as M5, as the tree stage sets them
+   * - 5_1_grt
+     - ``5_1_grt.odb``, after global route and its repair
+     - global-route estimate from ``route.guide``, written after that repair
+   * - 5_route
+     - ``5_route.odb``
+     - the router's extraction with the platform's ``rcx_patterns.rules``
+   * - 6_final
+     - ``6_final.odb``
+     - sign-off's own SPEF of the corner (``build/signoff/esw-compact/parasitics``)
+
+SS and FF take the flow's slow and fast libraries, and TT the platform's ``TC_NLDM_LIB_FILES`` with the two memory libraries. Every session reads ``constraints/func.sdc``, because the stage SDCs name the slow library in their driving cells and stop a typical or fast session. The 15 sessions (the placed stage, for locations, and the four timed points, at three corners) took 75 s at 4 threads.
+
+The trace finds 1,253 port registers (956 of ``core_clk``, 297 of ``mac_clk``) where sign-off counts 954 and 296; which three differ was not traced. Two readings tie it to its references: at 4_cts it gives 22.6 ps at SS on ``beat[26]`` against a mean of 291.8 ps, the tree stage's own closing line, and at 6_final ``beat[5]`` at −23.0 ps from a mean of 290.2 ps, where sign-off reads 0.023036 ns from 290.1 ps. The MAC clock's port registers stay within 4 ps at every point and are left out below. Offsets in ps, negative where the register is early:
+
+SS
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 10 10 10 10
+
+   * - register
+     - step's estimate (worse of SS and FF)
+     - 4_cts
+     - 5_1_grt
+     - 5_route
+     - 6_final
+   * - ``u_delay_line.delay_stage[3].slice[8].beat[26]``
+     - 18.8 to 10.2
+     - +22.6
+     - +17.2
+     - +13.8
+     - +13.5
+   * - ``u_delay_line.delay_stage[3].slice[8].beat[5]``
+     - 16.4 to 13.3
+     - −13.5
+     - −22.7
+     - −23.6
+     - −23.0
+   * - ``u_delay_line.delay_stage[5].slice[5].beat[12]``
+     - 22.6 to 17.5
+     - −17.6
+     - −14.9
+     - −17.8
+     - −17.5
+   * - ``u_host_egress.output_valid``
+     - 23.1 to 3.1
+     - −2.1
+     - +1.1
+     - +1.9
+     - +3.8
+   * - ``u_host_egress.skid_valid``
+     - 24.1 to 2.3
+     - −2.1
+     - +1.0
+     - +1.9
+     - +3.7
+   * - ``u_delay_line.delay_stage[4].slice[8].beat[22]``
+     - 18.0 to 6.6
+     - +6.8
+     - +0.7
+     - +0.2
+     - +0.8
+   * - ``u_delay_line.delay_stage[5].slice[8].beat[3]``
+     - 17.5 to 6.6
+     - +6.6
+     - +1.4
+     - +1.8
+     - +2.1
+   * - ``u_delay_line.delay_stage[7].slice[7].beat[15]``
+     - no line
+     - +19.8
+     - +31.5
+     - +23.8
+     - +22.8
+   * - ``u_delay_line.delay_stage[7].slice[8].beat[1]``
+     - no line
+     - −9.6
+     - −17.1
+     - −18.2
+     - −17.7
+   * - ``u_delay_line.delay_stage[2].slice[8].beat[30]``
+     - no line
+     - −9.8
+     - −16.7
+     - −17.7
+     - −17.5
+   * - ``u_delay_line.delay_stage[7].slice[3].beat[0]``
+     - no line
+     - +12.3
+     - +16.6
+     - +12.1
+     - +12.1
+   * - ``u_host_egress.output_data[30]``
+     - no line
+     - +12.2
+     - +7.2
+     - +10.7
+     - +10.8
+   * - ``u_host_egress.output_data[35]``
+     - no line
+     - +12.1
+     - +7.2
+     - +10.7
+     - +10.7
+
+TT
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 10 10 10 10
+
+   * - register
+     - step's estimate (worse of SS and FF)
+     - 4_cts
+     - 5_1_grt
+     - 5_route
+     - 6_final
+   * - ``u_delay_line.delay_stage[3].slice[8].beat[26]``
+     - 18.8 to 10.2
+     - +16.0
+     - +11.8
+     - +9.8
+     - +9.8
+   * - ``u_delay_line.delay_stage[3].slice[8].beat[5]``
+     - 16.4 to 13.3
+     - −8.5
+     - −16.2
+     - −16.8
+     - −16.1
+   * - ``u_delay_line.delay_stage[5].slice[5].beat[12]``
+     - 22.6 to 17.5
+     - −10.1
+     - −7.3
+     - −10.3
+     - −10.1
+   * - ``u_host_egress.output_valid``
+     - 23.1 to 3.1
+     - −2.2
+     - +1.5
+     - +1.2
+     - +2.7
+   * - ``u_host_egress.skid_valid``
+     - 24.1 to 2.3
+     - −2.2
+     - +1.5
+     - +1.1
+     - +2.7
+   * - ``u_delay_line.delay_stage[4].slice[8].beat[22]``
+     - 18.0 to 6.6
+     - +6.2
+     - +1.8
+     - +1.3
+     - +1.9
+   * - ``u_delay_line.delay_stage[5].slice[8].beat[3]``
+     - 17.5 to 6.6
+     - +6.2
+     - +2.2
+     - +2.4
+     - +2.8
+   * - ``u_delay_line.delay_stage[7].slice[7].beat[15]``
+     - no line
+     - +17.7
+     - +27.5
+     - +20.4
+     - +19.7
+   * - ``u_delay_line.delay_stage[7].slice[8].beat[1]``
+     - no line
+     - −3.9
+     - −10.1
+     - −11.1
+     - −10.7
+   * - ``u_delay_line.delay_stage[2].slice[8].beat[30]``
+     - no line
+     - −4.7
+     - −10.3
+     - −11.7
+     - −11.5
+   * - ``u_delay_line.delay_stage[7].slice[3].beat[0]``
+     - no line
+     - +11.0
+     - +15.0
+     - +10.6
+     - +10.7
+   * - ``u_host_egress.output_data[30]``
+     - no line
+     - +9.7
+     - +6.4
+     - +9.0
+     - +9.3
+   * - ``u_host_egress.output_data[35]``
+     - no line
+     - +9.6
+     - +6.3
+     - +9.0
+     - +9.3
+
+FF
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 10 10 10 10
+
+   * - register
+     - step's estimate (worse of SS and FF)
+     - 4_cts
+     - 5_1_grt
+     - 5_route
+     - 6_final
+   * - ``u_delay_line.delay_stage[3].slice[8].beat[26]``
+     - 18.8 to 10.2
+     - +12.8
+     - +9.1
+     - +7.9
+     - +8.0
+   * - ``u_delay_line.delay_stage[3].slice[8].beat[5]``
+     - 16.4 to 13.3
+     - −5.4
+     - −12.5
+     - −12.8
+     - −12.2
+   * - ``u_delay_line.delay_stage[5].slice[5].beat[12]``
+     - 22.6 to 17.5
+     - −5.6
+     - −2.6
+     - −5.8
+     - −5.6
+   * - ``u_host_egress.output_valid``
+     - 23.1 to 3.1
+     - −3.1
+     - +0.7
+     - −0.4
+     - +1.1
+   * - ``u_host_egress.skid_valid``
+     - 24.1 to 2.3
+     - −3.2
+     - +0.6
+     - −0.4
+     - +1.0
+   * - ``u_delay_line.delay_stage[4].slice[8].beat[22]``
+     - 18.0 to 6.6
+     - +6.1
+     - +2.5
+     - +2.0
+     - +2.6
+   * - ``u_delay_line.delay_stage[5].slice[8].beat[3]``
+     - 17.5 to 6.6
+     - +6.2
+     - +2.7
+     - +2.9
+     - +3.3
+   * - ``u_delay_line.delay_stage[7].slice[7].beat[15]``
+     - no line
+     - +16.5
+     - +25.3
+     - +18.6
+     - +18.1
+   * - ``u_delay_line.delay_stage[7].slice[8].beat[1]``
+     - no line
+     - −0.2
+     - −5.9
+     - −6.9
+     - −6.5
+   * - ``u_delay_line.delay_stage[2].slice[8].beat[30]``
+     - no line
+     - −1.1
+     - −6.0
+     - −7.8
+     - −7.6
+   * - ``u_delay_line.delay_stage[7].slice[3].beat[0]``
+     - no line
+     - +10.6
+     - +14.5
+     - +10.0
+     - +10.3
+   * - ``u_host_egress.output_data[30]``
+     - no line
+     - +8.8
+     - +6.6
+     - +8.7
+     - +9.2
+   * - ``u_host_egress.output_data[35]``
+     - no line
+     - +8.8
+     - +6.6
+     - +8.6
+     - +9.1
+
+The names are those of ``u_delay_line.delay_stage[S].slice[G].beat[B]`` and of the host egress registers without their cell suffixes. The first seven rows are every register that the step moved or buffered, the rest the five worst at sign-off at each corner. The lines behind the worst figures:
+
+::
+
+   port register u_delay_line.delay_stage[3].slice[8].beat[26]$_DFF_P_: 18.8 ps off the mean, moved to clknet_leaf_1__12122_ (10.2 ps)
+   port register u_delay_line.delay_stage[3].slice[8].beat[5]$_DFF_P_: 16.4 ps off the mean, moved to clknet_0__12122_ (13.3 ps)
+   port registers of core_clk at slow: at most 22.6 ps from the mean arrival of 291.8 ps (u_delay_line.delay_stage[3].slice[8].beat[26]$_DFF_P_)
+   sign-off port_skew/func/SS/core_clk: 0.023036 ns (at most 0.05), u_delay_line.delay_stage[3].slice[8].beat[5]$_DFF_P_/CLK at 0.2671, mean 0.2901
+   sign-off port_skew/func/TT/core_clk: 0.019642 ns (at most 0.05), u_delay_line.delay_stage[7].slice[7].beat[15]$_DFF_P_/CLK at 0.236, mean 0.2164
+   sign-off port_skew/func/FF/core_clk: 0.018027 ns (at most 0.05), u_delay_line.delay_stage[7].slice[7].beat[15]$_DFF_P_/CLK at 0.193, mean 0.175
+
+No register, no leaf buffer and no clock connection changed after the tree stage: each traced register and the buffer that drives it stand at the same place, on the same net, in ``4_cts.odb``, ``5_1_grt.odb``, ``5_route.odb`` and ``6_final.odb``. The repair after global route put hold cells inside some leaves' boxes (``beat[12]``'s leaf from 48 to 90, ``beat[26]``'s from 117 to 120), but on data paths, so they moved no clock. The arrival moved at two points, and neither is the legalizer or the router.
+
+Between the step and the end of the tree stage only ``beat[26]`` moved: 10.2 ps when the step put it on ``clknet_leaf_1__12122_``, 22.6 ps at SS at 4_cts. The step then hung ``beat[5]`` on ``clknet_0__12122_``, the net that feeds that leaf buffer, 59 um from its driver, and never measured ``beat[26]`` again. A session on ``4_cts.odb`` with ``beat[5]``'s clock pin taken off that net reads ``beat[26]`` at 301.9 ps (+10.1 ps, the step's own figure) and the leaf buffer's input at 264.2 ps; with it on, 314.4 ps (+22.6 ps) and 272.1 ps. The step judges each register alone, in turn, so a later move that loads a net above an earlier one goes unseen. The other six registers that the step edited read at 4_cts within 1 ps of what the step had read.
+
+Between the tree stage and global route the placement estimate gives way to routes. At SS the global-route estimate is within 5 ps of sign-off for all but 4 of the 1,253 port registers, the router's extraction within 2 ps for every one at every corner, and the placement estimate differs by more than 5 ps for 301. ``beat[5]``, the register that sets the SS figure, split at the leaf (SS, ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - term
+     - 4_cts
+     - 5_1_grt
+     - 6_final
+     - 4_cts to 6_final
+   * - mean of ``core_clk``
+     - 291.8
+     - 308.8
+     - 290.2
+     - −1.6
+   * - input of ``clkbuf_0__12122_``
+     - 231.7
+     - 242.7
+     - 226.9
+     - −4.7
+   * - that buffer (``BUFx8``)
+     - 36.7
+     - 37.2
+     - 34.8
+     - −1.9
+   * - 59 um of wire to ``beat[5]``
+     - 10.0
+     - 6.3
+     - 5.4
+     - −4.6
+   * - offset
+     - −13.5
+     - −22.7
+     - −23.0
+     - −9.5
+
+The placement estimate priced the register's long clock stub at almost twice its extracted delay, and read the gated branch of stage 3, slice 8 (the slice that spread over 108.8 um and kept the tree built below its gate) 3 ps slower against the mean than it came out. The same branch brought ``beat[26]`` back by 9.1 ps, to +13.5 ps. Across all 938 port registers behind a clock gate the offset fell by 3.7 ps on average at SS from 4_cts to sign-off (2.4 ps at TT, 1.6 ps at FF), while the 11 on the ungated tree moved by 0.2 ps on average: the gated branches come out faster, against the mean, than placement reads them. ``beat[15]`` of stage 7, slice 7, the worst at TT and FF, runs the other way (+19.8 ps at SS after the tree, +22.8 ps at sign-off, +3.0 ps). The step wrote no line for it, so it either read within 10 ps then or was late with no net within reach 2 ps better, and the log does not say which. The step also judges SS and FF alone, while sign-off judges TT too.
+
+The port register step therefore misjudged on two counts: each move was judged alone, before the moves that followed it, and on placement parasitics that differ from the routed block by up to 10 ps on the gated branches. The routed stage planned for release 3.1 measures on the router's extraction, which the trace finds within 2 ps of sign-off, and it must measure every edited register again after the last edit, since an edit loads the nets above other port registers.
+
+Runs and checks
+^^^^^^^^^^^^^^^
+
+``make arrival-trace-bad LEVEL=esw-compact`` sees the trace stop, each time with a non-zero exit, on a register the layout lacks and on a variant with no layout:
+
+::
+
+   arrival_bad_register refused: [ERROR FLW-0984] arrival trace: no register u_ingress.no_such_register in 6_final.odb
+   arrival_bad_unbuilt refused: [ERROR FLW-0982] arrival trace: .../results/asap7/esw/compact_unbuilt/6_final.odb is missing
+
+The tree stage's content stamp in this build does not match ``flow/port_registers.tcl`` at the commit the trace started from, so any target that depends on ``4_cts.odb`` (``make estimate``, ``make clock-tree-report STAGE=4_cts``) would lay the tree stage out again. Those were run by their scripts directly, through the flow's ``run`` target, and the trace target depends on no stage result. The step's own estimate at TT, and the registers' places between the step and the end of the tree stage, are not in any saved database, so they were not read.

@@ -375,3 +375,139 @@ Runs and checks
    arrival_bad_unbuilt refused: [ERROR FLW-0982] arrival trace: .../results/asap7/esw/compact_unbuilt/6_final.odb is missing
 
 The tree stage's content stamp in this build does not match ``flow/port_registers.tcl`` at the commit the trace started from, so any target that depends on ``4_cts.odb`` (``make estimate``, ``make clock-tree-report STAGE=4_cts``) would lay the tree stage out again. Those were run by their scripts directly, through the flow's ``run`` target, and the trace target depends on no stage result. The step's own estimate at TT, and the registers' places between the step and the end of the tree stage, are not in any saved database, so they were not read.
+
+Hold cells and the clock tree
+-----------------------------
+
+``make hold-classes`` and ``make clock-branches`` ran on both routed blocks, route-33 and route-27, and ``make clock-tree-report`` at both stages of each. The tree-stage reports were run by their scripts directly, for the stamp reason above. Hold cells by class on the routed blocks, with the mean terms of the sampled hold paths at FF (capture minus launch clock, and the data path's own delay outside the hold cells):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 16 17
+
+   * - class
+     - route-27
+     - route-33
+     - change
+     - skew, route-27 and route-33 (ps)
+     - own data delay, route-27 and route-33 (ps)
+   * - scan link within one gated group
+     - 346
+     - 545
+     - +199
+     - 26.4, 25.1
+     - 0.0, 0.0
+   * - scan link across gated groups
+     - 191
+     - 235
+     - +44
+     - 29.2, 27.9
+     - 0.0, 0.0
+   * - register to register without logic
+     - 331
+     - 630
+     - +299
+     - 32.0, 28.5
+     - 7.5, 5.6
+   * - memory inputs
+     - 207
+     - 312
+     - +105
+     - −19.0, −12.7
+     - 7.5, 5.4
+   * - input ports
+     - 585
+     - 412
+     - −173
+     - 2.3, 2.0
+     - 2.2, 1.3
+   * - register to register through logic
+     - 517
+     - 411
+     - −106
+     - 32.4, 27.6
+     - 14.1, 12.2
+   * - all
+     - 2,177
+     - 2,545
+     - +368
+     -
+     -
+
+Between registers and on the scan links, the sampled paths need about as much hold delay each in both blocks (their skew is a little smaller in the compact, and so is the data path's own delay, by about 2 ps of shorter wire), so the growth lies in how many pairs need a cell at all. At the memory inputs the memory clock comes 6.3 ps later against the launching register at FF than in route-27, and each path needs that much more. ``make clock-branches`` shows where for the class without logic: 640 pairs take its 630 cells (282 pairs and 331 cells in route-27), and the derate paid below the parting point comes to 4,996 ps against 2,115 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - launch and capture unit
+     - pairs and cells, route-27
+     - pairs and cells, route-33
+     - parting point in route-33
+   * - delay line to delay line
+     - 90, 91
+     - 312, 322
+     - group buffers, level 4 or 5, 4.8 ps of derate
+   * - recirculation to recirculation
+     - 2, 2
+     - 119, 61
+     - ``clkbuf_1_0__f_core_clk``, level 2, 11.8 ps
+   * - parser to parser
+     - 44, 47
+     - 65, 70
+     - ``clkbuf_leaf_15_core_clk``, level 4, 6.6 ps
+   * - arbiter to delay line
+     - 108, 127
+     - 55, 74
+     - level 2, 11.8 ps
+   * - other pairs across units
+     - 37, 63
+     - 85, 99
+     - level 2, 11.7 to 12.3 ps
+   * - others
+     - 1, 1
+     - 4, 4
+     - level 4 to 7
+
+By level, 255 pairs part at level 2 of the compact's core tree (26 in route-27) and 4 at level 3 (161). Route-27's cross-unit pairs part at ``clkbuf_leaf_1_core_clk`` below one level-2 buffer, while route-33's top splits into three level-2 buffers, two level-3, one level-4 and 53 level-6 buffers of the ungated tree (route-27: one, two, none and none), so the same pairs part one level higher and each branch carries about 113 and 125 ps of latency. The 53 level-6 buffers are all ``BUFx4``, chained between leaf buffers (``clkbuf_leaf_15_core_clk`` to ``clkbuf_leaf_32_core_clk`` to ``clkbuf_6_34__f_core_clk`` to ``clkbuf_leaf_88_core_clk`` on a sampled path from the parser), and they account for most of the 67 extra tree buffers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - core tree buffers (routed DEF)
+     - route-27
+     - route-33
+     - change
+   * - ungated tree above the leaves
+     - 5
+     - 61
+     - +56
+   * - ungated leaves
+     - 102
+     - 105
+     - +3
+   * - below the clock gates, leaves
+     - 285
+     - 304
+     - +19
+   * - below the clock gates, above the leaves
+     - 262
+     - 254
+     - −8
+   * - delay-line slice buffers
+     - 54
+     - 47
+     - −7
+   * - port register buffers
+     - 0
+     - 2
+     - +2
+   * - sizes: ``BUFx4``, ``BUFx8``, ``BUFx12``, ``BUFx16f``
+     - 141, 166, 109, 276
+     - 372, 186, 148, 51
+     -
+
+Within the delay line, the pairs part at the group buffers as in the block, but with longer branches below them (43.5 and 51.9 ps against 35.9 and 40.3 ps). Groups 5, 7 and 8 take 159 of the 312 pairs. They hold the seven slices that spread over 100 um at the compact's density (stages 5 to 7 of slices 5 and 7, stage 3 of slice 8) and so keep the tree built below their gate, two buffer levels where the next stage's slice has one. Groups 3 and 6, whose slices all took a single buffer, take 46 and 40 pairs, so the kept trees explain only part of the growth. The recirculation pairs (``end_beats`` and ``frame_length`` into ``descriptor[30]``) part at level 2 because the unit's registers fall on both sides of the memory pairs, which the compact centres on the north edge.
+
+The core tree's skew is not larger than the block's: 56.2 ps at SS and 34.1 ps at FF on route-33 against 59.6 and 35.0 ps on route-27, with 27,317 um of wire against 30,194 um. The compact's mean arrival is 292.5 ps at SS (301.4 ps) because its tree keeps the sizes it was built with. The port register step's own edits add 2 buffers and move 5 registers. Why the tree builder put a sixth level of small buffers into the compact's ungated tree, and the share of the spare flops, which hang on ordinary leaves, were not traced.

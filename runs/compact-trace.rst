@@ -511,3 +511,55 @@ By level, 255 pairs part at level 2 of the compact's core tree (26 in route-27) 
 Within the delay line, the pairs part at the group buffers as in the block, but with longer branches below them (43.5 and 51.9 ps against 35.9 and 40.3 ps). Groups 5, 7 and 8 take 159 of the 312 pairs. They hold the seven slices that spread over 100 um at the compact's density (stages 5 to 7 of slices 5 and 7, stage 3 of slice 8) and so keep the tree built below their gate, two buffer levels where the next stage's slice has one. Groups 3 and 6, whose slices all took a single buffer, take 46 and 40 pairs, so the kept trees explain only part of the growth. The recirculation pairs (``end_beats`` and ``frame_length`` into ``descriptor[30]``) part at level 2 because the unit's registers fall on both sides of the memory pairs, which the compact centres on the north edge.
 
 The core tree's skew is not larger than the block's: 56.2 ps at SS and 34.1 ps at FF on route-33 against 59.6 and 35.0 ps on route-27, with 27,317 um of wire against 30,194 um. The compact's mean arrival is 292.5 ps at SS (301.4 ps) because its tree keeps the sizes it was built with. The port register step's own edits add 2 buffers and move 5 registers. Why the tree builder put a sixth level of small buffers into the compact's ungated tree, and the share of the spare flops, which hang on ordinary leaves, were not traced.
+
+A tree change tried
+^^^^^^^^^^^^^^^^^^^
+
+The one change in the tree that the trace points to is the seven kept trees of the delay line. Run tree-1 let every slice of the compact take a single buffer (the tree script's slice span raised from 100 to 120 um for levels other than ``esw``), rebuilt the tree stage alone from route-33's placed database in a variant of its own, and was judged with the estimate step on its ``4_cts.odb`` against the same estimate on route-33's (est-33). The estimate and the tree report were run by their scripts directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure, after the tree with placement parasitics
+     - est-33 (route-33)
+     - tree-1
+     - change
+   * - hold cells, all classes
+     - 1,930
+     - 2,013
+     - +83
+   * - hold cells, register to register without logic
+     - 406
+     - 424
+     - +18
+   * - hold cells, memory inputs
+     - 312
+     - 344
+     - +32
+   * - hold cells, scan links within and across gated groups
+     - 481, 187
+     - 492, 192
+     - +11, +5
+   * - worst hold, FF and SS (ps)
+     - +19.6, +45.7
+     - +16.4, +34.1
+     - −3.2, −11.6
+   * - worst setup at SS (ps)
+     - +86.6
+     - +102.3
+     - +15.7
+   * - clock trees' power, power at SS under the workload (mW)
+     - 3.472, 67.533
+     - 3.422, 67.491
+     - −0.050, −0.042
+   * - core tree buffers, skew at SS and FF (ps)
+     - 759, 51.8 and 31.8
+     - 745, 45.9 and 38.8
+     - −14, −5.9 and +7.0
+   * - port registers from the mean at the tree stage's end, SS and FF (ps)
+     - 22.6, 16.5
+     - 14.7, 11.3
+     - −7.9, −5.2
+
+The single buffers moved the core mean 2.5 ps later at SS, and the port register step then moved 36 registers and buffered 7 (5 and 2 in route-33), most of them ingress skid registers that had become more than 10 ps early. The estimate judges the change worse: more hold cells in every class it touches and 3.2 ps less hold at FF, against 0.05 mW and 6 ps of skew at SS. It is not kept, and ``flow/cts.tcl`` is unchanged on this branch. Its port register figures rest on the same placement estimate that the trace above finds up to 10 ps from sign-off, and it was neither routed nor signed off.

@@ -807,4 +807,34 @@ Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact
      - 30,942
      - :doc:`release-3.0`
 
-Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.
+   * - at-1
+     - arrival trace of route-33 (``make arrival-trace LEVEL=esw-compact``): every port register at the tree stage, global route, the router's extraction and sign-off's SPEF, at SS, TT and FF; worst at sign-off 23.0 ps at SS, the router's extraction within 2 ps of sign-off for every port register
+     -
+     -
+     -
+     -
+     -
+     - 196.6 x 140.4
+     - 30,942
+     - :doc:`compact-trace`
+   * - est-33
+     - estimate on route-33's ``4_cts.odb``: 1,930 hold cells (406 between registers without logic), clock trees 3.472 mW, power 67.533 mW
+     - +86.6
+     -
+     - +19.6
+     -
+     -
+     - 196.6 x 140.4
+     - 30,942
+     - :doc:`compact-trace`
+   * - tree-1
+     - the compact's tree stage alone, rebuilt from route-33's placement with every delay-line slice on a single buffer (slice span 120 um); estimate: 2,013 hold cells (1,930 in est-33), hold +16.4 ps at FF, clock trees 3.422 mW; worse on hold, not kept
+     - +102.3
+     -
+     - +16.4
+     -
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`compact-trace`
+Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, est-33 and tree-1, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, at-1, which times no path, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

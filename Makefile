@@ -423,6 +423,17 @@ power-groups:
 		--power $(POWER_SIGNOFF)/power/instances.tsv --report $(POWER_SIGNOFF)/report.json \
 		--limits $(LEVEL_LIMITS) --out $(REPORTS)/power_groups.txt
 
+# movement of each unit's own cells from global placement to the routed block, and of each
+# clock gate from the middle of its registers, from which the compact's spare cut is derived
+.PHONY: unit-movement
+unit-movement: $(RESULTS)/3_3_place_gp.odb $(RESULTS)/6_final.def
+	for stage in 3_3_place_gp 6_final; do \
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/unit_movement.tcl RUN_LOG_NAME_STEM=unit_movement_$$stage \
+			MOVEMENT_STAGE=$$stage MOVEMENT_REPORT=$(REPORTS)/unit_movement_$$stage.tsv > /dev/null || exit 1; \
+	done
+	$(PYTHON) scripts/unit_movement.py $(REPORTS)/unit_movement_3_3_place_gp.tsv $(REPORTS)/unit_movement_6_final.tsv \
+		| tee $(REPORTS)/unit_movement.txt
+
 # worst setup slack of each unit at SS, from which the spares' reach is derived
 .PHONY: unit-slack
 unit-slack: $(RESULTS)/6_final.def

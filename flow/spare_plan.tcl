@@ -38,6 +38,30 @@ if {$spare_level eq "esw-compact"} {
   set ::spare_reach [dict create other 30.0]
 }
 
+# cut from the reach where the plan bins a cell, in um
+# The block cuts 3 um everywhere: 1 um from a cell to its bin's centre, up to 1.5 um from
+# a cluster's site to its cells, and the legalizer's moves. The compact cuts 2.5 um plus
+# the 99th percentile of its unit's own cells' movement from global placement to the
+# routed block, and bins each clock gate once more at the middle of its registers, where
+# the tree builder takes it, with 2.5 um plus the farthest that the unit's gates landed
+# from there. Both are make unit-movement's figures on route-33; other cells keep 3 um.
+if {$spare_level eq "esw-compact"} {
+  set ::spare_cut [dict create u_arbiter 13.6 u_config 4.0 u_delay_line 5.4 u_dispatch 3.8 u_editor 7.6 \
+    u_host_egress 4.1 u_ingress 4.1 u_lookup 6.1 u_parser 4.0 u_recirc 4.2 u_uplink_fifo 4.3 other 3.0]
+  set ::spare_gate_cut [dict create u_arbiter 7.5 u_config 6.7 u_delay_line 17.3 u_dispatch 11.8 u_editor 9.4 \
+    u_host_egress 12.3 u_ingress 5.4 u_lookup 10.9 u_parser 12.3 u_recirc 13.5 u_uplink_fifo 5.0 other 3.0]
+} else {
+  set ::spare_cut [dict create other 3.0]
+  set ::spare_gate_cut {}
+}
+
+proc spare_cut_of {cuts unit} {
+  if {[dict exists $cuts $unit]} {
+    return [dict get $cuts $unit]
+  }
+  return [dict get $cuts other]
+}
+
 proc spare_reach_of {name} {
   set unit [lindex [split $name .] 0]
   if {[dict exists $::spare_reach $unit]} {

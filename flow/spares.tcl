@@ -94,13 +94,14 @@ proc spare_inside {x y boxes} {
   return 0
 }
 
-# logic cells in bins of 1 um, each bin with the tightest reach of its cells
-# The reach is cut by 3 um: 1 um from a cell to its bin's centre, up to 1.5 um from a
-# cluster's site to its cells, and the legalizer's moves. A cell that global placement
-# left over a macro is taken at the macro's nearest edge, where legalization puts it.
+# logic cells in bins of 1 um, each bin with the tightest reach of its cells, less the
+# cut of the cell's unit (spare_plan.tcl). A cell that global placement left over a macro
+# is taken at the macro's nearest edge, where legalization puts it. In the compact, a port
+# buffer that global placement left at its pin outside the core is taken inside it first.
 set bin 1.0
 set reach_map [spare_reach_map $block]
 set slack_of_bin [dict create]
+set gate_points {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE" || ![$inst isPlaced] || ![dict exists $reach_map [$inst getName]]} {
@@ -109,6 +110,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[dict size $::spare_gate_cut] > 0} {
+    set x [expr {min(max($x, $core_left + 0.5), $core_right - 0.5)}]
+    set y [expr {min(max($y, $core_bottom + 0.5), $core_top - 0.5)}]
+  }
   foreach outline $macros {
     lassign $outline x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
@@ -123,7 +128,42 @@ foreach inst [$block getInsts] {
   }
   set i [expr {int($x / $bin)}]
   set j [expr {int($y / $bin)}]
-  set reach [expr {[lindex [dict get $reach_map [$inst getName]] 1] - 3.0}]
+  lassign [dict get $reach_map [$inst getName]] unit reach
+  set cut_reach [expr {$reach - [spare_cut_of $::spare_cut $unit]}]
+  if {![dict exists $slack_of_bin $i,$j] || $cut_reach < [dict get $slack_of_bin $i,$j]} {
+    dict set slack_of_bin $i,$j $cut_reach
+  }
+  if {[dict size $::spare_gate_cut] > 0 && [string match ICG* [$master getName]]} {
+    lappend gate_points [list $inst [expr {$reach - [spare_cut_of $::spare_gate_cut $unit]}]]
+  }
+}
+
+# clock gates at the middle of their registers, unless that lies in a keep-out or outside
+# the core, where no cell can stand
+foreach point $gate_points {
+  lassign $point inst reach
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set i [expr {int($sum_x / $count / $bin)}]
+  set j [expr {int($sum_y / $count / $bin)}]
+  set x [expr {($i + 0.5) * $bin}]
+  set y [expr {($j + 0.5) * $bin}]
+  if {$x < $core_left + 1.0 || $x > $core_right - 1.0 || $y < $core_bottom + 1.0 || $y > $core_top - 1.0
+      || [spare_kept_out $x $y $keep_out] || [spare_inside $x $y $macros]} {
+    continue
+  }
   if {![dict exists $slack_of_bin $i,$j] || $reach < [dict get $slack_of_bin $i,$j]} {
     dict set slack_of_bin $i,$j $reach
   }
@@ -134,7 +174,7 @@ foreach inst [$block getInsts] {
 # also in the soft blockages and the recirculation mouth, which only the sites keep clear,
 # so a bin is left out only where its centre lies within 1.5 um of a macro (a cell's centre
 # outside the halo lies in a bin whose centre is at least 1.5 um from the macro).
-set loosest [expr {[dict get $::spare_reach other] - 3.0}]
+set loosest [expr {[dict get $::spare_reach other] - [dict get $::spare_cut other]}]
 set macro_zone {}
 foreach outline $macros {
   lassign $outline x0 y0 x1 y1

@@ -186,14 +186,33 @@ foreach name [split [read $handle] "\n"] {
 }
 close $handle
 
-proc order_tail_off_receivers {order receivers} {
-  if {![dict exists $receivers [[lindex $order end] getName]]} {
+# In the compact a chain's ends are port registers whose clock the routed stage must be
+# able to change alone, so no spare flop and no delay-line flop on its slice's buffer ends
+# a chain there.
+proc order_end_free {inst leaf_of} {
+  if {$::env(LEVEL) eq "esw"} {
+    return 1
+  }
+  if {[string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set driver [order_driver [[ord::get_db_block] findNet [dict get $leaf_of $inst]]]
+  expr {$driver eq "NULL" || ![string match delay_slice_clock_buffer_* [[$driver getInst] getName]]}
+}
+
+proc order_tail_off_receivers {order receivers leaf_of} {
+  set last [lindex $order end]
+  if {![dict exists $receivers [$last getName]] && [order_end_free $last $leaf_of]} {
     return $order
   }
   for {set j [expr {[llength $order] - 2}]} {$j >= 0} {incr j -1} {
-    if {![dict exists $receivers [[lindex $order $j] getName]]} {
+    set inst [lindex $order $j]
+    if {![dict exists $receivers [$inst getName]] && [order_end_free $inst $leaf_of]} {
       break
     }
+  }
+  if {$j < 0 && $::env(LEVEL) ne "esw"} {
+    utl::error FLW 930 "scan order: no flop of the chain ending at [$last getName] can end it"
   }
   concat [lreplace $order $j $j] [list [lindex $order $j]]
 }
@@ -323,7 +342,7 @@ dict for {domain indices} $domain_chains {
         }
       }
     }
-    lappend orders [order_tail_off_receivers $order $receivers]
+    lappend orders [order_tail_off_receivers $order $receivers $leaf_of]
   }
 
   # chains to stripes, west to east in the order of their scan pins
@@ -361,8 +380,16 @@ dict for {index order} $new_order {
   foreach inst $order {
     lassign [order_center $inst] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {[dict get $arrival_of $inst] <= $head_mean} {
+    if {[dict get $arrival_of $inst] <= $head_mean && [order_end_free $inst $leaf_of]} {
       lappend candidates [list $inst $distance]
+    }
+  }
+  if {[llength $candidates] == 0 && $::env(LEVEL) ne "esw"} {
+    foreach inst $order {
+      lassign [order_center $inst] x y
+      if {[order_end_free $inst $leaf_of]} {
+        lappend candidates [list $inst [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      }
     }
   }
   if {[llength $candidates] == 0} {
@@ -394,7 +421,7 @@ dict for {index order} $new_order {
       lappend other_leaves $inst
     }
   }
-  dict set new_order $index [order_tail_off_receivers [concat [list $head] $same_leaf $other_leaves $rest] $receivers]
+  dict set new_order $index [order_tail_off_receivers [concat [list $head] $same_leaf $other_leaves $rest] $receivers $leaf_of]
   puts [format "scan order: chain %d starts at %s, %.1f um from scan_in, clocked at %.1f ps against a mean of %.1f ps (fast)" \
     $index [$head getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}] [dict get $arrival_of $head] $head_mean]
 }

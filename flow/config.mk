@@ -49,8 +49,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 # M7 outside the bands is all power grid
 export MAX_ROUTING_LAYER = M6
 
-# spare flops set dont_touch after the repair of global routing
+# spare flops set dont_touch after the repair of global routing; the compact's port
+# registers released from their place after it
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)spare_flops.tcl
+ifeq ($(LEVEL),esw-compact)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)port_release.tcl
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif
 
 # placement
 # Cells fill about 30% of the area that the memories leave, so a target near that

@@ -372,11 +372,6 @@ detailed_placement
 # scan chains by leaf
 source [file join [file dirname [info script]] scan_order.tcl]
 
-# the compact's port registers near the mean arrival; the block keeps release 2.0's tree
-if {$::env(LEVEL) ne "esw"} {
-  source [file join [file dirname [info script]] port_registers.tcl]
-}
-
 # Hold buffers from the repair after placement were sized against ideal clocks,
 # without the early memory clocks, so they come out and hold is repaired on the
 # built tree.
@@ -496,6 +491,14 @@ detailed_placement
 check_placement -verbose
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
+
+# The compact's port registers are brought near the mean arrival after the repairs and the
+# last legalization, which moved the arrivals of release 3.0's attempts by up to 12 ps.
+# The block keeps release 2.0's tree.
+if {$::env(LEVEL) ne "esw"} {
+  source [file join [file dirname [info script]] port_registers.tcl]
+  check_placement -verbose
+}
 
 # port registers against the mean clock arrival
 set port_registers {}

@@ -75,7 +75,102 @@ proc port_register_miss {pin_name clock} {
     [expr {$slow - $::port_mean($clock,slow)}]
 }
 
+# Where most port registers of a clock gate arrive off the mean together, as the 298 of
+# u_host_egress's output gate did by 30 ps on one placement, no leaf of the gate's own tree
+# serves them better. Such a gate is tried on the four nets of the ungated tree within reach
+# that should bring its port registers' mean closest, before the registers are looked at
+# one by one.
 estimate_parasitics -placement
+set port_names [dict create]
+foreach name [port_register_cells] {
+  dict set port_names $name 1
+}
+
+proc gate_port_offset {pins clock} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    set slow [expr {$slow + [lindex [clock_arrival $pin slow] 1]}]
+    set fast [expr {$fast + [lindex [clock_arrival $pin fast] 1]}]
+  }
+  set count [llength $pins]
+  list [expr {$slow / $count - $::port_mean($clock,slow)}] [expr {$fast / $count - $::port_mean($clock,fast)}]
+}
+
+set gate_moves 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match spare_* [$gate getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set clock_pin [$gate findITerm CLK]
+  if {$gated eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set pins {}
+  foreach sink [lindex [clock_sinks $gated] 0] {
+    set name [[$sink getInst] getName]
+    if {[dict exists $port_names $name] || [dict exists $port_names [string map {\\ {}} $name]]} {
+      lappend pins [string cat $name /CLK]
+    }
+  }
+  if {[llength $pins] < 8} {
+    continue
+  }
+  set clock [lindex [clock_arrival [lindex $pins 0] slow] 0]
+  foreach corner {slow fast} {
+    if {![info exists ::port_mean($clock,$corner)]} {
+      set ::port_mean($clock,$corner) [mean_clock_arrival $clock $corner]
+    }
+  }
+  lassign [gate_port_offset $pins $clock] slow fast
+  set miss [expr {max(abs($slow), abs($fast))}]
+  if {$miss <= $port_register_limit} {
+    continue
+  }
+
+  # nets ranked by the shift of the gate's clock pin that each should give
+  set own_net [$clock_pin getNet]
+  set own_slow [lindex [clock_arrival [string cat [$gate getName] /CLK] slow] 1]
+  set domain [clock_domain_net $own_net]
+  lassign [center [$gate getBBox]] x y
+  set ranked {}
+  foreach net [concat [list $domain] [tree_nets $domain]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $net eq $own_net || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [center [[$driver getInst] getBBox]] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $port_register_reach} {
+      continue
+    }
+    set tap [lindex [clock_arrival [string cat [[$driver getInst] getName] /Y] slow] 1]
+    lappend ranked [list [expr {abs($slow + $tap - $own_slow)}] $net]
+  }
+  set best [list $miss $own_net]
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
+    $clock_pin disconnect
+    $clock_pin connect [lindex $candidate 1]
+    estimate_parasitics -placement
+    lassign [gate_port_offset $pins $clock] trial_slow trial_fast
+    set result [expr {max(abs($trial_slow), abs($trial_fast))}]
+    if {$result < [lindex $best 0] - 2.0} {
+      set best [list $result [lindex $candidate 1]]
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 1]
+  estimate_parasitics -placement
+  if {[lindex $best 1] ne $own_net} {
+    incr gate_moves
+    puts [format "clock gate %s: its %d port registers %.1f ps off the mean, moved to %s (%.1f ps)" \
+      [$gate getName] [llength $pins] $miss [[lindex $best 1] getName] [lindex $best 0]]
+  } else {
+    puts [format "clock gate %s: its %d port registers %.1f ps off the mean, no net in reach serves better" \
+      [$gate getName] [llength $pins] $miss]
+  }
+}
+
 set moves {}
 set early {}
 foreach name [port_register_cells] {
@@ -149,6 +244,7 @@ foreach move $moves {
 # early registers with nothing better in reach: a buffer of the size that brings the
 # worse corner closest, beside the register
 set index 0
+set buffered {}
 foreach entry $early {
   lassign $entry inst clock_pin name clock miss
   set net [$clock_pin getNet]
@@ -180,6 +276,7 @@ foreach entry $early {
     continue
   }
   $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  lappend buffered $inst
   puts [format "port register %s: %.1f ps early, on %s of its own (%.1f ps)" $name $miss [lindex $best 1] [lindex $best 0]]
   incr index
 }
@@ -204,5 +301,37 @@ while {$emptied} {
   }
 }
 global_connect
+
+# The new buffers are legalized with every other cell held, so that no buffer stays on its
+# register and nothing else moves after the tree stage's last legalization. The registers
+# that moved net or got a buffer, and their buffers, stay FIRM through global routing and
+# its repair, and are released after it.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match port_clock_buffer_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set firm {}
+foreach move $moves {
+  lappend firm [$block findInst [lindex $move 0]]
+}
+lappend firm {*}$buffered
+foreach inst [$block getInsts] {
+  if {[string match port_clock_buffer_* [$inst getName]]} {
+    lappend firm $inst
+  }
+}
+foreach inst $firm {
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+  }
+}
 estimate_parasitics -placement
-puts "port registers moved to other tree nets: [llength $moves], given a clock buffer: $index"
+puts "port registers moved to other tree nets: [llength $moves], given a clock buffer: $index, held FIRM: [llength $firm];\
+  clock gates moved: $gate_moves"

@@ -67,6 +67,12 @@ export PLACE_DENSITY = 0.40
 ifeq ($(LEVEL),esw-compact)
 export PLACE_DENSITY = 0.62
 endif
+# At the placer's own aim (routing demand up to the tracks), the compact's global route
+# kept one to three single-track overflows on M2 or M4, on which its pass line allows none.
+# An aim of 0.9 left 9 tracks of overflow in all, none on M2 or M4.
+ifeq ($(LEVEL),esw-compact)
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+endif
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)global_place.tcl

@@ -97,6 +97,7 @@ $(eval $(call content_stamp,detail_place,flow/spares_fixed.tcl))
 $(eval $(call content_stamp,grt,flow/spare_flops.tcl flow/port_release.tcl))
 $(eval $(call content_stamp,place_repair,flow/place_repair.tcl))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/scan_order.tcl flow/port_registers.tcl $(FUNC_SDC)))
+$(eval $(call content_stamp,routed,flow/routed_edit.tcl flow/routed_extract.tcl flow/routed_measure.tcl scripts/routed_stage.py))
 $(eval $(call content_stamp,eco,flow/eco.tcl))
 $(eval $(call content_stamp,views,flow/views.tcl))
 $(eval $(call content_stamp,abstract,flow/abstract.tcl flow/bands.tcl))
@@ -113,6 +114,12 @@ FORCE:
 # A change's variant takes its layout from the change stage (eco.mk) alone, so these rules
 # never rebuild it from its own synthesis.
 ifeq ($(filter eco_%,$(FLOW_VARIANT)),)
+
+ROUTED_STAGE = $(PYTHON) scripts/routed_stage.py --flow "$(FLOW)" --results $(RESULTS) --logs $(LOGS) \
+	--base 5_3_fillcell.odb --out $(RESULTS)/5_4_routed.odb --report $(REPORTS)/routed_stage.txt \
+	--kit $(KIT_DIR) --func-sdc $(CURDIR)/constraints/func.sdc --shift-sdc $(CURDIR)/constraints/shift.sdc \
+	--edit-script $(CURDIR)/flow/routed_edit.tcl --extract-script $(CURDIR)/flow/routed_extract.tcl \
+	--measure-script $(CURDIR)/flow/routed_measure.tcl
 
 # layout stages, each restarted only when its inputs change
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)/config.sha256 $(PLATFORM_STAMP)
@@ -157,8 +164,23 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(STAMPS)/grt.
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 	$(FLOW) do-5_2_route
 
+ifeq ($(LEVEL),esw-compact)
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb
+	$(FLOW) do-5_3_fillcell
+
+# the compact's routed stage: port registers within the goal of their clock's mean, judged
+# with sign-off's extraction (scripts/routed_stage.py)
+$(RESULTS)/5_4_routed.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/routed.sha256
+	mkdir -p $(REPORTS)
+	$(ROUTED_STAGE)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_routed.odb
+	cp $< $@
+	$(FLOW) do-5_route.sdc
+else
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+endif
 
 # final database after the ECO, DEF, netlist and SPEF, then the GDS on the seven-layer technology
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_route.odb $(STAMPS)/eco.sha256

@@ -163,6 +163,9 @@ expect overflow_short fail "M5 short of tracks: 3 tracks over on one gcell edge"
 expect overflow_missing_table fail "no final congestion report" overflow overflow_missing_table
 expect overflow_unparsed fail "line 30: row not understood" overflow overflow_unparsed
 
+echo "the routed stage's plan"
+expect routed_late fail "u_unit.tail 30.0 ps from the mean, no other net of its clock domain within reach and late, so no delay buffer, on a leaf buffer of the largest size" "$python" "$root/scripts/routed_stage.py" --plan "$cases/routed_late"
+
 if [ $misses -ne 0 ]; then
   echo "selftest: FAIL ($misses of $count cases missed, logs in $logs)"
   exit 1

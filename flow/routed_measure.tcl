@@ -19,28 +19,43 @@ read_spef $::env(ROUTED_SPEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set ::clock_tree_built 1
-read_sdc $::env(ROUTED_SDC)
-set_propagated_clock [all_clocks]
-
 # A clock gate whose SE is held at 1 passes no rising edge in this timer, and would leave
-# every register behind it untimed in shift mode. The enable's constant is put on the
-# registers' scan enables instead, which sets up the scan paths alike.
+# every register behind it untimed in shift mode, and the mean arrival that the port
+# budgets count from taken over the ungated registers alone. The shift constraints' hold
+# of scan_en at 1 is therefore put on the registers' scan enables instead, which sets up
+# the scan paths alike and leaves the gates passing.
+set ::clock_tree_built 1
 if {$::env(ROUTED_MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set enables {}
+  set ::scan_enables {}
   foreach cell [all_registers -edge_triggered] {
     foreach pin [get_pins -of_objects $cell] {
       if {[get_property $pin lib_pin_name] eq "SE"} {
-        lappend enables $pin
+        lappend ::scan_enables $pin
       }
     }
   }
-  if {[llength $enables] == 0} {
+  if {[llength $::scan_enables] == 0} {
     utl::error FLW 982 "routed stage: no scan enable pin found on the registers"
   }
-  set_case_analysis 1 $enables
+  rename set_case_analysis sdc_set_case_analysis
+  proc set_case_analysis {value objects} {
+    if {[llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} {
+      set objects $::scan_enables
+      incr ::scan_enable_cases
+    }
+    sdc_set_case_analysis $value $objects
+  }
+  set ::scan_enable_cases 0
+  read_sdc $::env(ROUTED_SDC)
+  rename set_case_analysis {}
+  rename sdc_set_case_analysis set_case_analysis
+  if {$::scan_enable_cases != 1} {
+    utl::error FLW 984 "routed stage: the shift constraints hold scan_en $::scan_enable_cases times, not once"
+  }
+} else {
+  read_sdc $::env(ROUTED_SDC)
 }
+set_propagated_clock [all_clocks]
 
 set out [open $::env(ROUTED_REPORT) w]
 puts $out "# corner $corner mode $::env(ROUTED_MODE) def $::env(ROUTED_DEF)"

@@ -563,3 +563,71 @@ The one change in the tree that the trace points to is the seven kept trees of t
      - −7.9, −5.2
 
 The single buffers moved the core mean 2.5 ps later at SS, and the port register step then moved 36 registers and buffered 7 (5 and 2 in route-33), most of them ingress skid registers that had become more than 10 ps early. The estimate judges the change worse: more hold cells in every class it touches and 3.2 ps less hold at FF, against 0.05 mW and 6 ps of skew at SS. It is not kept, and ``flow/cts.tcl`` is unchanged on this branch. Its port register figures rest on the same placement estimate that the trace above finds up to 10 ps from sign-off, and it was neither routed nor signed off.
+
+Tree changes tried
+------------------
+
+Two runs from the current head judge the tree once more. Tree-2 is the compact built to the tree stage (``make LEVEL=esw-compact cts``) and its estimate, and tree-3 reruns the tree stage alone on tree-2's placed database in a variant of its own, with ``BUFx4`` taken out of the compact's buffer list (``-buf_list`` of ``BUFx8``, ``BUFx12`` and ``BUFx16f``, under the level guard). Both were judged with ``make estimate``, and the port register lines are the tree stage's last ones.
+
+The head's placement is not route-33's, and its tree differs. The ungated part of the core tree (every buffer reached from ``core_clk`` without passing a clock gate) was counted by level with a scratch script on each ``4_1_cts.odb`` and on trees built alone on the placed database. Right after the tree builder it has 82 buffers, of which only 2 are ``BUFx4``. The clock gates hang on leaf buffers at levels 3 to 5 that also drive further leaf buffers, and the ungated registers sit one or two levels below them (28 of their leaves at level 6 in tree-2). The builder balances each gate's own branch, the gate and one or two buffer levels under it, by hanging the ungated registers deeper on chained leaves, so an ungated register parts from a gated one, or from an ungated register on another chain, where the chain leaves the trunk at level 2 or 3. That is the extra level and the high parting that the trace found. ``BUFx4`` is the builder's delay cell for that balance. Route-33's 53 level-6 buffers were all ``BUFx4``, and on this placement a skew limit (20 and 60 ps), a build that ignores the data paths, leaves of 32 sinks within 50 um and leaves within 100 um each put 43 to 116 ``BUFx4`` into the ungated tree (113 to 177 ungated buffers against 82). Without ``BUFx4`` the builder alone gave 71.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure, after the tree with placement parasitics
+     - tree-2 (baseline)
+     - tree-3 (no ``BUFx4``)
+     - change
+   * - hold cells, all classes
+     - 1,950
+     - 2,055
+     - +105
+   * - hold cells, register to register without logic
+     - 418
+     - 398
+     - −20
+   * - hold cells, scan links within and across gated groups
+     - 509, 225
+     - 485, 208
+     - −24, −17
+   * - hold cells, memory inputs and input ports
+     - 111, 481
+     - 204, 594
+     - +93, +113
+   * - hold cells, register to register through logic
+     - 206
+     - 166
+     - −40
+   * - worst hold, functional mode, FF and SS (ps)
+     - −1.7, +28.6
+     - −4.8, +23.9
+     - −3.1, −4.7
+   * - worst hold, shift mode, FF and SS (ps)
+     - −1.7, +39.2
+     - −4.8, +23.9
+     - −3.1, −15.3
+   * - worst setup, functional mode, SS (ps)
+     - +123.9
+     - +81.0
+     - −42.9
+   * - clock trees' power, power at SS under the workload (mW)
+     - 3.356, 67.372
+     - 3.388, 67.468
+     - +0.032, +0.096
+   * - clock buffers, all clocks
+     - 740
+     - 705
+     - −35
+   * - core skew, the builder's own and after the delay-line edits (ps)
+     - 28.1, 73.2
+     - 37.6, 69.3
+     - +9.5, −3.9
+   * - port registers of ``core_clk`` from the mean, SS and FF (ps)
+     - 36.7, 36.2
+     - 10.7, 9.5
+     - −26.0, −26.7
+
+Without ``BUFx4`` the builder balanced the gated branches with ``BUFx8`` instead. The ungated registers stayed at level 6 (30 leaves, and one at level 7), and 31 ungated buffers stand above or beside the leaves against 23, so the cause stayed in place. Fewer hold cells were needed between registers and on the scan links, but 206 more at the memory inputs and input ports, and hold fell by 3.1 ps at FF. The core mean came 7.0 ps later at SS and 5.8 ps later at FF (285.2 and 171.3 ps), and the port register step moved 8 registers where tree-2's moved 25. Tree-2's worst port register, ``u_host_egress.output_data[31]``, sits behind the host egress output gate, whose 298 port registers the step found 16.0 ps off the mean with no better net in reach. The estimate judges tree-3 worse on hold cells, tree power and hold, so it is not kept and ``flow/cts.tcl`` is unchanged.
+
+Tree-2 already misses the hold floor at FF (−1.7 ps on placement parasitics in both modes, where +10 ps plus the known gap of about 4 ps is needed), so the head's tree stage must be looked at before any tree change is judged against it. Its port register figure of 36.7 ps also misses the 20 ps goal, where tree-3 met it on the placement estimate. Neither run was routed or signed off, and ``make clock-tree-report``, ``make clock-branches`` and ``make hold-classes``, which need the routed block for their full figures, were not run. Skew is the tree stage's own estimate, not the clock tree report's. A second change was not run: the probes showed every leaf size, span and skew setting tried adding delay cells to the ungated tree, and none of them was built to the end of the tree stage or estimated. The block was not built, and no setting of its tree changed.

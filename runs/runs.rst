@@ -837,4 +837,24 @@ Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact
      - 196.6 x 140.4
      -
      - :doc:`compact-trace`
-Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, est-33 and tree-1, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, at-1, which times no path, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.
+   * - tree-2
+     - the compact at the current head built to the tree stage, with its estimate: 1,950 hold cells (418 between registers without logic), clock trees 3.356 mW, power 67.372 mW, port registers 36.7 ps from the mean at SS
+     - +123.9
+     -
+     - −1.7
+     -
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`compact-trace`
+   * - tree-3
+     - tree-2's tree stage alone with ``BUFx4`` out of the compact's clock buffers; estimate: 2,055 hold cells, clock trees 3.388 mW, port registers 10.7 ps at SS; worse on hold cells, tree power and hold, not kept
+     - +81.0
+     -
+     - −4.8
+     -
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`compact-trace`
+Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, est-33 and tree-1 to tree-3, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, at-1, which times no path, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

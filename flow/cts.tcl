@@ -43,6 +43,12 @@ puts "memory clock pins held off the tree: [llength $macro_clock_pins]"
 # on average when placed) then fits a leaf with room, and the placed trees read less
 # power than at the defaults (spec, section Clock trees and hold).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The tree builder balances each clock gate's branch with chains of BUFx4 in the compact,
+# and the gated branch of the host egress output registers, 298 port registers, came out
+# 16 to 37 ps after the mean. Without BUFx4 it balances with larger buffers.
+if {$::env(LEVEL) ne "esw"} {
+  set clock_buffers [lrange $clock_buffers 1 end]
+}
 log_cmd clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_size 64 -sink_clustering_max_diameter 70 -repair_clock_nets -apply_ndr none
 source /opt/signoff/sdc.tcl

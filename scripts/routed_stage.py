@@ -114,15 +114,16 @@ def domain_root(leaves, net):
     return net
 
 
-def candidates(state, name, reach, used, limit):
-    """Other nets of the register's clock domain within reach, ranked by predicted skew."""
+def candidates(state, name, reach, used, limit, base_nets=None):
+    """Other nets of the register's clock domain within reach, ranked by predicted skew. Only
+    nets of the routed database as it came are offered, since each round starts from it."""
     slow = state.func("slow")
     register = slow["registers"][name]
     leaves = slow["leaves"]
     root = domain_root(leaves, register["net"])
     ranked = []
     for net, entry in leaves.items():
-        if net == register["net"] or used.get(net, 0) >= limit:
+        if net == register["net"] or used.get(net, 0) >= limit or (base_nets is not None and net not in base_nets):
             continue
         if abs(entry["x"] - register["x"]) + abs(entry["y"] - register["y"]) > reach:
             continue
@@ -151,6 +152,7 @@ class Stage:
         self.work = os.path.join(args.results, "routed_stage") if args.results else None
         self.log_lines = []
         self.base_hold = None
+        self.base_nets = None
 
     def say(self, text=""):
         print(text, flush=True)
@@ -244,13 +246,33 @@ class Stage:
             if scan is not None and scan < floor and holds and holds[-1].endswith(HOLD_CELLS[-1][1]):
                 revert(name, f"hold at its scan input {scan:+.1f} ps with the largest hold cell")
                 continue
+        # Edits move their neighbours too: a register that nobody edited and that now stands
+        # over the goal, further than before, takes back every edit of this round in its
+        # clock domain.
+        leaves = previous.func("slow")["leaves"]
+        for name in state.registers():
+            if name in proposed or state.skew(name) <= self.args.goal or state.skew(name) <= previous.skew(name) + 1.0:
+                continue
+            root = domain_root(leaves, previous.func("slow")["registers"][name]["net"])
+            for other in proposed:
+                if other in dropped:
+                    continue
+                if domain_root(leaves, previous.func("slow")["registers"][other]["net"]) == root:
+                    revert(other, f"{name} in the same clock domain went from {previous.skew(name):.1f} to "
+                                  f"{state.skew(name):.1f} ps")
         slack, start, end, corner, mode = state.worst_hold()
         slew = state.func("typ")["clock_slew"][0]
         if slew > self.args.slew_limit:
             for name in proposed:
                 if name not in dropped:
                     revert(name, f"clock pin slew at TT {slew:.1f} ps, over {self.args.slew_limit:.1f} ps")
-        if slack < floor and self.base_hold[0] >= floor:
+        # The worst hold path of the block is the stage's to answer for only where it is new.
+        # On a register of this round it was judged above: taken back with the register, or
+        # left to a hold cell on its scan input in the next round.
+        def touches(name):
+            return any(point == name or point.replace("\\", "").startswith(name.replace("\\", "") + "/")
+                       for point in (start, end))
+        if slack < floor and self.base_hold[0] >= floor and not any(touches(name) for name in proposed):
             for name in proposed:
                 if name not in dropped:
                     revert(name, f"worst hold {slack:+.1f} ps ({mode} at {CORNER_NAMES[corner]}, {start} to {end}), "
@@ -267,7 +289,10 @@ class Stage:
             for edit in edits:
                 if edit[0] == "move":
                     used[edit[2]] = used.get(edit[2], 0) + 1
-        for name in state.registers():
+        added = {}
+        per_domain = {}
+        leaves = state.func("slow")["leaves"]
+        for name in sorted(state.registers(), key=lambda name: -state.skew(name)):
             scan = state.hold(name, "scan_into")
             if name in kept and scan is not None and scan < self.args.hold_floor:
                 clock_edits = [edit for edit in kept[name] if edit[0] != "hold"]
@@ -282,14 +307,19 @@ class Stage:
             skew = state.skew(name)
             if skew <= self.args.trigger:
                 continue
+            root = domain_root(leaves, state.func("slow")["registers"][name]["net"])
+            if per_domain.get(root, 0) >= self.args.per_domain:
+                continue
             done = tried.setdefault(name, set())
             choice = None
-            for score, net, predicted in candidates(state, name, self.args.reach, used, self.args.per_net):
-                if net in done or score > skew - 2.0:
+            for score, net, predicted in candidates(state, name, self.args.reach, used, self.args.per_net,
+                                                    self.base_nets):
+                if net in done or score > skew - 2.0 or added.get(net, 0) >= self.args.per_round:
                     continue
                 choice = [("move", name, net)]
                 done.add(net)
                 used[net] = used.get(net, 0) + 1
+                added[net] = added.get(net, 0) + 1
                 break
             if choice is None and state.offsets(name)["slow"] < 0:
                 for master in BUFFERS:
@@ -307,6 +337,7 @@ class Stage:
                     sized.add(leaf["driver"])
             if choice is not None:
                 proposals[name] = choice
+                per_domain[root] = per_domain.get(root, 0) + 1
         return proposals
 
     def run(self):
@@ -320,6 +351,7 @@ class Stage:
         state = self.measure(0, prefix, focus)
         first = state
         self.base_hold = state.worst_hold()
+        self.base_nets = set(state.func("slow")["leaves"])
         self.say("round 0, as routed:")
         self.describe(state, "round 0")
         measured_edits = {}
@@ -440,7 +472,11 @@ def main():
     parser.add_argument("--slew-limit", type=float, default=60.0, help="ps at clock pins at TT")
     parser.add_argument("--reach", type=float, default=60.0, help="um from a register to another net's driver")
     parser.add_argument("--per-net", type=int, default=4, help="registers moved onto one net")
-    parser.add_argument("--rounds", type=int, default=5)
+    parser.add_argument("--per-domain", type=int, default=6,
+                        help="edits a round in one clock domain, whose registers share the tree above their leaves")
+    parser.add_argument("--per-round", type=int, default=2,
+                        help="registers moved onto one net in a round, since each adds to its load")
+    parser.add_argument("--rounds", type=int, default=8)
     args = parser.parse_args()
     needed = ["flow", "results", "logs", "base", "out", "report", "kit", "func_sdc", "shift_sdc",
               "edit_script", "extract_script", "measure_script"]

@@ -10,9 +10,9 @@ set pair_and [eco_take oai22 spare_03_flop_0]
 set pair_or [eco_take aoi22 spare_03_flop_0]
 set not_duplicate [eco_take oai22 "u_lookup.way_hit\\\[0\\\]\$_DFF_P_"]
 set next_flag [eco_take aoi22 "u_lookup.way_hit\\\[0\\\]\$_DFF_P_"]
-# The AO22 that feeds f_exception comes from cluster 29, 16.5 um from it. Cluster 14's, as
-# near, sits against its own tie cell, and the router left five spacing violations there
-# in three calls.
+# The AO22 that feeds f_exception comes from cluster 29, the nearest, 10.2 um from it. On
+# release 3.0's layout cluster 14's was as near and sat against its own tie cell, and the
+# router left five spacing violations there in three calls.
 set exception [eco_take ao22 spare_29_ao22_0]
 set enable_buffer [eco_take buf4 u_lookup.u_e7_gate.u_cell]
 # On the compact f_exception lies about 58 um from the lookup's hit registers, and the

@@ -16,34 +16,34 @@ esw,timed_endpoints,47056
 esw,wire_length_um,465439
 esw-compact,bench_latency_cycles,19
 esw-compact,bench_parser_beats_per_kcycle,1000
-esw-compact,cell_area_um2,5763.75
+esw-compact,cell_area_um2,5816.4
 esw-compact,core_area_um2,26160
 esw-compact,die_area_um2,27597
 esw-compact,excepted_endpoints,480
 esw-compact,exceptions,18
-esw-compact,hold_slack_ns,0.017168
+esw-compact,hold_slack_ns,0.017986
 esw-compact,max_delays_ns,13.56
 esw-compact,period_ns,1
-esw-compact,power_mw,73.0712
-esw-compact,setup_slack_ns,0.131786
+esw-compact,power_mw,73.0158
+esw-compact,setup_slack_ns,0.148459
 esw-compact,synth_cells,23467
-esw-compact,timed_endpoints,47046
-esw-compact,wire_length_um,389582
+esw-compact,timed_endpoints,47064
+esw-compact,wire_length_um,374036
 esw-compact-trial,bench_latency_cycles,19
 esw-compact-trial,bench_parser_beats_per_kcycle,1000
-esw-compact-trial,cell_area_um2,5763.75
+esw-compact-trial,cell_area_um2,5816.4
 esw-compact-trial,core_area_um2,26160
 esw-compact-trial,die_area_um2,27597
 esw-compact-trial,excepted_endpoints,480
 esw-compact-trial,exceptions,18
-esw-compact-trial,hold_slack_ns,0.010616
+esw-compact-trial,hold_slack_ns,0.01798
 esw-compact-trial,max_delays_ns,13.56
 esw-compact-trial,period_ns,1
-esw-compact-trial,power_mw,73.0834
-esw-compact-trial,setup_slack_ns,0.134992
+esw-compact-trial,power_mw,73.027
+esw-compact-trial,setup_slack_ns,0.148385
 esw-compact-trial,synth_cells,23504
-esw-compact-trial,timed_endpoints,47050
-esw-compact-trial,wire_length_um,390063
+esw-compact-trial,timed_endpoints,47068
+esw-compact-trial,wire_length_um,374455
 esw-loop-length,bench_latency_cycles,19
 esw-loop-length,bench_parser_beats_per_kcycle,1000
 esw-loop-length,cell_area_um2,5961.09

@@ -529,12 +529,12 @@ What the chip must take again:
 Compact derivative
 ------------------
 
-``esw-compact`` is the same block for a chip with a smaller slot: the same RTL, function, ports, pin order, pin edges and layers, clocks, modes, memories and budgets, in a die of 196.56 x 140.40 um (27,597 um2). Its figures here are from route-33, its release 3.0 layout, and models-7, which compared route-33 with its views. Its views are built into ``build/flow/results/asap7/esw/compact/views/`` by ``make views LEVEL=esw-compact``, with the same file names as the block's.
+``esw-compact`` is the same block for a chip with a smaller slot: the same RTL, function, ports, pin order, pin edges and layers, clocks, modes, memories and budgets, in a die of 196.56 x 140.40 um (27,597 um2). Its figures here are from route-35, its release 3.1 layout, and models-8, which compared route-35 with its views. Its views are built into ``build/flow/results/asap7/esw/compact/views/`` by ``make views LEVEL=esw-compact``, with the same file names as the block's.
 
 Pins and bands
 ~~~~~~~~~~~~~~
 
-Every signal pin stands on the same edge and layer as in the block, with the same shape, and the pins of each edge come in the same order (``scripts/compare_lef.py --levels`` on route-27's and route-33's LEFs). Their places along the edges scale with the die: the pins are spread evenly over the same stretches of each edge as in the block, 4 um from the corners, and the uplink and scan pins over the same free spans. The LEF holds the exact shapes. The reserved M7 bands keep their eighteenths of the die width:
+Every signal pin stands on the same edge and layer as in the block, with the same shape, and the pins of each edge come in the same order (``scripts/compare_lef.py --levels`` on route-27's and route-35's LEFs). Their places along the edges scale with the die: the pins are spread evenly over the same stretches of each edge as in the block, 4 um from the corners, and the uplink and scan pins over the same free spans. The LEF holds the exact shapes. The reserved M7 bands keep their eighteenths of the die width:
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +553,7 @@ As on the block, the top may route its own vertical M7 through the bands, and no
 Clocks and hold at the inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compact's tree is its own and is not balanced to the block's. Times are from the clock edge at the block's pin, without the constraints' driving cell (models-7, route-33):
+The compact's tree is its own and is not balanced to the block's. Times are from the clock edge at the block's pin, without the constraints' driving cell (models-8, route-35):
 
 .. list-table::
    :header-rows: 1
@@ -565,26 +565,26 @@ The compact's tree is its own and is not balanced to the block's. Times are from
      - view latest
    * - ``core_clk``
      - SS
-     - 273.7 ps
-     - 176.6 ps
-     - 299.8 ps
+     - 265.3 ps
+     - 149.7 ps
+     - 287.8 ps
    * - ``core_clk``
      - FF
-     - 165.9 ps
-     - 120.0 ps
-     - 186.9 ps
+     - 161.1 ps
+     - 103.4 ps
+     - 178.4 ps
    * - ``mac_clk``
      - SS
-     - 139.7 ps
+     - 139.5 ps
      - 66.3 ps
-     - 139.3 ps
+     - 135.6 ps
    * - ``mac_clk``
      - FF
-     - 79.8 ps
-     - 42.5 ps
-     - 85.5 ps
+     - 79.3 ps
+     - 41.8 ps
+     - 81.6 ps
 
-A chip that takes the compact balances its own registers on the port paths to these means. At FF, with nothing driving them, the inputs need the data stable until the time below after the clock edge at the pin, with the 10 ps hold uncertainty; the slack is that of a minimum outside delay of 0, counted from the early arrival of the register that the budgets count from (154.0 ps after the ``core_clk`` edge and 74.5 ps after the ``mac_clk`` edge):
+A chip that takes the compact balances its own registers on the port paths to these means. At FF, with nothing driving them, the inputs need the data stable until the time below after the clock edge at the pin, with the 10 ps hold uncertainty; the slack is that of a minimum outside delay of 0, counted from the early arrival of the register that the budgets count from (150.0 ps after the ``core_clk`` edge and 73.3 ps after the ``mac_clk`` edge):
 
 .. list-table::
    :header-rows: 1
@@ -596,56 +596,56 @@ A chip that takes the compact balances its own registers on the port paths to th
      - slack at 0 ps
    * - ``in_tdata``
      - ``core_clk``
-     - ``in_tdata[14]``
-     - 141.1 ps
-     - +12.9 ps
+     - ``in_tdata[28]``
+     - 130.8 ps
+     - +19.1 ps
    * - ``in_tkeep``
      - ``core_clk``
-     - ``in_tkeep[8]``
-     - 137.3 ps
-     - +16.7 ps
+     - ``in_tkeep[28]``
+     - 124.1 ps
+     - +25.9 ps
    * - ``in_tuser``
      - ``core_clk``
-     - ``in_tuser[9]``
-     - 146.1 ps
-     - +7.8 ps
+     - ``in_tuser[4]``
+     - 133.0 ps
+     - +17.0 ps
    * - ``in_tlast``
      - ``core_clk``
      - ``in_tlast``
-     - 132.9 ps
-     - +21.0 ps
+     - 124.3 ps
+     - +25.7 ps
    * - ``in_tvalid``
      - ``core_clk``
      - ``in_tvalid``
-     - 134.1 ps
-     - +19.9 ps
+     - 115.1 ps
+     - +34.8 ps
    * - ``host_tready``
      - ``core_clk``
      - ``host_tready``
-     - 133.2 ps
-     - +20.8 ps
+     - 122.2 ps
+     - +27.8 ps
    * - ``up_tready``
      - ``mac_clk``
      - ``up_tready``
-     - 58.3 ps
-     - +16.2 ps
+     - 58.5 ps
+     - +14.8 ps
    * - ``scan_in``, chains on ``core_clk``
      - ``core_clk``
-     - ``scan_in[9]``
-     - 150.6 ps
-     - +3.4 ps
+     - ``scan_in[7]``
+     - 136.5 ps
+     - +13.5 ps
    * - ``scan_in[12]``
      - ``mac_clk``
      - ``scan_in[12]``
-     - 45.0 ps
-     - +29.5 ps
+     - 51.4 ps
+     - +21.9 ps
 
-Every input meets hold without a driver at FF, ``scan_in[9]`` by the least (+3.4 ps), and at SS every input meets it by 12.5 ps or more (``scan_in[15]``). With the specification's ``BUFx4_ASAP7_75t_L`` on every port the compact meets hold by +17.2 ps at FF and +28.8 ps at SS in both modes (route-33). In models-7 the views read the inputs within 0.2 ps of the block, ``scan_in`` within 1.5 ps, and the outputs 4.0 to 17.3 ps worse, for the reason given for the block (section Clocks and port timing). The compact's port registers lie up to 23.0 ps from the mean at SS and 18.0 ps at FF (route-33), within sign-off's 50 ps, though the compact's own goal of 20 ps is missed at SS.
+Every input meets hold without a driver at FF, ``scan_in[7]`` by the least (+13.5 ps), and at SS every input meets it by 21.5 ps or more (``scan_in[9]``). With the specification's ``BUFx4_ASAP7_75t_L`` on every port the compact meets hold by +18.0 ps at FF and +37.6 ps at SS in both modes (route-35). In models-8 the views read the inputs, ``scan_in`` among them, within 0.4 ps of the block, and the outputs 7.6 to 21.6 ps worse, for the reason given for the block (section Clocks and port timing). The compact's port registers lie within 13.8 ps of the mean at SS, 11.3 ps at TT and 10.7 ps at FF (route-35), within the compact's goal of 20 ps and sign-off's 50 ps.
 
 Scan
 ~~~~
 
-Sixteen chains with the block's ports and clocks, ordered by clock gate and arrival after the compact's tree, with 38 spare flops among their flops:
+Sixteen chains with the block's ports and clocks, ordered by clock gate and arrival after the compact's tree, with 47 spare flops among their flops:
 
 .. list-table::
    :header-rows: 1
@@ -657,64 +657,64 @@ Sixteen chains with the block's ports and clocks, ordered by clock gate and arri
      - ``scan_out`` returns
    * - 0
      - ``core_clk``
-     - 664
+     - 667
      - 2
-     - as shifted in
+     - complement
    * - 1
      - ``core_clk``
-     - 679
-     - 4
+     - 663
+     - 2
      - complement
    * - 2
      - ``core_clk``
-     - 660
-     - 1
-     - as shifted in
+     - 675
+     - 4
+     - complement
    * - 3
      - ``core_clk``
-     - 680
-     - 4
-     - as shifted in
+     - 685
+     - 7
+     - complement
    * - 4
      - ``core_clk``
-     - 644
-     - 3
-     - as shifted in
+     - 659
+     - 1
+     - complement
    * - 5
      - ``core_clk``
-     - 686
+     - 683
      - 0
-     - as shifted in
+     - complement
    * - 6
      - ``core_clk``
-     - 655
-     - 0
+     - 650
+     - 6
      - as shifted in
    * - 7
      - ``core_clk``
-     - 675
-     - 2
-     - as shifted in
-   * - 8
-     - ``core_clk``
-     - 661
+     - 665
      - 1
      - complement
+   * - 8
+     - ``core_clk``
+     - 672
+     - 5
+     - as shifted in
    * - 9
      - ``core_clk``
-     - 677
+     - 661
      - 0
      - complement
    * - 10
      - ``core_clk``
-     - 656
-     - 6
-     - as shifted in
-   * - 11
-     - ``core_clk``
-     - 667
+     - 681
      - 2
      - complement
+   * - 11
+     - ``core_clk``
+     - 662
+     - 5
+     - as shifted in
    * - 12
      - ``mac_clk``
      - 619
@@ -722,18 +722,18 @@ Sixteen chains with the block's ports and clocks, ordered by clock gate and arri
      - complement
    * - 13
      - ``core_clk``
-     - 678
-     - 5
+     - 680
+     - 1
      - as shifted in
    * - 14
      - ``core_clk``
-     - 670
-     - 4
+     - 658
+     - 9
      - as shifted in
    * - 15
      - ``core_clk``
      - 668
-     - 4
+     - 2
      - as shifted in
 
 The delivered ``esw_scan_chains.txt`` of the compact gives each flop's order and inversion.
@@ -767,14 +767,14 @@ The compact has 94 VDD and 94 VSS straps of 0.544 um, the full die height, in pa
      - 23
      - 164.678 to 194.022
 
-Each strap has a supply pin at each end, as on the block, with the end ports at y 0 to 1 um and 139.40 to 140.40 um. The workload draws 73.07 mW at SS (route-33), 116.0 mA a rail at 0.63 V, of which the clock trees 3.41 mW. Sign-off measured 10.4 mV on VDD and 8.3 mV on VSS at SS. The drop solve with each memory strip a node of its own gives 13.89 mV with each memory's current spread evenly, within the block's share of 15.75 mV, and 15.94 mV with half of it on the quarter of strips nearest the die's middle row, within the 18.9 mV limit; that worst node lies on the south strips of the western flow-table memory. The even case's worst node lies in the flow-table channel, which lies partly under the east band.
+Each strap has a supply pin at each end, as on the block, with the end ports at y 0 to 1 um and 139.40 to 140.40 um. The workload draws 73.02 mW at SS (route-35), 115.9 mA a rail at 0.63 V, of which the clock trees 3.31 mW. Sign-off measured 10.3 mV on VDD and 8.2 mV on VSS at SS. The drop solve with each memory strip a node of its own gives 13.45 mV with each memory's current spread evenly, within the block's share of 15.75 mV, and 15.81 mV with half of it on the quarter of strips nearest the die's middle row, within the 18.9 mV limit and 0.06 mV over the share; that worst node lies on the strips of the flow-table memory ``u_lookup.subtable[0]``. The even case's worst node is a delay-line slice clock buffer at (95.8, 60.8) um, near the die's middle.
 
-The chip's 0.5% (3.15 mV) covers its run of M7 from its feed to the strap ends. At 116.0 mA a rail, about half through each edge, and 0.401 ohm/sq, a continuation of the straps at their own width of 51.1 um a rail drops 0.455 mV for each micrometre, so the chip may take about 6.9 um of such a run at each edge, or a proportionally longer one on wider M7 (the block allows about 8 um, on 59.8 um a rail).
+The chip's 0.5% (3.15 mV) covers its run of M7 from its feed to the strap ends. At 115.9 mA a rail, about half through each edge, and 0.401 ohm/sq, a continuation of the straps at their own width of 51.1 um a rail drops 0.455 mV for each micrometre, so the chip may take about 6.9 um of such a run at each edge, or a proportionally longer one on wider M7 (the block allows about 8 um, on 59.8 um a rail).
 
 Spares and changes
 ~~~~~~~~~~~~~~~~~~
 
-The base layers hold 38 clusters of the block's spare cells, 532 cells, placed from the compact's own reach (30 um, but 24.5 um for the recirculation unit and 28.0 um for host egress). A metal-only change on the compact is made as on the block, on its own base (``make eco-signoff ECO=FOLDER LEVEL=esw-compact``), with its own variant, build and sign-off folders. The compact's trial change takes nine spares and reroutes 26 nets (trial-6).
+The base layers hold 47 clusters of the block's spare cells, 658 cells, placed from the compact's own reach (30 um, but 24.5 um for the recirculation unit and 28.0 um for host egress), with the cut that each unit's own movement from placement to the routed block sets. A metal-only change on the compact is made as on the block, on its own base (``make eco-signoff ECO=FOLDER LEVEL=esw-compact``), with its own variant, build and sign-off folders. The compact's trial change takes nine spares and reroutes 26 nets (trial-8).
 
 Estimates
 ---------

@@ -808,7 +808,7 @@ Floorplan
 
 The core is less than two memory heights tall, so the two ``fakeram7_256x256`` pairs cannot share an x range. Both stand on the north edge, 10 um apart and centred on the die, so that about 10.6 um of logic stands beside them at the west and east edges, where the upper halves of the ``in_*`` and ``host_*`` pins arrive. Their channels are 14 um wide, at 48.03 to 62.03 um and 136.53 to 150.53 um, so each lies partly under a band. Signals end on M6 and a band reserves only M7, so a channel under a band routes as one in a free span, and only its supply differs: its current comes sideways on M6 and M5 from the straps beside the band. The register files form two pairs on the south edge, one in the middle of the free span east of the middle band and one flush with the east core edge, beside the ``up_*`` pins. Three other arrangements were judged at global route before this one (runs/compact-floorplan.rst). The floorplan check holds the compact to a utilization of 62 to 68% at the floorplan and up to 75% once placed, lets a memory channel lie under a band, and takes the macros on the north or south edge.
 
-The cells fill about 47% of the area that the memories leave, against 30% in the block, so the placement density is 0.62, the block's ratio of density to fill.
+The cells fill about 47% of the area that the memories leave, against 30% in the block, so the placement density is 0.62, the block's ratio of density to fill. The compact's placement swells cells until routing demand is at most 90% of the tracks (the placer's own aim is all of them), which keeps single-track overflows off M2 and M4, whose lines are 0.
 
 Grid and drop
 ~~~~~~~~~~~~~
@@ -818,7 +818,7 @@ The grid is the block's. The free spans hold 94 pairs of M7 straps (51.1 um a ra
 Clock, hold and spares
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The trees, the delay line's slice gates, the chain order and the estimate step are the block's. The root and trunk sizes of release 2.0 bring the block's mean arrivals back to release 1.4's; the compact serves another chip, so its tree keeps the sizes it was built with and its own means go into its integration notes. After the chains are ordered, a port register (chain heads and tails included, the scan enable's fan-out left out) that lies more than 10 ps from its clock's mean arrival at SS or FF is tried on the four buffer nets of its own clock domain, within 60 um, that read closest to the mean, and stays on the one where it arrives closest; an early one that no net serves better gets a clock buffer of its own, and a buffer left without a load is removed (``flow/port_registers.tcl``). The estimate with placement parasitics that guides this step differed by up to 12 ps from the routed arrival, so the goal of 20 ps is not met (runs/release-3.0.rst). The spares' reach is derived as in section Reach from the compact's own unit slack on its first routed layout (route-29): ``u_recirc`` 118.8 ps gives 24.5 um, ``u_host_egress`` 130.2 ps gives 28.0 um, and every other unit 143.7 ps or more, which gives 30 um.
+The delay line's slice gates, the chain order and the estimate step are the block's. The compact's tree is built without ``BUFx4``, with which the tree builder balanced the gated branches late, and without the root and trunk sizing of release 2.0: the compact serves another chip, so its own means go into its integration notes. No chain of the compact starts or ends on a spare flop or on a delay-line flop on its slice's buffer. After the tree stage's repairs and its last legalization, a clock gate whose port registers lie more than 10 ps from their clock's mean arrival together is tried on nearby nets of the ungated tree, and then each port register (chain heads and tails included, the scan enable's fan-out left out) more than 10 ps off at SS or FF on the four buffer nets of its own clock domain, within 60 um, that read closest to the mean; an early one that no net serves better gets a clock buffer of its own, legalized with every other cell held, and what the step moved stays in place through global routing (``flow/port_registers.tcl``). The routed stage then reads the routed block with sign-off's extraction at SS, TT and FF and edits the clock of each port register more than 17 ps off, keeping an edit only where hold in both modes at SS and FF stays at +10 ps or more; a register left over 20 ps fails the build (``scripts/routed_stage.py``). The spares' reach is derived as in section Reach from the compact's own unit slack on its first routed layout (route-29): ``u_recirc`` 118.8 ps gives 24.5 um, ``u_host_egress`` 130.2 ps gives 28.0 um, and every other unit 143.7 ps or more, which gives 30 um. The plan cuts each unit's reach by 2.5 um plus the 99th percentile of its own cells' movement from global placement to the routed block, and bins each clock gate again at the middle of its registers, cut by its unit's farthest landing from there (``make unit-movement``, route-33).
 
 Verification
 ------------

@@ -353,3 +353,44 @@ The findings below were raised on the plan for release 3.0, read against the req
      - No RTL change was needed. ``make own-block-held`` compares the block's rebuilt DEF, netlist, chain order and LEF with route-27's hashes in every ``make signoff``; the release run route-34's build matched them (runs/release-3.0.rst).
 
 Minor points, each taken into the plan: the compact die is 196.56 x 140.40 um (27,597 um2, 65.6% at the formula's core); the shared placement density of 0.40 came from a 30% fill, below the compact's fill; the tree script sized the root and trunk towards release 1.4's means, which would only slow the compact's tree; the floorplan check held a 47 to 53% utilization window for every level; and the sign-off, early-run and drop-solve targets took the block's configuration and folder by default, so a compact run would have been judged on the block's.
+
+Review of the compact's closure at its routed stage, after release 3.0
+-----------------------------------------------------------------------
+
+The findings below were raised on the plan for release 3.1, read against the requirements, the compact's limits and goals, the release 3.0 record, the tree script and its port register step, the spare plan and its checks, the make rules of the flow's last stages and the metal-only change stage. Each finding has the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 47
+     - The routed stage moves a chain head nearer the mean after the last hold repair, so the path from ``scan_in`` into it loses as many picoseconds of hold (route-30 pulled heads within 7 ps of the mean and ended at +8.0 ps at FF with repair after it), and a leaf buffer of another size shifts up to 64 sinks with their scan links.
+     - serious
+     - An edit stays only if hold into and out of its register in both modes at SS and FF, on the stage's extraction, stays at least +10 ps plus the measured gap to sign-off, with hold cells allowed on the register's scan input; every register of a leaf is timed, and the block's worst hold path is judged after each round.
+     - The stage's log on route-33 (st-33), with hold into and out of each edited register before and after, and on route-35, where no edit was needed; the stage's timing equals sign-off's on route-33 (gap 0); sign-off's hold on route-35 in both modes at SS and FF (runs/release-3.1.rst).
+   * - 48
+     - The last stage before the final report is the hook that the metal-only change stage also runs, so the routed stage would rewire clocks on the compact's trial change and fail its frozen clock tree and its goals of no cell added, resized or moved.
+     - serious
+     - The stage has its own make rule in the compact's flow between the filled routed database and the final report (``5_4_routed.odb``) and never runs in the change stage, whose base is the finished layout.
+     - ``make eco-trial-level LEVEL=esw-compact`` on route-35 (trial-8): cells added, removed, resized and moved 0, 26 nets rerouted, open on its 'tool:' row alone.
+   * - 49
+     - A reach cut taken from both levels' movement changes the block's spare lattice, so the block is rebuilt from global placement and is no longer byte for byte route-27.
+     - serious
+     - The block keeps its 3 um cut; the compact's cut is set by level.
+     - ``make own-block-held`` on the block rebuilt from this release's scripts (blk-31) and in the release run.
+   * - 50
+     - The largest movement of any cell as a cut shortens every unit's reach and grows the cluster count towards the 4% cap near 8 um, worsens the M4 line that the spare plan already broke, and a figure measured on route-33 does not bound the new stages' moves.
+     - serious
+     - The compact's cut is per unit, from that unit's own cells' movement (99th percentile), with each clock gate binned at the middle of its registers; the spare count and the global route against the pass line are judged before the port register work builds on them, and the routed reach is checked after the routed stage.
+     - ``make unit-movement`` on route-33; the spare count at placement (2.43%), overflow by layer at global route (grt-1 to grt-6, route-35: 11 tracks, within the line), and ``make own-spare-reach`` on route-35's routed block (every cell within reach).
+   * - 51
+     - A routed stage that extracts in the session that then writes the database loses the router's patches in the DEF that sign-off reads, and sign-off's routing check allows no marker.
+     - serious
+     - Edits and incremental routing run in one session that writes the database and DEF before any extraction; extraction and timing run in sessions of their own that read what was written.
+     - Sign-off's routing and DRC checks on route-35 and on the release run's layout: 0 router violations.
+

@@ -857,4 +857,135 @@ Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact
      - 196.6 x 140.4
      -
      - :doc:`compact-trace`
-Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, est-33 and tree-1 to tree-3, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, at-1, which times no path, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.
+   * - st-33
+     - the routed stage's first version on route-33's filled routed database (``make`` ``5_4_routed.odb`` with route-33's stages held): four of five edits kept (three delay buffers, one move), port registers 23.0 to 22.8 ps at SS; stopped on ``u_delay_line.delay_stage[7].slice[7].beat[15]``, late in a late slice
+     -
+     -
+     - +16.5
+     -
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.1`
+   * - grt-1
+     - the compact with the spare cut by unit (51 clusters on route-33's placement, 47 of 658 cells here) to global route: overflow 74 tracks, M4 1 over its line of 0
+     -
+     -
+     -
+     - 74
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.1`
+   * - grt-2
+     - grt-1's tree stage routed again with 100 congestion rounds: the same 74 tracks, M4 1
+     -
+     -
+     -
+     - 74
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.1`
+   * - grt-3
+     - grt-1's tree stage routed without timing (``-critical_nets_percentage 0``): 102 tracks, M4 2
+     -
+     -
+     -
+     - 102
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.1`
+   * - grt-4
+     - placement density 0.60: 61 tracks, M4 2, M6 1
+     -
+     -
+     -
+     - 61
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.1`
+   * - grt-5
+     - placement density 0.58: 44 tracks, M2 1
+     -
+     -
+     -
+     - 44
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.1`
+   * - grt-6
+     - placement aiming at 90% of the tracks (``-routability_target_rc_metric 0.9``): 9 tracks (M3 8, M5 1), within the pass line; the tree stage's port registers at 36.7 ps, the host egress output gate's 298 registers late
+     -
+     -
+     -
+     - 9
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.1`
+   * - st-35a
+     - grt-6 routed, the routed stage on it: round 0 at 24.8 ps at SS on sign-off's extraction; moves of up to four registers onto one leaf pulled neighbours to 35.3 ps; stopped for the tree change
+     -
+     -
+     - +14.7
+     - 9
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.1`
+   * - compact_t3
+     - grt-6 with the compact's tree without ``BUFx4``, at six threads: port registers 10.7 ps at SS on the tree stage's estimate, 13.8 ps at SS on the routed block with no edit, hold +18.0 ps at FF; 11 tracks of overflow
+     -
+     -
+     - +18.0
+     - 11
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.1`
+   * - blk-31
+     - the block rebuilt from 1_synth at 8 threads from a clean clone of d2db1bb: ``make own-block-held``: DEF, netlist, chain order and LEF equal to route-27's hashes
+     - +137.7
+     - 0
+     - +14.3
+     - 131
+     - 0
+     - 223.8 x 159.8
+     - 30,804
+     - :doc:`release-3.1`
+   * - route-35
+     - the compact's release layout at 8 threads (compact_t3's scripts): routed stage with no edit, port registers 13.8, 11.3 and 10.7 ps at SS, TT and FF; power 73.02 mW; own spare reach passes (least margin 2.12 um); 47 clusters, 658 spares
+     - +148.5
+     - 0
+     - +18.0
+     - 11
+     - 0
+     - 196.6 x 140.4
+     - 31,361
+     - :doc:`release-3.1`
+   * - trial-8
+     - the compact's trial change on route-35 (``make eco-trial-level LEVEL=esw-compact``): nine spares, 26 nets rerouted, no cell added, removed, resized or moved; port registers 13.9 ps; frozen's M1 item open on its 'tool:' row (24 V1 vias); merged M1 equal to the base's (403,673 polygons)
+     - +148.4
+     - 0
+     - +18.0
+     -
+     - 0
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.1`
+   * - models-8
+     - route-35 against its views: inputs within 0.4 ps, outputs 7.6 to 21.6 ps worse; core mean 265.3 ps at SS and 161.1 ps at FF, MAC 139.5 and 79.3 ps; every input meets hold without a driver at FF, ``scan_in[7]`` by the least (+13.5 ps)
+     -
+     -
+     -
+     -
+     -
+     - 196.6 x 140.4
+     -
+     - :doc:`release-3.1`
+
+Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, est-33 and tree-1 to tree-3, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, at-1 and models-8, which time no whole block, grt-1 to grt-6, which stopped at global route, st-33 and st-35a, whose hold is the routed stage's timing with sign-off's extraction, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

@@ -968,7 +968,7 @@ Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact
      - 31,361
      - :doc:`release-3.1`
    * - trial-8
-     - the compact's trial change on route-35 (``make eco-trial-level LEVEL=esw-compact``): nine spares, 26 nets rerouted, no cell added, removed, resized or moved; port registers 13.9 ps; frozen's M1 item open on its 'tool:' row (24 V1 vias); merged M1 equal to the base's (403,673 polygons)
+     - the compact's trial change on route-35 (``make eco-trial-level LEVEL=esw-compact``, run first without and then with ``--record`` on the same base, with the same figures): nine spares, 26 nets rerouted, no cell added, removed, resized or moved; port registers 13.9 ps; frozen's M1 item open on its 'tool:' row (24 V1 vias); merged M1 equal to the base's (403,673 polygons)
      - +148.4
      - 0
      - +18.0
@@ -986,6 +986,16 @@ Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact
      -
      - 196.6 x 140.4
      -
+     - :doc:`release-3.1`
+   * - route-36
+     - release run, ``make signoff --release`` on a clean clone of b6692e6 with an empty HOME, both levels side by side, 80 min 49 s, exit status 0: the block SIGNOFF PASS (29 checks, record), byte for byte route-27; the compact SIGNOFF PASS (29 checks, record), DEF, netlist, chain order and LEF byte for byte route-35, own checks 9 of 9; both trial changes open on their frozen M1 'tool:' rows alone, own checks 8 of 8 each; the compact's LEF on the block's pin edges and order
+     - +148.5
+     - 0
+     - +18.0
+     - 11
+     - 0
+     - 196.6 x 140.4
+     - 31,361
      - :doc:`release-3.1`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, est-33 and tree-1 to tree-3, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, at-1 and models-8, which time no whole block, grt-1 to grt-6, which stopped at global route, st-33 and st-35a, whose hold is the routed stage's timing with sign-off's extraction, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

@@ -6,16 +6,16 @@ Eriskay-ESW is the embedded function switch of a four-host 100 GbE SmartNIC. It 
 
 The picture is the routed block `esw` of run route-27, the release 2.0 layout: recirculation and flow-table memories in facing pairs on the north edge, uplink register files on the south edge, and M7 left empty in three reserved bands. The spare clusters are too small to show.
 
-![routed esw-compact](runs/route-33.png)
+![routed esw-compact](runs/route-35.png)
 
-The picture is the compact derivative `esw-compact` of run route-33, the release 3.0 layout: both memory pairs on the north edge, centred, with 14 um channels that lie partly under the bands, and the register files on the south edge beside the uplink pins.
+The picture is the compact derivative `esw-compact` of run route-35, the release 3.1 layout: both memory pairs on the north edge, centred, with 14 um channels that lie partly under the bands, and the register files on the south edge beside the uplink pins.
 
 ## Levels
 
 | level | configuration | build variant | die | starting utilization | release | layout |
 |---|---|---|---|---|---|---|
 | `esw` | `signoff/esw.toml` | `base` | 223.776 x 159.840 um (35,768 um2) | 50% | 2.0, commit 460de73 | route-27 |
-| `esw-compact` | `signoff/esw-compact.toml` | `compact` | 196.56 x 140.40 um (27,597 um2) | 65% | 3.0 | route-33 |
+| `esw-compact` | `signoff/esw-compact.toml` | `compact` | 196.56 x 140.40 um (27,597 um2) | 65% | 3.1 | route-35 |
 
 Both levels have the same RTL, function, ports and pin order, pin edges and layers, clocks, modes, memories, port budgets and targets, and each has its own limits file from the specification. `LEVEL` selects the level in every make target and defaults to `esw`; the two never share a build or sign-off folder. Each level is built and signed off on its own:
 
@@ -27,6 +27,32 @@ make signoff NUM_CORES=8                            # both levels side by side, 
 ```
 
 The block's results on this commit are those of release 2.0 byte for byte: `make own-block-held`, one of the block's own checks, compares its routed DEF, netlist, chain order and LEF with route-27's hashes (`runs/route-27.sha256`), and the release run's comparison passed. A clean checkout of 460de73 rebuilds the same layout with `make gds views NUM_CORES=8` (run r27-ref). Its own `make signoff` now fails the lock check alone, because the specification's lock has since gained the compact's limits file, which 460de73 lacks.
+
+## Release 3.1
+
+Release 3.1 closes the compact `esw-compact` with the release bars (runs/release-3.1.rst). Its function, ports, outline, floorplan arrangement, memories, limits and goals stay, the RTL is not changed, and the block stays byte for byte route-27.
+
+- The spare plan cuts each unit's reach by 2.5 um plus the 99th percentile of the unit's own cells' movement from global placement to the routed block, measured on route-33 (`make unit-movement`), and bins each clock gate once more at the middle of its registers, where the tree builder takes it. The block keeps its 3 um cut.
+- The compact's placement aims at 90% of the routing tracks, which left its global route at 11 tracks of overflow, none on M2 or M4, within the pass line.
+- The tree is built without `BUFx4`, with which the tree builder had balanced the gated branches late. The port register step runs after the tree stage's repairs and last legalization, tries a clock gate whose port registers are off together before the registers one by one, and holds what it moved in place through global routing. Chains neither start nor end on a spare flop or on a delay-line flop on its slice's buffer.
+- A routed stage between the filled routed database and the final report (`5_4_routed.odb`) extracts the routed DEF as sign-off does and times it at SS, TT and FF in both modes; it moves, buffers or resizes the clock of each port register more than 17 ps from the mean, keeps an edit only where hold stays at +10 ps or more, and fails the build on a register left over 20 ps. On route-35 it found every port register within 13.8 ps and made no edit.
+
+Goals of the release, each beside release 3.0's and the block's figure (runs/release-3.1.rst):
+
+| figure | block, release 2.0 (route-27) | compact, release 3.0 (route-33) | compact, release 3.1 (route-35) | goal of the compact |
+|---|---|---|---|---|
+| port registers from the mean, SS, TT and FF | 38.2, -, 19.2 ps | 23.0, 19.6, 18.0 ps | 13.8, 11.3, 10.7 ps | at most 20 ps: met |
+| sign-off hold, both modes | +14.3 ps FF, +27.5 ps SS | +17.2 ps FF, +28.8 ps SS | +18.0 ps FF, +37.6 ps SS | at least +10 ps: met |
+| setup at SS, `func` | +137.7 ps | +131.8 ps | +148.5 ps | met with the flow's margins: met |
+| power at SS, workload | 73.24 mW | 73.07 mW | 73.02 mW | at most 73.24 mW: met |
+| drop: sign-off, solve even, solve worst quarter | 10.1, 13.55, 17.62 mV | 10.4, 13.89, 15.94 mV | 10.3, 13.45, 15.81 mV | 18.9 mV at sign-off, 15.75 mV even: met |
+| global-route overflow | 131 tracks, none short | 34 tracks, 1 on M4 | 11 tracks (M3 9, M5 2), none short | within the pass line: met |
+| SLVT share | 4.6% | 5.2% | 4.1% | at most 25%: met |
+| spares | 602 cells, 2.21% at placement | 532 cells, 1.97% | 658 cells, 2.43% at placement; every cell within reach on the routed block | at most 4%, every cell within reach: met |
+| DRC, LVS, router violations | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 | 0, pass, 0: met |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF OPEN | SIGNOFF PASS with the release bars (route-36) | SIGNOFF PASS with the release bars |
+
+`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b6692e6, with no build folder and an empty HOME (run route-36), ended with exit status 0 in 80 minutes 49 seconds: SIGNOFF PASS with the release bars for the block and the compact, each with its record; both trial changes open on their frozen M1 'tool:' rows alone, with cells added, resized and moved 0 and merged M1 equal to their bases'; every own check of both levels passing, the block byte for byte route-27 and the compact's LEF on the block's pin edges and order.
 
 ## Release 3.0
 
@@ -83,46 +109,37 @@ Goals of the release, each beside release 1.4's figure (runs/clock-tree-rework.r
 
 ## Targets
 
-Figures are sign-off's: for the block from route-27 (`make signoff --record`), whose layout the release runs route-28 and route-34 rebuilt byte for byte, and for the compact from route-33 (`make signoff-run LEVEL=esw-compact SIGNOFF_FLAGS=--record`), unless the row says otherwise.
+Figures are sign-off's: for the block from route-27 (`make signoff --record`), whose layout the release runs route-28, route-34 and route-36 rebuilt byte for byte, and for the compact from route-35 (`make signoff-run LEVEL=esw-compact SIGNOFF_FLAGS=--record`), unless the row says otherwise.
 
-| target | specification | `esw`, route-27 | `esw-compact`, route-33 |
+| target | specification | `esw`, route-27 | `esw-compact`, route-35 |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +137.7 ps at SS | +131.8 ps at SS |
+| core clock, setup | 1.0 GHz at SS, 30 ps uncertainty, 5% OCV | +137.7 ps at SS | +148.5 ps at SS |
 | MAC clock, setup | 390.625 MHz, 75 ps uncertainty | met (in the worst setup slack above) | met (in the worst setup slack above) |
-| hold | 10 ps uncertainty, SS and FF; the compact's goal at least +10 ps | +14.3 ps at FF, +27.5 ps at SS, both modes | +17.2 ps at FF, +28.8 ps at SS, both modes |
-| scan shift mode | 100 MHz | setup +7.54 ns; shift simulation of all 16 chains passes | shift simulation of all 16 chains passes (10,639 flops) |
-| port budgets | ingress 0.4 ns, host egress 0.5 ns, uplink 0.9 ns; port registers within sign-off's 50 ps of the mean, the compact's goal 20 ps | met; port registers within 38.2 ps at SS, 19.2 ps at FF | met; port registers within 23.0 ps at SS, 18.0 ps at FF: the compact's goal missed |
+| hold | 10 ps uncertainty, SS and FF; the compact's goal at least +10 ps | +14.3 ps at FF, +27.5 ps at SS, both modes | +18.0 ps at FF, +37.6 ps at SS, both modes |
+| scan shift mode | 100 MHz | setup +7.54 ns; shift simulation of all 16 chains passes | shift simulation of all 16 chains passes (10,648 flops) |
+| port budgets | ingress 0.4 ns, host egress 0.5 ns, uplink 0.9 ns; port registers within sign-off's 50 ps of the mean, the compact's goal 20 ps | met; port registers within 38.2 ps at SS, 19.2 ps at FF | met; port registers within 13.8 ps at SS, 11.3 ps at TT, 10.7 ps at FF: the compact's goal met |
 | parser throughput | 1000 beats per 1000 cycles | 1000 (bench `test=workload`) | 1000 |
 | latency, first ingress beat to first egress beat | at most 20 core cycles | 19 | 19 |
-| placed cells | about 52,000 | 30,804, of which 2,177 hold cells and 602 spares | 30,942, of which 2,545 hold cells and 532 spares |
-| SLVT share | at most 25% | 4.6% | 5.2% |
+| placed cells | about 52,000 | 30,804, of which 2,177 hold cells and 602 spares | 31,361, of which 2,927 hold cells and 658 spares |
+| SLVT share | at most 25% | 4.6% | 4.1% |
 | outline | 1.4:1; die at most 35,769 um2 (block), 28,000 um2 (compact) | 223.776 x 159.840 um, 50.3% at the floorplan | 196.56 x 140.40 um (27,597 um2), 65.7% at the floorplan |
-| power at SS, workload | the compact's goal at most 73.24 mW | 73.24 mW, clock trees 3.24 mW | 73.07 mW, clock trees 3.41 mW |
-| static IR drop | 3% per rail at SS (18.9 mV); the block's share 2.5% (15.75 mV) on the drop solve's even case | sign-off 10.1 mV; solve 13.55 mV even, 17.62 mV worst quarter | sign-off 10.4 mV on VDD (1.64%), 8.3 mV on VSS; solve 13.89 mV even, 15.94 mV worst quarter |
-| global route | the compact's pass line: route-27's overflow by layer, no edge more than 2 tracks over | 131 tracks (M3 89, M5 40, M6 2) | 34 tracks (M3 25, M4 1, M5 8): over the line by 1 track on M4 |
+| power at SS, workload | the compact's goal at most 73.24 mW | 73.24 mW, clock trees 3.24 mW | 73.02 mW, clock trees 3.31 mW |
+| static IR drop | 3% per rail at SS (18.9 mV); the block's share 2.5% (15.75 mV) on the drop solve's even case | sign-off 10.1 mV; solve 13.55 mV even, 17.62 mV worst quarter | sign-off 10.3 mV on VDD (1.63%), 8.2 mV on VSS; solve 13.45 mV even, 15.81 mV worst quarter |
+| global route | the compact's pass line: route-27's overflow by layer, no edge more than 2 tracks over | 131 tracks (M3 89, M5 40, M6 2) | 11 tracks (M3 9, M5 2): within the line |
 | layers | M1 to M7, reserved M7 bands empty | bands empty; signals on M2 to M6; LEF equal to release 1.4's | bands empty; signals on M2 to M6; signal pins on the block's edges, layers and order (`make own-lef-block`) |
 | DRC, LVS, routing | no marker beyond a stock block's | 0, LVS pass, 0 router violations | 0, LVS pass, 0 router violations |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30 and 20 of 20 | the same RTL and bench, the same figures |
-| spare cells | each cell within its unit's reach of every kind; at most 4% of the cells at placement | 43 clusters, 602 cells, 2.21%; reach 30 um; every cell within reach on the placed and routed block | 38 clusters, 532 cells, 1.97%; reach 24.5 um (`u_recirc`), 28.0 um (`u_host_egress`), 30 um elsewhere; every cell within reach at placement; on the routed block one clock gate, `u_recirc.u_head_gate.u_cell`, lies 26.11 um from a `tielo`, 1.61 um beyond its 24.5 um |
-| metal-only change | frozen base layers, same limits, its own targets | trial-5: every check but frozen's M1 item, open on a 'tool:' row | trial-6: nine spares, 26 nets rerouted, no cell changed; every check but frozen's M1 item (open on a 'tool:' row) and the port skew goal that it takes from its base; hold +10.6 ps at FF; merged M1 equal to the base's |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (route-34) | SIGNOFF OPEN, 27 checks passed and its port skew goal open (route-33); the own checks but the routed reach pass |
+| spare cells | each cell within its unit's reach of every kind; at most 4% of the cells at placement | 43 clusters, 602 cells, 2.21%; reach 30 um; every cell within reach on the placed and routed block | 47 clusters, 658 cells, 2.43%; reach 24.5 um (`u_recirc`), 28.0 um (`u_host_egress`), 30 um elsewhere, cut by unit; every cell within reach on the placed and the routed block (least routed margin 2.12 um, `u_recirc`) |
+| metal-only change | frozen base layers, same limits, its own targets | trial-5: every check but frozen's M1 item, open on a 'tool:' row | trial-8: nine spares, 26 nets rerouted, no cell changed; every check but frozen's M1 item, open on a 'tool:' row; merged M1 equal to the base's |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (route-34, route-36) | SIGNOFF PASS with the release bars (route-36) |
 
 The memories' timing and power rest on the kit's abstract fakeram views, so the slack into and out of them, the power and the drop are estimates.
 
 ## Status
 
-The block `esw` is signed off with the release bars (release 2.0, and again in the release run route-34 on this release's scripts, byte for byte route-27). The compact `esw-compact` is not: its sign-off ends with everything passed but its own goal for the port registers, which stands in `signoff/pending` with its figure, so `make signoff --release` fails on the compact. Its own checks pass but the routed reach check, which finds one clock gate 1.61 um beyond its unit's reach (Known weaknesses).
+Both levels are signed off with the release bars. The block `esw` is release 2.0's layout, rebuilt byte for byte route-27 in each release run; the compact `esw-compact` is release 3.1's route-35, signed off in run route-36 (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b6692e6 with an empty HOME, exit status 0 in 80 minutes 49 seconds), whose compact layout equals route-35 in DEF, netlist, chain order and LEF. Every own check of both levels passes, the compact's routed reach among them.
 
-Four rows stand in `signoff/pending`:
-
-- `esw-trial:frozen:layer/M1` and `esw-compact-trial:frozen:layer/M1`, the `tool:` rows of the two trial changes: sign-off's `frozen` check counts every V1 via that a metal-only change puts on a cell's M1 pin as an M1 change, though the via's M1 enclosure lies inside the pin and the M1 drawing stays as it was. `make eco-signoff` therefore also compares the change's merged M1 drawing with the base's over the whole GDS (`scripts/check_m1_held.py`), and that comparison stands in for the item. Until the check can tell a V1 via from an M1 wire no metal-only change can end SIGNOFF PASS.
-- `esw-compact:goals:port_skew_ns`, the compact's goal of 20 ps from the mean arrival at the port registers, missed after four attempts (23.0 ps at SS in route-33, best 21.7 ps in route-29; runs/release-3.0.rst), and `esw-compact-trial:goals:port_skew_ns`, the same goal on the trial change, which takes it with the compact's configuration (23.1 ps).
-
-Open goals of release 3.0, each with its best figure and what limits it:
-
-- Port registers within 20 ps of the mean arrival: above.
-- Global-route overflow within the pass line: route-33 has 34 tracks, 1 track on M4 over the line of 0, after the compact's spare plan moved the placement; the chosen floorplan was within the line before it (25 tracks). The detailed route ended without violations.
-- Every cell within reach of the spares on the routed block: one clock gate of the recirculation unit lies 1.61 um beyond the unit's 24.5 um; at placement every cell was within reach.
+Two rows stand in `signoff/pending`, `esw-trial:frozen:layer/M1` and `esw-compact-trial:frozen:layer/M1`, the `tool:` rows of the two trial changes: sign-off's `frozen` check counts every V1 via that a metal-only change puts on a cell's M1 pin as an M1 change, though the via's M1 enclosure lies inside the pin and the M1 drawing stays as it was. `make eco-signoff` therefore also compares the change's merged M1 drawing with the base's over the whole GDS (`scripts/check_m1_held.py`), and that comparison stands in for the item. The rows were tried again with sign-off 1.6d in this release, and the check still counts the vias (24 on trial-8). Until it can tell a V1 via from an M1 wire no metal-only change can end SIGNOFF PASS.
 
 Open goals of release 2.0, unchanged on the block (runs/clock-tree-rework.rst):
 
@@ -132,12 +149,14 @@ Open goals of release 2.0, unchanged on the block (runs/clock-tree-rework.rst):
 
 ## Known weaknesses
 
-- The compact's port registers: sign-off puts one 23.0 ps from the mean at SS, against the compact's goal of 20 ps and within sign-off's limit of 50 ps. The moves and buffers of `flow/port_registers.tcl` are judged with placement parasitics after the tree, and a register's arrival on the routed block came out up to 12 ps from that estimate. Delay-line flops that head or end a chain hang on their slice's buffer and can only move with the whole slice (runs/release-3.0.rst).
-- The compact's global route left 34 tracks (M3 25, M4 1, M5 8) of overflow, 1 track on M4 over the pass line, whose M4 line is route-27's 0. Its detailed route ended without violations. Centred2 and route-29, before the compact's own spare plan, were within the line (25 tracks).
-- The compact's routed reach check: one clock gate of the recirculation unit, `u_recirc.u_head_gate.u_cell`, lies 26.11 um from the nearest `tielo` spare on the routed block, 1.61 um beyond the 24.5 um reach that route-29 gave the unit, so `make own-spare-reach` fails on the compact. At placement every cell was within reach, by 1.17 um or more in the unit, and repair and legalization after the tree moved the gate. Route-33 gives the unit 156.0 ps of slack, a reach of 30 um, within which the gate lies; the plan was not derived again from it, because that would lay the compact out once more.
-- The compact's clock trees draw 3.41 mW against the block's 3.24 mW, with more buffers at the leaves, and its hold cells are 2,545 against 2,177; no goal asks for either, and the causes were not traced.
-- The compact's trial change is anchored on named clusters of route-33 (`spare_03`, `spare_29`), so a compact laid out again needs its edits checked again, as the block's do.
-- The drop rests on estimates. With half of each memory's current on its quarter of strips nearest the die's middle the solve gives 17.62 mV, within the whole limit of 18.9 mV but over the block's share of 15.75 mV, so the grid meets the block's share only if the real memories spread their current about as evenly as the solve assumes. That worst node lies on the eastern flow-table memory. The chip team must confirm the drop with the real memories' views.
+- The compact's tree without `BUFx4` brought its port registers within 13.8 ps, but it is the tree builder's balance that decides where a gated branch lands. With `BUFx4` in its list, on the same placement, the host egress output gate's 298 port registers came out 16 to 37 ps late, no net of the ungated tree within reach served the gate better, and the routed stage's edits, register by register, pulled their neighbours out again (st-35a). The routed stage made no edit on route-35; its edits were run on route-33 (st-33) and on that placement. A gated branch late as a whole is beyond its edits, and the stage then fails the build and names the registers.
+- The port register step still judges with placement parasitics: it left route-35's registers within 10.7 ps at SS, and the routed block put them within 13.8 ps.
+- The compact has 2,927 hold cells against route-33's 2,545, 850 of them at the input ports against 412; that growth was not traced. Its register pairs without logic still part at level 2 of the tree as often as before (241 against 255): the tree without `BUFx4` builds the same extra level of larger cells. No goal asks for either, and the clock trees draw 3.31 mW.
+- The compact's spare cut rests on route-33's movement (99th percentile of each unit's cells, and each clock gate's landing from its registers' middle, up to 14.8 um in the delay line). Route-35's least routed margin is 2.12 um, in the recirculation unit.
+- Two chain ends of the compact are flops of delay-line slice 8 of stages 2 and 3, whose slice keeps the tree builder's own leaves, so their clock can change only within the slice's tree.
+- The compact's placement aims at 90% of the routing tracks (the block at the placer's own aim); at its own aim the compact's global route kept one to three single-track overflows on M2 or M4.
+- The compact's trial change is anchored on named clusters (`spare_03`, `spare_29`), checked again on route-35, so a compact laid out again needs its edits checked again, as the block's do.
+- The drop rests on estimates. With half of each memory's current on its quarter of strips nearest the die's middle the solve gives 17.62 mV, within the whole limit of 18.9 mV but over the block's share of 15.75 mV, so the grid meets the block's share only if the real memories spread their current about as evenly as the solve assumes. That worst node lies on the eastern flow-table memory. On the compact (route-35) the same case gives 15.81 mV, 0.06 mV over the share, on the strips of the flow-table memory `u_lookup.subtable[0]`, and the even case 13.45 mV. The chip team must confirm the drop with the real memories' views.
 - Without a driver, `scan_in[3]` misses hold by 2.5 ps at SS; every input meets it at FF, the least by 2.6 ps. With the specification's driver the block meets hold by +14.3 ps at FF and +27.5 ps at SS, and the views carry the requirement (integration notes, section Hold at the inputs). Hold repair is not run without the drivers.
 - The core clock arrives 12.6 ps later at SS and 10.5 ps later at FF than in release 1.4 (goal 5 ps, open), so a chip balanced to release 1.4 must be balanced again to the integration notes' figures. Release 2.0's core tree has 59.6 ps of skew at SS (33.3 ps in release 1.4), and chain 11's head, `spare_04_flop_0`, arrives 38.2 ps before the mean at SS, against sign-off's port skew limit of 50 ps (20 ps or less in release 1.4).
 - Hold cells stay above the release's goals: 331 between registers without logic (goal 250) and 2,177 in all (goal 1,800). Paths through logic take 517, of which the estimate after the tree sees 207, so an estimate judged on the classes with logic is the least certain (runs/clock-tree-rework.rst).
@@ -163,7 +182,7 @@ Open goals of release 2.0, unchanged on the block (runs/clock-tree-rework.rst):
 make ci
 ```
 
-This runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the block's flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the same flow, early sign-off and floorplan check for the compact (`ci-flow-compact`, `ci-early-compact`, `ci-floorplan-compact`), the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit 2060dd2 with an empty HOME (run ci-4), alone on the machine, it gave 15 passed, 0 failed, in 21 minutes 28 seconds, with the selftest's 72 cases, over the 20 minutes aimed at; the compact's three steps were added to release 2.0's twelve, and their share of the time was not measured step by step. Run ci-3 on c286c1b gave the same result in 22 minutes 33 seconds beside two sign-off runs. Release 2.0's CI took 13 minutes 59 seconds and release 1.4's 3 minutes 36 seconds; run ci-trace-1 repeated release 1.4's on this machine in 15 minutes 15 seconds, step by step, so the growth came from the machine, not the commits (runs/ci-time.rst). `make signoff` rebuilds both levels from a clean checkout side by side and runs, for each, the whole sign-off, the views, the project's own checks on the routed layout, its trial change and every metal-only change in `eco/`, and then compares the compact's LEF with the block's. Run route-34, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of 6906412 with an empty HOME, took 89 minutes 21 seconds with both levels side by side; it gave SIGNOFF PASS with the release bars for the block, byte for byte route-27, SIGNOFF OPEN for the block's trial change on its 'tool:' row, SIGNOFF FAIL for the compact on its open goal alone, and the compact's LEF check passed; it found a fault of the parallel make in the compact's trial change, which is now mended and was repeated in the same clone (trial-7, runs/release-3.0.rst).
+This runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the block's flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the same flow, early sign-off and floorplan check for the compact (`ci-flow-compact`, `ci-early-compact`, `ci-floorplan-compact`), the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit 3f4a670 with an empty HOME (run ci-5), alone on the machine, it gave 15 passed, 0 failed, in 20 minutes 52 seconds, with the selftest's 73 cases, over the 20 minutes aimed at; run ci-4 on 2060dd2 took 21 minutes 28 seconds with 72 cases; the compact's three steps were added to release 2.0's twelve, and their share of the time was not measured step by step. Run ci-3 on c286c1b gave the same result in 22 minutes 33 seconds beside two sign-off runs. Release 2.0's CI took 13 minutes 59 seconds and release 1.4's 3 minutes 36 seconds; run ci-trace-1 repeated release 1.4's on this machine in 15 minutes 15 seconds, step by step, so the growth came from the machine, not the commits (runs/ci-time.rst). `make signoff` rebuilds both levels from a clean checkout side by side and runs, for each, the whole sign-off, the views, the project's own checks on the routed layout, its trial change and every metal-only change in `eco/`, and then compares the compact's LEF with the block's. Run route-36, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b6692e6 with an empty HOME, took 80 minutes 49 seconds with both levels side by side and ended with exit status 0: SIGNOFF PASS with the release bars for both levels, both trial changes open on their 'tool:' rows alone, and every own check passing (runs/release-3.1.rst). Run route-34, the same command on a clean clone of 6906412, took 89 minutes 21 seconds; it gave SIGNOFF PASS with the release bars for the block, byte for byte route-27, SIGNOFF OPEN for the block's trial change on its 'tool:' row, SIGNOFF FAIL for the compact on its open goal alone, and the compact's LEF check passed; it found a fault of the parallel make in the compact's trial change, which is now mended and was repeated in the same clone (trial-7, runs/release-3.0.rst).
 
 ## Tools
 

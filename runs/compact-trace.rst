@@ -6,7 +6,7 @@ Route-33 is the compact derivative's release layout. Its port registers (the fir
 Port register arrivals
 ----------------------
 
-``make arrival-trace LEVEL=esw-compact`` reads route-33 as it stands at each stage, one corner a session, and times every port register's clock pin (``flow/arrival_trace.tcl``); ``scripts/arrival_table.py`` then sets the traced registers side by side with the port register step's own log lines. The arrival is the rising edge midway between early and late, as the tree stage reads it, and the mean is ``mean_clock_arrival`` of the sign-off helper at the same corner. Each stage is timed with the parasitics that judged it:
+``make arrival-trace LEVEL=esw-compact`` reads route-33 as it stands at each stage, one corner a session, and times every port register's clock pin (``flow/arrival_trace.tcl``); ``scripts/arrival_table.py`` then sets the traced registers side by side with the port register step's own log lines. The arrival is the rising edge midway between early and late, as the tree stage reads it, and the mean is ``mean_clock_arrival`` of the sign-off command's SDC procedures (SDC_HELPER_DIR) at the same corner. Each stage is timed with the parasitics that judged it:
 
 .. list-table::
    :header-rows: 1

@@ -354,7 +354,7 @@ Both levels passed with the release bars (``release`` true in each report), each
 CI
 --
 
-Run ci-5 ran ``.ci/run`` on a clean clone of commit 3f4a670 with ``../shared`` beside it, an empty HOME and no environment beyond the PATH, alone on the machine after route-36 ended:
+Run ci-5 ran ``.ci/run`` on a clean clone of commit 3f4a670 with the specification's files beside it, as CI runs it, an empty HOME and no environment beyond the PATH, alone on the machine after route-36 ended:
 
 ::
 

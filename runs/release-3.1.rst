@@ -287,7 +287,49 @@ Route-35 against route-33 and route-27
 
 The sign-off above ran in the working checkout on route-35 as built again there at 8 threads after the machine was restarted, from the scripts of 0429f38; its wire length (374,036 um), cell count and every slack equal those of route-35's first sign-off run before the restart. Every goal of the compact is met, and the two rows ``esw-compact:goals:port_skew_ns`` and ``esw-compact-trial:goals:port_skew_ns`` left the pending list. The worst node of the drop solve's worst quarter (15.81 mV, on the strips of the flow-table memory ``u_lookup.subtable[0]``) is 0.06 mV over the block's share of 15.75 mV, which the goal asks of the even case alone (13.45 mV); it is reported, as for the block (17.62 mV).
 
-The spares, the port register buffers and the hold cells are inside the 73.02 mW: sign-off times the placed netlist with all of them. Against route-33 the power fell by 0.05 mW with 382 more hold cells, 126 more spares and 100 fewer core tree buffers; the clock trees draw 3.31 mW against 3.41 mW. The power was not split further by cell class.
+The spares, the port register buffers and the hold cells are inside the 73.02 mW, since sign-off's power reads the routed netlist with all of them. ``make power-groups LEVEL=esw-compact`` on route-35's sign-off power splits it by group, beside release 3.0's table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - route-27 (mW)
+     - route-33 (mW)
+     - route-35 (mW)
+   * - clock tree buffers
+     - 3.036 (735 cells)
+     - 3.202 (802 cells)
+     - 3.106 (705 cells)
+   * - clock gates
+     - 0.205 (304)
+     - 0.211 (304)
+     - 0.207 (304)
+   * - registers
+     - 7.288
+     - 7.412
+     - 7.351
+   * - other logic
+     - 5.224
+     - 4.873
+     - 4.870
+   * - hold cells
+     - 0.275
+     - 0.243
+     - 0.354 (2,927 cells)
+   * - memories, with the specification's estimates
+     - 57.168
+     - 57.089
+     - 57.076
+   * - spare cells
+     - 0.047
+     - 0.041
+     - 0.051 (658 cells)
+   * - total
+     - 73.243
+     - 73.071
+     - 73.016
+
+The port register step gave no register a buffer of its own on route-35 (8 moved to other tree nets, 0 buffered), so the port register buffers add nothing; the spares add 0.051 mW and the hold cells 0.354 mW, 0.111 mW more than on route-33, while the tree's 97 fewer buffers save 0.096 mW.
 
 Trial change
 ------------
@@ -369,5 +411,5 @@ Not done
 
 - The 438 extra hold cells at the input ports against route-33 were not traced to a cause; every input meets hold without a driver by 13.5 ps or more at FF.
 - The routed stage made no edit on route-35, so its edits ran only on route-33 (st-33) and on a placement that was not kept (st-35a). Its bad case is the selftest case ``routed_late``.
-- The power was not split by cell class (spares, port register buffers, hold cells); sign-off's total holds them all.
+- No change to the tree was found that the estimate step judges better on hold cells and tree power: the tree without ``BUFx4`` was judged worse there (tree-3) and is kept for the port registers' goal, and sign-off shows 382 more hold cells (0.111 mW more) and 0.096 mW less in the tree's buffers than route-33.
 - The pairs of registers without logic that part at level 2 of the tree (241) were not reduced: the tree without ``BUFx4`` builds the same extra level of larger cells.

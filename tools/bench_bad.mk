@@ -1,8 +1,12 @@
 # the bench on patched copies of the RTL: each named run must fail
 SIM_EXE ?= poppy
-BENCH_BAD_DIR ?= build/bench_bad
-BENCH_BAD_CASES ?= $(sort $(wildcard tests/cases/bench_*.patch))
-BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_BAD_DIR ?= build/bench_bad$(if $(filter-out esw,$(LEVEL)),-$(LEVEL))
+# cases for two subtables on the block and the compact, for three on the large level
+BENCH_BAD_CASES_esw = $(sort $(wildcard tests/cases/bench_*.patch))
+BENCH_BAD_CASES_esw-compact = $(BENCH_BAD_CASES_esw)
+BENCH_BAD_CASES_esw-large = $(sort $(wildcard tests/cases/large/bench_*.patch))
+BENCH_BAD_CASES ?= $(BENCH_BAD_CASES_$(LEVEL))
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 BENCH_MODELS = $(sort $(wildcard tb/macros/*.v) $(wildcard tb/cells/*.v))
 
 .PHONY: bench-bad
@@ -19,7 +23,7 @@ bench-bad:
 		for file in $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES); do \
 			if [ -f $$copy/$$file ]; then realpath $$copy/$$file; else realpath $$file; fi; \
 		done > $$copy/files.f; \
-		if $(SIM_EXE) sim -f $$copy/files.f --top esw_tb --timescale 1ns/1ps +test=$$run > $$copy/sim.log 2>&1 \
+		if $(SIM_EXE) sim -f $$copy/files.f --top esw_tb --timescale 1ns/1ps $(addprefix -D,$(RTL_DEFINES)) +test=$$run > $$copy/sim.log 2>&1 \
 			&& grep -q "BENCH PASS" $$copy/sim.log; then \
 			echo "$$name: run $$run passed a bad RTL"; exit 1; \
 		fi; \

@@ -1,6 +1,6 @@
 # equivalence of the last placed netlist with the RTL, scan held off
 EQ_EXE ?= eqcheck
-EQ_DIR = $(shell mkdir -p build && realpath build)/equivalence
+EQ_DIR = $(shell mkdir -p build && realpath build)/equivalence$(if $(filter-out esw,$(LEVEL)),-$(LEVEL))
 EQ_NETLIST ?= $(RESULTS)/placed.v
 EQ_LIBS = $(foreach vt,LVT RVT SLVT, \
 	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -18,7 +18,7 @@ comma := ,
 equivalence: $(EQ_NETLIST) $(RESULTS)/1_2_yosys.v
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out $(addprefix -D,$(RTL_DEFINES)) \
 		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 		|| (tail -20 $(EQ_DIR)/ref.log; exit 1)
 	sed -e '/^module $(DESIGN_NAME) (/,/);/{/^ *scan_out,$$/d}' \
@@ -36,7 +36,7 @@ equivalence: $(EQ_NETLIST) $(RESULTS)/1_2_yosys.v
 # the same job must fail on a netlist with one gate changed
 EQ_BAD_CASE ?= tests/cases/equivalence_and_to_or.sed
 equivalence-bad: $(EQ_NETLIST) $(RESULTS)/1_2_yosys.v
-	if $(MAKE) --no-print-directory equivalence EQ_CASE=$(EQ_BAD_CASE) > build/equivalence-bad.log 2>&1; then \
+	if $(MAKE) --no-print-directory equivalence EQ_CASE=$(EQ_BAD_CASE) > $(EQ_DIR)-bad.log 2>&1; then \
 		echo "equivalence passed a changed netlist"; exit 1; fi
-	grep -m 1 "Verdict" build/equivalence/run.log
-	grep -q "NOT EQUIVALENT\|exit 1" build/equivalence/run.log
+	grep -m 1 "Verdict" $(EQ_DIR)/run.log
+	grep -q "NOT EQUIVALENT\|exit 1" $(EQ_DIR)/run.log

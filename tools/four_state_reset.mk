@@ -14,7 +14,7 @@ RESET_X_CELL_MODELS = \
 
 # run DIR EXTRA_OPTIONS: DIR holds files.f and gets sim.log
 define reset_x_run
-	$(SIM_EXE) sim -f $(1)/files.f --top reset_x_tb --timescale 1ns/1ps $(2) > $(1)/sim.log 2>&1
+	$(SIM_EXE) sim -f $(1)/files.f --top reset_x_tb --timescale 1ns/1ps $(addprefix -D,$(RTL_DEFINES)) $(2) > $(1)/sim.log 2>&1
 endef
 
 .PHONY: four-state-reset four-state-reset-rtl four-state-reset-netlist four-state-reset-bad

@@ -14,7 +14,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-read_rtl -top $::env(DESIGN_NAME) $::env(SYNTH_RTL_FILES)
+# the level's defines from its design file
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $::env(DESIGN_NAME) {*}$defines $::env(SYNTH_RTL_FILES)
 link_design
 
 # clock gates that the source places stay, enabled or not

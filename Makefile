@@ -1,12 +1,18 @@
 DESIGN_NAME := esw
 NUM_CORES ?= 4
 
-# levels: the block and its compact derivative, each with its own configuration, build
-# variant and sign-off folder
+# levels: the block, its compact derivative and its large-table derivative, each with its
+# own configuration, build variant and sign-off folder
 LEVEL ?= esw
-LEVELS := esw esw-compact
+LEVELS := esw esw-compact esw-large
 LEVEL_VARIANT_esw := base
 LEVEL_VARIANT_esw-compact := compact
+LEVEL_VARIANT_esw-large := large
+# each level's design file; the large level's sets the flow table's subtables by the define
+# ESW_SUBTABLES, which is 2 where no design file sets it
+LEVEL_DESIGN_esw := design.json
+LEVEL_DESIGN_esw-compact := design.json
+LEVEL_DESIGN_esw-large := design-large.json
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif
@@ -27,7 +33,9 @@ RESULTS := $(WORK)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 REPORTS := $(WORK)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 LOGS := $(WORK)/logs/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILE ?= $(LEVEL_DESIGN_$(LEVEL))
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+RTL_DEFINES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines", [])))')
 FUNC_SDC ?= constraints/func.sdc
 
 # libraries: slow corner and low threshold voltage for synthesis
@@ -50,6 +58,7 @@ include flow/dont_use.mk
 # the macro placement of each level
 MACRO_SCRIPT_esw := flow/macros.tcl
 MACRO_SCRIPT_esw-compact := flow/macros_compact.tcl
+MACRO_SCRIPT_esw-large := flow/macros_large.tcl
 MACRO_SCRIPT = $(MACRO_SCRIPT_$(LEVEL))
 include tools/tools.mk
 
@@ -87,7 +96,7 @@ $(STAMPS)/$(1).sha256: FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
 endef
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/dont_use.mk))
+$(eval $(call content_stamp,synth,$(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/dont_use.mk))
 $(eval $(call content_stamp,config,flow/config.mk flow/dont_use.mk))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl flow/bands.tcl flow/pins.tcl flow/scan_replace.tcl))
 $(eval $(call content_stamp,macros,$(MACRO_SCRIPT) flow/bands.tcl))

@@ -19,16 +19,15 @@ eco-source:
 	test -f $(ECO)/edits.tcl
 	rm -rf $(ECO_BUILD)/src
 	mkdir -p $(ECO_BUILD)/src
-	cp -r rtl tb model constraints design.json $(ECO_BUILD)/src/
+	cp -r rtl tb model constraints $(DESIGN_FILE) $(ECO_BUILD)/src/
 	for patch in rtl bench; do \
 		if [ -f $(ECO)/$$patch.patch ]; then patch -s -p1 -d $(ECO_BUILD)/src < $(ECO)/$$patch.patch || exit 1; fi; \
 	done
-	tclsh flow/eco_design.tcl $(ECO_BUILD)/src $(ECO_DESIGN)
+	tclsh flow/eco_design.tcl $(ECO_BUILD)/src $(DESIGN_FILE) $(ECO_DESIGN)
 
 # the patched RTL synthesised again, then the edits routed on the base and reported
 eco: eco-source $(BASE_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO_VARIANT) \
-		RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')"
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO_VARIANT) DESIGN_FILE=$(ECO_DESIGN)
 	$(MAKE) --no-print-directory eco-layout FLOW_VARIANT=$(ECO_VARIANT) ECO=$(ECO)
 
 eco-layout:
@@ -57,7 +56,7 @@ eco-signoff: eco
 	echo "== m1-held"; \
 	$${PYTHON_EXE:-python3} scripts/check_m1_held.py $(BASE_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds || status=1; \
 	$(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT) OWN_CHECKS="$(ECO_OWN_CHECKS)" \
-		RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')" \
+		DESIGN_FILE=$(ECO_DESIGN) \
 		RESET_X_DIR=$(ECO_BUILD)/reset_x SCAN_SHIFT_DIR=$(ECO_BUILD)/scan_shift || status=1; \
 	echo "== model-compare"; \
 	$(MAKE) --no-print-directory model-compare FLOW_VARIANT=$(ECO_VARIANT) || status=1; \

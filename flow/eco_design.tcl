@@ -1,7 +1,7 @@
 package require json
 
-lassign $argv source output
-set handle [open [file join $source design.json]]
+lassign $argv source design_file output
+set handle [open [file join $source [file tail $design_file]]]
 set text [read $handle]
 close $handle
 set design [json::json2dict $text]

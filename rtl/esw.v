@@ -1,5 +1,11 @@
 module esw #(
-  parameter SUBTABLES = 2
+  // flow-table subtables of 512 entries each: the level's design file may set ESW_SUBTABLES
+  parameter SUBTABLES =
+`ifdef ESW_SUBTABLES
+    `ESW_SUBTABLES
+`else
+    2
+`endif
 ) (
   input          core_clk,
   input          core_rst_n,

@@ -21,8 +21,7 @@ equivalence: $(EQ_NETLIST) $(RESULTS)/1_2_yosys.v
 	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out $(addprefix -D,$(RTL_DEFINES)) \
 		-o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 		|| (tail -20 $(EQ_DIR)/ref.log; exit 1)
-	sed -e '/^module $(DESIGN_NAME) (/,/);/{/^ *scan_out,$$/d}' \
-		-e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
+	awk -v top=$(DESIGN_NAME) -f tools/drop_scan_out.awk $(EQ_NETLIST) > $(EQ_DIR)/in/net.v
 	$(if $(EQ_CASE),cp $(EQ_DIR)/in/net.v $(EQ_DIR).unchanged.v && sed -i -f $(EQ_CASE) $(EQ_DIR)/in/net.v \
 		&& ! cmp -s $(EQ_DIR).unchanged.v $(EQ_DIR)/in/net.v)
 	! grep -q "^ *output .*scan_out" $(EQ_DIR)/in/net.v

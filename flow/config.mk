@@ -1,6 +1,7 @@
 FLOW_SCRIPTS := $(dir $(DESIGN_CONFIG))
 
-# the block (esw) or its compact derivative (esw-compact)
+# the block (esw), its compact derivative (esw-compact) or its large-table derivative
+# (esw-large)
 export LEVEL ?= esw
 
 export DESIGN_NAME = esw
@@ -24,7 +25,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 # The block starts at 50% utilization. The compact derivative starts at 65%, with its own
-# macro arrangement.
+# macro arrangement. The large-table derivative starts at 50% with nine macros, five of them
+# in one row on the north edge.
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)floorplan.tcl
 export FLOOR_UTILIZATION = 0.50
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)pins.tcl
@@ -34,6 +36,11 @@ ifeq ($(LEVEL),esw-compact)
 export FLOOR_UTILIZATION = 0.65
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros_compact.tcl
 export COMPACT_ARRANGEMENT ?= centred
+endif
+ifeq ($(LEVEL),esw-large)
+export FLOOR_UTILIZATION = 0.50
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros_large.tcl
+export LARGE_ARRANGEMENT ?= east
 endif
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -56,6 +63,13 @@ ifeq ($(LEVEL),esw-compact)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)port_release.tcl
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 endif
+# The tree stage runs the compact's port register step on the large level too and holds
+# what it moved FIRM, so the release after global routing must follow. The typical
+# libraries serve the routed stage's TT corner, which the large level takes as well.
+ifeq ($(LEVEL),esw-large)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)port_release.tcl
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif
 
 # placement
 # Cells fill about 30% of the area that the memories leave, so a target near that
@@ -67,10 +81,16 @@ export PLACE_DENSITY = 0.40
 ifeq ($(LEVEL),esw-compact)
 export PLACE_DENSITY = 0.62
 endif
+# The large level's memories leave 25,130 um2, and its cells are the block's with about
+# 60 um2 more, so they fill about 26% of it. The block's ratio of target to fill gives 0.35.
+ifeq ($(LEVEL),esw-large)
+export PLACE_DENSITY = 0.35
+endif
 # At the placer's own aim (routing demand up to the tracks), the compact's global route
 # kept one to three single-track overflows on M2 or M4, on which its pass line allows none.
 # An aim of 0.9 left 9 tracks of overflow in all, none on M2 or M4.
-ifeq ($(LEVEL),esw-compact)
+# The large level takes the same aim, since its pass line also allows none on M2 and M4.
+ifneq ($(filter $(LEVEL),esw-compact esw-large),)
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 endif
 export GPL_TIMING_DRIVEN = 1

@@ -12,6 +12,7 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 # macros by pair, west to east
 set north {}
 set macros {}
+set memory_of [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -22,11 +23,12 @@ foreach inst [$block getInsts] {
   lappend macros $outline
   if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
     lappend north $outline
+    dict set memory_of $outline [list [$inst getName] [$inst getOrient]]
   }
 }
 set north [lsort -real -index 0 $north]
-if {[llength $north] != 4} {
-  utl::error FLW 920 "spares: expected four memories, found [llength $north]"
+if {[llength $north] ni {4 5}} {
+  utl::error FLW 920 "spares: expected four or five memories, found [llength $north]"
 }
 
 # a pair on the south edge has its channel's mouth at its top
@@ -49,9 +51,13 @@ foreach blockage [$block getBlockages] {
 # The recirculation channel's mouth, where global routing is tightest, stays clear from
 # 12 um inside the channel to 16 um below it, and 6 um to either side. Sites keep another
 # 1.5 um from it, since legalization moved a cluster's cells up to 1 um towards it.
-lassign [lindex $north 0] - mouth_y channel_left top
-set channel_right [lindex $north 1 0]
-if {[spare_on_north [lindex $north 0] $core_top]} {
+set recirc_west 0
+if {[llength $north] == 5} {
+  set recirc_west [lsearch -glob [lmap outline $north {lindex [dict get $memory_of $outline] 0}] *recirc*]
+}
+lassign [lindex $north $recirc_west] - mouth_y channel_left top
+set channel_right [lindex $north [expr {$recirc_west + 1}] 0]
+if {[spare_on_north [lindex $north $recirc_west] $core_top]} {
   lappend keep_out [list [expr {$channel_left - 7.5}] [expr {$mouth_y - 17.5}] [expr {$channel_right + 7.5}] [expr {$mouth_y + 13.5}]]
 } else {
   lappend keep_out [list [expr {$channel_left - 7.5}] [expr {$top - 13.5}] [expr {$channel_right + 7.5}] [expr {$top + 17.5}]]
@@ -71,17 +77,38 @@ proc spare_kept_out {x y keep_out} {
 # Each channel holds one at a third and one at two thirds of its depth. The gap gets one
 # halfway down.
 set sites {}
-foreach {west east} {0 1 2 3} {
+set channels {{0 1} {2 3}}
+set gaps {{1 2}}
+# In a row of five memories a gap is a channel where a pin edge faces it, and the gap
+# between two backs is the one between the pairs.
+if {[llength $north] == 5} {
+  set channels {}
+  set gaps {}
+  for {set west 0} {$west < 4} {incr west} {
+    set west_orient [lindex [dict get $memory_of [lindex $north $west]] 1]
+    set east_orient [lindex [dict get $memory_of [lindex $north [expr {$west + 1}]]] 1]
+    if {$west_orient eq "MY" || $east_orient eq "R0"} {
+      lappend channels [list $west [expr {$west + 1}]]
+    } else {
+      lappend gaps [list $west [expr {$west + 1}]]
+    }
+  }
+}
+foreach channel $channels {
+  lassign $channel west east
   lassign [lindex $north $west] - y0 x0 y1
   set x1 [lindex $north $east 0]
   set x [expr {($x0 + $x1) / 2}]
   lappend sites [list $x [expr {$y1 - ($y1 - $y0) / 3}] channel]
   lappend sites [list $x [expr {$y1 - 2 * ($y1 - $y0) / 3}] channel]
 }
-if {[spare_on_north [lindex $north 1] $core_top] && [spare_on_north [lindex $north 2] $core_top]} {
-  lassign [lindex $north 1] - y0 x0 y1
-  set x1 [lindex $north 2 0]
-  lappend sites [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] channel]
+foreach gap $gaps {
+  lassign $gap west east
+  if {[spare_on_north [lindex $north $west] $core_top] && [spare_on_north [lindex $north $east] $core_top]} {
+    lassign [lindex $north $west] - y0 x0 y1
+    set x1 [lindex $north $east 0]
+    lappend sites [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] channel]
+  }
 }
 
 proc spare_inside {x y boxes} {

@@ -116,12 +116,15 @@ if { [catch {
   set windows [band_windows $block]
 
   # The compact derivative starts at 65% utilization, its memory pairs need not share the
-  # north edge, and a memory channel may lie under a band, where only M7 is reserved.
+  # north edge, and a memory channel may lie under a band, where only M7 is reserved. The
+  # large-table derivative starts at 50% with a third flow-table memory beside the pair, and
+  # its channels may lie under a band as well.
   set level [setting CHECK_LEVEL esw]
-  if { $level ni {esw esw-compact} } {
-    error "CHECK_LEVEL is $level, not esw or esw-compact"
+  if { $level ni {esw esw-compact esw-large} } {
+    error "CHECK_LEVEL is $level, not esw, esw-compact or esw-large"
   }
   set compact [expr { $level eq "esw-compact" }]
+  set large [expr { $level eq "esw-large" }]
 
   if { $stage eq "routed" } {
     note "only the spare cells are checked on the routed block, the outline, utilization, macros, bands, pins, chains and routing layers at placement"
@@ -172,7 +175,7 @@ if { [catch {
         default { check 0 "[$inst getName] is an unexpected macro [[$inst getMaster] getName]" }
       }
     }
-    set subtables [setting CHECK_SUBTABLES 2]
+    set subtables [expr { $large ? 3 : [setting CHECK_SUBTABLES 2] }]
     check [expr { [llength $rams] == 2 + $subtables }] "[llength $rams] fakeram7_256x256 (2 recirculation, $subtables flow table)"
     check [expr { [llength $regfiles] == 4 }] "[llength $regfiles] fakeregfile_64x64"
     foreach inst [concat $rams $regfiles] {
@@ -203,6 +206,32 @@ if { [catch {
     check [expr { [llength $recirculation] == 2 && [llength $lookup] == $subtables }] \
       "[llength $recirculation] recirculation and [llength $lookup] flow-table SRAMs found by name"
     foreach {label pair} [list recirculation $recirculation "flow table" $lookup] {
+      if { $large && $label eq "flow table" && [llength $pair] == 3 } {
+        set sorted [lsort -command {apply {{a b} {expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }}}} $pair]
+        set sides [lmap inst $sorted { placed_pin_side $inst }]
+        set first [expr { [lrange $sides 0 1] eq {east west} ? 0 : ([lrange $sides 1 2] eq {east west} ? 1 : -1) }]
+        check [expr { $first >= 0 }] "two of the three flow-table SRAMs face each other (pin sides [join $sides {, }] from the west)"
+        if { $first < 0 } {
+          continue
+        }
+        set third [lindex $sorted [expr { $first == 0 ? 2 : 0 }]]
+        set neighbour [lindex $sorted 1]
+        if { $first == 0 } {
+          set low [[$neighbour getBBox] xMax]
+          set high [[$third getBBox] xMin]
+          set facing west
+        } else {
+          set low [[$third getBBox] xMax]
+          set high [[$neighbour getBBox] xMin]
+          set facing east
+        }
+        check [expr { [placed_pin_side $third] eq $facing }] "third flow-table SRAM [$third getName] faces the pair with its pins on its $facing edge"
+        check [expr { $high - $low >= 10.0 * $units }] [format "third flow-table channel %.2f um wide" [microns $block [expr { $high - $low }]]]
+        if { [in_band $windows $low $high] } {
+          note [format "third flow-table channel %.2f to %.2f um under an M7 band" [microns $block $low] [microns $block $high]]
+        }
+        set pair [lrange $sorted $first [expr { $first + 1 }]]
+      }
       if { [llength $pair] != 2 } {
         continue
       }
@@ -211,7 +240,7 @@ if { [catch {
       set high [[$east getBBox] xMin]
       check [expr { [placed_pin_side $west] eq "east" && [placed_pin_side $east] eq "west" }] "$label pair faces its channel"
       check [expr { $high - $low >= 10.0 * $units }] [format "%s channel %.2f um wide" $label [microns $block [expr { $high - $low }]]]
-      if { $compact && [in_band $windows $low $high] } {
+      if { ($compact || $large) && [in_band $windows $low $high] } {
         note [format "%s channel %.2f to %.2f um under an M7 band" $label [microns $block $low] [microns $block $high]]
       } else {
         check [expr { ![in_band $windows $low $high] }] [format "%s channel %.2f to %.2f um clear of the M7 bands" $label [microns $block $low] [microns $block $high]]
@@ -220,7 +249,14 @@ if { [catch {
     if { [llength $recirculation] == 2 && [llength $lookup] > 0 } {
       set recirculation_east [tcl::mathfunc::max {*}[lmap inst $recirculation { [$inst getBBox] xMax }]]
       set lookup_west [tcl::mathfunc::min {*}[lmap inst $lookup { [$inst getBBox] xMin }]]
-      check [expr { $recirculation_east < $lookup_west }] "recirculation pair west of the flow-table pair"
+      if { $large } {
+        set recirculation_west [tcl::mathfunc::min {*}[lmap inst $recirculation { [$inst getBBox] xMin }]]
+        set lookup_east [tcl::mathfunc::max {*}[lmap inst $lookup { [$inst getBBox] xMax }]]
+        check [expr { $recirculation_east < $lookup_west || $lookup_east < $recirculation_west }] \
+          "recirculation pair and flow-table SRAMs side by side, neither between the other's"
+      } else {
+        check [expr { $recirculation_east < $lookup_west }] "recirculation pair west of the flow-table pair"
+      }
     }
 
     # channels and their mouths

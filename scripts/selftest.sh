@@ -37,6 +37,11 @@ floorplan() {
     openroad -no_init -exit "$root/scripts/check_floorplan.tcl"
 }
 
+large() {
+  CHECK_DEF=$cases/$1.def.gz CHECK_CHAINS=$cases/chains_good.txt CHECK_CONFIG=$cases/config_good.mk CHECK_STAGE=placed \
+    CHECK_LEVEL=$2 openroad -no_init -exit "$root/scripts/check_floorplan.tcl"
+}
+
 routed() {
   CHECK_DEF=$cases/$1.def.gz CHECK_CHAINS=$cases/$2.txt CHECK_STAGE=routed \
     openroad -no_init -exit "$root/scripts/check_floorplan.tcl"
@@ -72,6 +77,12 @@ expect floorplan_signal_on_m7 fail "signal routing on M2 to M6 only (M7" floorpl
 expect floorplan_spare_far fail "1125 cells out of reach" floorplan floorplan_spare_far chains_spare_far config_good
 expect floorplan_spare_untied fail "spare_02_nand2_0/A on spare_03_tie_low" floorplan floorplan_spare_untied chains_good config_good
 expect floorplan_no_chains fail "cannot read" floorplan floorplan_good chains_absent config_good
+
+echo "floorplan of the large-table level"
+expect floorplan_large_good pass "" large floorplan_large_good esw-large
+expect floorplan_large_eight fail "4 fakeram7_256x256 (2 recirculation, 3 flow table)" large floorplan_good esw-large
+expect floorplan_large_third_away fail "third flow-table SRAM u_lookup/u_subtable_2/u_macro faces the pair" large floorplan_large_third_away esw-large
+expect floorplan_large_as_block fail "5 fakeram7_256x256 (2 recirculation, 2 flow table)" large floorplan_large_good esw
 
 echo "spare reach on the routed block"
 expect routed_good pass "" routed floorplan_routed chains_good

@@ -40,7 +40,12 @@ def bands():
     return [(DIE_WIDTH * low, DIE_WIDTH * high) for low, high in edges]
 
 
-def macros(rotated=False):
+# the large level's third flow-table SRAM, flush with the east core edge, its pins facing
+# the pair across a channel of its own (13.55 um, partly under band 3)
+THIRD_X = CORE_RIGHT - RAM_WIDTH
+
+
+def macros(rotated=False, third=None):
     ram_y = CORE_TOP - RAM_HEIGHT
     placed = [
         ("u_recirc/u_even/u_macro", RAM, 40.0, ram_y, "S" if rotated else "FN"),
@@ -48,16 +53,21 @@ def macros(rotated=False):
         ("u_lookup/u_subtable_0/u_macro", RAM, 126.5, ram_y, "FN"),
         ("u_lookup/u_subtable_1/u_macro", RAM, 169.75, ram_y, "N"),
     ]
+    if third is not None:
+        placed.append(("u_lookup/u_subtable_2/u_macro", RAM, THIRD_X, ram_y, third))
     for index in range(4):
         x = 150.0 + index * (REGFILE_WIDTH + 10.0)
         placed.append((f"u_uplink_fifo/u_bank_{index}/u_macro", REGFILE, x, CORE_Y, "N"))
     return placed
 
 
-def mouths():
+def mouths(third=None):
     ram_y = CORE_TOP - RAM_HEIGHT
     boxes = []
-    for low, high in ((73.25, 83.25), (116.5, 126.5), (159.75, 169.75)):
+    gaps = [(73.25, 83.25), (116.5, 126.5), (159.75, 169.75)]
+    if third is not None:
+        gaps.append((169.75 + RAM_WIDTH, THIRD_X))
+    for low, high in gaps:
         boxes.append((low, ram_y - 10.0, high, ram_y))
     top = CORE_Y + REGFILE_HEIGHT
     for index in range(3):
@@ -185,7 +195,7 @@ def pin_lines(rows):
     return lines
 
 
-def load_cells():
+def load_cells(rams=4):
     # Unconnected cells that bring the core to 50% utilization. They fill
     # rows from the south-west corner, west of the register files and
     # south of the SRAMs.
@@ -193,7 +203,7 @@ def load_cells():
     width = 48 * SITE_WIDTH
     area = width * ROW_HEIGHT
     core = (CORE_RIGHT - CORE_X) * (CORE_TOP - CORE_Y)
-    macro_area = 4 * RAM_WIDTH * RAM_HEIGHT + 4 * REGFILE_WIDTH * REGFILE_HEIGHT
+    macro_area = rams * RAM_WIDTH * RAM_HEIGHT + 4 * REGFILE_WIDTH * REGFILE_HEIGHT
     count = int(round((0.5 * core - macro_area) / area))
     per_row = int((145.0 - CORE_X) / width)
     cells = []
@@ -207,7 +217,7 @@ def load_cells():
 
 
 def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=False, signal_in_band=False, routed=False, signal_layer="M5",
-             missing=(), untied=False, buffers_far=False):
+             missing=(), untied=False, buffers_far=False, third=None):
     lines = [f"# {NOTE}", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN esw ;",
              "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {dbu(DIE_WIDTH)} {dbu(DIE_HEIGHT)} ) ;"]
     for row in range(ROWS):
@@ -218,7 +228,7 @@ def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=
     lines.append(f"TRACKS Y 16 DO {int(DIE_HEIGHT / 0.064)} STEP 64 LAYER M7 ;")
 
     components = []
-    for name, master, x, y, orient in macros(rotated):
+    for name, master, x, y, orient in macros(rotated, third):
         components.append(f"- {name} {master} + FIXED ( {dbu(x)} {dbu(y)} ) {orient} ;")
     components.append(f"- u_clock_gate ICGx1_ASAP7_75t_L + PLACED ( {dbu(50.0)} {dbu(50.0)} ) N ;")
     components.append(f"- u_mac_buffer BUFx2_ASAP7_75t_SL + PLACED ( {dbu(60.0)} {dbu(50.0)} ) N ;")
@@ -236,7 +246,7 @@ def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=
     for _, cells in clusters:
         for name, _, master, x, y, orient in cells:
             components.append(f"- {name} {master} + PLACED ( {dbu(x)} {dbu(y)} ) {orient} ;")
-    components.extend(load_cells())
+    components.extend(load_cells(4 if third is None else 5))
     lines.append(f"COMPONENTS {len(components)} ;")
     lines.extend(components)
     lines.append("END COMPONENTS")
@@ -248,7 +258,7 @@ def def_text(pin_wrong_edge=False, band_shift=0.0, strap_in_band=False, rotated=
         if index == 1:
             low += band_shift
         blockages.append(f"- LAYER M7 RECT ( {dbu(low)} 0 ) ( {dbu(high)} {dbu(DIE_HEIGHT)} ) ;")
-    for low_x, low_y, high_x, high_y in mouths():
+    for low_x, low_y, high_x, high_y in mouths(third):
         blockages.append(f"- PLACEMENT + SOFT RECT ( {dbu(low_x)} {dbu(low_y)} ) ( {dbu(high_x)} {dbu(high_y)} ) ;")
     lines.append(f"BLOCKAGES {len(blockages)} ;")
     lines.extend(blockages)
@@ -409,6 +419,8 @@ def main():
     write("floorplan_spare_far.def.gz", def_text(missing=(FAR_CLUSTER,)))
     write("floorplan_spare_untied.def.gz", def_text(untied=True))
     write("routed_buffers_far.def.gz", def_text(buffers_far=True))
+    write("floorplan_large_good.def.gz", def_text(third="N"))
+    write("floorplan_large_third_away.def.gz", def_text(third="FN"))
     write("chains_good.txt", chains_text())
     write("chains_spare_far.txt", chains_text(missing=(FAR_CLUSTER,)))
     write("chains_mixed.txt", chains_text(mixed=True))

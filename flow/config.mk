@@ -37,6 +37,8 @@ export FLOOR_UTILIZATION = 0.65
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros_compact.tcl
 export COMPACT_ARRANGEMENT ?= centred
 endif
+# The large level's arrangement was chosen at global route from three trials (lgrt-1 to
+# lgrt-3), on wire, hold cells, tree power and drop.
 ifeq ($(LEVEL),esw-large)
 export FLOOR_UTILIZATION = 0.50
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)macros_large.tcl

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact`` at full size (``SUBTABLES`` = 2), at the slow corner for setup and the fast corner for hold, with the specification's uncertainty and 5% derates. Clocks are ideal until the clock tree is built. Overflow is that of a trial global route of the placed design.
+Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact`` at full size (``SUBTABLES`` = 2), or of its large-table derivative ``esw-large`` (``SUBTABLES`` = 3), at the slow corner for setup and the fast corner for hold, with the specification's uncertainty and 5% derates. Clocks are ideal until the clock tree is built. Overflow is that of a trial global route of the placed design.
 
 .. list-table::
    :header-rows: 1
@@ -997,5 +997,35 @@ Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact
      - 196.6 x 140.4
      - 31,361
      - :doc:`release-3.1`
+   * - lgrt-1
+     - large level, east: recirculation pair west, flow-table pair and the third flow-table memory east of it, 13.44 um channels; global route (4 threads): 90 tracks (M3 55, M5 33, M6 2), within the pass line; estimate 1,159 hold cells; drop solve 15.63 mV even, 19.68 mV worst quarter; the level's floorplan
+     - +78.6
+     - 0
+     - +20.0
+     - 90
+     -
+     - 241.9 x 172.8
+     - 29,999
+     - :doc:`large-floorplan`
+   * - lgrt-2
+     - large level, between: the third flow-table memory between the recirculation pair and the flow-table pair; global route (4 threads): 99 tracks (M3 75, M5 23, M6 1), within the pass line; estimate 1,645 hold cells; drop solve 15.72 mV even, 19.76 mV worst quarter
+     - +98.9
+     - 0
+     - +20.0
+     - 99
+     -
+     - 241.9 x 172.8
+     - 31,282
+     - :doc:`large-floorplan`
+   * - lgrt-3
+     - large level, swapped: the flow-table memories west, the recirculation pair east; global route (4 threads): 46 tracks (M3 28, M5 17, M6 1), within the pass line; estimate 1,300 hold cells; drop solve 15.77 mV even, 19.83 mV worst quarter
+     - +82.7
+     - 0
+     - +20.0
+     - 46
+     -
+     - 241.9 x 172.8
+     - 30,807
+     - :doc:`large-floorplan`
 
-Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, est-33 and tree-1 to tree-3, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, at-1 and models-8, which time no whole block, grt-1 to grt-6, which stopped at global route, st-33 and st-35a, whose hold is the routed stage's timing with sign-off's extraction, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.
+Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, est-33 and tree-1 to tree-3, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, at-1 and models-8, which time no whole block, grt-1 to grt-6 and lgrt-1 to lgrt-3, which stopped at global route, st-33 and st-35a, whose hold is the routed stage's timing with sign-off's extraction, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

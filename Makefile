@@ -13,6 +13,8 @@ LEVEL_VARIANT_esw-large := large
 LEVEL_DESIGN_esw := design.json
 LEVEL_DESIGN_esw-compact := design.json
 LEVEL_DESIGN_esw-large := design-large.json
+# levels that make signoff and make eco-trial take; the large level is not yet routed
+SIGNOFF_LEVELS := esw esw-compact
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif

@@ -83,7 +83,7 @@ ECO_TRIAL_esw := tests/cases/eco_trial
 ECO_TRIAL_esw-compact := tests/cases/eco_trial_compact
 .PHONY: eco-trial eco-trial-level
 eco-trial:
-	$(MAKE) --no-print-directory -j $(words $(LEVELS)) --output-sync=recurse $(addprefix eco-trial-level-,$(LEVELS))
+	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LEVELS)) --output-sync=recurse $(addprefix eco-trial-level-,$(SIGNOFF_LEVELS))
 
 eco-trial-level-%:
 	$(MAKE) --no-print-directory -j 1 eco-trial-level LEVEL=$*

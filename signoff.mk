@@ -1,4 +1,4 @@
-# whole sign-off from a clean checkout: every level side by side, each with its layout to
+# whole sign-off from a clean checkout: every signed-off level side by side, each with its layout to
 # GDS and views, the sign-off command on every check, the project's own scripts, its
 # trial change and every change in eco/ on it
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
@@ -9,7 +9,7 @@ OWN_CHECKS_esw = own-block-held
 .PHONY: signoff signoff-level signoff-run own-checks $(filter own-%,$(OWN_CHECKS)) own-lef-block own-block-held
 
 signoff:
-	$(MAKE) --no-print-directory -j $(words $(LEVELS)) --output-sync=recurse $(addprefix signoff-level-,$(LEVELS)); status=$$?; \
+	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LEVELS)) --output-sync=recurse $(addprefix signoff-level-,$(SIGNOFF_LEVELS)); status=$$?; \
 	echo "== own-lef-block"; \
 	$(MAKE) --no-print-directory own-lef-block LEVEL=esw-compact || status=1; \
 	exit $$status

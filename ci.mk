@@ -2,25 +2,53 @@
 # sign-off, floorplan and scan targets, and the own checks on bad inputs
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
-CI_STEPS = ci-function bench-bad ci-flow equivalence equivalence-bad ci-early ci-floorplan ci-flow-compact ci-early-compact ci-floorplan-compact scan-shift scan-shift-bad four-state-reset four-state-reset-bad ci-selftest
 
-.PHONY: ci $(filter ci-%,$(CI_STEPS))
+# One lane a level, the three side by side, each running its steps in turn. The block's
+# lane carries the scan and four-state checks on its placed netlist, and the compact's
+# lane the own checks' bad inputs, which need no layout.
+CI_LANE_esw = ci-function bench-bad ci-flow equivalence equivalence-bad ci-early ci-floorplan \
+	scan-shift scan-shift-bad four-state-reset four-state-reset-bad
+CI_LANE_esw-compact = ci-flow ci-early ci-floorplan ci-selftest
+CI_LANE_esw-large = ci-function bench-bad ci-flow equivalence ci-early ci-floorplan four-state-reset-rtl
+CI_CORES_esw = 6
+CI_CORES_esw-compact = 3
+CI_CORES_esw-large = 6
+CI_DIR = build/ci
 
+.PHONY: ci ci-function ci-early ci-floorplan ci-selftest $(addprefix ci-lane-,$(LEVELS))
+
+# the platform is built once, before the lanes share it
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step NUM_CORES=8; then \
-			passed=$$((passed + 1)); \
-		else \
-			failed=$$((failed + 1)); echo "== $$step failed"; \
-		fi; \
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory $(PLATFORM_STAMP) > $(CI_DIR)/platform.log 2>&1 || { cat $(CI_DIR)/platform.log; exit 1; }
+	@$(MAKE) --no-print-directory -j $(words $(LEVELS)) --output-sync=recurse $(addprefix ci-lane-,$(LEVELS)); \
+	passed=$$(cat $(CI_DIR)/*.passed 2>/dev/null | wc -l); \
+	failed=$$(cat $(CI_DIR)/*.failed 2>/dev/null | wc -l); \
+	steps=$$(cat $(CI_DIR)/*.steps | wc -l); \
+	for level in $(LEVELS); do \
+		echo "$$level: $$(cat $(CI_DIR)/$$level.time)"; \
+		test -f $(CI_DIR)/$$level.failed && sed "s/^/  failed: /" $(CI_DIR)/$$level.failed; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $$steps
+
+ci-lane-%:
+	@printf '%s\n' $(CI_LANE_$*) > $(CI_DIR)/$*.steps
+	@start=$$(date +%s); \
+	for step in $(CI_LANE_$*); do \
+		echo "== $* $$step"; \
+		if $(MAKE) --no-print-directory $$step LEVEL=$* NUM_CORES=$(CI_CORES_$*) SIGNOFF_JOBS=$(CI_CORES_$*); then \
+			echo $$step >> $(CI_DIR)/$*.passed; \
+		else \
+			echo $$step >> $(CI_DIR)/$*.failed; echo "== $* $$step failed"; \
+		fi; \
+	done; \
+	echo "$$(( $$(date +%s) - start )) s" > $(CI_DIR)/$*.time
 
 ci-function:
-	$(SIGNOFF) run signoff/esw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/ci-function$(if $(filter-out esw,$(LEVEL)),-$(LEVEL))
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/$(LEVEL).toml -D variant=$(FLOW_VARIANT) --early $(RESULTS)/placed.def -j $(SIGNOFF_JOBS) \
@@ -32,7 +60,3 @@ ci-floorplan: ci-flow
 
 ci-selftest:
 	FLOW_HOME=$(FLOW_HOME) bash scripts/selftest.sh
-
-# the compact derivative's flow to placement, early sign-off and floorplan check
-ci-flow-compact ci-early-compact ci-floorplan-compact:
-	$(MAKE) --no-print-directory $(@:-compact=) LEVEL=esw-compact

@@ -131,7 +131,7 @@ Flow table
 
 Each subtable is one ``fakeram7_256x256`` of 256 buckets, and a bucket holds two 128-bit entries (105-bit key, valid bit and 22-bit action). The key, hash, entry format and priority are given in Eriskay-ESW interface, section Flow table. A lookup reads one bucket in every subtable at E5, compares every way at E6 and selects at E7. The macros have no bit mask, so a configuration write replaces a whole bucket. After each core reset every bucket is cleared, all subtables in parallel, in 256 cycles before ``in_tready`` rises.
 
-The parameter ``SUBTABLES`` sets the number of subtables. It changes the entry count, the macro count, the width of the priority select and, through the outline rule, the die size. Throughput and latency stay the same.
+The parameter ``SUBTABLES`` sets the number of subtables. It changes the entry count, the macro count, the width of the key compare and priority select and, through the outline rule, the die size. Throughput and latency stay the same, because the compare and the select keep their stages E6 and E7 at any count. A level's design file sets the parameter through the define ``ESW_SUBTABLES``, and it is 2 where the file sets none. The block and the compact take ``design.json`` (two subtables), and the large-table derivative takes ``design-large.json`` (three). No testbench overrides the parameter. The testbench reads the same define and builds its model with that count.
 
 .. list-table::
    :header-rows: 1
@@ -146,12 +146,12 @@ The parameter ``SUBTABLES`` sets the number of subtables. It changes the entry c
      - 1
      - 2
      - 7
-   * - 2 (default)
+   * - 2 (default, ``esw`` and ``esw-compact``)
      - 1,024
      - 2
      - 4
      - 8
-   * - 3
+   * - 3 (``esw-large``)
      - 1,536
      - 3
      - 6
@@ -820,6 +820,43 @@ Clock, hold and spares
 
 The delay line's slice gates, the chain order and the estimate step are the block's. The compact's tree is built without ``BUFx4``, with which the tree builder balanced the gated branches late, and without the root and trunk sizing of release 2.0: the compact serves another chip, so its own means go into its integration notes. No chain of the compact starts or ends on a spare flop or on a delay-line flop on its slice's buffer. After the tree stage's repairs and its last legalization, a clock gate whose port registers lie more than 10 ps from their clock's mean arrival together is tried on nearby nets of the ungated tree, and then each port register (chain heads and tails included, the scan enable's fan-out left out) more than 10 ps off at SS or FF on the four buffer nets of its own clock domain, within 60 um, that read closest to the mean; an early one that no net serves better gets a clock buffer of its own, legalized with every other cell held, and what the step moved stays in place through global routing (``flow/port_registers.tcl``). The routed stage then reads the routed block with sign-off's extraction at SS, TT and FF and edits the clock of each port register more than 17 ps off, keeping an edit only where hold in both modes at SS and FF stays at +10 ps or more; a register left over 20 ps fails the build (``scripts/routed_stage.py``). The spares' reach is derived as in section Reach from the compact's own unit slack on its first routed layout (route-29): ``u_recirc`` 118.8 ps gives 24.5 um, ``u_host_egress`` 130.2 ps gives 28.0 um, and every other unit 143.7 ps or more, which gives 30 um. The plan cuts each unit's reach by 2.5 um plus the 99th percentile of its own cells' movement from global placement to the routed block, and bins each clock gate again at the middle of its registers, cut by its unit's farthest landing from there (``make unit-movement``, route-33).
 
+Large-table derivative
+----------------------
+
+The level ``esw-large`` is the block with three subtables, for a chip that needs more flows per host: 1,536 flow-table entries in three ``fakeram7_256x256``, nine macros in all. Its function at the ports, ports and pin order, pin edges and layers, clocks, modes, port budgets, throughput, latency and targets are the block's. Its limits are the block's with the die at most 42,000 um2 (``signoff/esw-large.limits.toml``), and its goals in ``signoff/esw-large.toml`` are those of the compact: sign-off hold at least +10 ps at FF and SS in both modes, and port registers within 20 ps of their clock's mean arrival. ``LEVEL=esw-large`` selects its design file ``design-large.json``, its configuration, build variant ``large``, sign-off folder and floorplan values in every make target. The level is not yet routed, so ``make signoff`` and ``make eco-trial`` take the block and the compact alone.
+
+Outline
+~~~~~~~
+
+The first synthesis at three subtables gives 23,912 cells, 437 more than at two. The floorplan script reads 4,372.0 um2 of cells, 776.2 um2 that scan replacement adds and 14,901.3 um2 of macros, so the block's formula at 50% gives ``A_core`` = 40,099 um2, a core of 237.600 x 168.480 um (50.1%) after the height is rounded to eight rows, and a die of 241.920 x 172.800 um (41,804 um2). The height takes the next row step above about 5,371 um2 of cells after scan replacement, against 5,148.2 um2 here, and that die of 244.94 x 174.96 um (42,855 um2) would exceed the limit. The bands keep their eighteenths of the die width: 40.32 to 67.20, 107.52 to 134.40 and 174.72 to 201.60 um, with free spans of 40.32 um.
+
+Routing budget
+~~~~~~~~~~~~~~
+
+The memories take 37.2% of the core against 35.5% of the block's, and the logic has M2 to M4 over 25,130 um2 against 22,021 um2 in route-27. Route-27's wire scaled by the die width leaves each logic track with about 5% less wire than in route-27, and the third subtable's read and write buses add about 23,000 um in and beside its channel. A global route of a large-level layout therefore passes at route-27's own overflow on each layer (M2 0, M3 89, M4 0, M5 40, M6 2 tracks, 131 in all), with no gcell edge more than 2 tracks over (``flow/route_budget_large.txt``, judged by ``scripts/overflow_by_layer.py``; runs/large-budget.rst).
+
+Floorplan
+~~~~~~~~~
+
+Five ``fakeram7_256x256`` do not form facing pairs, so they stand in one row on the north edge, centred on the core. From west to east the row holds the recirculation pair above the arbiter, a 10 um gap, the flow-table pair above the parser with its channel, and the third flow-table memory, unrotated, whose pin edge faces the back of the pair's east memory across a channel of its own, so that its read data reach the compare over about one memory width. Each end of the row keeps 10.5 um of logic beside the upper ``in_*`` and ``host_*`` pins, and the three channels take the rest, 13.44 um each: the recirculation channel at 45.92 to 59.36 um lies under band 1, the flow-table channel at 135.87 to 149.31 um in a free span, and the third channel at 182.56 to 196.00 um under band 3. The memory of subtable 0 stands under band 2. The register files stand as in the block. Two other arrangements, the third memory west of the pair and the recirculation pair east of the flow table, were judged at global route beside this one (runs/large-floorplan.rst). The floorplan check holds the level to nine macros, the block's utilization window, the third flow-table memory facing the pair across a channel of at least 10 um, and lets a memory channel lie under a band.
+
+The memories leave 25,130 um2, of which the cells fill about 26%, so the placement density is 0.35, the block's ratio of density to fill. The placement aims at 90% of the tracks, as the compact's does, because the pass line allows no overflow on M2 and M4.
+
+Timing at global route
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow-table read drives six key compares at E6 and a six-way priority select at E7. On the chosen floorplan at global route (lgrt-1) at SS, with scan flops, clock gates, derates and uncertainty, the worst compare path has +294.6 ps, from the key register, whose bits fan out to all six comparators, and the third memory's read data reach the compare with +454.2 ps. The worst select path has +220.5 ps. The block's worst path at global route is +78.6 ps, on a scan input into the uplink stage.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The grid is the block's. No arrangement of the row can put a channel or the gap under band 2, so one flow-table memory stands there with no M7 strap over it, in the middle of the die, and the drop solve finds its worst node at that memory's south end. On lgrt-1's global route, with route-27's power by instance, the even case is 15.63 mV on VDD, within the block's share of 15.75 mV, and the worst-quarter case 19.68 mV, over the 18.9 mV limit. Both rest on the block's power and are estimates until the level has its own sign-off power. The chip's M7 allowance for this level is not derived yet, because it needs that power.
+
+Testbench
+~~~~~~~~~
+
+At three subtables the testbench checks the priority order over all six ways and writes the out-of-range buckets of the ``config`` run at indices 3, 4, 5, 6 and 255 (section Verification), so that a decode of the subtable field on two bits makes the probe hit. Every other run is the same at any count.
+
 Verification
 ------------
 
@@ -840,7 +877,7 @@ A reference model (``model/esw_model.sv``) predicts every egress frame from the 
    * - ``vlan``
      - each VLAN operation on zero, one and two tags to each destination, back-to-back pushed and popped frames at every length modulo 32, an untagged frame against a tagged entry, the latency of a popped frame on host egress
    * - ``config``
-     - each configuration record ahead of and behind the frames that use it, administrative function changes, bucket rewrites to invalid, priority across subtables and ways, malformed records; a bucket, key mask, default action or exception function rewritten between two passes of a looped frame, with the configuration frame passing the arbiter before the next pass, between two passes, and after all of them
+     - each configuration record ahead of and behind the frames that use it, administrative function changes, bucket rewrites to invalid, priority across every subtable and way, bucket writes to subtable indices at or above the count, each at the probe's bucket in the subtable that the index's low bits name (2 and 6 at that of subtable 0, 3 and 255 at that of subtable 1 with two subtables; 4 at that of subtable 0, 3, 5 and 255 at that of subtable 1, 6 at that of subtable 2 with three), malformed records; a bucket, key mask, default action or exception function rewritten between two passes of a looped frame, with the configuration frame passing the arbiter before the next pass, between two passes, and after all of them
    * - ``recirc``
      - the pass limit, with a refused third pass that would push or pop; a reservation that cannot fit, and one that fits exactly at the 512-beat limit, plain, pushed and popped; a reservation held until its frame is read out, when the frame is shorter than its ``in_tuser`` length; frames looped twice of 259 beats (admitted again), 260 beats and 9,600 bytes (refused), also under host stalls, frames of six and seven beats looped twice asking for 260 beats (admitted again, refused), and two-beat frames asking for 8,184 to 16,348 bytes, unchanged and pushed, alone and behind 256 held beats; looped frames piled up behind paused ingress, none refused for want of a descriptor; overrun frames, more than 16 KB of looped frames, throughput of looped three-beat frames
    * - ``core_reset``
@@ -879,7 +916,7 @@ The sign-off command, configured in ``signoff/esw.toml``, checks the testbench o
 
 - a scan shift simulation through every chain of the final netlist, in the order that the chains take after the clock tree is built,
 - a four-state simulation in which no control output is unknown after reset,
-- the testbench on sixteen copies of the RTL, each with one protection of the design removed, where a named run must fail (``make bench-bad``),
+- the testbench on sixteen copies of the RTL, each with one protection of the design removed, where a named run must fail (``make bench-bad``), and for the large-table derivative on a copy that decodes the subtable field of a bucket write on two bits (``make bench-bad LEVEL=esw-large``),
 - a check that the GDS has no shape on M8, M9, V7 or V8 (GDS layers 80, 90, 75 and 85),
 - a report of the M7 track share taken by the grid, by signals and by the bands, showing no block shape inside a band,
 - the SLVT share,

@@ -15,7 +15,10 @@ CI_CORES_esw-compact = 3
 CI_CORES_esw-large = 6
 CI_DIR = build/ci
 
-.PHONY: ci ci-function ci-early ci-floorplan ci-selftest $(addprefix ci-lane-,$(LEVELS))
+CI_STEP_COUNT = $(words $(foreach level,$(LEVELS),$(CI_LANE_$(level))))
+
+# The lanes are not phony, because make applies no pattern rule to a phony target.
+.PHONY: ci ci-function ci-early ci-floorplan ci-selftest
 
 # the platform is built once, before the lanes share it
 ci:
@@ -25,16 +28,14 @@ ci:
 	@$(MAKE) --no-print-directory -j $(words $(LEVELS)) --output-sync=recurse $(addprefix ci-lane-,$(LEVELS)); \
 	passed=$$(cat $(CI_DIR)/*.passed 2>/dev/null | wc -l); \
 	failed=$$(cat $(CI_DIR)/*.failed 2>/dev/null | wc -l); \
-	steps=$$(cat $(CI_DIR)/*.steps | wc -l); \
 	for level in $(LEVELS); do \
-		echo "$$level: $$(cat $(CI_DIR)/$$level.time)"; \
+		echo "$$level: $$(cat $(CI_DIR)/$$level.time 2>/dev/null || echo 'lane did not finish')"; \
 		test -f $(CI_DIR)/$$level.failed && sed "s/^/  failed: /" $(CI_DIR)/$$level.failed; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -eq $$steps
+	echo "$$passed passed, $$failed failed of $(CI_STEP_COUNT) steps"; \
+	test $$failed -eq 0 && test $$passed -eq $(CI_STEP_COUNT)
 
 ci-lane-%:
-	@printf '%s\n' $(CI_LANE_$*) > $(CI_DIR)/$*.steps
 	@start=$$(date +%s); \
 	for step in $(CI_LANE_$*); do \
 		echo "== $* $$step"; \

@@ -71,6 +71,7 @@ own-lef-base:
 # die of the base by default
 LEVEL_DIE_esw := 223.776 159.84
 LEVEL_DIE_esw-compact := 196.56 140.4
+LEVEL_DIE_esw-large := 241.92 172.8
 PICTURE_AREA ?= 0 0 $(LEVEL_DIE_$(LEVEL))
 .PHONY: eco-picture
 eco-picture:

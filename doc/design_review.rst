@@ -394,3 +394,40 @@ The findings below were raised on the plan for release 3.1, read against the req
      - Edits and incremental routing run in one session that writes the database and DEF before any extraction; extraction and timing run in sessions of their own that read what was written.
      - Sign-off's routing and DRC checks on route-35 and on the release run's layout: 0 router violations.
 
+
+Review of the large-table derivative before it starts, after release 3.1
+------------------------------------------------------------------------
+
+The findings below were raised on the plan for release 4.0, read against the requirements, the three levels' limits, the specification's flow table, floorplan, grid and compact sections, the interface's flow table, the lookup and configuration RTL, the testbench's subtable cases and model set-up, the model, the design file, the sign-off configurations, the make files, the floorplan, band, macro and grid scripts and the synthesis script. Each finding has the run that covers it, or says which run is still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 24 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 52
+     - The out-of-range case writes subtable indices 2 and 6 at the probe's bucket of subtable 0 and 3 and 255 at that of subtable 1. Moved only to indices at or above three, a decode of the field on two bits sends 6 into subtable 2 at the bucket of subtable 0, where the probe reads another bucket, and 4 and 5 are never written, so the case cannot fail on the fault it exists for.
+     - serious
+     - Each out-of-range write goes to the probe's bucket in the subtable that its index's low bits name: at three subtables 4 at the bucket of subtable 0, 3, 5 and 255 at that of subtable 1, 6 at that of subtable 2; at two the writes stay.
+     - ``make bench-bad LEVEL=esw-large`` (bb-l1): the copy that decodes the field on two bits fails the ``config`` run at three subtables (runs/large-start.rst).
+   * - 53
+     - A design file of its own for the level misses every script that reads ``design.json`` by name: synthesis's file list, the change stage's patched copy, the four-state and bench-bad simulations and equivalence. The large level's trial change would be synthesized at two subtables against a nine-macro base, and its four-state check would pass whatever the three-subtable RTL does.
+     - serious
+     - One define, ``ESW_SUBTABLES``, carried by the level's design file; every reader of a design file takes the level's (``DESIGN_FILE``); the large level's floorplan check requires nine macros.
+     - The large level's synthesis with nine macros and its equivalence (eq-l1), four-state run (xr-l1) and floorplan check on lgrt-1 to lgrt-3; the block's and the compact's netlists byte for byte those of 2a5d81e (syn-40). ``make eco-trial`` on the large level's base comes with its routed layout.
+   * - 54
+     - Unlocking all of ``tb/`` and ``model/`` until the release would let an edit to the SRAM model weaken every level's bench and netlist simulations with no check failing, over a window that spans RTL changes for timing.
+     - serious
+     - ``tb/esw_tb.sv`` alone leaves the lock; the testbench is changed first, run on all three levels with the same mutant draw, and locked again before any RTL change or routed layout of the large level.
+     - Sign-off's function groups on the three levels (fn-40e, fn-40c, fn-40l) beside release 3.1's (fn-31), the lock check passing with the other locked files in each. The lock comparison after the testbench is locked again is still to come.
+   * - 55
+     - CI would never check the design at three subtables: its function step ran the block's configuration alone and its equivalence the block alone, and CI would grow from 20 min 52 s to about 30 min with the new steps run one after another.
+     - serious
+     - CI runs the large level's function checks, bench-bad copy and equivalence beside the block's, with every level's steps in a lane of its own and the three lanes side by side.
+     - CI on a clean clone with an empty HOME (ci-6), with its time.
+
+Minor points, each taken into the plan: the floorplan script rounds the core height to the nearest eight rows, so the 78-row die holds for about 4,860 to 5,371 um2 of cells after scan replacement and the first synthesis is checked against that threshold (5,148.2 um2); and the drop solve's worst quarter, scaled from route-27, comes over the whole limit, so it is reported rather than taken as a pass line.

@@ -927,7 +927,7 @@ The sign-off command, configured in ``signoff/esw.toml``, checks the testbench o
 
 Flat timing across a hierarchy does not apply, because ``esw`` is one level, and no script stands for it.
 
-CI runs the lock, design, testbench, coverage and mutants checks, the testbench on the sixteen patched RTL copies, the flow through global placement, equivalence of that flow's last netlist with the RTL (and its failure on a netlist with one gate changed), the early sign-off check on the placed design, the floorplan and scan check, the scan shift and four-state reset simulations, and the project's checks on their bad inputs. ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the sign-off command and the scripts above, outside CI. The block is signed off when one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss is listed with its figure in ``signoff/pending``. Results of the runs are kept in ``runs/``. Figures that rest on the abstract SRAM models are estimates.
+CI runs the lock, design, testbench, coverage and mutants checks, the testbench on the sixteen patched RTL copies, the flow through global placement, equivalence of that flow's last netlist with the RTL (and its failure on a netlist with one gate changed), the early sign-off check on the placed design, the floorplan and scan check, the scan shift and four-state reset simulations, and the project's checks on their bad inputs. It runs the compact's flow, early sign-off and floorplan check, and the large-table derivative's function checks, patched RTL copy, flow, equivalence, early sign-off, floorplan check and four-state RTL run, each level in a lane of its own beside the others. ``make signoff`` rebuilds the block from a clean checkout to GDS and runs the sign-off command and the scripts above, outside CI. The block is signed off when one such run gives ``SIGNOFF PASS`` and the scripts pass. Until then each miss is listed with its figure in ``signoff/pending``. Results of the runs are kept in ``runs/``. Figures that rest on the abstract SRAM models are estimates.
 
 RTL freeze
 ----------

@@ -1027,5 +1027,25 @@ Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact
      - 241.9 x 172.8
      - 30,807
      - :doc:`large-floorplan`
+   * - blk-40
+     - the block rebuilt from synthesis at 8 threads with the define-driven design file and the spare plan that finds a row of five memories: ``make own-block-held``: DEF, netlist, chain order and LEF equal to route-27's hashes
+     - +137.7
+     - 0
+     - +14.3
+     - 131
+     - 0
+     - 223.8 x 159.8
+     - 30,804
+     - :doc:`large-start`
+   * - cmp-40
+     - the compact rebuilt from synthesis at 8 threads with the same scripts: DEF, netlist, chain order and LEF equal to route-36's, which equal route-35's
+     - +148.5
+     - 0
+     - +18.0
+     - 11
+     - 0
+     - 196.6 x 140.4
+     - 31,361
+     - :doc:`large-start`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, est-33 and tree-1 to tree-3, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, at-1 and models-8, which time no whole block, grt-1 to grt-6 and lgrt-1 to lgrt-3, which stopped at global route, st-33 and st-35a, whose hold is the routed stage's timing with sign-off's extraction, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

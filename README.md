@@ -1,6 +1,6 @@
 # Eriskay-ESW
 
-Eriskay-ESW is the embedded function switch of a four-host 100 GbE SmartNIC. It takes wire receive and host transmit traffic on one 256-bit AXI4-Stream, looks each frame up in a hashed flow table of 1,024 entries, applies a VLAN push, pop or rewrite, and sends the frame to the uplink, to one of 64 host functions, or back through a 16 KB recirculation buffer (hairpin loopback). Configuration arrives in-band. It is one flat hardened block, top module `esw`, on ASAP7 with M8 and M9 removed, at 1.0 GHz core clock and 390.625 MHz MAC clock, with eight SRAM macros, delivered at two levels of one RTL.
+Eriskay-ESW is the embedded function switch of a four-host 100 GbE SmartNIC. It takes wire receive and host transmit traffic on one 256-bit AXI4-Stream, looks each frame up in a hashed flow table of 1,024 entries, applies a VLAN push, pop or rewrite, and sends the frame to the uplink, to one of 64 host functions, or back through a 16 KB recirculation buffer (hairpin loopback). Configuration arrives in-band. It is one flat hardened block, top module `esw`, on ASAP7 with M8 and M9 removed, at 1.0 GHz core clock and 390.625 MHz MAC clock, with eight SRAM macros, delivered at two levels of one RTL. A third level with a flow table of 1,536 entries and nine SRAM macros is in progress.
 
 ![routed esw](runs/route-27.png)
 
@@ -16,17 +16,32 @@ The picture is the compact derivative `esw-compact` of run route-35, the release
 |---|---|---|---|---|---|---|
 | `esw` | `signoff/esw.toml` | `base` | 223.776 x 159.840 um (35,768 um2) | 50% | 2.0, commit 460de73 | route-27 |
 | `esw-compact` | `signoff/esw-compact.toml` | `compact` | 196.56 x 140.40 um (27,597 um2) | 65% | 3.1 | route-35 |
+| `esw-large` | `signoff/esw-large.toml` | `large` | 241.92 x 172.80 um (41,804 um2) | 50% | 4.0, in progress | floorplan lgrt-1, at global route |
 
-Both levels have the same RTL, function, ports and pin order, pin edges and layers, clocks, modes, memories, port budgets and targets, and each has its own limits file from the specification. `LEVEL` selects the level in every make target and defaults to `esw`; the two never share a build or sign-off folder. Each level is built and signed off on its own:
+The block and the compact have the same RTL, function, ports and pin order, pin edges and layers, clocks, modes, memories, port budgets and targets. The large-table level `esw-large` is the same RTL with three flow-table subtables in place of two, set by the define `ESW_SUBTABLES=3` in its design file `design-large.json`, so its flow table, the width of its compare and select, its macro count and its die differ; everything else is the block's. Each level has its own limits file from the specification. `LEVEL` selects the level in every make target and defaults to `esw`; no two levels share a build or sign-off folder. Each level is built and signed off on its own:
 
 ```
 make gds views NUM_CORES=8                          # esw, in build/flow/results/asap7/esw/base
 make gds views LEVEL=esw-compact NUM_CORES=8        # esw-compact, in build/flow/results/asap7/esw/compact
 make signoff-level LEVEL=esw-compact NUM_CORES=8    # one level: layout, views, sign-off, own checks, trial change
-make signoff NUM_CORES=8                            # both levels side by side, then the LEF comparison
+make signoff NUM_CORES=8                            # the block and the compact side by side, then the LEF comparison
+make grt LEVEL=esw-large NUM_CORES=4                # esw-large to global route, in build/flow/results/asap7/esw/large
 ```
 
 The block's results on this commit are those of release 2.0 byte for byte: `make own-block-held`, one of the block's own checks, compares its routed DEF, netlist, chain order and LEF with route-27's hashes (`runs/route-27.sha256`), and the release run's comparison passed. A clean checkout of 460de73 rebuilds the same layout with `make gds views NUM_CORES=8` (run r27-ref). Its own `make signoff` now fails the lock check alone, because the specification's lock has since gained the compact's limits file, which 460de73 lacks.
+
+## Release 4.0, in progress
+
+Release 4.0 adds the level `esw-large`, for a chip that needs more flows per host: the block's RTL with `SUBTABLES` = 3, 1,536 flow-table entries in three `fakeram7_256x256`, nine macros, and the die from the block's outline formula at 50% (runs/large-start.rst). Done so far:
+
+- Each level's design file sets the subtable count through the define `ESW_SUBTABLES` (2 where absent), and every make target that reads a design file takes the level's. The block's and the compact's synthesized netlists are byte for byte those of release 3.1 (syn-40), and their layouts rebuilt from this commit's scripts equal route-27 and route-35 in DEF, netlist, chain order and LEF (blk-40, cmp-40).
+- The testbench builds its model with the design's count, checks the priority order over every subtable and way, and writes its out-of-range buckets where a decode of the subtable field on too few bits would hit. A copy of the RTL that decodes the field on two bits fails it at three subtables.
+- Function on all three levels (fn-40e, fn-40c, fn-40l): latency 19 cycles, throughput 1000, coverage 100% of lines and branches, mutants 29 of 30 and 20 of 20, the block's and the compact's figures and draws those of release 3.1 (fn-31). The large level's synthesized netlist is proved equal to its RTL (eq-l1).
+- First synthesis at three subtables: 23,912 cells, 5,148.2 um2 of cells after scan replacement, so the outline is 241.92 x 172.80 um (41,804 um2), within the limit of 42,000 um2.
+- Three floorplans judged at global route against a pass line written first (runs/large-floorplan.rst): the five `fakeram7_256x256` in one row on the north edge, with the recirculation pair west, the flow-table pair east of it and the third flow-table memory east of the pair across a channel of its own (lgrt-1), chosen for the least wire, hold cells and power and the most drop margin. Its global route is within the line (90 tracks), its setup at SS +78.6 ps, the six-way compare +294.6 ps and the six-way select +220.5 ps.
+- CI runs the large level's function checks, its bench-bad copy, its flow to placement with equivalence, early sign-off and floorplan check, and its four-state RTL run, in a lane of its own beside the block's and the compact's.
+
+Open: the testbench is to be locked again before any RTL change or routed layout of the large level; the level's closure (tree, port registers, routed stage, spare plan from its own slack and movement), its trial change, views and LEF, and the release run. The drop solve's worst-quarter case is over the limit on every floorplan trial (19.68 mV on lgrt-1, an estimate from route-27's power).
 
 ## Release 3.1
 
@@ -137,7 +152,7 @@ The memories' timing and power rest on the kit's abstract fakeram views, so the 
 
 ## Status
 
-Both levels are signed off with the release bars. The block `esw` is release 2.0's layout, rebuilt byte for byte route-27 in each release run; the compact `esw-compact` is release 3.1's route-35, signed off in run route-36 (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b6692e6 with an empty HOME, exit status 0 in 80 minutes 49 seconds), whose compact layout equals route-35 in DEF, netlist, chain order and LEF. Every own check of both levels passes, the compact's routed reach among them.
+The block and the compact are signed off with the release bars, and the large level is in progress (section Release 4.0, in progress). The block `esw` is release 2.0's layout, rebuilt byte for byte route-27 in each release run; the compact `esw-compact` is release 3.1's route-35, signed off in run route-36 (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b6692e6 with an empty HOME, exit status 0 in 80 minutes 49 seconds), whose compact layout equals route-35 in DEF, netlist, chain order and LEF. Every own check of both levels passes, the compact's routed reach among them.
 
 Two rows stand in `signoff/pending`, `esw-trial:frozen:layer/M1` and `esw-compact-trial:frozen:layer/M1`, the `tool:` rows of the two trial changes: sign-off's `frozen` check counts every V1 via that a metal-only change puts on a cell's M1 pin as an M1 change, though the via's M1 enclosure lies inside the pin and the M1 drawing stays as it was. `make eco-signoff` therefore also compares the change's merged M1 drawing with the base's over the whole GDS (`scripts/check_m1_held.py`), and that comparison stands in for the item. The rows were tried again with sign-off 1.6d in this release, and the check still counts the vias (24 on trial-8). Until it can tell a V1 via from an M1 wire no metal-only change can end SIGNOFF PASS.
 
@@ -172,7 +187,8 @@ Open goals of release 2.0, unchanged on the block (runs/clock-tree-rework.rst):
 - The spares' reach rests on each unit's worst setup slack (route-27: 142.5 ps or more) and on an estimate of the wire's delay (1.6 ps/um), not on timed fixes, and every unit takes the 30 um ceiling. The routed block's least margin is 0.38 um. Gates and buffers without a unit name take the tightest unit among their neighbours. The reach of the spares that a change leaves is not measured on the changed block, since the check refuses used spares.
 - The trial change stays a test input. With its patch applied the config run sends most of its later frames to the exception function and checks little else, and a looped frame's later pass that finds a duplicate is not modelled.
 - The SLVT share is 4.6% (2.5% in release 1.4), with the setup margin of hold repair.
-- The memory placement script handles `SUBTABLES` = 2 only, and stops on another value.
+- Each level's memory placement script handles its own subtable count, two for the block and the compact and three for the large level, and stops on another.
+- The large level's drop solve on its floorplan trials rests on route-27's power by instance, with the large level's 10,433 other instances at their cell's mean, and its worst-quarter case is over the 18.9 mV limit (19.68 mV on lgrt-1), at the flow-table memory under the middle band, where no arrangement of the five-memory row can put a channel.
 - The first-beat flag of `in_tuser` is read only where a frame should start. A source that abandons a frame without `in_tlast` and starts another has the two joined.
 - The timing models read outputs 4 to 15 ps worse than the block, because they cannot take back the clock-path pessimism that a port register shares with the register that the budgets count from (models-6). The LEF's open bands rest on the M7 share check of the layout, since the abstract script does not inspect the block's M7 wiring itself. The reading of the hand-off SDC on bad inputs runs in `make signoff`, not in CI, because it needs the routed netlist.
 
@@ -182,7 +198,7 @@ Open goals of release 2.0, unchanged on the block (runs/clock-tree-rework.rst):
 make ci
 ```
 
-This runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the block's flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF, the floorplan and scan target check, the same flow, early sign-off and floorplan check for the compact (`ci-flow-compact`, `ci-early-compact`, `ci-floorplan-compact`), the scan shift and four-state reset simulations and their bad cases, and the project's own checks on bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit 3f4a670 with an empty HOME (run ci-5), alone on the machine, it gave 15 passed, 0 failed, in 20 minutes 52 seconds, with the selftest's 73 cases, over the 20 minutes aimed at; run ci-4 on 2060dd2 took 21 minutes 28 seconds with 72 cases; the compact's three steps were added to release 2.0's twelve, and their share of the time was not measured step by step. Run ci-3 on c286c1b gave the same result in 22 minutes 33 seconds beside two sign-off runs. Release 2.0's CI took 13 minutes 59 seconds and release 1.4's 3 minutes 36 seconds; run ci-trace-1 repeated release 1.4's on this machine in 15 minutes 15 seconds, step by step, so the growth came from the machine, not the commits (runs/ci-time.rst). `make signoff` rebuilds both levels from a clean checkout side by side and runs, for each, the whole sign-off, the views, the project's own checks on the routed layout, its trial change and every metal-only change in `eco/`, and then compares the compact's LEF with the block's. Run route-36, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b6692e6 with an empty HOME, took 80 minutes 49 seconds with both levels side by side and ended with exit status 0: SIGNOFF PASS with the release bars for both levels, both trial changes open on their 'tool:' rows alone, and every own check passing (runs/release-3.1.rst). Run route-34, the same command on a clean clone of 6906412, took 89 minutes 21 seconds; it gave SIGNOFF PASS with the release bars for the block, byte for byte route-27, SIGNOFF OPEN for the block's trial change on its 'tool:' row, SIGNOFF FAIL for the compact on its open goal alone, and the compact's LEF check passed; it found a fault of the parallel make in the compact's trial change, which is now mended and was repeated in the same clone (trial-7, runs/release-3.0.rst).
+This runs three lanes side by side, one a level, each running its steps in turn. The block's lane runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL and its failure on a changed netlist, the early sign-off on the placed DEF, the floorplan and scan target check, and the scan shift and four-state reset simulations with their bad cases. The compact's lane runs its flow, early sign-off and floorplan check, and the project's own checks on bad inputs. The large level's lane runs its function checks, its bench-bad copy, its flow with equivalence, early sign-off and floorplan check, and its four-state RTL run. It ends with each lane's time and a line `N passed, N failed of N steps`. On a clean clone of commit a76db6b with an empty HOME and the specification's files beside it (run ci-6), alone on the machine, it gave 22 passed, 0 failed in 11 minutes 46 seconds, the lanes taking 705, 521 and 578 seconds, with the selftest's 77 cases. Run ci-5 on 3f4a670, with fifteen steps one after another, took 20 minutes 52 seconds; the lanes brought the time back under the 20 minutes aimed at while adding seven steps. `make signoff` rebuilds the block and the compact from a clean checkout side by side and runs, for each, the whole sign-off, the views, the project's own checks on the routed layout, its trial change and every metal-only change in `eco/`, and then compares the compact's LEF with the block's. Run route-36, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b6692e6 with an empty HOME, took 80 minutes 49 seconds with both levels side by side and ended with exit status 0: SIGNOFF PASS with the release bars for both levels, both trial changes open on their 'tool:' rows alone, and every own check passing (runs/release-3.1.rst). Run route-34, the same command on a clean clone of 6906412, took 89 minutes 21 seconds; it gave SIGNOFF PASS with the release bars for the block, byte for byte route-27, SIGNOFF OPEN for the block's trial change on its 'tool:' row, SIGNOFF FAIL for the compact on its open goal alone, and the compact's LEF check passed; it found a fault of the parallel make in the compact's trial change, which is now mended and was repeated in the same clone (trial-7, runs/release-3.0.rst).
 
 ## Tools
 
@@ -194,13 +210,14 @@ The project needs the `signoff` command, which is the project's sign-off, and th
 |---|---|
 | `rtl/` | Verilog of every unit, one module per file |
 | `tb/`, `model/` | self-checking top-level testbench, reference model, macro and clock-gate simulation models |
+| `design.json`, `design-large.json` | design files: RTL, bench runs, clocks and resets; the large level's sets `ESW_SUBTABLES=3` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | technology derivation, layout hooks for OpenROAD-flow-scripts with the settings of each level, the compact's macro placement and routing pass line, spare cells, the metal-only change stage, views |
+| `flow/` | technology derivation, layout hooks for OpenROAD-flow-scripts with the settings of each level, the compact's and the large level's macro placement and routing pass lines, spare cells, the metal-only change stage, views |
 | `scripts/` | the project's own checks, and the drop solve of the routed grid |
-| `signoff/` | sign-off configuration of each level (`esw.toml`, `esw-compact.toml`, their common part `esw-design.toml`), the specification's limits and the pending list |
+| `signoff/` | sign-off configuration of each level (`esw.toml`, `esw-compact.toml`, `esw-large.toml`, their common part `esw-design.toml`), the specification's limits and the pending list |
 | `eco.mk` | make rules of the metal-only change stage |
 | `eco/` | metal-only changes on the routed base, a folder each; release 2.0 has none, so the folder is absent |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and their records, pictures, and route-27's hashes (`route-27.sha256`) |
-| `tests/cases/` | bad inputs for the own checks and the bench, their generator, and the trial metal-only change of each level |
+| `tests/cases/` | bad inputs for the own checks and the bench (`large/` for three subtables), their generator, and the trial metal-only change of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |

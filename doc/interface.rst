@@ -215,7 +215,7 @@ The key is 105 bits. Each function has a key mask of eight bits, one for each fi
 Flow table
 ~~~~~~~~~~
 
-The table has ``SUBTABLES`` subtables (a parameter of ``esw``, 1 to 3, default 2), each of 256 buckets of two 128-bit entries, so 512 entries a subtable. Subtable ``s`` is indexed by the hash ``h_s`` of the masked key ``K``. The key is cut into fourteen bytes, ``c_i = K[8i+7:8i]`` for ``i`` 0 to 12 and ``c_13 = {7'b0, K[104]}``, and
+The table has ``SUBTABLES`` subtables (a parameter of ``esw``, 1 to 3, default 2; the define ``ESW_SUBTABLES`` in a level's design file sets it, 3 for ``esw-large``), each of 256 buckets of two 128-bit entries, so 512 entries a subtable. Subtable ``s`` is indexed by the hash ``h_s`` of the masked key ``K``. The key is cut into fourteen bytes, ``c_i = K[8i+7:8i]`` for ``i`` 0 to 12 and ``c_13 = {7'b0, K[104]}``, and
 
 ``h_s = c_0 ^ rotl8(c_1, s) ^ rotl8(c_2, 2s mod 8) ^ ... ^ rotl8(c_13, 13s mod 8)``
 

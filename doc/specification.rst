@@ -299,7 +299,7 @@ The die is a 1.4:1 rectangle, wider than tall, around a core margin of eight row
    A_core = (A_cells + A_macros) / u
    (1.4 x H - 2 x m) x (H - 2 x m) = A_core,  W = 1.4 x H
 
-``H`` and ``W`` are the die height and width and ``m`` is the margin. The plan's estimate of 7,400 um2 of cells gave a core of about 234 x 167 um. The floorplan script takes ``A_cells`` from the synthesized netlist instead, 4,280 um2 of cells and 772 um2 that scan replacement adds, with 12,108 um2 of macros (four ``fakeram7_256x256`` of 33.25 x 84 um and four ``fakeregfile_64x64`` of 8.36 x 28 um). ``A_core`` is then 34,321 um2. The core height is rounded to eight rows, which puts the core edges on the M4 pin track grid, so the frozen floorplan has a core of 219.456 x 155.520 um (50.3%) and a die of 223.776 x 159.840 um. The margin is eight rows for the same reason. The positions below are given for the plan's estimate of 236 um of die width, and the flow derives them afresh from the die.
+``H`` and ``W`` are the die height and width and ``m`` is the margin. The plan's estimate of 7,400 um2 of cells gave a core of about 234 x 167 um. The floorplan script takes ``A_cells`` from the synthesized netlist instead, 4,280 um2 of cells and 772 um2 that scan replacement adds, with 12,108 um2 of macros (four ``fakeram7_256x256`` of 33.25 x 84 um and four ``fakeregfile_64x64`` of 8.36 x 28 um). ``A_core`` is then 34,321 um2. The core height is rounded to eight rows, which puts the core edges on the M4 pin track grid, so the frozen floorplan has a core of 219.456 x 155.520 um (50.3%) and a die of 223.776 x 159.840 um. The compact and the large-table derivative take the same formula at their own utilization and macro area (sections Compact derivative and Large-table derivative). The margin is eight rows for the same reason. The positions below are given for the plan's estimate of 236 um of die width, and the flow derives them afresh from the die.
 
 Reserved M7 bands
 ~~~~~~~~~~~~~~~~~
@@ -350,7 +350,7 @@ The four ``fakeram7_256x256`` stand along the north edge. The recirculation pair
      - 137.6 to 146.0 and 156.0 to 164.3, 203.2 to 211.6 and 221.6 to 230.0
      - 146.0 to 156.0, 211.6 to 221.6
 
-The SRAMs need 50 ps of hold at every corner (an estimate from the abstract timing models), and each channel must also hold about five hold buffers for each SRAM input. The ingress register and arbiter sit at the west edge, the delay line runs west to east in the southern half beside the parser and lookup, and the editor, dispatch and host egress take the east. The floorplan is scripted for the default of two subtables.
+The SRAMs need 50 ps of hold at every corner (an estimate from the abstract timing models), and each channel must also hold about five hold buffers for each SRAM input. The ingress register and arbiter sit at the west edge, the delay line runs west to east in the southern half beside the parser and lookup, and the editor, dispatch and host egress take the east. This floorplan and the compact's are scripted for two subtables, and the large-table derivative has a macro script of its own for three (section Large-table derivative).
 
 Pins
 ~~~~

@@ -182,7 +182,7 @@ CI now runs in three lanes side by side, one a level, each running its steps in 
    22 passed, 0 failed of 22 steps
    real    11m46.195s
 
-Run ci-5, the fifteen steps one after another on 3f4a670, took 20 min 52 s. The large level's early sign-off passed its lock, placement, constraint, exception and SDC checks, and its floorplan check passed on its placed DEF. The block's lane is the longest, and its function checks take 5.3 minutes of it. The commits after a76db6b change documents and the change stage's picture area alone.
+Run ci-5, the fifteen steps one after another on 3f4a670, took 20 min 52 s. The large level's early sign-off passed its lock, placement, constraint, exception and SDC checks, and its floorplan check passed on its placed DEF. The block's lane is the longest, and its function checks take 5.3 minutes of it. The commits after a76db6b change documents and the change stage's picture area alone. Run ci-7, the same on a clean clone of e60bb2c, gave 22 passed, 0 failed in 12 min 17 s (lanes 735, 505 and 575 s).
 
 Not done
 --------

@@ -156,7 +156,7 @@ Bits 7:0 are constant over a frame.
 
 A frame starts with a beat that has ``in_tuser[21]`` set and ends with the beat that has ``in_tlast`` set. A beat that arrives where a frame should start, but has ``in_tuser[21]`` clear, is accepted and dropped, and so is every beat after it up to and including the next one with ``in_tlast``. Such beats are the rest of a frame that a core reset cut short (section Resets). Inside a frame ``in_tuser[21]`` is not read.
 
-Ethernet frames are 64 to 9,600 bytes. A shorter frame of two beats (33 to 63 bytes) is handled like any other, and a frame of one beat (32 bytes or less) is accepted and sent to the exception function. The length in ``in_tuser`` is read only for a loopback, to admit it and to reserve recirculation space (section Destination). A frame whose beats hold a different length is otherwise forwarded as received.
+Ethernet frames are 64 to 9,600 bytes. A shorter frame of two beats (33 to 63 bytes) is handled like any other, and a frame of one beat (32 bytes or less) is accepted and sent to the exception function unless it is a configuration frame that is executed, which returns as its completion. The length in ``in_tuser`` is read only for a loopback, to admit it and to reserve recirculation space (section Destination). A frame whose beats hold a different length is otherwise forwarded as received.
 
 Every port is registered inside the block. ``in_tready`` and ``host_tvalid`` are register outputs gated by ``core_rst_n``, and ``up_tvalid`` is a register output gated by the MAC side's reset. ``host_tready`` and ``up_tready`` reach the pipeline only through registered enables, and a skid stage on each ready path absorbs the beat that is already on its way.
 
@@ -322,7 +322,7 @@ A push makes the frame 4 bytes longer, and one beat longer when its last beat he
 Ordering
 ~~~~~~~~
 
-Frames leave each egress in the order in which their first beats passed the arbiter. Frames on different egresses are not ordered with each other. Ingress and recirculation frames meet only at the arbiter, which switches at frame boundaries and prefers a complete stored frame.
+Frames leave each egress in the order in which their first beats passed the arbiter. Frames on different egresses are not ordered with each other. Ingress and recirculation frames meet only at the arbiter, which switches at frame boundaries and prefers a complete stored frame. Stored frames are taken in the order in which they were stored.
 
 Latency
 ~~~~~~~
@@ -366,9 +366,9 @@ Beat 0 is the header, whose bytes 14 to 31 are reserved. Each following beat is 
      - administrative function
      - function in bits 13:8
 
-Other opcodes write nothing. A bucket write whose data beat is not a full beat writes nothing.
+Other opcodes write nothing. A bucket write whose data beat is not a full beat writes nothing. Reserved bytes and record bits that no field uses are ignored, and the completion returns them unchanged, except header bytes 14 and 15, which carry the discard count.
 
-The completion is the configuration frame itself, sent on host egress to its source function with the completion flag. Bytes 14 and 15 of its first beat are replaced by the count of uplink frames discarded since the last core reset, which saturates at 65,535.
+The completion is the configuration frame itself, sent on host egress to its source function with the completion flag. Bytes 14 and 15 of its first beat are replaced by the count of uplink frames discarded since the last core reset, which saturates at 65,535. The completion has the frame's length, so a frame shorter than 16 bytes carries only the part of the count that it holds.
 
 A record applies to every frame whose first beat passes the arbiter after the configuration frame, including a later configuration frame, and to none before it. Each pass of a looped frame counts as a frame here, so a record can apply to the later passes of a frame and not to its earlier ones. So a change of the administrative function decides whether the next configuration frame runs, and a change of the exception function applies to the frame directly behind.
 
@@ -440,25 +440,25 @@ Each domain's reset is asserted asynchronously and released through a synchroniz
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``in_tready`` falls as the reset is asserted, so no beat is taken on the first edge of the reset. Frames in the pipeline and in recirculation are lost, ``host_tvalid`` falls (a frame in progress on host egress ends without ``tlast``), and every register returns to its reset value. After release the block clears all buckets, which takes 256 core cycles, and then raises ``in_tready``.
+``in_tready`` falls as the reset is asserted, so no beat is taken on the first edge of the reset. Frames in the pipeline and in recirculation are lost, ``host_tvalid`` falls (a frame in progress on host egress ends without ``tlast``), and every register returns to its reset value. After release the block clears all buckets, which takes 256 core cycles, and then raises ``in_tready`` at the 260th rising edge of ``core_clk`` after ``core_rst_n`` is released.
 
 The source keeps the beat that it was offering and, after the reset, sends the rest of the frame. Those beats are dropped, because the first of them has ``in_tuser[21]`` clear, and the next frame is taken whole. The first host egress beat after the reset has ``host_tuser[8]`` set. A receiver that sees ``host_tuser[8]`` while a frame is open drops the open frame.
 
 On the uplink, the MAC side goes on sending what the uplink FIFO holds until the writer's request reaches it, no later than 4 core cycles and 4 MAC cycles after the reset has ended. It then sends the beats that it has already read, discards the entries that it has not, and acknowledges. If an uplink frame is open on ``up_*`` at that point (its first beat transferred and its beat with ``up_tlast`` not), the MAC side ends it with one more beat that has ``up_tlast`` and ``up_tuser[0]`` set. The ``up_tdata`` and ``up_tkeep`` of this close beat are not specified. Uplink writes resume with the next frame after the acknowledgement.
 
-The close beat is the only beat with ``up_tuser[0]`` set. It follows the leading beats of the frame as they were sent, comes after the reset has ended, and is sent at most once for each core reset and never while no uplink frame is open. A beat reaches the uplink FIFO no sooner than 9 core cycles after its transfer on ingress. A frame whose last ingress beat was transferred fewer than 9 core cycles before the reset was asserted, or not at all, can therefore never be completed, and once its first beat has been sent it always ends with the close beat. A frame that was whole in the uplink FIFO may be sent whole, ended early by the close beat, or lost.
+The close beat is the only beat with ``up_tuser[0]`` set. It follows the leading beats of the frame as they were sent, comes after the reset has ended, and is sent at most once for each core reset and never while no uplink frame is open. A beat reaches the uplink FIFO no sooner than 9 core cycles after its transfer on ingress, or 8 for the last beat of a pop that makes the frame one beat shorter. A frame whose last ingress beat was transferred fewer than 9 core cycles (8 for such a pop) before the reset was asserted, or not at all, can therefore never be completed, and once its first beat has been sent it always ends with the close beat. A frame that was whole in the uplink FIFO may be sent whole, ended early by the close beat, or lost.
 
 MAC reset alone
 ~~~~~~~~~~~~~~~
 
-``up_tvalid`` falls as the reset is asserted. A frame that was open on ``up_*`` is left unfinished, and the MAC, which is in reset as well, drops it. No beat with ``up_tuser[0]`` is sent for a MAC reset, and the first uplink beat after it starts a frame. The uplink FIFO is emptied. The core side stops writing, and discards and counts frames for the uplink, the one in progress included, until the MAC side has left reset and acknowledged. Writing resumes with the next frame after that. Host egress and recirculation go on.
+``up_tvalid`` falls as the reset is asserted. A frame that was open on ``up_*`` is left unfinished, and the MAC, which is in reset as well, drops it. No beat with ``up_tuser[0]`` is sent for a MAC reset, and the first uplink beat after it starts a frame. The uplink FIFO is emptied. The core side stops writing, and discards and counts frames for the uplink, the one in progress included, until the MAC side has left reset and acknowledged. Writing resumes with the next frame after that, no later than 8 MAC cycles and 7 core cycles after the MAC reset has ended. Host egress and recirculation go on.
 
 Every uplink frame that ends with ``up_tuser[0]`` clear is whole and correct. Around a reset, frames for the uplink may be missing, a core reset can end one early with the close beat, and a MAC reset can leave one unfinished.
 
 Core and MAC resets that overlap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After power-on the two resets may overlap in any order: one asserted while the other is held, and released in either order or together. The core side's ports then behave as for a core reset alone, whatever the MAC reset does. ``in_tready`` falls as ``core_rst_n`` is asserted and rises after the 256-cycle clear that follows the core reset, also while ``mac_rst_n`` is still asserted. ``host_tvalid`` is low during the core reset, host egress carries frames again once ``in_tready`` has risen, and its first beat after the core reset has ``host_tuser[8]`` set.
+After power-on the two resets may overlap in any order: one asserted while the other is held, and released in either order or together. The core side's ports then behave as for a core reset alone, whatever the MAC reset does. ``in_tready`` falls as ``core_rst_n`` is asserted and rises after the 256-cycle clear that follows the core reset (section Core reset alone), also while ``mac_rst_n`` is still asserted. ``host_tvalid`` is low during the core reset, host egress carries frames again once ``in_tready`` has risen, and its first beat after the core reset has ``host_tuser[8]`` set.
 
 The uplink follows the rules of a MAC reset. ``up_tvalid`` falls as ``mac_rst_n`` is asserted, and the frame open on ``up_*`` at that point is left unfinished. It stays low after the MAC reset ends until the core reset has ended too and the handshake has run. No beat with ``up_tuser[0]`` is sent for overlapping resets, because the MAC reset clears the MAC side's record of an open frame and the writer's request cannot reach the MAC side before the core reset has ended. The uplink FIFO is emptied, so the first uplink beat after the resets starts a frame whose first beat was transferred on ingress after the core reset.
 

@@ -122,7 +122,7 @@ Throughput
 
 The block carries 200 Gb/s of receive plus transmit traffic and a quarter more for hairpin passes, 250 Gb/s in all. On 256-bit beats that needs at least 0.98 GHz. The core clock of 1.0 GHz carries 256 Gb/s at one beat per cycle.
 
-The shortest frame (64 bytes) is two beats, and a new header arrives at most once every two cycles. The worst header (two VLAN tags and a 60-byte IPv4 header) puts the L4 port in beat 2. The key of a two-beat frame is then completed while the next frame's first beat is decoded. Fields are captured per frame, not per beat position. The port is taken only from the frame's own beat that holds it, counted from its first beat. A frame that ends before that beat keys its port as 0, so a following frame's beat never supplies it. Because a one-beat frame would break the two-cycle spacing, ingress holds ``in_tready`` low for one cycle after it, and the frame goes to the exception function. That gap alone can be lost: the arbiter may take a stored frame in the next cycle, and after a stall the ingress skid can hold the next header right behind the one-beat frame. The arbiter therefore starts no frame, from either source, in the pipeline cycle after a one-beat frame.
+The shortest frame (64 bytes) is two beats, and a new header arrives at most once every two cycles. The worst header (two VLAN tags and a 60-byte IPv4 header) puts the L4 port in beat 2. The key of a two-beat frame is then completed while the next frame's first beat is decoded. Fields are captured per frame, not per beat position. The port is taken only from the frame's own beat that holds it, counted from its first beat. A frame that ends before that beat keys its port as 0, so a following frame's beat never supplies it. Because a one-beat frame would break the two-cycle spacing, ingress holds ``in_tready`` low for one cycle after it, and the frame goes to the exception function unless it is a configuration frame that is executed, which returns as its completion. That gap alone can be lost: the arbiter may take a stored frame in the next cycle, and after a stall the ingress skid can hold the next header right behind the one-beat frame. The arbiter therefore starts no frame, from either source, in the pipeline cycle after a one-beat frame.
 
 Each flow-table SRAM is single ported, and a lookup reads it at most every other cycle. A bucket write uses the SRAM in the slot of its own data beat at E5. That slot never carries a first beat, so a write never meets a lookup read. The recirculation buffer is written and read on alternate cycles, two beats (512 bits) at a time, which gives one beat per cycle in each direction. The uplink drains one beat per MAC cycle, 0.39 beats per core cycle, which is more than the workload run's share of uplink beats. The causes of a stall are listed in Eriskay-ESW interface, section Throughput.
 

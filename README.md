@@ -134,7 +134,7 @@ Figures are sign-off's: for the block from route-27 (`make signoff --record`), w
 | scan shift mode | 100 MHz | setup +7.54 ns; shift simulation of all 16 chains passes | shift simulation of all 16 chains passes (10,648 flops) |
 | port budgets | ingress 0.4 ns, host egress 0.5 ns, uplink 0.9 ns; port registers within sign-off's 50 ps of the mean, the compact's goal 20 ps | met; port registers within 38.2 ps at SS, 19.2 ps at FF | met; port registers within 13.8 ps at SS, 11.3 ps at TT, 10.7 ps at FF: the compact's goal met |
 | parser throughput | 1000 beats per 1000 cycles | 1000 (bench `test=workload`) | 1000 |
-| latency, first ingress beat to first egress beat | at most 20 core cycles | 19 | 19 |
+| latency, first ingress beat to first egress beat | at most 20 core cycles | 20 cycles (19.3 ns by the specification's derivation, 19.26 ns at the worst `mac_clk` phase in RTL simulation) | 20 |
 | placed cells | about 52,000 | 30,804, of which 2,177 hold cells and 602 spares | 31,361, of which 2,927 hold cells and 658 spares |
 | SLVT share | at most 25% | 4.6% | 4.1% |
 | outline | 1.4:1; die at most 35,769 um2 (block), 28,000 um2 (compact) | 223.776 x 159.840 um, 50.3% at the floorplan | 196.56 x 140.40 um (27,597 um2), 65.7% at the floorplan |

@@ -18,7 +18,7 @@ module esw_uplink_fifo (
   output         up_tuser
 );
 
-  // the pipeline can deliver up to four beats after wr_almost_full rises
+  // almost_full reaches the pipeline's advance through a register, so one more beat can follow it
   localparam ALMOST_FULL = 7'd60;
 
   function [4:0] last_byte;
@@ -238,10 +238,13 @@ module esw_uplink_fifo (
     end
   endgenerate
 
-  // reader handshake: stop, close an open frame, take the write pointer, acknowledge
+  // reader handshake: stop reading, take the write pointer and acknowledge at once, then send the
+  // beats already read and, if a frame is still open, the close beat before any later entry. The
+  // acknowledgement waits for no transfer, so up_tready low never keeps the writer halted.
   reg       synced;
   reg       flushing;
   reg       copied;
+  reg       closing;
   reg       open_frame;
   reg [6:0] read_pointer;
   reg       out_valid;
@@ -250,10 +253,11 @@ module esw_uplink_fifo (
   reg       skid_valid;
 
   wire       drained = ~out_valid & ~skid_valid;
+  wire       closed = drained & ~open_frame;
   wire       entry_ready = write_gray_mac != read_gray;
-  wire       load = synced & ~flushing & ~skid_valid & entry_ready;
-  wire       load_close = flushing & drained & open_frame;
-  wire       copy = flushing & drained & ~open_frame;
+  wire       load = synced & ~flushing & ~closing & ~skid_valid & entry_ready;
+  wire       load_close = closing & drained & open_frame;
+  wire       copy = flushing;
   wire       transfer = out_valid & up_tready;
   wire       out_load = (~out_valid | up_tready) & (skid_valid | load | load_close);
   wire       skid_load = load & out_valid & ~up_tready;
@@ -266,6 +270,7 @@ module esw_uplink_fifo (
       synced <= 1'b0;
       flushing <= 1'b0;
       copied <= 1'b0;
+      closing <= 1'b0;
       acknowledge <= 1'b0;
       open_frame <= 1'b0;
       out_valid <= 1'b0;
@@ -279,6 +284,7 @@ module esw_uplink_fifo (
       if (copy)
         synced <= 1'b1;
       copied <= copy;
+      closing <= (copy | closing) & ~closed;
       if (copied)
         acknowledge <= 1'b1;
       else if (~request_mac)

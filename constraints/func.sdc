@@ -74,8 +74,8 @@ set_input_delay -clock mac_clk 0 [get_ports mac_rst_n]
 
 # core_rst_n is asserted at any time and released through the core reset synchronizer. The raw
 # reset also gates in_tready and host_tvalid, so that no port takes a transfer on the first edge of
-# a reset, and reaches the ingress registers through in_tready. Every path from it is bounded to
-# one core_clk period, less the outside budget where it ends at a port, which the output delay subtracts.
+# a reset, and reaches no other register. Every path from it is bounded to one core_clk period, less
+# the outside budget where it ends at a port, which the output delay subtracts.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
 # Hold and removal have no meaning for an asynchronous assertion, and the synchronizer releases the reset.
 set_false_path -hold -from [get_ports core_rst_n]
@@ -94,6 +94,13 @@ set_false_path -hold -from [get_ports mac_rst_n]
 # land within one write cycle of each other and flag data settle long before the two-stage
 # synchronized pointer releases them.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mac_clk]
+# The Gray write pointer into its first synchronizer stage sets the uplink latency. At the worst
+# mac_clk phase the first uplink beat leaves 19.24 ns after the first ingress beat plus this path,
+# its stage's setup and the lead of core_clk over mac_clk at these registers, which together must
+# stay within 760 ps for 20 cycles. The path takes 300 ps of that, and the rest is left to setup
+# and the clock offsets.
+set_max_delay 300 -ignore_clock_latency -from [get_cells {u_uplink_fifo.write_gray*}] \
+  -to [get_pins {u_uplink_fifo.u_write_pointer_sync.first_stage*/D}]
 # The clocks are unrelated, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mac_clk]
 # Gray read pointer and reset acknowledge into the core side, bounded as above.

@@ -424,6 +424,34 @@ arrival-trace-bad:
 	done
 	rm -rf $(REPORTS)/arrival_bad $(WORK)/*/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)_unbuilt
 
+# the Gray write pointer's path into its first synchronizer stage against the latency budget,
+# at each corner in a session of its own with sign-off's parasitics: path, setup and the two
+# clocks' arrivals at its registers. The layout is read as it stands and never rebuilt here.
+POINTER_DIR = $(REPORTS)/pointer_path
+POINTER_CORNERS ?= slow typ fast
+POINTER_SDC ?= $(CURDIR)/constraints/func.sdc
+
+.PHONY: pointer-path
+pointer-path:
+	mkdir -p $(POINTER_DIR)
+	for corner in $(POINTER_CORNERS); do \
+		case $$corner in slow) name=SS;; typ) name=TT;; fast) name=FF;; esac; \
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/pointer_path.tcl RUN_LOG_NAME_STEM=pointer_path_$$corner \
+			TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' CORNERS=$$corner POINTER_CORNER=$$corner \
+			POINTER_SDC=$(POINTER_SDC) POINTER_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$$name.spef \
+			POINTER_REPORT=$(POINTER_DIR)/$$corner.txt > /dev/null \
+			|| { tail -3 $(LOGS)/pointer_path_$$corner.log; exit 1; }; \
+	done
+	cat $(addprefix $(POINTER_DIR)/,$(addsuffix .txt,$(POINTER_CORNERS)))
+
+# the report must stop on constraints in which core_clk reaches the block 600 ps late
+.PHONY: pointer-path-bad
+pointer-path-bad:
+	if $(MAKE) --no-print-directory pointer-path POINTER_CORNERS=slow POINTER_DIR=$(REPORTS)/pointer_path_bad \
+		POINTER_SDC=$(CURDIR)/tests/cases/pointer_path_late.sdc > $(LOGS)/pointer_path_bad.out 2>&1; then \
+		echo "the pointer path passed with core_clk 600 ps late"; exit 1; fi
+	grep "FLW-0995" $(LOGS)/pointer_path_bad.out
+
 # scan links by cause, with the hold cells on them: on the routed block with its extraction,
 # or with STAGE=4_cts on the tree's database with placement parasitics
 SCAN_LINK_STAGE = $(if $(filter 4_cts,$(STAGE)),4_cts,6_final)

@@ -292,7 +292,7 @@ Release 1.2 lacks the length limits. They came with release 1.3 as a metal-only 
 
 The descriptor limit is never reached. Because complete stored frames go ahead of ingress, the frames that wait in the buffer at any time are only those that were on their way from the arbiter to the buffer when the arbiter last took an ingress frame. With frames at least two cycles apart there are only a few of them, far fewer than 32.
 
-While the MAC side's reset handshake runs (below), frames for the uplink are discarded whole and counted.
+From a MAC reset until the MAC side has left it and acknowledged the writer's request (section Resets), frames for the uplink are discarded whole and counted. The handshake after a core reset alone ends before ``in_tready`` rises, so it discards none.
 
 VLAN operations
 ~~~~~~~~~~~~~~~
@@ -444,9 +444,9 @@ Core reset alone
 
 The source keeps the beat that it was offering and, after the reset, sends the rest of the frame. Those beats are dropped, because the first of them has ``in_tuser[21]`` clear, and the next frame is taken whole. The first host egress beat after the reset has ``host_tuser[8]`` set. A receiver that sees ``host_tuser[8]`` while a frame is open drops the open frame.
 
-On the uplink, the MAC side goes on sending what the uplink FIFO holds until the writer's request reaches it, no later than 4 core cycles and 4 MAC cycles after the reset has ended. It then sends the beats that it has already read, discards the entries that it has not, and acknowledges. If an uplink frame is open on ``up_*`` at that point (its first beat transferred and its beat with ``up_tlast`` not), the MAC side ends it with one more beat that has ``up_tlast`` and ``up_tuser[0]`` set. The ``up_tdata`` and ``up_tkeep`` of this close beat are not specified. Uplink writes resume with the next frame after the acknowledgement.
+On the uplink, the MAC side goes on sending what the uplink FIFO holds until the writer's request reaches it, no later than 4 core cycles and 4 MAC cycles after the reset has ended. It then discards the entries that it has not read and acknowledges, without waiting for ``up_tready``. The beats that it has already read, two at most, still leave, and if an uplink frame is then open on ``up_*`` (its first beat transferred and its beat with ``up_tlast`` not), the MAC side ends it with one more beat that has ``up_tlast`` and ``up_tuser[0]`` set. No later entry is sent before these beats. The ``up_tdata`` and ``up_tkeep`` of this close beat are not specified. Uplink writes resume with the next frame after the acknowledgement, no later than 9 core cycles and 7 MAC cycles after the reset has ended, and so before ``in_tready`` rises. A core reset alone therefore discards no uplink frame that the block takes after it, however long ``up_tready`` stays low.
 
-The close beat is the only beat with ``up_tuser[0]`` set. It follows the leading beats of the frame as they were sent, comes after the reset has ended, and is sent at most once for each core reset and never while no uplink frame is open. A beat reaches the uplink FIFO no sooner than 9 core cycles after its transfer on ingress, or 8 for the last beat of a pop that makes the frame one beat shorter. A frame whose last ingress beat was transferred fewer than 9 core cycles (8 for such a pop) before the reset was asserted, or not at all, can therefore never be completed, and once its first beat has been sent it always ends with the close beat. A frame that was whole in the uplink FIFO may be sent whole, ended early by the close beat, or lost.
+The close beat is the only beat with ``up_tuser[0]`` set. It follows the leading beats of the frame as they were sent, comes after the reset has ended and once ``up_tready`` has taken the beats ahead of it, and is sent at most once for each core reset and never while no uplink frame is open. A beat reaches the uplink FIFO no sooner than 9 core cycles after its transfer on ingress, or 8 for the last beat of a pop that makes the frame one beat shorter. A frame whose last ingress beat was transferred fewer than 9 core cycles (8 for such a pop) before the reset was asserted, or not at all, can therefore never be completed, and once its first beat has been sent it always ends with the close beat. A frame that was whole in the uplink FIFO may be sent whole, ended early by the close beat, or lost.
 
 MAC reset alone
 ~~~~~~~~~~~~~~~

@@ -113,7 +113,9 @@ Latency runs from the transfer of the first ingress beat to the transfer of the 
 
 On host egress the first beat is transferred at E10, after 10 cycles.
 
-On the uplink the FIFO entry and the Gray write pointer are written at E9 (9.0 ns). The pointer is stable about 0.1 ns later, and at the worst phase of ``mac_clk`` it just misses a MAC edge. Four MAC edges follow (two synchronizer stages, the output register and the transfer), and the first beat is transferred at 9.0 + 0.1 + 4 x 2.56 = 19.3 ns, within 20 cycles with 0.7 ns to spare. This holds only with read-ahead. The MAC side reads the register files at the read pointer in every cycle, and the data are already read when the synchronized pointer shows a new entry. A read started after that would add a MAC cycle and give 22 cycles. A stage added before E9 must therefore be taken out elsewhere.
+On the uplink the FIFO entry and the Gray write pointer are written at E9 (9.0 ns). The pointer is stable about 0.1 ns later, and at the worst phase of ``mac_clk`` it just misses a MAC edge. Four MAC edges follow (two synchronizer stages, the output register and the transfer), and the first beat is transferred at 9.0 + 0.1 + 4 x 2.56 = 19.3 ns, within 20 cycles with 0.7 ns to spare. The latency is 20 cycles at that phase, and 17 at the best one.
+
+The bound holds while the pointer's path into the first synchronizer stage, that stage's setup and the lead of the ``core_clk`` arrival at the pointer registers over the ``mac_clk`` arrival at the stage stay within 20 - 9.0 - 4 x 2.56 = 0.76 ns together. The path is bounded to 300 ps in ``func``, which leaves 0.46 ns for the setup and the clock offsets. ``make pointer-path`` reports the three terms of each bit at SS, TT and FF with sign-off's parasitics, and fails over 0.76 ns. This holds only with read-ahead. The MAC side reads the register files at the read pointer in every cycle, and the data are already read when the synchronized pointer shows a new entry. A read started after that would add a MAC cycle and give 22 cycles. A stage added before E9 must therefore be taken out elsewhere.
 
 A popped frame keeps this latency. Its first output beat needs the first four bytes of its second input beat, which the editor takes from stage 6 in the same cycle. Only a gap on ingress between the two beats delays it.
 
@@ -217,14 +219,16 @@ Each reset is asserted asynchronously and released through ``esw_reset_sync`` in
      - own domain
      - reset synchronizer
 
-In ``func`` every path between the two clocks is bounded by a maximum delay of one ``core_clk`` period (1.0 ns), the shorter period, and is never cut by a full false path or clock group. The bound keeps the bits of a Gray pointer within one write cycle of each other, and lets a flop-array entry settle long before the synchronized pointer that qualifies it can be seen. Each reset input is bounded by one period of its own clock, so every flop of its synchronizer sees an assertion in the same cycle. ``core_rst_n`` also reaches ``in_tready`` and ``host_tvalid`` through one gate each, which the same bound covers. In ``shift`` each of these bounds is one shift period.
+In ``func`` every path between the two clocks is bounded by a maximum delay of one ``core_clk`` period (1.0 ns), the shorter period, and is never cut by a full false path or clock group. The bound keeps the bits of a Gray pointer within one write cycle of each other, and lets a flop-array entry settle long before the synchronized pointer that qualifies it can be seen. The Gray write pointer's path into its first synchronizer stage has a tighter bound of its own, 300 ps, which the uplink latency sets (section Latency). Each reset input is bounded by one period of its own clock, so every flop of its synchronizer sees an assertion in the same cycle. ``core_rst_n`` also reaches ``in_tready`` and ``host_tvalid`` through one gate each, which the same bound covers. In ``shift`` each of these bounds is one shift period.
 
 The Gray pointers are never cleared by one domain's reset alone, because a pointer that jumps while the other side samples it can be read as any value. The handshake runs as follows:
 
-#. The writer halts on its own reset or on seeing the MAC side in reset. While halted it discards uplink frames whole, the one in progress included, and counts them.
-#. The reader, once out of reset, closes a frame it has started with one more beat that has ``up_tlast`` and ``up_tuser`` set.
-#. The reader sets its read pointer to the synchronized write pointer and acknowledges.
+#. The writer halts on its own reset or on seeing the MAC side in reset, and requests once it is out of reset and sees the MAC side out of reset. While halted it discards uplink frames whole, the one in progress included, and counts them.
+#. The reader, once out of reset, stops reading when the request arrives, sets its read pointer to the synchronized write pointer in the next MAC cycle and acknowledges in the one after. It waits for no transfer on ``up_*``.
+#. The beats already in the reader's output register and skid still leave as ``up_tready`` takes them, and a frame that the reader has started is then closed with one more beat that has ``up_tlast`` and ``up_tuser`` set. The reader reads no entry until then.
 #. Writing resumes with the next frame after the acknowledgement has been seen and the read pointer has settled.
+
+After a core reset alone the request reaches the reader no later than 4 core cycles and 4 MAC cycles after the reset has ended, the acknowledgement is set 3 MAC cycles later, and the writer sees it and leaves its halt within 5 more core cycles (two synchronizer stages, the phase of the edges and two cycles of its own). Writes are therefore halted for no more than 9 core cycles and 7 MAC cycles after the reset, about 27 ns, while ``in_tready`` stays low for 260 core cycles, so no uplink frame taken after a core reset alone is discarded.
 
 Modes and constraints
 ---------------------
@@ -871,7 +875,7 @@ A reference model (``model/esw_model.sv``) predicts every egress frame from the 
    * - ``workload``
      - sustained two-beat frames to host, uplink and recirculation, measuring parser throughput
    * - ``latency``
-     - idle-block latency of frames without a VLAN operation, with the L4 port in beat 1 and in beat 2; gaps of 1 to 4 cycles after beat 0, 1 or 2 of frames keyed on their port, with and without a pop; frames without a port (a later IPv4 fragment, another protocol, a header length under 5, a port past the frame's end), each followed at once by another frame
+     - idle-block latency of frames without a VLAN operation, with the L4 port in beat 1 and in beat 2, and uplink frames aimed at each of the 64 phases of ``core_clk`` against ``mac_clk``; gaps of 1 to 4 cycles after beat 0, 1 or 2 of frames keyed on their port, with and without a pop; frames without a port (a later IPv4 fragment, another protocol, a header length under 5, a port past the frame's end), each followed at once by another frame
    * - ``uplink``
      - uplink frames of every length modulo 32, random and held ``up_tready``, a full FIFO, frames up to 9,600 bytes
    * - ``vlan``
@@ -881,7 +885,7 @@ A reference model (``model/esw_model.sv``) predicts every egress frame from the 
    * - ``recirc``
      - the pass limit, with a refused third pass that would push or pop; a reservation that cannot fit, and one that fits exactly at the 512-beat limit, plain, pushed and popped; a reservation held until its frame is read out, when the frame is shorter than its ``in_tuser`` length; frames looped twice of 259 beats (admitted again), 260 beats and 9,600 bytes (refused), also under host stalls, frames of six and seven beats looped twice asking for 260 beats (admitted again, refused), and two-beat frames asking for 8,184 to 16,348 bytes, unchanged and pushed, alone and behind 256 held beats; looped frames piled up behind paused ingress, none refused for want of a descriptor; overrun frames, more than 16 KB of looped frames, throughput of looped three-beat frames
    * - ``core_reset``
-     - core reset alone in mid-traffic, asserted at eight phases of the cycle with a beat offered, a frame offered in the first cycle after release; the source sends the rest of a cut frame after the reset, including a 1,500-byte frame of the administrative function whose later beats each look like a configuration frame; host frames cut by the reset are dropped on the next first-beat flag; four 1,500-byte uplink frames cut by core resets, each of which must end with exactly one beat with ``up_tuser[0]``, and resets with the uplink idle, after which none may come
+     - core reset alone in mid-traffic, asserted at eight phases of the cycle with a beat offered, a frame offered in the first cycle after release; the source sends the rest of a cut frame after the reset, including a 1,500-byte frame of the administrative function whose later beats each look like a configuration frame; host frames cut by the reset are dropped on the next first-beat flag; four 1,500-byte uplink frames cut by core resets, each of which must end with exactly one beat with ``up_tuser[0]``, and resets with the uplink idle, after which none may come; a core reset while ``up_tready`` is low, with a 640-byte uplink frame part sent or a 64-byte one read ahead and not sent, after which six uplink frames wait for 300 cycles while host frames pass, and must then leave whole with a discard count of 0
    * - ``mac_reset``
      - MAC reset alone in mid-traffic, short and long, with ``up_tready`` high from the first cycle after release, and the discard count; no beat with ``up_tuser[0]`` may come
    * - ``reset_order``
@@ -907,7 +911,7 @@ A reference model (``model/esw_model.sv``) predicts every egress frame from the 
      - 1000
    * - ``latency_cycles``
      - ``latency``
-     - worst first-beat latency over both egresses, from transfer edge to transfer edge in core cycles rounded up, over frames with the L4 port in beat 1 and in beat 2 and over many phases of ``mac_clk``
+     - worst first-beat latency over both egresses, from transfer edge to transfer edge in core cycles rounded up, over frames with the L4 port in beat 1 and in beat 2, with uplink frames at each of the 64 phases, 40 ps apart, that the ``core_clk`` edges take against ``mac_clk``
      - 20 at most
 
 The workload run does not print ``latency_cycles``, and it gives the activity for the power and drop checks.

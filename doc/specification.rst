@@ -619,7 +619,7 @@ Every register bank with an enable is clocked through ``esw_clock_gate``, one ga
 
 ``scan_en`` reaches about 10,600 pins over the whole die through a buffer tree that timing repair builds. After extraction its far pins came out at the slew limit of 320 ps at SS. The flow therefore ends with an ECO on the routed database (``flow/eco.tcl``): the buffers of that tree take the SLVT flavour of the same footprint, so no wire moves, and the worst pin is then 281 ps (route-11).
 
-Every port whose net carries only buffers keeps that net as built after port buffering and scan stitching, so timing repair never leaves logic on a port (``flow/port_nets.tcl``).
+Every port whose net carries only buffers keeps that net as built after port buffering and scan stitching, so timing repair never leaves logic on a port (``flow/port_nets.tcl``). Stitching joins each ``scan_in`` straight to its chain's head, so once the chains are ordered again at the tree stage, a ``scan_in`` that meets anything but a buffer gets a ``BUFx2`` of its own at its pin, and its net is kept the same way (``flow/scan_order.tcl``).
 
 Threshold voltages
 ------------------

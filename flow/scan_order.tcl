@@ -515,3 +515,35 @@ foreach index [lsort -integer [dict keys $new_order]] {
 close $out
 puts "scan order: [dict size $new_order] chains ordered by gate and leaf, $leaf_changes of $links links change leaf\
   and $gate_changes change gate, $removed buffers of old links removed"
+
+# Stitching joins each scan_in straight to its chain's head, and hold repair buffers it only
+# where the head needs a hold cell. A scan_in that meets anything but a buffer gets one of its
+# own at its pin, so that no port meets logic, and keeps that net out of repair.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set buffered {}
+foreach index [lsort -integer [dict keys $new_order]] {
+  set term [$block findBTerm "scan_in\[$index\]"]
+  set net [$term getNet]
+  set loads [$net getITerms]
+  if {[llength [lsearch -all -inline -not -regexp [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] {^(BUF|HB)}]] == 0} {
+    continue
+  }
+  set port_net [odb::dbNet_create $block "scan_in_${index}_port"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_${index}_port_buffer"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$term getBBox]
+  set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [$buffer_master getWidth]))}]
+  set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$buffer_master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $net setDoNotTouch 1
+  lappend buffered "scan_in\[$index\]"
+}
+global_connect
+puts "scan order: buffers at the pins of [llength $buffered] scan inputs: [join $buffered {, }]"

@@ -231,7 +231,7 @@ The top supplies ``core_clk`` at 1.0 GHz and ``mac_clk`` at 390.625 MHz. The two
      - ``shift``
      - 2.0 ns
 
-A budget is the delay that the top may spend outside the block, counted from the mean clock arrival at the block's port registers, and its minimum is 0. The top must therefore clock its own registers on each port path at that mean arrival and balance its trees to it. The block's port registers lie within sign-off's skew limit of the mean (route-27). Times below are from the clock edge at the block's pin, without the driving cell of the constraints (models-6, on route-27, the release 2.0 layout):
+A budget is the delay that the top may spend outside the block, counted from the mean clock arrival at the block's port registers, and its minimum is 0. The top must therefore clock its own registers on each port path at that mean arrival and balance its trees to it. The block's port registers lie within sign-off's skew limit of the mean (route-37). Times below are from the clock edge at the block's pin, without the driving cell of the constraints (models-9, on route-37):
 
 .. list-table::
    :header-rows: 1
@@ -243,33 +243,33 @@ A budget is the delay that the top may spend outside the block, counted from the
      - view latest
    * - ``core_clk``
      - SS
-     - 278.7 ps
-     - 159.9 ps
-     - 294.0 ps
+     - 280.3 ps
+     - 163.7 ps
+     - 318.4 ps
    * - ``core_clk``
      - FF
-     - 171.3 ps
-     - 113.5 ps
-     - 186.2 ps
+     - 172.6 ps
+     - 115.5 ps
+     - 201.5 ps
    * - ``mac_clk``
      - SS
-     - 154.5 ps
-     - 90.5 ps
-     - 151.0 ps
+     - 157.1 ps
+     - 73.6 ps
+     - 154.4 ps
    * - ``mac_clk``
      - FF
-     - 88.9 ps
-     - 51.9 ps
-     - 92.4 ps
+     - 90.7 ps
+     - 45.5 ps
+     - 93.3 ps
 
-The Liberty views give only the earliest and latest arrival at the block's clock pins, as their clock tree paths. The earliest is that of a memory, because the memories are clocked ahead of the registers (Eriskay-ESW specification, section Clock trees and hold). Balance the top to the mean in the table, because the middle of the views' range lies 17 to 52 ps earlier. Release 1.4's means were 266.1 and 160.8 ps for ``core_clk`` and 154.8 and 89.6 ps for ``mac_clk`` (models-5, route-24): the core clock of release 2.0 arrives 12.6 ps later at SS and 10.5 ps later at FF, and the MAC clock within 0.7 ps (section Release 2.0, below).
+The Liberty views give only the earliest and latest arrival at the block's clock pins, as their clock tree paths. The earliest is that of a memory, because the memories are clocked ahead of the registers (Eriskay-ESW specification, section Clock trees and hold). Balance the top to the mean in the table, because the middle of the views' range lies 14 to 43 ps earlier. Release 2.0's means were 278.7 and 171.3 ps for ``core_clk`` and 154.5 and 88.9 ps for ``mac_clk`` (models-6, route-27): on route-37 the core clock arrives 1.6 ps later at SS and 1.3 ps later at FF, and the MAC clock 2.6 ps later at SS and 1.8 ps later at FF.
 
-The views are written from the routed block with its extracted parasitics, one corner in a session of its own, from the ``func`` constraints without a driving cell, so their arcs hold no delay of an assumed driver. In models-6 they matched the block within 0.3 ps on the ``in_*`` inputs, ``up_tready`` and ``host_tready``, and read every output 4.2 to 15.3 ps worse than the block. On ``scan_in`` they read setup up to 4.1 ps worse in ``shift`` mode and hold up to 3.0 ps better. The block's timer takes back the derate on the clock buffers that a port register shares with the register that the budgets count from, and a view can't. The views hold no arc for ``scan_en``, and their scan port arcs serve in shift mode too.
+The views are written from the routed block with its extracted parasitics, one corner in a session of its own, from the ``func`` constraints without a driving cell, so their arcs hold no delay of an assumed driver. In models-9 they matched the block within 0.7 ps on the ``in_*`` inputs and ``up_tready`` and within 1.4 ps on ``host_tready``, and read every output 4.1 to 21.7 ps worse than the block. On ``scan_in`` they read setup up to 1.8 ps worse and hold up to 1.8 ps better, the same in both modes. The block's timer takes back the derate on the clock buffers that a port register shares with the register that the budgets count from, and a view can't. The views hold no arc for ``scan_en``, and their scan port arcs serve in shift mode too.
 
 Hold at the inputs
 ~~~~~~~~~~~~~~~~~~
 
-At FF, with nothing driving them, the views ask that the data at the inputs stay stable until the time below after the clock edge at the block's pin, with the 10 ps hold uncertainty (models-6, route-27). The slack is that of a minimum outside delay of 0 counted as sign-off counts it, from the early arrival of the register that the budgets count from, 158.2 ps after the ``core_clk`` edge at the pin and 82.5 ps after the ``mac_clk`` edge. A negative slack would be the delay that the top's driver and wire must add at least.
+At FF, with nothing driving them, the views ask that the data at the inputs stay stable until the time below after the clock edge at the block's pin, with the 10 ps hold uncertainty (models-9, route-37). The slack is that of a minimum outside delay of 0 counted as sign-off counts it, from the early arrival of the register that the budgets count from, 159.3 ps after the ``core_clk`` edge at the pin and 83.5 ps after the ``mac_clk`` edge. A negative slack would be the delay that the top's driver and wire must add at least.
 
 .. list-table::
    :header-rows: 1
@@ -282,50 +282,50 @@ At FF, with nothing driving them, the views ask that the data at the inputs stay
    * - ``in_tdata``
      - ``core_clk``
      - ``in_tdata[247]``
-     - 143.6 ps
-     - +14.5 ps
+     - 147.9 ps
+     - +11.4 ps
    * - ``in_tkeep``
      - ``core_clk``
-     - ``in_tkeep[9]``
-     - 145.5 ps
-     - +12.6 ps
+     - ``in_tkeep[21]``
+     - 148.1 ps
+     - +11.2 ps
    * - ``in_tuser``
      - ``core_clk``
-     - ``in_tuser[9]``
-     - 146.6 ps
-     - +11.5 ps
+     - ``in_tuser[6]``
+     - 151.6 ps
+     - +7.7 ps
    * - ``in_tlast``
      - ``core_clk``
      - ``in_tlast``
-     - 145.0 ps
-     - +13.2 ps
+     - 144.7 ps
+     - +14.6 ps
    * - ``in_tvalid``
      - ``core_clk``
      - ``in_tvalid``
-     - 119.5 ps
-     - +38.6 ps
+     - 140.7 ps
+     - +18.5 ps
    * - ``host_tready``
      - ``core_clk``
      - ``host_tready``
-     - 132.0 ps
-     - +26.2 ps
+     - 135.2 ps
+     - +24.1 ps
    * - ``up_tready``
      - ``mac_clk``
      - ``up_tready``
-     - 42.2 ps
-     - +40.3 ps
+     - 55.2 ps
+     - +28.3 ps
    * - ``scan_in``, chains on ``core_clk``
      - ``core_clk``
-     - ``scan_in[3]``
-     - 155.6 ps
-     - +2.6 ps
-   * - ``scan_in[10]``
+     - ``scan_in[15]``
+     - 148.1 ps
+     - +11.2 ps
+   * - ``scan_in[9]``
      - ``mac_clk``
-     - ``scan_in[10]``
-     - 64.6 ps
-     - +17.8 ps
+     - ``scan_in[9]``
+     - 62.0 ps
+     - +21.6 ps
 
-Every input meets hold without a driver at FF, ``scan_in[3]`` by the least (+2.6 ps). At SS every input but ``scan_in[3]`` meets it by 27.4 ps or more (``scan_in[10]``), and ``scan_in[3]`` needs at least 2.5 ps ahead of its pin. In release 1.4 ``scan_in[9]`` needed 5.2 ps at FF and 10.4 ps at SS. The specification's ``BUFx4_ASAP7_75t_L`` and any wire give that: with it on every port the block meets hold at both corners, by +14.3 ps at FF and +27.5 ps at SS (route-27). The views carry the requirement in their hold arcs, and read hold on ``scan_in`` up to 3.0 ps better than the block, so the top must keep at least that much more delay ahead of ``scan_in``.
+Every input meets hold without a driver at FF, ``in_tuser[6]`` by the least (+7.7 ps), and at SS every input meets it by 13.7 ps or more (``scan_in[13]``). In release 1.4 ``scan_in[9]`` needed 5.2 ps at FF and 10.4 ps at SS, and in release 2.0 ``scan_in[3]`` needed 2.5 ps at SS. With the specification's ``BUFx4_ASAP7_75t_L`` on every port the block meets hold at both corners, by +15.1 ps at FF and +30.2 ps at SS (route-37). The views carry the requirement in their hold arcs, and read hold on ``scan_in`` up to 1.8 ps better than the block, so the top must keep at least that much more delay ahead of ``scan_in``.
 
 Resets
 ------
@@ -344,7 +344,7 @@ The ingress source sets ``in_tuser[21]`` on the first beat of every frame and cl
 Scan
 ----
 
-The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds flops of one clock domain only. To shift, the tester holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz), with the 2.0 ns budget on every port. No path from ``scan_en`` is timed in either mode, so it must change only while the clocks are stopped. The chains are ordered again after the clock tree, and the delivered ``esw_scan_chains.txt`` gives each chain's clock, length, inversion and order. Whether a flop's link to the next inverts is marked flop by flop in the delivered file, and a chain whose inversions are odd in number (its inversion 1) returns the complement of what was shifted in. In the release 2.0 layout (route-27) the chains are as below. The spare flops stand in the chains like any flop (section Spare cells and metal-only changes).
+The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds flops of one clock domain only. To shift, the tester holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz), with the 2.0 ns budget on every port. No path from ``scan_en`` is timed in either mode, so it must change only while the clocks are stopped. The chains are ordered again after the clock tree, and the delivered ``esw_scan_chains.txt`` gives each chain's clock, length, inversion and order. Whether a flop's link to the next inverts is marked flop by flop in the delivered file, and a chain whose inversions are odd in number (its inversion 1) returns the complement of what was shifted in. In the release 2.0 layout (route-27) the chains are as below. In route-37 the chain on ``mac_clk`` is chain 9 (models-9), so its chains differ from these, and the delivered file gives them. The spare flops stand in the chains like any flop (section Spare cells and metal-only changes).
 
 .. list-table::
    :header-rows: 1
@@ -468,11 +468,11 @@ The block's supply reaches it only over its M7 straps. There are 110 VDD and 110
 
 Each strap has an M7 supply pin at each end, on the north and south edges. The top must continue every strap with its own M7 at both ends and feed it there. The block's drop is measured from these pins and nowhere else. The LEF gives each strap as three ports of its supply pin: a 1 um port at the south end (y 0 to 1 um), the strap, and a 1 um port at the north end (y 158.84 to 159.84 um).
 
-The workload draws 73.24 mW at SS (route-27, as sign-off measured it), which is 116.3 mA a rail at 0.63 V, or 0.53 mA for each of a rail's 220 strap ends on average. The four 256x256 memories along the north edge draw 35.7 mW of it, their Liberty power plus the specification's 6 mW each, so the north ends carry more than the south ends. In route-27 a strap end carried at most 1.47 mA in the drop solve with the memories' strips joined, which agrees with sign-off's analysis, and 1.18 mA with each memory strip a node of its own.
+The workload draws 73.74 mW at SS (route-37, as sign-off measured it), of which the clock trees draw 3.62 mW. That is 117.0 mA a rail at 0.63 V, or 0.53 mA for each of a rail's 220 strap ends on average. The four 256x256 memories along the north edge drew 35.7 mW in route-27, their Liberty power plus the specification's 6 mW each, so the north ends carry more than the south ends. In route-37 a strap end carried at most 1.47 mA in the drop solve with the memories' strips joined, which agrees with sign-off's analysis, and 1.19 mA with each memory strip a node of its own.
 
 The specification's limit of 3% a rail, 18.9 mV at SS, covers the chip's network and the block together, because their drops add. The block takes 2.5% (15.75 mV) and the chip 0.5% (3.15 mV), from its feed to the strap ends (Eriskay-ESW specification, section Share of the limit). At this current 3.15 mV allows the chip about 8 um of M7 of the straps' own width between its feed and the strap ends at each edge, or a proportionally longer run on wider M7.
 
-Sign-off measured 9.85 mV on VDD and 10.1 mV on VSS at SS (route-27). That analysis joins each memory's M4 supply strips at one node, so the memories carry current along the north half of the die. The block's share is therefore judged by the specification's drop solve, which keeps each strip a node of its own. On route-27 it gives 13.55 mV with each memory's current spread evenly over its strips, the worst node lying among the delay line's slice buffers in the middle of the die, and 17.62 mV with half of it on the quarter of strips nearest the die's middle row, the worst node lying on the south strips of the eastern flow-table memory. Release 1.4 (route-24) gave 15.1 and 19.2 mV. The chip team should request the real memories' current maps and supply views, give the block's drop again with them, and confirm that the memories' internal grids are not expected to carry any current but their own.
+Sign-off measured 9.75 mV on VDD and 9.83 mV on VSS at SS (route-37). That analysis joins each memory's M4 supply strips at one node, so the memories carry current along the north half of the die. The block's share is therefore judged by the specification's drop solve, which keeps each strip a node of its own. On route-37 it gives 14.59 mV with each memory's current spread evenly over its strips, the worst node lying among the delay line's slice buffers in the middle of the die, and 18.48 mV with half of it on the quarter of strips nearest the die's middle row, the worst node lying on the south strips of the eastern flow-table memory. Release 1.4 (route-24) gave 15.1 and 19.2 mV, and release 2.0 (route-27) 13.55 and 17.62 mV. The chip team should request the real memories' current maps and supply views, give the block's drop again with them, and confirm that the memories' internal grids are not expected to carry any current but their own.
 
 Routing over the block
 ----------------------
@@ -522,14 +522,14 @@ Release 2.0 is an all-layer revision that reworks the clock trees and hold repai
 What the chip must take again:
 
 - The clock means. ``core_clk`` arrives 12.6 ps later at SS and 10.5 ps later at FF than in release 1.4 (278.7 and 171.3 ps), which the release's goal of 5 ps missed; ``mac_clk`` moved by 0.7 ps or less. A chip still balanced to release 1.4's core mean clocks its own registers 10 to 13 ps before the block's: its launches into ``in_*`` and ``host_tready`` then change that much earlier than the budgets' minimum delay of 0 allows, and its captures of host egress and ``in_tready`` lose that much of their setup budget. The top's core clock tree should therefore be balanced again to the table above (Clocks and port timing).
-- The views: every input now meets hold without a driver at FF, and only ``scan_in[3]`` needs 2.5 ps ahead of its pin at SS (Hold at the inputs, above).
+- The views: every input meets hold without a driver at FF, and only ``scan_in[3]`` needs 2.5 ps ahead of its pin at SS (models-6).
 - The scan chains: the same number, clocks and ports, with 43 spare flops among their flops, ordered by clock gate and arrival, so their lengths and order change (Scan, above).
 - Power: 73.24 mW at SS under the workload, against 73.56 mW, of which the clock trees 3.24 mW against 3.79 mW (run record Release 2.0).
 
 Compact derivative
 ------------------
 
-``esw-compact`` is the same block for a chip with a smaller slot: the same RTL, function, ports, pin order, pin edges and layers, clocks, modes, memories and budgets, in a die of 196.56 x 140.40 um (27,597 um2). Its figures here are from route-35, its release 3.1 layout, and models-8, which compared route-35 with its views. Its views are built into ``build/flow/results/asap7/esw/compact/views/`` by ``make views LEVEL=esw-compact``, with the same file names as the block's.
+``esw-compact`` is the same block for a chip with a smaller slot: the same RTL, function, ports, pin order, pin edges and layers, clocks, modes, memories and budgets, in a die of 196.56 x 140.40 um (27,597 um2). Its timing, hold, power and drop figures here are from route-38 and from models-10, which compared route-38 with its views, and its scan chains are those of route-35, its release 3.1 layout. Its views are built into ``build/flow/results/asap7/esw/compact/views/`` by ``make views LEVEL=esw-compact``, with the same file names as the block's.
 
 Pins and bands
 ~~~~~~~~~~~~~~
@@ -553,7 +553,7 @@ As on the block, the top may route its own vertical M7 through the bands, and no
 Clocks and hold at the inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compact's tree is its own and is not balanced to the block's. Times are from the clock edge at the block's pin, without the constraints' driving cell (models-8, route-35):
+The compact's tree is its own and is not balanced to the block's. Times are from the clock edge at the block's pin, without the constraints' driving cell (models-10, route-38):
 
 .. list-table::
    :header-rows: 1
@@ -565,26 +565,26 @@ The compact's tree is its own and is not balanced to the block's. Times are from
      - view latest
    * - ``core_clk``
      - SS
-     - 265.3 ps
-     - 149.7 ps
-     - 287.8 ps
+     - 276.3 ps
+     - 159.8 ps
+     - 322.9 ps
    * - ``core_clk``
      - FF
-     - 161.1 ps
-     - 103.4 ps
-     - 178.4 ps
+     - 166.1 ps
+     - 107.2 ps
+     - 202.6 ps
    * - ``mac_clk``
      - SS
-     - 139.5 ps
+     - 137.3 ps
      - 66.3 ps
-     - 135.6 ps
+     - 137.9 ps
    * - ``mac_clk``
      - FF
-     - 79.3 ps
-     - 41.8 ps
-     - 81.6 ps
+     - 78.5 ps
+     - 42.4 ps
+     - 84.6 ps
 
-A chip that takes the compact balances its own registers on the port paths to these means. At FF, with nothing driving them, the inputs need the data stable until the time below after the clock edge at the pin, with the 10 ps hold uncertainty; the slack is that of a minimum outside delay of 0, counted from the early arrival of the register that the budgets count from (150.0 ps after the ``core_clk`` edge and 73.3 ps after the ``mac_clk`` edge):
+A chip that takes the compact balances its own registers on the port paths to these means. At FF, with nothing driving them, the inputs need the data stable until the time below after the clock edge at the pin, with the 10 ps hold uncertainty; the slack is that of a minimum outside delay of 0, counted from the early arrival of the register that the budgets count from (153.4 ps after the ``core_clk`` edge and 72.1 ps after the ``mac_clk`` edge):
 
 .. list-table::
    :header-rows: 1
@@ -596,51 +596,51 @@ A chip that takes the compact balances its own registers on the port paths to th
      - slack at 0 ps
    * - ``in_tdata``
      - ``core_clk``
-     - ``in_tdata[28]``
-     - 130.8 ps
-     - +19.1 ps
+     - ``in_tdata[255]``
+     - 140.6 ps
+     - +12.9 ps
    * - ``in_tkeep``
      - ``core_clk``
-     - ``in_tkeep[28]``
-     - 124.1 ps
-     - +25.9 ps
+     - ``in_tkeep[7]``
+     - 136.8 ps
+     - +16.6 ps
    * - ``in_tuser``
      - ``core_clk``
-     - ``in_tuser[4]``
-     - 133.0 ps
-     - +17.0 ps
+     - ``in_tuser[7]``
+     - 143.5 ps
+     - +9.9 ps
    * - ``in_tlast``
      - ``core_clk``
      - ``in_tlast``
-     - 124.3 ps
-     - +25.7 ps
+     - 128.8 ps
+     - +24.6 ps
    * - ``in_tvalid``
      - ``core_clk``
      - ``in_tvalid``
-     - 115.1 ps
-     - +34.8 ps
+     - 130.8 ps
+     - +22.6 ps
    * - ``host_tready``
      - ``core_clk``
      - ``host_tready``
-     - 122.2 ps
-     - +27.8 ps
+     - 133.8 ps
+     - +19.6 ps
    * - ``up_tready``
      - ``mac_clk``
      - ``up_tready``
-     - 58.5 ps
-     - +14.8 ps
+     - 58.0 ps
+     - +14.1 ps
    * - ``scan_in``, chains on ``core_clk``
      - ``core_clk``
-     - ``scan_in[7]``
-     - 136.5 ps
-     - +13.5 ps
+     - ``scan_in[6]``
+     - 144.6 ps
+     - +8.9 ps
    * - ``scan_in[12]``
      - ``mac_clk``
      - ``scan_in[12]``
-     - 51.4 ps
-     - +21.9 ps
+     - 44.5 ps
+     - +27.6 ps
 
-Every input meets hold without a driver at FF, ``scan_in[7]`` by the least (+13.5 ps), and at SS every input meets it by 21.5 ps or more (``scan_in[9]``). With the specification's ``BUFx4_ASAP7_75t_L`` on every port the compact meets hold by +18.0 ps at FF and +37.6 ps at SS in both modes (route-35). In models-8 the views read the inputs, ``scan_in`` among them, within 0.4 ps of the block, and the outputs 7.6 to 21.6 ps worse, for the reason given for the block (section Clocks and port timing). The compact's port registers lie within 13.8 ps of the mean at SS, 11.3 ps at TT and 10.7 ps at FF (route-35), within the compact's goal of 20 ps and sign-off's 50 ps.
+Every input meets hold without a driver at FF, ``scan_in[6]`` by the least (+8.9 ps), and at SS every input meets it by 26.2 ps or more (``scan_in[6]``). With the specification's ``BUFx4_ASAP7_75t_L`` on every port the compact meets hold by +12.2 ps at FF and +31.2 ps at SS in both modes (route-38). In models-10 the views read the inputs, ``scan_in`` among them, within 0.5 ps of the block, and the outputs 4.0 to 19.7 ps worse, for the reason given for the block (section Clocks and port timing). The compact's port registers lie within 16.1 ps of the mean at SS, 13.9 ps at TT and 14.6 ps at FF (route-38), within the compact's goal of 20 ps and sign-off's 50 ps.
 
 Scan
 ~~~~
@@ -767,9 +767,9 @@ The compact has 94 VDD and 94 VSS straps of 0.544 um, the full die height, in pa
      - 23
      - 164.678 to 194.022
 
-Each strap has a supply pin at each end, as on the block, with the end ports at y 0 to 1 um and 139.40 to 140.40 um. The workload draws 73.02 mW at SS (route-35), 115.9 mA a rail at 0.63 V, of which the clock trees 3.31 mW. Sign-off measured 10.3 mV on VDD and 8.2 mV on VSS at SS. The drop solve with each memory strip a node of its own gives 13.45 mV with each memory's current spread evenly, within the block's share of 15.75 mV, and 15.81 mV with half of it on the quarter of strips nearest the die's middle row, within the 18.9 mV limit and 0.06 mV over the share; that worst node lies on the strips of the flow-table memory ``u_lookup.subtable[0]``. The even case's worst node is a delay-line slice clock buffer at (95.8, 60.8) um, near the die's middle.
+Each strap has a supply pin at each end, as on the block, with the end ports at y 0 to 1 um and 139.40 to 140.40 um. The workload draws 73.27 mW at SS (route-38), 116.3 mA a rail at 0.63 V, of which the clock trees 3.44 mW. Sign-off measured 10.4 mV on VDD and 8.4 mV on VSS at SS. The drop solve with each memory strip a node of its own gives 13.88 mV with each memory's current spread evenly, within the block's share of 15.75 mV, and 15.93 mV with half of it on the quarter of strips nearest the die's middle row, within the 18.9 mV limit and 0.18 mV over the share; that worst node lies on the strips of the flow-table memory ``u_lookup.subtable[0]``. The even case's worst node is a delay-line slice clock buffer at (95.8, 67.2) um, near the die's middle.
 
-The chip's 0.5% (3.15 mV) covers its run of M7 from its feed to the strap ends. At 115.9 mA a rail, about half through each edge, and 0.401 ohm/sq, a continuation of the straps at their own width of 51.1 um a rail drops 0.455 mV for each micrometre, so the chip may take about 6.9 um of such a run at each edge, or a proportionally longer one on wider M7 (the block allows about 8 um, on 59.8 um a rail).
+The chip's 0.5% (3.15 mV) covers its run of M7 from its feed to the strap ends. At 116.3 mA a rail, about half through each edge, and 0.401 ohm/sq, a continuation of the straps at their own width of 51.1 um a rail drops 0.456 mV for each micrometre, so the chip may take about 6.9 um of such a run at each edge, or a proportionally longer one on wider M7 (the block allows about 8 um, on 59.8 um a rail).
 
 Spares and changes
 ~~~~~~~~~~~~~~~~~~
@@ -779,7 +779,7 @@ The base layers hold 47 clusters of the block's spare cells, 658 cells, placed f
 Estimates
 ---------
 
-The memories' timing and power come from the kit's abstract fakeram views, which have one typical corner only, and sign-off adds the specification's estimate of 6 mW for each 256x256 macro and 1.5 mW for each 1R1W macro to their Liberty power. The power, the current a rail and the drop are therefore estimates, and so is the block's own slack into and out of the memories. How a memory's current spreads over its supply strips is an estimate too, and it moves the block's drop between 13.6 and 17.6 mV (Power, above). The port timing, the mean arrival and the hold figures above do not rest on them, because every port path starts or ends at a flop and the mean arrival leaves the memories out. The views' earliest arrival is that of a memory's clock pin, so it rests on them too.
+The memories' timing and power come from the kit's abstract fakeram views, which have one typical corner only, and sign-off adds the specification's estimate of 6 mW for each 256x256 macro and 1.5 mW for each 1R1W macro to their Liberty power. The power, the current a rail and the drop are therefore estimates, and so is the block's own slack into and out of the memories. How a memory's current spreads over its supply strips is an estimate too, and it moves the block's drop between 14.6 and 18.5 mV (Power, above). The port timing, the mean arrival and the hold figures above do not rest on them, because every port path starts or ends at a flop and the mean arrival leaves the memories out. The views' earliest arrival is that of a memory's clock pin, so it rests on them too.
 
 Delivered views
 ---------------
@@ -819,4 +819,4 @@ Delivered views
 
 The LEF closes M1 to M6 over the whole block except two track pitches round each signal pin, closes M7 only between and beside the straps in the four free spans, and leaves the three bands without obstruction, pin or shape. LEF has no statement that marks a port as a feed point, so each M7 strap is written as three ports of its supply pin: a 1 um port at the south end (y 0 to 1 um), the strap, and a 1 um port at the north end (y 158.84 to 159.84 um). The two end ports touch the die edge and are where the chip feeds the strap with its own M7. The block's drop is measured from them.
 
-The hand-off SDC files keep the mode's drivers (``BUFx4_ASAP7_75t_L``, without a library name) and loads. Their port budgets count from a register of the block (``-reference_pin``), which stands for the mean clock arrival. Each file was read alone on ``esw.v`` at both corners by OpenROAD, and every constraint was read back. The reasons for the timing exceptions are written in the constraints of this repository.
+The hand-off SDC files keep the mode's drivers (``BUFx4_ASAP7_75t_L``, without a library name) and loads. Their port budgets count from a register of the block (``-reference_pin``), which stands for the mean clock arrival. The ``func`` file also holds one exception inside the block, a maximum delay of 300 ps without clock latency from the uplink FIFO's Gray write pointer registers (``u_uplink_fifo.write_gray``) to the first stage of their synchronizer (``u_uplink_fifo.u_write_pointer_sync.first_stage``), which the uplink latency requires (Eriskay-ESW specification, section Latency). It names the block's own registers, so it applies to a flat run on the netlist ``esw.v``. Where the block is read as its Liberty model it matches nothing and gives only a warning. Each file was read alone on ``esw.v`` at both corners by OpenROAD, and every constraint was read back. The reasons for the timing exceptions are written in the constraints of this repository.

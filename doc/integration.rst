@@ -1,7 +1,7 @@
 Eriskay-ESW integration notes
 =============================
 
-Eriskay-ESW goes to the chip as one hardened macro, ``esw``, of 223.776 x 159.840 um, or as its compact derivative ``esw-compact`` of 196.56 x 140.40 um (section Compact derivative), on ASAP7 with the metal stack cut to M1 to M7. M7 is its top layer and carries only its supply straps, and its signals end on M6. Its ports and behaviour are specified in Eriskay-ESW interface, and its budgets, floorplan and power grid in Eriskay-ESW specification. Each figure here names the run that made it: route-16, the signed-off layout, built by ``make signoff`` from a clean checkout of commit df520b9, or models-3, which compared that layout with its timing views (run record Timing models against the routed block).
+Eriskay-ESW goes to the chip as one hardened macro, ``esw``, of 223.776 x 159.840 um, or as its compact derivative ``esw-compact`` of 196.56 x 140.40 um (section Compact derivative), on ASAP7 with the metal stack cut to M1 to M7. M7 is its top layer and carries only its supply straps, and its signals end on M6. Its ports and behaviour are specified in Eriskay-ESW interface, and its budgets, floorplan and power grid in Eriskay-ESW specification. Each figure here names the run that made it. The delivered layouts are route-37 (the block) and route-38 (the compact), and models-9 and models-10 compared them with their timing views (run record Uplink after a core reset, and the uplink latency bound). Figures of older runs are kept where they still hold, because the layout that they describe has not changed there (the LEF, the pins and the grid).
 
 Pins
 ----

@@ -344,7 +344,7 @@ The ingress source sets ``in_tuser[21]`` on the first beat of every frame and cl
 Scan
 ----
 
-The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds flops of one clock domain only. To shift, the tester holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz), with the 2.0 ns budget on every port. No path from ``scan_en`` is timed in either mode, so it must change only while the clocks are stopped. The chains are ordered again after the clock tree, and the delivered ``esw_scan_chains.txt`` gives each chain's clock, length, inversion and order. Whether a flop's link to the next inverts is marked flop by flop in the delivered file, and a chain whose inversions are odd in number (its inversion 1) returns the complement of what was shifted in. In the release 2.0 layout (route-27) the chains are as below. In route-37 the chain on ``mac_clk`` is chain 9 (models-9), so its chains differ from these, and the delivered file gives them. The spare flops stand in the chains like any flop (section Spare cells and metal-only changes).
+The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and each chain holds flops of one clock domain only. To shift, the tester holds ``scan_en`` at 1 and runs both clocks at 10 ns (100 MHz), with the 2.0 ns budget on every port. No path from ``scan_en`` is timed in either mode, so it must change only while the clocks are stopped. The chains are ordered again after the clock tree, and the delivered ``esw_scan_chains.txt`` gives each chain's clock, length, inversion and order. Whether a flop's link to the next inverts is marked flop by flop in the delivered file, and a chain whose inversions are odd in number (its inversion 1) returns the complement of what was shifted in. In route-37 the chains are as below. The spare flops stand in the chains like any flop (section Spare cells and metal-only changes).
 
 .. list-table::
    :header-rows: 1
@@ -356,86 +356,86 @@ The block holds sixteen scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and
      - ``scan_out`` returns
    * - 0
      - ``core_clk``
-     - 661
+     - 672
      - 0
-     - what was shifted in
+     - its complement
    * - 1
      - ``core_clk``
-     - 679
-     - 6
+     - 674
+     - 7
      - its complement
    * - 2
-     - ``core_clk``
-     - 658
-     - 2
-     - what was shifted in
-   * - 3
-     - ``core_clk``
-     - 675
-     - 2
-     - its complement
-   * - 4
-     - ``core_clk``
-     - 683
-     - 1
-     - its complement
-   * - 5
-     - ``core_clk``
-     - 644
-     - 2
-     - what was shifted in
-   * - 6
-     - ``core_clk``
-     - 678
-     - 4
-     - what was shifted in
-   * - 7
-     - ``core_clk``
-     - 653
-     - 1
-     - its complement
-   * - 8
-     - ``core_clk``
-     - 688
-     - 0
-     - what was shifted in
-   * - 9
      - ``core_clk``
      - 657
      - 4
      - its complement
-   * - 10
+   * - 3
+     - ``core_clk``
+     - 668
+     - 1
+     - what was shifted in
+   * - 4
+     - ``core_clk``
+     - 682
+     - 0
+     - what was shifted in
+   * - 5
+     - ``core_clk``
+     - 650
+     - 0
+     - what was shifted in
+   * - 6
+     - ``core_clk``
+     - 672
+     - 3
+     - what was shifted in
+   * - 7
+     - ``core_clk``
+     - 682
+     - 2
+     - what was shifted in
+   * - 8
+     - ``core_clk``
+     - 653
+     - 7
+     - its complement
+   * - 9
      - ``mac_clk``
-     - 619
+     - 620
+     - 0
+     - what was shifted in
+   * - 10
+     - ``core_clk``
+     - 671
      - 0
      - its complement
    * - 11
      - ``core_clk``
-     - 679
-     - 9
+     - 681
+     - 4
      - its complement
    * - 12
      - ``core_clk``
-     - 658
-     - 6
+     - 662
+     - 4
      - what was shifted in
    * - 13
      - ``core_clk``
-     - 685
-     - 0
-     - its complement
+     - 664
+     - 4
+     - what was shifted in
    * - 14
      - ``core_clk``
-     - 652
-     - 2
-     - what was shifted in
+     - 659
+     - 5
+     - its complement
    * - 15
      - ``core_clk``
-     - 675
-     - 4
-     - its complement
+     - 678
+     - 2
+     - what was shifted in
 
-The longest chain shifts through in 688 cycles, 6.88 us at 100 MHz.
+The longest chain shifts through in 682 cycles, 6.82 us at 100 MHz (route-37).
 
 Power
 -----

@@ -529,7 +529,7 @@ What the chip must take again:
 Compact derivative
 ------------------
 
-``esw-compact`` is the same block for a chip with a smaller slot: the same RTL, function, ports, pin order, pin edges and layers, clocks, modes, memories and budgets, in a die of 196.56 x 140.40 um (27,597 um2). Its timing, hold, power and drop figures here are from route-38 and from models-10, which compared route-38 with its views, and its scan chains are those of route-35, its release 3.1 layout. Its views are built into ``build/flow/results/asap7/esw/compact/views/`` by ``make views LEVEL=esw-compact``, with the same file names as the block's.
+``esw-compact`` is the same block for a chip with a smaller slot: the same RTL, function, ports, pin order, pin edges and layers, clocks, modes, memories and budgets, in a die of 196.56 x 140.40 um (27,597 um2). Its timing, hold, power and drop figures here are from route-38 and from models-10, which compared route-38 with its views, and so are its scan chains. Its views are built into ``build/flow/results/asap7/esw/compact/views/`` by ``make views LEVEL=esw-compact``, with the same file names as the block's.
 
 Pins and bands
 ~~~~~~~~~~~~~~
@@ -657,84 +657,84 @@ Sixteen chains with the block's ports and clocks, ordered by clock gate and arri
      - ``scan_out`` returns
    * - 0
      - ``core_clk``
-     - 667
-     - 2
-     - complement
+     - 666
+     - 0
+     - as shifted in
    * - 1
      - ``core_clk``
-     - 663
-     - 2
+     - 673
+     - 6
      - complement
    * - 2
      - ``core_clk``
-     - 675
+     - 665
      - 4
      - complement
    * - 3
      - ``core_clk``
-     - 685
+     - 665
      - 7
      - complement
    * - 4
      - ``core_clk``
-     - 659
-     - 1
-     - complement
+     - 664
+     - 0
+     - as shifted in
    * - 5
      - ``core_clk``
-     - 683
-     - 0
-     - complement
+     - 684
+     - 2
+     - as shifted in
    * - 6
      - ``core_clk``
-     - 650
-     - 6
-     - as shifted in
+     - 659
+     - 0
+     - complement
    * - 7
      - ``core_clk``
-     - 665
-     - 1
+     - 675
+     - 4
      - complement
    * - 8
      - ``core_clk``
-     - 672
+     - 657
      - 5
-     - as shifted in
+     - complement
    * - 9
      - ``core_clk``
-     - 661
+     - 693
      - 0
      - complement
    * - 10
      - ``core_clk``
-     - 681
-     - 2
-     - complement
+     - 644
+     - 4
+     - as shifted in
    * - 11
      - ``core_clk``
-     - 662
+     - 682
      - 5
      - as shifted in
    * - 12
      - ``mac_clk``
-     - 619
+     - 620
      - 0
-     - complement
+     - as shifted in
    * - 13
      - ``core_clk``
-     - 680
-     - 1
+     - 672
+     - 3
      - as shifted in
    * - 14
      - ``core_clk``
-     - 658
-     - 9
-     - as shifted in
+     - 651
+     - 5
+     - complement
    * - 15
      - ``core_clk``
-     - 668
+     - 679
      - 2
-     - as shifted in
+     - complement
 
 The delivered ``esw_scan_chains.txt`` of the compact gives each flop's order and inversion.
 

@@ -69,6 +69,6 @@ own-lef:
 own-lef-block:
 	$${PYTHON_EXE:-python3} scripts/compare_lef.py --levels $(WORK)/results/asap7/$(DESIGN_NAME)/$(LEVEL_VARIANT_esw)/views/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).lef
 
-# the block rebuilt byte for byte as release 2.0 laid it out (route-27)
+# the block rebuilt byte for byte as route-37 laid it out
 own-block-held:
-	cd $(RESULTS) && sed '/^#/d' $(CURDIR)/runs/route-27.sha256 | sha256sum --check --strict
+	cd $(RESULTS) && sed '/^#/d' $(CURDIR)/runs/route-37.sha256 | sha256sum --check --strict

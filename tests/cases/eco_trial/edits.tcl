@@ -15,6 +15,10 @@ set enable_buffer [eco_take buf4 u_lookup.u_e7_gate.u_cell]
 # for the AOI22 of the next flag to drive at SS (0.39 ns of slew against 0.32), so a
 # buffer beside it takes the far branch.
 set far_buffer [eco_take buf4 "u_lookup.way_hit\\\[0\\\]\$_DFF_P_"]
+# On route-37 the flag's flop stands far from the hit registers too, and its output, which
+# also carries the next scan link, reached 0.34 ns of slew with the next flag's AOI22 on it,
+# so a buffer beside the flop takes that branch.
+set flag_buffer [eco_take buf4 spare_03_flop_0]
 
 # existing nets, found through the registers and gates that drive or read them
 set hit_n {}
@@ -45,7 +49,9 @@ eco_connect $not_duplicate B2 [eco_tie $not_duplicate low]
 eco_connect $not_duplicate Y eco_trial_not_duplicate
 
 # next flag = rst_n & (flag | duplicate_hit), loaded on the E7 enable
-eco_connect $next_flag A1 $flag_n
+eco_connect $flag_buffer A $flag_n
+eco_connect $flag_buffer Y eco_trial_flag_far
+eco_connect $next_flag A1 eco_trial_flag_far
 eco_connect $next_flag A2 eco_trial_not_duplicate
 eco_connect $next_flag B1 $reset_n_low
 eco_connect $next_flag B2 [eco_tie $next_flag high]

@@ -1047,5 +1047,75 @@ Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact
      - 196.6 x 140.4
      - 31,361
      - :doc:`large-start`
+   * - ufr-1
+     - the block and the compact laid out again from synthesis after the uplink FIFO's reset change and the pointer path's bound: the block fails sign-off's electrical check on ``scan_in[6]``, which meets a spare flop with no cell between, with hold +6.9 ps on that path; clock trees 3.62 mW, power 73.71 mW. The compact: +132.1 ps, hold +12.4 ps, 31,198 cells, every check but the record
+     - +139.0
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 223.8 x 159.8
+     - 30,917
+     - :doc:`uplink-reset`
+   * - ufr-2
+     - as ufr-1 with a buffer at each input pin before global placement and a delay-line slice over 100 um cut into parts: the core tree's skew 141.4 ps at SS; the compact's routed stage stopped on ``u_dispatch.user[5]`` at 26.5 ps from the mean; both changes taken out, not signed off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 223.8 x 159.8
+     - 
+     - :doc:`uplink-reset`
+   * - ufr-3
+     - as ufr-1 with a buffer at each input pin before global placement: electrical passes; clock trees 3.55 mW, power 73.70 mW. The compact: power 73.29 mW, port registers 17.7 ps at SS
+     - +129.8
+     - 0
+     - +13.1
+     - 
+     - 0
+     - 223.8 x 159.8
+     - 31,325
+     - :doc:`uplink-reset`
+   * - r27-ref2
+     - route-27 rebuilt from 76881de in a checkout of its own at 8 threads, for the tree comparison: DEF 4605658f...2395, route-27's; 692 core tree buffers, 30,194 um of clock wire, delay-line slices within 84.4 um; power 73.243 mW (sign-off's power group alone)
+     - +137.7
+     - 0
+     - +14.3
+     - 131
+     - 0
+     - 223.8 x 159.8
+     - 30,804
+     - :doc:`uplink-reset`
+   * - est-d150
+     - ufr-1's placement with the tree builder's leaf diameter at 150 um instead of 70, judged by the estimate after the tree: 814 clock buffers against 828 and 3.69 mW against 3.72 mW, so not kept
+     - +79.0
+     - 0
+     - +19.6
+     - 
+     - 
+     - 223.8 x 159.8
+     - 
+     - :doc:`uplink-reset`
+   * - route-37
+     - the block after the uplink FIFO's reset change, with a buffer at each ``scan_in`` pin that meets logic once the chains are ordered: sign-off OPEN on release 2.0's power goals (clock trees 3.62 mW, power 73.74 mW), every other check passing; pointer path at most 281.5 ps of 760 at SS
+     - +138.4
+     - 0
+     - +15.1
+     - 53
+     - 0
+     - 223.8 x 159.8
+     - 31,002
+     - :doc:`uplink-reset`
+   * - route-38
+     - the compact with the same change: sign-off OPEN on its power goal (73.27 mW against 73.24), every other check passing; port registers within 16.1 ps at SS; global route 1 track over its pass line on M4; pointer path at most 307.3 ps of 760 at SS
+     - +132.6
+     - 0
+     - +12.2
+     - 18
+     - 0
+     - 196.6 x 140.4
+     - 31,139
+     - :doc:`uplink-reset`
 
-Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, est-33 and tree-1 to tree-3, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, at-1 and models-8, which time no whole block, grt-1 to grt-6 and lgrt-1 to lgrt-3, which stopped at global route, st-33 and st-35a, whose hold is the routed stage's timing with sign-off's extraction, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.
+Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, est-33, est-d150 and tree-1 to tree-3, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, at-1 and models-8, which time no whole block, grt-1 to grt-6 and lgrt-1 to lgrt-3, which stopped at global route, ufr-2, which was judged by its tree report and routed stage and not signed off, st-33 and st-35a, whose hold is the routed stage's timing with sign-off's extraction, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

@@ -1117,5 +1117,15 @@ Each row is one layout run of ``esw`` or of its compact derivative ``esw-compact
      - 196.6 x 140.4
      - 31,139
      - :doc:`uplink-reset`
+   * - route-39
+     - release run, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` on a clean clone of b88633d with an empty HOME, 38 min 58 s, exit 2: the block and the compact FAIL under the release bars on their power goals alone, 28 checks passed each; both trial changes OPEN on their 'tool:' row and power goals; every own check passes; DEF, netlist, chain order and LEF of both levels equal route-37's and route-38's
+     - +138.4
+     - 0
+     - +15.1
+     - 53
+     - 0
+     - 223.8 x 159.8
+     - 31,002
+     - :doc:`uplink-reset`
 
 Placement rows give the flow's own timing with ideal clocks. Routed rows give sign-off's figures with extracted parasitics (WNS at SS, hold at FF), except pd, pd2, route-6 and the trial grids g1 to g7, whose figures are the flow's final report, route-10, which ran sign-off's slack and electrical checks alone, ir-15, whose timing is the flow's final report, est-1, est-33, est-d150 and tree-1 to tree-3, whose figures are the estimate's on ``4_cts.odb`` with placement parasitics, at-1 and models-8, which time no whole block, grt-1 to grt-6 and lgrt-1 to lgrt-3, which stopped at global route, ufr-2, which was judged by its tree report and routed stage and not signed off, st-33 and st-35a, whose hold is the routed stage's timing with sign-off's extraction, scan-order-1 to scan-order-4 and root-1, whose timing is the flow's extraction read on the routed database, and trunk-1, whose figures are its tree step's estimate. The drop in a stage of a trial grid is that of the drop solve with each memory strip a node of its own. Overflow is that of global routing after repair, in tracks. DRC is the sign-off deck's count of markers beyond a stock block's.

@@ -1,5 +1,5 @@
 Uplink after a core reset, and the uplink latency bound
-======================================================
+=======================================================
 
 After a core reset alone the uplink FIFO's reader acknowledged the writer only once its output register, its skid and the close beat had left on ``up_*``. Each of those transfers needs ``up_tready``, so while the MAC held ``up_tready`` low the writer stayed halted and discarded every uplink frame that the block took after its clear. The pointer path that sets the uplink latency had no bound of its own, and the testbench's latency run read 19 cycles where the worst ``mac_clk`` phase gives 20. This record covers the mend in the RTL, the test, the latency run, the new bound, and the block and the compact laid out again and signed off. The large level is not laid out, and takes the same RTL.
 
@@ -210,3 +210,46 @@ Trial changes
 -------------
 
 The trial changes are anchored on named spare clusters and were run again on the new bases (``make eco-signoff`` with ``--record``). On route-37 the block's first failed sign-off's electrical check on three pins: the flag's flop in cluster 03 drives its next scan link and the next flag's AOI22 in cluster 33, and that output reached 0.34 ns of slew at SS against 0.32. A spare ``BUFx4`` of cluster 03 now drives the far branch, so the change touches 27 nets, one more than on route-27, and its ``nets_rerouted`` target follows. The compact's passed electrical on route-38 as it stood.
+
+Release run and CI
+------------------
+
+Run route-39, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` on a clean clone of b88633d with no build folder, an empty HOME and the specification's files beside it, took 38 minutes 58 seconds and ended with exit status 2:
+
+::
+
+   SIGNOFF FAIL esw (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   own checks: 10 passed, 0 failed
+   SIGNOFF OPEN esw-trial (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+   m1_held: PASS (merged M1 equal, 458423 polygons)
+   SIGNOFF FAIL esw-compact (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   own checks: 9 passed, 0 failed
+   SIGNOFF OPEN esw-compact-trial (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+   m1_held: PASS (merged M1 equal, 402611 polygons)
+   lef_levels: PASS (signal pins on the same edges, layers and shapes, in the same order, ...)
+
+Under the release bars the open goals count as failures, so the block and the compact fail on their power goals alone; without them each is OPEN with every other check passing, the record among them. The block passes ``make own-block-held`` against route-37's hashes, and the compact's four files are route-38's:
+
+::
+
+   89dbd5be31d697728ae9af0f85ad7b6e3bc187424b0bc319ae033aa3040aa002  base/6_final.def
+   227389dd91de1046d9648ab1d230e3a9ccc7064291e413d7fd956bb85b11712d  base/6_final.v
+   cf9e6b04c7810b8c25c966743749c9d093d59467ed17b3f9bcb34fe63fa0e31b  base/scan_chains_cts.txt
+   b5edea856dcf4f5cd5f3d8a403749950b5c89a83ba8e97c135543d78f84705cd  base/views/esw.lef      (route-27's)
+   c4b28b711c9a7184711e10f95401dfb69a05e613e5ff1b2da175c147c55ab83d  compact/6_final.def
+   b608e6ee999e6df156a8252a6396ab76ac316170cb4c3e7a5fa2c699c99f60aa  compact/6_final.v
+   9ca09ebec02c7b71a783a74c531133e337e3d1e2db6c8ca0fc3600a123c154aa  compact/scan_chains_cts.txt
+   173313370b98a02fe184c397ce3336ab406a45c718905b3dfad2dec5da5d1f6c  compact/views/esw.lef   (route-35's)
+
+CI (``.ci/run``, that is ``make ci``) on a clean clone of d85a6a6 with an empty HOME and the specification's files beside it, alone on the machine (run ci-8): 22 passed, 0 failed of 22 steps in 6 minutes 45 seconds, the lanes taking 403, 243 and 283 seconds. The large level's lane runs its function groups, the bench-bad copy, equivalence of its placed netlist with the changed RTL and its four-state RTL run, all passing. The commits after d85a6a6 change documents alone.
+
+Not done, and what stays open
+-----------------------------
+
+- Release 2.0's power goals on the block and the compact's power goal are missed on the new layouts, and stand as open rows. The cause is traced to the placement's spread of gated register banks; the two attempts at it were not kept, and no placer setting was found that keeps a gate's registers together.
+- The compact's global route is one track over its pass line on M4 (18 tracks in all); the line is the project's own and sign-off does not read it.
+- The halt's bound after a core reset alone is derived from the RTL; the bench cannot see it at the ports, since ``in_tready`` is low throughout, and checks its consequence.
+- The phase sweep has no ppm offset between the clocks.
+- The large level takes the changed RTL and is not laid out, so its pointer path has no routed figure yet.
+- The testbench stays outside the specification's lock. The RTL changed before it was locked again.
+- The mutants drawn by fn-41 were not compared with fn-40's draw.

@@ -28,7 +28,7 @@ make signoff NUM_CORES=8                            # the block and the compact 
 make grt LEVEL=esw-large NUM_CORES=4                # esw-large to global route, in build/flow/results/asap7/esw/large
 ```
 
-The block's results on this commit are those of release 2.0 byte for byte: `make own-block-held`, one of the block's own checks, compares its routed DEF, netlist, chain order and LEF with route-27's hashes (`runs/route-27.sha256`), and the release run's comparison passed. A clean checkout of 460de73 rebuilds the same layout with `make gds views NUM_CORES=8` (run r27-ref). Its own `make signoff` now fails the lock check alone, because the specification's lock has since gained the compact's limits file, which 460de73 lacks.
+The block's results on this commit are those of route-37, laid out again for the uplink FIFO's reset change: `make own-block-held`, one of the block's own checks, compares its routed DEF, netlist, chain order and LEF with route-37's hashes (`runs/route-37.sha256`), and the release run route-39 rebuilt them byte for byte from a clean clone, the compact's route-38 as well. Both levels' LEF views are byte for byte route-27's and route-35's. Release 2.0's layout, route-27, is rebuilt byte for byte from a checkout of 76881de (run r27-ref2).
 
 ## Uplink after a core reset
 
@@ -176,7 +176,7 @@ The memories' timing and power rest on the kit's abstract fakeram views, so the 
 
 ## Status
 
-The block and the compact were laid out again for the uplink FIFO's reset change (section Uplink after a core reset) and sign off OPEN: every check passes but release 2.0's power goals on the block and the compact's power goal, which stand in `signoff/pending` with their cause. The large level is in progress (section Release 4.0, in progress). RELEASE_RUN
+The block and the compact were laid out again for the uplink FIFO's reset change (section Uplink after a core reset) and sign off OPEN: every check passes but release 2.0's power goals on the block and the compact's power goal, which stand in `signoff/pending` with their cause. The large level is in progress (section Release 4.0, in progress). Run route-39, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b88633d with an empty HOME, took 38 minutes 58 seconds and ended with exit status 2: under the release bars the block and the compact fail on their power goals alone (28 checks passed each, the record among them), both trial changes are OPEN on their `tool:` row and power goals, every own check of both levels and both trials passes, the block's layout equals route-37's hashes (`make own-block-held`) and the compact's DEF, netlist, chain order and LEF equal route-38's, and the compact's LEF keeps the block's pin edges and order.
 
 Two rows stand in `signoff/pending` for the `tool:` items of the two trial changes, `esw-trial:frozen:layer/M1` and `esw-compact-trial:frozen:layer/M1`: sign-off's `frozen` check counts every V1 via that a metal-only change puts on a cell's M1 pin as an M1 change, though the via's M1 enclosure lies inside the pin and the M1 drawing stays as it was. `make eco-signoff` therefore also compares the change's merged M1 drawing with the base's over the whole GDS (`scripts/check_m1_held.py`), and that comparison stands in for the item. The rows were tried again with sign-off 1.6d on route-37 and route-38, and the check still counts the vias (27 and 22). Until it can tell a V1 via from an M1 wire no metal-only change can end SIGNOFF PASS. The trial changes' power rows follow their bases'.
 
@@ -226,7 +226,7 @@ Open goals of release 2.0 on the block, as route-27 left them (runs/clock-tree-r
 make ci
 ```
 
-This runs three lanes side by side, one a level, each running its steps in turn. The block's lane runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL and its failure on a changed netlist, the early sign-off on the placed DEF, the floorplan and scan target check, and the scan shift and four-state reset simulations with their bad cases. The compact's lane runs its flow, early sign-off and floorplan check, and the project's own checks on bad inputs. The large level's lane runs its function checks, its bench-bad copy, its flow with equivalence, early sign-off and floorplan check, and its four-state RTL run. It ends with each lane's time and a line `N passed, N failed of N steps`. On a clean clone of commit a76db6b with an empty HOME and the specification's files beside it (run ci-6), alone on the machine, it gave 22 passed, 0 failed in 11 minutes 46 seconds, the lanes taking 705, 521 and 578 seconds, with the selftest's 77 cases; run ci-7 on e60bb2c, whose later commits change documents alone, gave the same in 12 minutes 17 seconds. Run ci-5 on 3f4a670, with fifteen steps one after another, took 20 minutes 52 seconds; the lanes brought the time back under the 20 minutes aimed at while adding seven steps. `make signoff` rebuilds the block and the compact from a clean checkout side by side and runs, for each, the whole sign-off, the views, the project's own checks on the routed layout, its trial change and every metal-only change in `eco/`, and then compares the compact's LEF with the block's. Run route-36, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b6692e6 with an empty HOME, took 80 minutes 49 seconds with both levels side by side and ended with exit status 0: SIGNOFF PASS with the release bars for both levels, both trial changes open on their 'tool:' rows alone, and every own check passing (runs/release-3.1.rst). Run route-34, the same command on a clean clone of 6906412, took 89 minutes 21 seconds; it gave SIGNOFF PASS with the release bars for the block, byte for byte route-27, SIGNOFF OPEN for the block's trial change on its 'tool:' row, SIGNOFF FAIL for the compact on its open goal alone, and the compact's LEF check passed; it found a fault of the parallel make in the compact's trial change, which is now mended and was repeated in the same clone (trial-7, runs/release-3.0.rst).
+This runs three lanes side by side, one a level, each running its steps in turn. The block's lane runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL and its failure on a changed netlist, the early sign-off on the placed DEF, the floorplan and scan target check, and the scan shift and four-state reset simulations with their bad cases. The compact's lane runs its flow, early sign-off and floorplan check, and the project's own checks on bad inputs. The large level's lane runs its function checks, its bench-bad copy, its flow with equivalence, early sign-off and floorplan check, and its four-state RTL run. It ends with each lane's time and a line `N passed, N failed of N steps`. On a clean clone of commit d85a6a6 with an empty HOME and the specification's files beside it (run ci-8), alone on the machine, it gave 22 passed, 0 failed in 6 minutes 45 seconds, the lanes taking 403, 243 and 283 seconds; run ci-6 on a76db6b took 11 minutes 46 seconds for the same steps in an earlier session. Run ci-5 on 3f4a670, with fifteen steps one after another, took 20 minutes 52 seconds; the lanes brought the time back under the 20 minutes aimed at while adding seven steps. `make signoff` rebuilds the block and the compact from a clean checkout side by side and runs, for each, the whole sign-off, the views, the project's own checks on the routed layout, its trial change and every metal-only change in `eco/`, and then compares the compact's LEF with the block's. Run route-36, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b6692e6 with an empty HOME, took 80 minutes 49 seconds with both levels side by side and ended with exit status 0: SIGNOFF PASS with the release bars for both levels, both trial changes open on their 'tool:' rows alone, and every own check passing (runs/release-3.1.rst). Run route-34, the same command on a clean clone of 6906412, took 89 minutes 21 seconds; it gave SIGNOFF PASS with the release bars for the block, byte for byte route-27, SIGNOFF OPEN for the block's trial change on its 'tool:' row, SIGNOFF FAIL for the compact on its open goal alone, and the compact's LEF check passed; it found a fault of the parallel make in the compact's trial change, which is now mended and was repeated in the same clone (trial-7, runs/release-3.0.rst).
 
 ## Tools
 

@@ -113,9 +113,9 @@ Latency runs from the transfer of the first ingress beat to the transfer of the 
 
 On host egress the first beat is transferred at E10, after 10 cycles.
 
-On the uplink the FIFO entry and the Gray write pointer are written at E9 (9.0 ns). The pointer is stable about 0.1 ns later, and at the worst phase of ``mac_clk`` it just misses a MAC edge. Four MAC edges follow (two synchronizer stages, the output register and the transfer), and the first beat is transferred at 9.0 + 0.1 + 4 x 2.56 = 19.3 ns, within 20 cycles with 0.7 ns to spare. The latency is 20 cycles at that phase, and 17 at the best one.
+On the uplink the FIFO entry and the Gray write pointer are written at E9 (9.0 ns). The pointer is stable about 0.1 ns later, and at the worst phase of ``mac_clk`` it just misses a MAC edge. Four MAC edges follow (two synchronizer stages, the output register and the transfer), and the first beat is transferred at 9.0 + 0.1 + 4 x 2.56 = 19.3 ns, within 20 cycles with 0.7 ns to spare. The latency is 20 cycles at that phase, and 17 at the best one. This holds only with read-ahead. The MAC side reads the register files at the read pointer in every cycle, and the data are already read when the synchronized pointer shows a new entry. A read started after that would add a MAC cycle and give 22 cycles. A stage added before E9 must therefore be taken out elsewhere.
 
-The bound holds while the pointer's path into the first synchronizer stage, that stage's setup and the lead of the ``core_clk`` arrival at the pointer registers over the ``mac_clk`` arrival at the stage stay within 20 - 9.0 - 4 x 2.56 = 0.76 ns together. The path is bounded to 300 ps in ``func``, which leaves 0.46 ns for the setup and the clock offsets. ``make pointer-path`` reports the three terms of each bit at SS, TT and FF with sign-off's parasitics, and fails over 0.76 ns. This holds only with read-ahead. The MAC side reads the register files at the read pointer in every cycle, and the data are already read when the synchronized pointer shows a new entry. A read started after that would add a MAC cycle and give 22 cycles. A stage added before E9 must therefore be taken out elsewhere.
+The bound holds while the pointer's path into the first synchronizer stage, that stage's setup and the lead of the ``core_clk`` arrival at the pointer registers over the ``mac_clk`` arrival at the stage stay within 20 - 9.0 - 4 x 2.56 = 0.76 ns together. The path is bounded to 300 ps in ``func``, which leaves 0.46 ns for the setup and the clock offsets. ``make pointer-path`` reports the three terms of each bit at SS, TT and FF with sign-off's parasitics, and fails over 0.76 ns.
 
 A popped frame keeps this latency. Its first output beat needs the first four bytes of its second input beat, which the editor takes from stage 6 in the same cycle. Only a gap on ingress between the two beats delays it.
 

@@ -226,11 +226,11 @@ Open goals of release 2.0 on the block, as route-27 left them (runs/clock-tree-r
 make ci
 ```
 
-This runs three lanes side by side, one a level, each running its steps in turn. The block's lane runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL and its failure on a changed netlist, the early sign-off on the placed DEF, the floorplan and scan target check, and the scan shift and four-state reset simulations with their bad cases. The compact's lane runs its flow, early sign-off and floorplan check, and the project's own checks on bad inputs. The large level's lane runs its function checks, its bench-bad copy, its flow with equivalence, early sign-off and floorplan check, and its four-state RTL run. It ends with each lane's time and a line `N passed, N failed of N steps`. On a clean clone of commit d85a6a6 with an empty HOME and the specification's files beside it (run ci-8), alone on the machine, it gave 22 passed, 0 failed in 6 minutes 45 seconds, the lanes taking 403, 243 and 283 seconds; run ci-6 on a76db6b took 11 minutes 46 seconds for the same steps in an earlier session. Run ci-5 on 3f4a670, with fifteen steps one after another, took 20 minutes 52 seconds; the lanes brought the time back under the 20 minutes aimed at while adding seven steps. `make signoff` rebuilds the block and the compact from a clean checkout side by side and runs, for each, the whole sign-off, the views, the project's own checks on the routed layout, its trial change and every metal-only change in `eco/`, and then compares the compact's LEF with the block's. Run route-36, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b6692e6 with an empty HOME, took 80 minutes 49 seconds with both levels side by side and ended with exit status 0: SIGNOFF PASS with the release bars for both levels, both trial changes open on their 'tool:' rows alone, and every own check passing (runs/release-3.1.rst). Run route-34, the same command on a clean clone of 6906412, took 89 minutes 21 seconds; it gave SIGNOFF PASS with the release bars for the block, byte for byte route-27, SIGNOFF OPEN for the block's trial change on its 'tool:' row, SIGNOFF FAIL for the compact on its open goal alone, and the compact's LEF check passed; it found a fault of the parallel make in the compact's trial change, which is now mended and was repeated in the same clone (trial-7, runs/release-3.0.rst).
+This runs three lanes side by side, one a level, each running its steps in turn. The block's lane runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL and its failure on a changed netlist, the early sign-off on the placed DEF, the floorplan and scan target check, and the scan shift and four-state reset simulations with their bad cases. The compact's lane runs its flow, early sign-off and floorplan check, and the project's own checks on bad inputs. The large level's lane runs its function checks, its bench-bad copy, its flow with equivalence, early sign-off and floorplan check, and its four-state RTL run. It ends with each lane's time and a line `N passed, N failed of N steps`. On a clean clone of commit d85a6a6 with an empty HOME and the specification's files beside it (run ci-8), alone on the machine, it gave 22 passed, 0 failed in 6 minutes 45 seconds, the lanes taking 403, 243 and 283 seconds; run ci-6 on a76db6b took 11 minutes 46 seconds for the same steps in an earlier session. Run ci-5 on 3f4a670, with fifteen steps one after another, took 20 minutes 52 seconds; the lanes brought the time back under the 20 minutes aimed at while adding seven steps. `make signoff` rebuilds the block and the compact from a clean checkout side by side and runs, for each, the whole sign-off, the views, the project's own checks on the routed layout, its trial change and every metal-only change in `eco/`, and then compares the compact's LEF with the block's. Run route-39, the same command with `SIGNOFF_FLAGS=--release` on a clean clone of b88633d, took 38 minutes 58 seconds and ended with exit status 2 on the open power goals alone (section Status). Run route-36, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b6692e6 with an empty HOME, took 80 minutes 49 seconds with both levels side by side and ended with exit status 0: SIGNOFF PASS with the release bars for both levels, both trial changes open on their 'tool:' rows alone, and every own check passing (runs/release-3.1.rst). Run route-34, the same command on a clean clone of 6906412, took 89 minutes 21 seconds; it gave SIGNOFF PASS with the release bars for the block, byte for byte route-27, SIGNOFF OPEN for the block's trial change on its 'tool:' row, SIGNOFF FAIL for the compact on its open goal alone, and the compact's LEF check passed; it found a fault of the parallel make in the compact's trial change, which is now mended and was repeated in the same clone (trial-7, runs/release-3.0.rst).
 
 ## Tools
 
-The project needs the `signoff` command, which is the project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst) with their versions and the step that each one runs, OpenROAD-flow-scripts in `$FLOW_HOME`, the installed ASAP7 kit, OpenROAD, KLayout, Verilator, and Tcl with tcllib's JSON package for the change stage. `build/` holds every result. `make place` runs the flow to placement, `make gds` to the routed GDS, `make views` builds the hand-off views, `make hold-classes` counts the hold cells of the routed block by class, `make clock-branches` shows where the launch and capture clocks of the largest class part in the tree and the derate they pay, `make power-groups` splits a sign-off run's power by group of cells, `make estimate` gives the hold cells by class, the worst slack of both modes and the power by group on the database after the clock trees, before routing, with the bench's workload as activity (`make estimate-bad` sees it stop on bad inputs), `make clock-tree-report STAGE=4_cts` (or `6_final`) reports each clock tree's insertion delay, skew, levels, buffers, gates and wire, `make model-compare` compares the timing models with the block, and `make grid-solve` solves the routed grid's drop with the memories' supply strips joined and apart, from the power of a sign-off run in `build/signoff/esw` (`GRID_SIGNOFF` names another). The solve needs Python with NumPy and pandas. `make unit-slack` reports each unit's worst setup slack, from which the spares' reach is derived. `make equivalence-release` proves the RTL equal to release 1.4's, the delay line register by register with its sliced registers renamed by a map generated from the bit order and the gate copies folded (a search that is not repeatable, see Known weaknesses), and the block as a whole, and `make equivalence-release-bad` sees the delay line proof refuse a map with two bits swapped (runs/equivalence-release.rst). `make eco ECO=FOLDER` builds a metal-only change on the routed base, `make eco-signoff ECO=FOLDER` signs it off and runs the own checks on it, `make eco-bench-base ECO=FOLDER` runs its bench patch on the released RTL, `make eco-picture ECO=FOLDER PICTURE_AREA="X0 Y0 X1 Y1"` draws its rerouted nets, and `make eco-trial` signs off each level's trial change on its own base. Every target that builds, checks or signs off a layout takes `LEVEL=esw-compact` for the compact. `make own-block-held` compares the block's build with route-27's hashes, `make own-lef-block LEVEL=esw-compact` compares the compact's LEF with the block's, `scripts/wire_by_layer.py` splits a routed DEF's wire by layer over the logic and the memories, and `scripts/overflow_by_layer.py` judges a global route's overflow by layer against a pass line (`flow/route_budget_compact.txt`).
+The project needs the `signoff` command, which is the project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst) with their versions and the step that each one runs, OpenROAD-flow-scripts in `$FLOW_HOME`, the installed ASAP7 kit, OpenROAD, KLayout, Verilator, and Tcl with tcllib's JSON package for the change stage. `build/` holds every result. `make place` runs the flow to placement, `make gds` to the routed GDS, `make views` builds the hand-off views, `make hold-classes` counts the hold cells of the routed block by class, `make clock-branches` shows where the launch and capture clocks of the largest class part in the tree and the derate they pay, `make power-groups` splits a sign-off run's power by group of cells, `make estimate` gives the hold cells by class, the worst slack of both modes and the power by group on the database after the clock trees, before routing, with the bench's workload as activity (`make estimate-bad` sees it stop on bad inputs), `make clock-tree-report STAGE=4_cts` (or `6_final`) reports each clock tree's insertion delay, skew, levels, buffers, gates and wire, `make model-compare` compares the timing models with the block, and `make grid-solve` solves the routed grid's drop with the memories' supply strips joined and apart, from the power of a sign-off run in `build/signoff/esw` (`GRID_SIGNOFF` names another). The solve needs Python with NumPy and pandas. `make unit-slack` reports each unit's worst setup slack, from which the spares' reach is derived. `make equivalence-release` proves the RTL equal to release 1.4's, the delay line register by register with its sliced registers renamed by a map generated from the bit order and the gate copies folded (a search that is not repeatable, see Known weaknesses), and the block as a whole, and `make equivalence-release-bad` sees the delay line proof refuse a map with two bits swapped (runs/equivalence-release.rst). `make eco ECO=FOLDER` builds a metal-only change on the routed base, `make eco-signoff ECO=FOLDER` signs it off and runs the own checks on it, `make eco-bench-base ECO=FOLDER` runs its bench patch on the released RTL, `make eco-picture ECO=FOLDER PICTURE_AREA="X0 Y0 X1 Y1"` draws its rerouted nets, and `make eco-trial` signs off each level's trial change on its own base. Every target that builds, checks or signs off a layout takes `LEVEL=esw-compact` for the compact. `make own-block-held` compares the block's build with route-37's hashes, `make own-lef-block LEVEL=esw-compact` compares the compact's LEF with the block's, `scripts/wire_by_layer.py` splits a routed DEF's wire by layer over the logic and the memories, and `scripts/overflow_by_layer.py` judges a global route's overflow by layer against a pass line (`flow/route_budget_compact.txt`).
 
 ## Contents
 
@@ -246,6 +246,6 @@ The project needs the `signoff` command, which is the project's sign-off, and th
 | `eco.mk` | make rules of the metal-only change stage |
 | `eco/` | metal-only changes on the routed base, a folder each; release 2.0 has none, so the folder is absent |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | table of runs and their records, pictures, and route-27's hashes (`route-27.sha256`) |
+| `runs/` | table of runs and their records, pictures, and the hashes of route-27 and route-37 (`route-27.sha256`, `route-37.sha256`) |
 | `tests/cases/` | bad inputs for the own checks and the bench (`large/` for three subtables), their generator, and the trial metal-only change of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |

@@ -241,7 +241,7 @@ Under the release bars the open goals count as failures, so the block and the co
    9ca09ebec02c7b71a783a74c531133e337e3d1e2db6c8ca0fc3600a123c154aa  compact/scan_chains_cts.txt
    173313370b98a02fe184c397ce3336ab406a45c718905b3dfad2dec5da5d1f6c  compact/views/esw.lef   (route-35's)
 
-CI (``.ci/run``, that is ``make ci``) on a clean clone of d85a6a6 with an empty HOME and the specification's files beside it, alone on the machine (run ci-8): 22 passed, 0 failed of 22 steps in 6 minutes 45 seconds, the lanes taking 403, 243 and 283 seconds. The large level's lane runs its function groups, the bench-bad copy, equivalence of its placed netlist with the changed RTL and its four-state RTL run, all passing. The commits after d85a6a6 change documents alone.
+CI (``.ci/run``, that is ``make ci``) on a clean clone of d85a6a6 with an empty HOME and the specification's files beside it, alone on the machine (run ci-8): 22 passed, 0 failed of 22 steps in 6 minutes 45 seconds, the lanes taking 403, 243 and 283 seconds. The large level's lane runs its function groups, the bench-bad copy, equivalence of its placed netlist with the changed RTL and its four-state RTL run, all passing. Run ci-9 on 7c2961a, after which only documents change, gave 22 passed, 0 failed in 7 minutes 13 seconds (lanes 432, 255 and 336 seconds).
 
 Not done, and what stays open
 -----------------------------

@@ -226,7 +226,7 @@ Open goals of release 2.0 on the block, as route-27 left them (runs/clock-tree-r
 make ci
 ```
 
-This runs three lanes side by side, one a level, each running its steps in turn. The block's lane runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL and its failure on a changed netlist, the early sign-off on the placed DEF, the floorplan and scan target check, and the scan shift and four-state reset simulations with their bad cases. The compact's lane runs its flow, early sign-off and floorplan check, and the project's own checks on bad inputs. The large level's lane runs its function checks, its bench-bad copy, its flow with equivalence, early sign-off and floorplan check, and its four-state RTL run. It ends with each lane's time and a line `N passed, N failed of N steps`. On a clean clone of commit d85a6a6 with an empty HOME and the specification's files beside it (run ci-8), alone on the machine, it gave 22 passed, 0 failed in 6 minutes 45 seconds, the lanes taking 403, 243 and 283 seconds; run ci-6 on a76db6b took 11 minutes 46 seconds for the same steps in an earlier session. Run ci-5 on 3f4a670, with fifteen steps one after another, took 20 minutes 52 seconds; the lanes brought the time back under the 20 minutes aimed at while adding seven steps. `make signoff` rebuilds the block and the compact from a clean checkout side by side and runs, for each, the whole sign-off, the views, the project's own checks on the routed layout, its trial change and every metal-only change in `eco/`, and then compares the compact's LEF with the block's. Run route-39, the same command with `SIGNOFF_FLAGS=--release` on a clean clone of b88633d, took 38 minutes 58 seconds and ended with exit status 2 on the open power goals alone (section Status). Run route-36, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b6692e6 with an empty HOME, took 80 minutes 49 seconds with both levels side by side and ended with exit status 0: SIGNOFF PASS with the release bars for both levels, both trial changes open on their 'tool:' rows alone, and every own check passing (runs/release-3.1.rst). Run route-34, the same command on a clean clone of 6906412, took 89 minutes 21 seconds; it gave SIGNOFF PASS with the release bars for the block, byte for byte route-27, SIGNOFF OPEN for the block's trial change on its 'tool:' row, SIGNOFF FAIL for the compact on its open goal alone, and the compact's LEF check passed; it found a fault of the parallel make in the compact's trial change, which is now mended and was repeated in the same clone (trial-7, runs/release-3.0.rst).
+This runs three lanes side by side, one a level, each running its steps in turn. The block's lane runs the bench, coverage and mutants under the sign-off command, the bench on sixteen RTL copies that each lack one protection, the flow from synthesis to legal global placement with its checks, equivalence of the placed netlist with the RTL and its failure on a changed netlist, the early sign-off on the placed DEF, the floorplan and scan target check, and the scan shift and four-state reset simulations with their bad cases. The compact's lane runs its flow, early sign-off and floorplan check, and the project's own checks on bad inputs. The large level's lane runs its function checks, its bench-bad copy, its flow with equivalence, early sign-off and floorplan check, and its four-state RTL run. It ends with each lane's time and a line `N passed, N failed of N steps`. On a clean clone of commit d85a6a6 with an empty HOME and the specification's files beside it (run ci-8), alone on the machine, it gave 22 passed, 0 failed in 6 minutes 45 seconds, the lanes taking 403, 243 and 283 seconds; run ci-9 on 7c2961a, whose later commits change documents alone, gave the same in 7 minutes 13 seconds, and run ci-6 on a76db6b took 11 minutes 46 seconds for the same steps in an earlier session. Run ci-5 on 3f4a670, with fifteen steps one after another, took 20 minutes 52 seconds; the lanes brought the time back under the 20 minutes aimed at while adding seven steps. `make signoff` rebuilds the block and the compact from a clean checkout side by side and runs, for each, the whole sign-off, the views, the project's own checks on the routed layout, its trial change and every metal-only change in `eco/`, and then compares the compact's LEF with the block's. Run route-39, the same command with `SIGNOFF_FLAGS=--release` on a clean clone of b88633d, took 38 minutes 58 seconds and ended with exit status 2 on the open power goals alone (section Status). Run route-36, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` on a clean clone of b6692e6 with an empty HOME, took 80 minutes 49 seconds with both levels side by side and ended with exit status 0: SIGNOFF PASS with the release bars for both levels, both trial changes open on their 'tool:' rows alone, and every own check passing (runs/release-3.1.rst). Run route-34, the same command on a clean clone of 6906412, took 89 minutes 21 seconds; it gave SIGNOFF PASS with the release bars for the block, byte for byte route-27, SIGNOFF OPEN for the block's trial change on its 'tool:' row, SIGNOFF FAIL for the compact on its open goal alone, and the compact's LEF check passed; it found a fault of the parallel make in the compact's trial change, which is now mended and was repeated in the same clone (trial-7, runs/release-3.0.rst).
 
 ## Tools
 

@@ -332,7 +332,7 @@ Resets
 
 ``core_rst_n`` and ``mac_rst_n`` are active low and may be asserted at any time, together or alone. Each is released inside the block through a two-stage synchronizer in its own domain, and the top needs no reset synchronizer for them. At power-on both must be asserted together for at least 16 cycles of ``mac_clk``, which clears the uplink FIFO's pointers. Later, each reset must last at least 4 cycles of its own clock. What a reset of one domain alone does is given in Eriskay-ESW interface, section Resets.
 
-The block bounds the path from each reset pin to one period of its own clock (one shift period in shift mode) and has no hold or removal check on it. ``core_rst_n`` also gates ``in_tready`` and ``host_tvalid`` through one gate each, so both fall as the reset is asserted, and the views hold these as combinational arcs. ``up_tvalid`` falls with the MAC reset synchronizer's output. After a core reset is released, ``in_tready`` stays low for the 256 core cycles in which the flow table is cleared (Eriskay-ESW interface, section Core reset alone). ``scan_en`` must be held at 0 in operation.
+The block bounds the path from each reset pin to one period of its own clock (one shift period in shift mode) and has no hold or removal check on it. ``core_rst_n`` also gates ``in_tready`` and ``host_tvalid`` through one gate each, so both fall as the reset is asserted, and the views hold these as combinational arcs. ``up_tvalid`` falls with the MAC reset synchronizer's output. After a core reset is released, ``in_tready`` stays low until it rises after the flow table is cleared (Eriskay-ESW interface, section Core reset alone). ``scan_en`` must be held at 0 in operation.
 
 Ports
 -----

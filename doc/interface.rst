@@ -440,7 +440,7 @@ Each domain's reset is asserted asynchronously and released through a synchroniz
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``in_tready`` falls as the reset is asserted, so no beat is taken on the first edge of the reset. Frames in the pipeline and in recirculation are lost, ``host_tvalid`` falls (a frame in progress on host egress ends without ``tlast``), and every register returns to its reset value. After release the block clears all buckets, which takes 256 core cycles, and then raises ``in_tready`` at the 260th rising edge of ``core_clk`` after ``core_rst_n`` is released.
+``in_tready`` falls as the reset is asserted, so no beat is taken on the first edge of the reset. Frames in the pipeline and in recirculation are lost, ``host_tvalid`` falls (a frame in progress on host egress ends without ``tlast``), and every register returns to its reset value. After release the block clears all buckets, which takes 256 core cycles, and then raises ``in_tready``, so that the first beat can be taken at the 260th rising edge of ``core_clk`` after ``core_rst_n`` is released.
 
 The source keeps the beat that it was offering and, after the reset, sends the rest of the frame. Those beats are dropped, because the first of them has ``in_tuser[21]`` clear, and the next frame is taken whole. The first host egress beat after the reset has ``host_tuser[8]`` set. A receiver that sees ``host_tuser[8]`` while a frame is open drops the open frame.
 

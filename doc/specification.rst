@@ -228,7 +228,7 @@ The Gray pointers are never cleared by one domain's reset alone, because a point
 #. The beats already in the reader's output register and skid still leave as ``up_tready`` takes them, and a frame that the reader has started is then closed with one more beat that has ``up_tlast`` and ``up_tuser`` set. The reader reads no entry until then.
 #. Writing resumes with the next frame after the acknowledgement has been seen and the read pointer has settled.
 
-After a core reset alone the request reaches the reader no later than 4 core cycles and 4 MAC cycles after the reset has ended, the acknowledgement is set 3 MAC cycles later, and the writer sees it and leaves its halt within 5 more core cycles (two synchronizer stages, the phase of the edges and two cycles of its own). Writes are therefore halted for no more than 9 core cycles and 7 MAC cycles after the reset, about 27 ns, while ``in_tready`` stays low for 260 core cycles, so no uplink frame taken after a core reset alone is discarded.
+After a core reset alone the request reaches the reader no later than 4 core cycles and 4 MAC cycles after the reset has ended, the acknowledgement is set 3 MAC cycles later, and the writer sees it and leaves its halt within 5 more core cycles (two synchronizer stages, the phase of the edges and two cycles of its own). Writes are therefore halted for no more than 9 core cycles and 7 MAC cycles after the reset, about 27 ns, well before ``in_tready`` rises (Eriskay-ESW interface, section Core reset alone), so no uplink frame taken after a core reset alone is discarded.
 
 Modes and constraints
 ---------------------

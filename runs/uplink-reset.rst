@@ -6,7 +6,7 @@ After a core reset alone the uplink FIFO's reader acknowledged the writer only o
 The loss and its mend
 ---------------------
 
-The reader's ``copy`` of the synchronized write pointer waited for ``flushing & drained & ~open_frame``. It now follows the request by one MAC cycle whatever ``up_tready`` does, and the acknowledgement one cycle after that. A new register, ``closing``, set by the copy, holds back every load until the beats already in the output register and skid have left and, for a frame still open, the close beat after them. With ``up_tready`` high the uplink sends the same beats as before. After a core reset alone the writer is halted for no more than 9 core cycles and 7 MAC cycles after the reset (Eriskay-ESW specification, section Clocks, resets and crossings), while ``in_tready`` stays low for 260.
+The reader's ``copy`` of the synchronized write pointer waited for ``flushing & drained & ~open_frame``. It now follows the request by one MAC cycle whatever ``up_tready`` does, and the acknowledgement one cycle after that. A new register, ``closing``, set by the copy, holds back every load until the beats already in the output register and skid have left and, for a frame still open, the close beat after them. With ``up_tready`` high the uplink sends the same beats as before. After a core reset alone the writer is halted for no more than 9 core cycles and 7 MAC cycles after the reset (Eriskay-ESW specification, section Clocks, resets and crossings), well before ``in_tready`` rises (Eriskay-ESW interface, section Core reset alone).
 
 The ``core_reset`` run now starts with the case of the fault, twice: ``up_tready`` high one MAC cycle in four while a 640-byte uplink frame is sent, so that some beats have left and the next waits on ``up_*`` 40 cycles after its first beat; then ``up_tready`` low, a core reset of 6 cycles 20 cycles later, the configuration frame again after the clear, six uplink frames of 33 to 128 bytes each followed by a host frame of 33 to 64 bytes, and ``up_tready`` high 300 cycles after the last of them. The second time a 64-byte frame is read ahead with ``up_tready`` low and none of it sent. The host frames must leave while the uplink is paused, the uplink frames must then leave whole, exactly one close beat must come for the part-sent frame and none for the other, and the completion that follows must read a count of 0. The window in which the bench accepts a close beat now adds the time that ``up_tready`` was low after the reset.
 

@@ -32,7 +32,7 @@ The block's results on this commit are those of route-37, laid out again for the
 
 ## Uplink after a core reset
 
-After a core reset alone the uplink FIFO's reader sent the beats that it had already read and the close beat before it acknowledged the writer. Each of those transfers needs `up_tready`, so while the MAC paused the uplink the writer stayed halted and discarded every uplink frame that the block took after its clear. The reader now takes the write pointer and acknowledges at once, and still sends those beats and the close beat before any later entry; writes are halted for no more than 9 core cycles and 7 MAC cycles after the reset, while `in_tready` stays low for 260. The Gray write pointer's path into its synchronizer, which sets the uplink latency, now has a bound of its own (runs/uplink-reset.rst).
+After a core reset alone the uplink FIFO's reader sent the beats that it had already read and the close beat before it acknowledged the writer. Each of those transfers needs `up_tready`, so while the MAC paused the uplink the writer stayed halted and discarded every uplink frame that the block took after its clear. The reader now takes the write pointer and acknowledges at once, and still sends those beats and the close beat before any later entry; writes are halted for no more than 9 core cycles and 7 MAC cycles after the reset, well before `in_tready` rises (Eriskay-ESW interface, section Core reset alone). The Gray write pointer's path into its synchronizer, which sets the uplink latency, now has a bound of its own (runs/uplink-reset.rst).
 
 - The `core_reset` run drives a core reset while `up_tready` is low, once with an uplink frame part sent and once with one read ahead and unsent, then six uplink and six host frames; the uplink frames must leave whole once `up_tready` rises and the discard count must read 0. On the RTL before the change it fails in both cases (bf-1).
 - The latency run aims uplink frames at all 64 phases of `core_clk` against `mac_clk`, 40 ps apart, and measures from the bench's own record of the transfer (the model's ingress time holds whole nanoseconds, which read every latency 0.5 ns short). `latency_cycles` is 20, the specification's bound, at 19.234 ns for the worst phase.
